@@ -1,0 +1,426 @@
+Cholesky precoder tracker: specification
+========================================
+
+The tracker keeps the LDL^H factor of the downstream Gram matrix of one
+8-line VDSL2 vectoring group, for each of its 256 tone groups. A correction
+packet carries one rank-one update or downdate of one group (the vector x of
+8 complex values and its sign). The tracker applies it to the stored factor
+and then writes the group's new feedback coefficients (the unit lower
+triangular factor L) and feed-forward gains (1/sqrt(d) for each line) to the
+precoder's coefficient memory. A correction that would leave a new diagonal at
+or below zero is rejected, the group's factor is left exactly as it was, and
+the rejection is reported.
+
+The design is built in IHP SG13G2 for one clock of 8.5 ns. It has two levels.
+The lane partition (``lane``) is hardened once and placed four times
+(``u_lane0`` in the north to ``u_lane3`` in the south). The top level
+(``tracker``) holds the ingress, configuration and egress logic in a strip
+along the west edge. The ports, packets and registers are given in the
+interface specification (doc/interface.rst).
+
+Levels and modes
+----------------
+
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Top level              ``tracker``
+Lane partition         ``lane``, instances ``u_lane0`` to ``u_lane3``
+Clock                  ``clk``, one pin in both modes
+Modes                  ``func`` at 8.5 ns, ``shift`` (scan shift) at 20 ns
+Reset                  ``rst_n``, active low, asynchronous assertion,
+                       release synchronised in each partition
+Scan controls          ``scan_en`` (shift enable), ``test_mode`` (reset bypass)
+Sizing parameter       ``MULTIPLIERS`` of ``lane``, the number of complex
+                       multipliers in the entry unit (2)
+=====================  ==========================================================
+
+Group g belongs to lane (g mod 4) at local index k = g div 4 (0 to 63), so a
+sweep in group order reaches the lanes in turn.
+
+Update recurrence
+-----------------
+
+A correction of group g adds alpha x x^H to the group's Gram matrix
+A = L D L^H, with alpha = +1 for an update and -1 for a downdate. The lane
+applies it column by column, for j = 0 to 7:
+
+1. The pivot is p = x_j, as reduced by the earlier columns.
+2. The new diagonal is d'_j = d_j + alpha |p|^2. If d'_j <= 0 the correction
+   is rejected.
+3. One reciprocal of d'_j gives w = alpha / d'_j, then
+   beta = w conj(p) and the next alpha = w d_j.
+4. For each row i > j: x_i = x_i - p L_ij, then L_ij = L_ij + beta x_i,
+   with the new x_i.
+5. The feed-forward gain of line j is 1/sqrt(d'_j).
+
+Note that beta carries conj(p). A model that conjugates beta instead still
+gives the right diagonals and gains, and right factors for every real-valued
+correction, so the model's own test uses complex x.
+
+Fixed-point formats
+-------------------
+
+Every quantity is a two's complement or unsigned integer n that stands for
+n / 2^F. Products are formed exactly. "Floor" below is an arithmetic right
+shift, and "sat" clips to the range of the destination format.
+
+==================  ========  =========  ====================  ==================
+Quantity            Bits      F          Range                 Where it lives
+==================  ========  =========  ====================  ==================
+L_ij (I and Q)      16 s      14         [-2, 2)               factor banks
+x_i in a packet     16 s      14         [-2, 2)               correction packet
+x_i inside a lane   20 s      16         [-8, 8)               context registers
+d_j                 24 u      20         [0, 16)               diagonal memory
+alpha               28 s      22         [-32, 32)             context registers
+w                   28 s      20         [-128, 128)           pivot pipeline
+beta (I and Q)      20 s      16         [-8, 8)               context registers
+gain                16 u      14         [0, 4)                result beats
+==================  ========  =========  ====================  ==================
+
+A correction loads x_i = x_packet << 2 and alpha = +2^22 or -2^22.
+
+Pivot arithmetic, for column j with p = (pr, pi) and the stored diagonal d:
+
+====================  ==========================================================
+Step                  Integer operation
+====================  ==========================================================
+magnitude             mag = floor((pr^2 + pi^2) / 2^12), 28 bits unsigned
+product               t = floor(alpha * mag / 2^22)
+new diagonal          s = d + t. Rejected if s <= 0. Else d' = min(s, 2^24 - 1)
+normalisation         z = leading zeros of d' in 24 bits, m = d' << z
+reciprocal            q = floor(2^47 / m), 25 bits, 2^23 < q <= 2^24
+scaled alpha          w = sat28(floor(alpha * q * 2^z / 2^29))
+beta                  beta_I = sat20(floor(w * pr / 2^20)),
+                      beta_Q = sat20(floor(-(w * pi) / 2^20))
+next alpha            alpha = sat28(floor(w * d / 2^18)), with the old d
+gain                  g = 65535 if d' < 2^16, else isqrt(q * 2^(z + 1))
+====================  ==========================================================
+
+isqrt(v) is the largest integer whose square is at most v. For d' >= 2^16,
+q * 2^(z+1) is below 2^32, so g fits in 16 bits.
+
+Entry arithmetic, for row i of column j with L = (Lr, Li), x_i = (xr, xi) and
+beta = (br, bi):
+
+====================  ==========================================================
+Step                  Integer operation
+====================  ==========================================================
+first product         u_I = pr Lr - pi Li, u_Q = pr Li + pi Lr
+new x_i               x_I = sat20(xr - floor(u_I / 2^14)),
+                      x_Q = sat20(xi - floor(u_Q / 2^14))
+second product        v_I = br x_I - bi x_Q, v_Q = br x_Q + bi x_I
+new L_ij              L_I = sat16(Lr + floor(v_I / 2^18)),
+                      L_Q = sat16(Li + floor(v_Q / 2^18))
+====================  ==========================================================
+
+The reference model (model/tracker_model.py) implements exactly these
+operations. The widths were checked against a double-precision run of the same
+recurrence in the model's error analysis (``python3 model/tracker_model.py
+--error``), whose figures are recorded in runs/model_error.rst.
+
+Lane organisation
+-----------------
+
+=====================  =======================================================
+Unit                   Function
+=====================  =======================================================
+``lane_command``       Accepts command beats into a staging buffer, holds the
+                       context registers of the four groups in flight, and
+                       stalls a command whose group is still in flight, being
+                       restored or being read out
+``lane_schedule``      Issues one slot a cycle from the slot table: a pivot
+                       slot or an entry slot of one of the four contexts
+``pivot_unit``         Magnitude, new diagonal, rejection test, reciprocal,
+                       beta, next alpha and gain (the pivot loop)
+``reciprocal``         q = floor(2^47 / m), pipelined
+``inverse_sqrt``       The gain from q and z, pipelined, outside the loop
+``entry_unit``         The two complex multiply-accumulates of an entry slot
+``complex_multiplier`` Pipelined complex multiplier
+``factor_store``       Bank mapping, read-modify-write, undo log, written
+                       masks, restore after a rejection, clear
+``diagonal_store``     Diagonal memory, read into the staging buffer, written
+                       at commit and by a clear
+``result_unit``        Coefficient and gain beats after a commit or a clear,
+                       and the rejection event beats
+``tone_stage``         The lane's one register of the 269-bit tone stream
+Wrappers               ``sram_2p_512x32``, ``sram_1p_256x48``, ``clock_gate``,
+                       ``reset_sync``
+=====================  =======================================================
+
+Contexts
+~~~~~~~~
+
+A lane works on four groups at once, one in each context c (0 to 3). Each
+context holds the group's local index k, x_0 to x_7, alpha, d_0 to d_7 (which
+the pivots overwrite with d'), two beta registers (selected by the parity of
+the column), the eight gains, a 28-bit written mask and the state (idle,
+active, rejected).
+
+Slot table
+~~~~~~~~~~
+
+Issue follows a cycle counter T that advances in every cycle in which issue is
+not stalled. Context c begins a group lifetime of 144 cycles whenever
+T mod 144 = 36 c. Within a lifetime the local time t runs from 0 to 143, and
+the group's 36 slots stand at the local times below. No two of them are equal
+modulo 36, so in every cycle exactly one context owns the slot: in cycle T with
+r = T mod 36, the table entry for r gives the slot and its round m = t div 36,
+and the slot belongs to context ((T div 36) - m) mod 4. A slot of a context
+that is idle or rejected issues nothing.
+
+Entry e of a group is L_ij at e = 7 j - j (j - 1) / 2 + (i - j - 1), which
+numbers the entries column by column (L_10 to L_70 are 0 to 6, L_21 is 7,
+L_76 is 27).
+
+===  ========  ==  ==  ====  ===  ========  ==  ==  ====
+t    Slot      i   j   e     t    Slot      i   j   e
+===  ========  ==  ==  ====  ===  ========  ==  ==  ====
+0    pivot         0         48   pivot         3
+10   entry     1   0   0     51   entry     7   2   17
+13   entry     6   0   5     56   entry     6   1   11
+14   entry     3   0   2     58   entry     4   3   18
+16   pivot         1         61   entry     5   3   19
+17   entry     2   0   1     64   pivot         4
+19   entry     5   0   4     66   entry     7   3   21
+21   entry     7   0   6     69   entry     6   2   16
+26   entry     2   1   7     74   entry     5   4   22
+27   entry     5   1   10    75   entry     7   4   24
+29   entry     7   1   12    77   entry     6   3   20
+31   entry     4   0   3     80   pivot         5
+32   pivot         2         83   entry     6   4   23
+35   entry     3   1   8     90   entry     6   5   25
+37   entry     4   1   9     95   entry     7   5   26
+42   entry     3   2   13    96   pivot         6
+43   entry     4   2   14    106  entry     7   6   27
+45   entry     5   2   15    112  pivot         7
+===  ========  ==  ==  ====  ===  ========  ==  ==  ====
+
+The table was found with an SMT solver from the rules below, and the reference
+model checks it cycle by cycle (``python3 model/tracker_model.py --slots``).
+
+The table meets these rules, which follow from the pipeline below:
+
+* A pivot comes at least 16 cycles after the previous pivot (the pivot loop
+  through alpha).
+* An entry of column j comes at least 10 cycles after pivot j (beta).
+* Pivot j + 1 comes at least 6 cycles after entry (j + 1, j), whose new x
+  is the pivot.
+* Entry (i, j) comes at least 6 cycles after entry (i, j - 1), whose new x_i
+  it reads.
+* Entry (i, j) comes at most 9 cycles after pivot j + 2, because pivot j + 2
+  overwrites the beta register of column j.
+
+A stall only delays later slots, so every rule still holds after one.
+
+A group therefore takes 36 slots, a lane finishes one every 36 cycles, and
+the tracker one every 9. A sweep of the 256 groups takes 2,304 cycles.
+
+Pipeline
+~~~~~~~~
+
+A slot issues in cycle T when the slot register that holds it is visible in
+that cycle. "Cycle T + n" is the n-th cycle after issue. A value that a table
+gives in cycle T + n is read or registered at the end of that cycle.
+
+=======  ==================================================================
+Cycle    Pivot slot of column j
+=======  ==================================================================
+T        x_j and d_j are read from the context
+T+3      alpha is read from the context
+T+6      the rejection flag and d'_j reach the context
+T+18     beta and the next alpha reach the context
+T+29     the gain reaches the context (at the latest)
+=======  ==================================================================
+
+=======  ==================================================================
+Cycle    Entry slot of entry e in bank b = e mod 4
+=======  ==================================================================
+T        x_i and p = x_j are read from the context; bank b's read address
+         register is loaded
+T+1      bank b samples the read address
+T+2      the read data is captured in the flop at bank b's pins
+T+5      the new x_i reaches the context
+T+9      beta of column j is read from the context
+T+10     the new L_ij and the old L_ij are loaded into the write registers
+T+11     bank b samples the new L_ij on port B, and bank (e + 2) mod 4
+         samples the old L_ij into the undo log
+=======  ==================================================================
+
+Because every entry is written at the same stage, the two writes of a cycle
+belong to one entry and fall on two different banks. A bank therefore sees at
+most one read on port A and one write on port B in each cycle.
+
+Memories
+--------
+
+=====================  ==================================  =================
+Memory                 Macro                               Count in a lane
+=====================  ==================================  =================
+Factor bank 0 to 3     ``RM_IHPSG13_2P_512x32_c2_bm_bist``  4
+Diagonal memory        ``RM_IHPSG13_1P_256x48_c2_bm_bist``  1
+=====================  ==================================  =================
+
+Entry e of local group k lies in bank (e mod 4) at word 7 k + (e div 4),
+with I in bits 15:0 and Q in bits 31:16. Words 448 to 511 of each bank hold
+the undo log: the old value of entry e of context c is written to bank
+((e + 2) mod 4) at word 448 + 7 c + (e div 4). Word 4 k + n of the diagonal
+memory holds d_2n in bits 23:0 and d_2n+1 in bits 47:24.
+
+Port A of a bank reads and port B writes. The result unit and the restore
+read on port A in cycles in which no entry slot reads that bank. The wrappers
+tie the BIST inputs inactive, the bit masks to all ones, and A_DLY and B_DLY
+to 1.
+
+Commit, rejection and restore
+-----------------------------
+
+A group commits in the last cycle of its lifetime (local time 143), once its
+pivot of column 7 has passed the rejection test (at local time 118), its last
+entry write has landed (117) and its last gain is ready (141). The next group
+of the context is loaded at the end of the same cycle. At commit the
+lane writes the eight new diagonals to the diagonal memory (four words) and
+hands k and the eight gains to the result unit, which reads the 28 new entries
+back and sends the group's eight result beats. If the result unit is still
+busy with an earlier group, issue is stalled until it is free.
+
+When the pivot of column j finds s <= 0, the context is marked rejected and its
+remaining slots issue nothing. The lane then stalls issue, lets the pipelines
+drain (12 cycles), and copies back from the undo log exactly the entries whose
+bits are set in the context's written mask. A bit is set when the entry's write
+reaches the bank, so the mask covers entries of earlier columns that were still
+in flight when the later pivot failed, and none that never issued. Columns are
+not restored whole, because entries of earlier columns can still be unissued
+when a later pivot fails. After the copy the group's factor is bit-exact as
+before, its diagonals were never written, and the result unit sends one
+rejection event beat with k and j. Issue then resumes. A second rejection
+found during a restore waits for the first to finish.
+
+Commands and hazards
+--------------------
+
+A command waits in the staging buffer of ``lane_command`` until its group is
+free: not in any context, not being restored and not waiting in or being read
+out by the result unit. For a correction the lane then reads the group's four
+diagonal words into the buffer, and the correction enters its context at the
+start of that context's next lifetime. A later command waits behind it, so
+commands of one lane are applied in order.
+
+An initialize command waits until the lane is idle (no context active, no
+restore, the result unit idle), and holds later commands back until it is done.
+It then clears one group (L = 0, each diagonal to the initial diagonal that the
+command carries) or all 64, and the result unit sends the eight result beats of
+every cleared group: seven words of zeros and the eight gains of the initial
+diagonal. The precoder therefore holds the factor that the lane holds.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+``reset_sync`` in each partition, which ``test_mode`` bypasses. It must be
+held low for at least 4 cycles of ``clk``. A reset returns every register to
+its reset value and abandons any packet in progress. The lane then clears all
+64 groups with the initial diagonal of the configuration register (1.0 after
+reset), which takes 448 cycles for the banks, and sends the 512 result beats of
+the cleared groups. Its ready status rises when the last of them is accepted.
+The tracker holds ``in_ready`` low until all four lanes are ready, about 2,100
+cycles after release, so no register write or packet can land during a clear.
+
+Clocking and test
+-----------------
+
+One clock ``clk`` drives every register and SRAM. The top's tree starts at the
+west pin and drives the four lane clock pins and the strip's registers. The
+lane clock pins are balanced to each other, and the strip's registers to the
+mean arrival of the lanes' registers, so that port budgets taken against the
+mean arrival hold at both levels. Insertion from ``clk`` to any flop or SRAM
+clock pin is at most 5.1 ns.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en``. Every register is a scan flop. Each lane has four
+chains, and the tracker eight: chain c (0 to 3) runs through the top's own
+segment c, then lane 0 and lane 1 chain c; chain c + 4 runs through the top's
+segment c + 4, then lane 2 and lane 3 chain c.
+
+Floorplan
+---------
+
+The lane is laid out from west to east in the order of its data flow. The
+command and result ports stand on the west edge. The logic region follows,
+with the command unit, the schedule, the entry unit and the result unit, and
+the pivot unit at its south end. The four banks stand in one column east of the
+logic as two facing pairs: bank 0 (R0, pins facing south) over bank 1 (MX, pins
+facing north), and bank 2 (R0) over bank 3 (MX). Each pair shares a pin
+channel of about 60 um that holds the read capture flops and the write and
+address drivers of both banks. The diagonal memory (R0) closes the column at
+its south end, with its pins facing a channel along the lane's south edge,
+beside the pivot unit.
+
+A corridor free of macros, about 120 um wide, runs down the lane's east edge for
+the tone stream, which therefore never crosses an SRAM. The tone register
+stands in the southern part of the corridor, so that the long corridor wire
+lies on the input side.
+
+The tracker stacks the four lanes north to south in R0 with channels of 20 um.
+The top strip, about 250 um wide, lies along their west side, 20 um away, with
+the ingress and egress pins at the middle of the west edge and each lane's
+register slices beside that lane. The strip carries one command bus and one
+result bus in each half (about 280 wires) on vertical Metal2 and Metal4 tracks
+besides its own logic, because the lanes block Metal1 to Metal5 for the top's
+signals.
+
+Sizes
+~~~~~
+
+The outline derivation, from the netlist mapped to scan flops, stands in
+runs/ with the run that gave it.
+
+Power and layers
+----------------
+
+=========  ==============  ======================================================
+Level      Signals         Grid
+=========  ==============  ======================================================
+lane       Metal1-Metal5   Metal1 rails, Metal5 straps (also across the SRAMs'
+                           Metal4 supply pins), TopMetal1 stripes as supply pins
+tracker    Metal1-Metal5   TopMetal1 over the strip, TopMetal2 over the die,
+                           joined to the lanes' TopMetal1 pins
+=========  ==============  ======================================================
+
+The static IR drop is at most 3% of the supply on each rail, shared as 2.0%
+inside a lane and 1.0% at the top.
+
+Timing budgets
+--------------
+
+All paths are timed at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
+of setup uncertainty, and hold also at the fast corner with 50 ps. Port budgets
+count from the mean clock arrival at the registers, so clock insertion cancels
+at the boundary.
+
+The tone stream has one lane budget for all four instances. Lane 0's register
+is fed from the ``tone_in`` port with 3.8 ns outside, an inner lane's from its
+neighbour's register across a 20 um channel, and lane 3's register drives
+``tone_out`` with 3.4 ns outside. A lane's output budget is also its
+neighbour's input path, so the lane's input and output budgets must add up to
+at least the period less the setup uncertainty plus the channel delay (about
+8.35 ns). With the register in the south of the corridor, the input side takes
+the corridor wire (about 2 ns at the slow corner) and the output side a short
+wire. An input budget of 3.9 ns and an output budget of 4.45 ns cover lane 0,
+lane 3 and every inner crossing in the mean-arrival frame.
+
+These budgets hold only when the clock arrives at a lane's tone register and at
+its neighbour's at the same time (within the skew that sign-off allows at port
+registers). They do not hold against an ideal clock at the ``clk`` pin: with
+3.9 ns of insertion, ``tone_in`` changing right after the pin's edge reaches lane
+0's register through the 2 ns corridor wire before that register's edge, and an
+output path that uses its whole 4.45 ns budget misses the 3.4 ns that the
+precoder allows. Matching latency at neighbouring tone registers is therefore a
+condition of the tone ports, stated in the integration notes with the insertion
+delay at each corner.
+
+The lane port budgets are the lane constraint set shared by all four instances
+(flow/lane_budgets.tcl, with the table in doc/integration.rst). They were first
+written from this specification, are checked by flat timing with extracted
+parasitics across both levels, revised once from that run, and shown to hold
+for every port of every instance at both corners.

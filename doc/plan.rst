@@ -242,8 +242,8 @@ T+1      bank b samples the read address
 T+2      the read data is captured in the flop at bank b's pins
 T+5      the new x_i reaches the context
 T+9      beta of column j is read from the context
-T+10     the new L_ij and the old L_ij are loaded into the write registers
-T+11     bank b samples the new L_ij on port B, and bank (e + 2) mod 4
+T+11     the new L_ij and the old L_ij are loaded into the write registers
+T+12     bank b samples the new L_ij on port B, and bank (e + 2) mod 4
          samples the old L_ij into the undo log
 =======  ==================================================================
 
@@ -277,7 +277,7 @@ Commit, rejection and restore
 
 A group commits in the last cycle of its lifetime (local time 143), once its
 pivot of column 7 has passed the rejection test (at local time 118), its last
-entry write has landed (117) and its last gain is ready (141). The next group
+entry write has landed (118) and its last gain is ready (141). The next group
 of the context is loaded at the end of the same cycle. At commit the
 lane writes the eight new diagonals to the diagonal memory (four words) and
 hands k and the eight gains to the result unit, which reads the 28 new entries
@@ -286,7 +286,7 @@ busy with an earlier group, issue is stalled until it is free.
 
 When the pivot of column j finds s <= 0, the context is marked rejected and its
 remaining slots issue nothing. The lane then stalls issue, lets the pipelines
-drain (12 cycles), and copies back from the undo log exactly the entries whose
+drain (13 cycles), and copies back from the undo log exactly the entries whose
 bits are set in the context's written mask. A bit is set when the entry's write
 reaches the bank, so the mask covers entries of earlier columns that were still
 in flight when the later pivot failed, and none that never issued. Columns are

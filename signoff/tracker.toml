@@ -1,0 +1,56 @@
+# Tracker top-level sign-off
+include = "signoff/tracker.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/tracker/synth/tracker.v"
+def = "build/tracker/final/tracker.def"
+gds = "build/tracker/final/tracker.gds"
+
+# Kit memories inside the lanes
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Hardened lane partition
+[[macro]]
+name = "lane"
+lef = "build/lane/views/lane.lef"
+gds = "build/lane/final/lane.gds"
+lib = { slow = "build/lane/views/lane_slow.lib", typical = "build/lane/views/lane_typ.lib", fast = "build/lane/views/lane_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tracker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tracker_shift.sdc"]
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through the top's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchroniser in scan shift, so the reset pin drives the flops directly"
+
+# Scan added in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"

@@ -1,0 +1,598 @@
+// Lane pivot unit
+
+module pivot_unit (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               issue_valid,
+  input  logic [1:0]         issue_context,
+  input  logic [2:0]         issue_column,
+  input  logic signed [19:0] pivot_i,
+  input  logic signed [19:0] pivot_q,
+  input  logic [23:0]        diagonal,
+
+  output logic [1:0]         alpha_context,
+  input  logic signed [27:0] alpha,
+
+  output logic               check_valid,
+  output logic [1:0]         check_context,
+  output logic [2:0]         check_column,
+  output logic               check_reject,
+  output logic [23:0]        check_diagonal,
+
+  output logic               update_valid,
+  output logic [1:0]         update_context,
+  output logic [2:0]         update_column,
+  output logic signed [19:0] beta_i,
+  output logic signed [19:0] beta_q,
+  output logic signed [27:0] next_alpha,
+
+  output logic               gain_valid,
+  output logic [1:0]         gain_context,
+  output logic [2:0]         gain_column,
+  output logic [15:0]        gain,
+
+  input  logic               clear_request,
+  input  logic [23:0]        clear_diagonal,
+  output logic               clear_done,
+  output logic [15:0]        clear_gain
+);
+
+  // Saturate to 20 bits
+  function automatic logic signed [19:0] saturate_20(input logic signed [27:0] value);
+    if (value > 28'sd524287) begin
+      saturate_20 = 20'sh7FFFF;
+    end else if (value < -28'sd524288) begin
+      saturate_20 = 20'sh80000;
+    end else begin
+      saturate_20 = value[19:0];
+    end
+  endfunction
+
+  // Saturate to 28 bits
+  function automatic logic signed [27:0] saturate_28(input logic signed [34:0] value);
+    if (value > 35'sd134217727) begin
+      saturate_28 = 28'sh7FFFFFF;
+    end else if (value < -35'sd134217728) begin
+      saturate_28 = 28'sh8000000;
+    end else begin
+      saturate_28 = value[27:0];
+    end
+  endfunction
+
+  // Issue register (T+1)
+  logic               input_valid;
+  logic [1:0]         input_context;
+  logic [2:0]         input_column;
+  logic signed [19:0] input_real;
+  logic signed [19:0] input_imag;
+  logic [23:0]        input_diagonal;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_context <= issue_context;
+    input_column <= issue_column;
+    input_real <= pivot_i;
+    input_imag <= pivot_q;
+    input_diagonal <= diagonal;
+  end
+
+  // Squares (T+1)
+  logic signed [39:0] square_real_full;
+  logic signed [39:0] square_imag_full;
+
+  assign square_real_full = input_real * input_real;
+  assign square_imag_full = input_imag * input_imag;
+
+  logic               square_valid;
+  logic [1:0]         square_context;
+  logic [2:0]         square_column;
+  logic signed [19:0] square_pivot_real;
+  logic signed [19:0] square_pivot_imag;
+  logic [23:0]        square_diagonal;
+  logic [38:0]        square_real;
+  logic [38:0]        square_imag;
+  logic               unused_square_real_sign;
+  logic               unused_square_imag_sign;
+
+  // A square is at most 2^38, so bit 39 is always clear
+  assign unused_square_real_sign = square_real_full[39];
+  assign unused_square_imag_sign = square_imag_full[39];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    square_context <= input_context;
+    square_column <= input_column;
+    square_pivot_real <= input_real;
+    square_pivot_imag <= input_imag;
+    square_diagonal <= input_diagonal;
+    square_real <= square_real_full[38:0];
+    square_imag <= square_imag_full[38:0];
+  end
+
+  // Magnitude (T+2)
+  logic [39:0] square_sum;
+  logic [11:0] unused_square_sum;
+
+  assign square_sum = {1'b0, square_real} + {1'b0, square_imag};
+  assign unused_square_sum = square_sum[11:0];
+
+  logic               magnitude_valid;
+  logic [1:0]         magnitude_context;
+  logic [2:0]         magnitude_column;
+  logic signed [19:0] magnitude_pivot_real;
+  logic signed [19:0] magnitude_pivot_imag;
+  logic [23:0]        magnitude_diagonal;
+  logic [27:0]        magnitude;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_valid <= 1'b0;
+    end else begin
+      magnitude_valid <= square_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    magnitude_context <= square_context;
+    magnitude_column <= square_column;
+    magnitude_pivot_real <= square_pivot_real;
+    magnitude_pivot_imag <= square_pivot_imag;
+    magnitude_diagonal <= square_diagonal;
+    magnitude <= square_sum[39:12];
+  end
+
+  // Alpha times magnitude, first half (T+3)
+  assign alpha_context = magnitude_context;
+
+  logic signed [14:0] magnitude_low;
+  logic signed [14:0] magnitude_high;
+  logic signed [41:0] alpha_product_low_next;
+  logic signed [41:0] alpha_product_high_next;
+
+  assign magnitude_low = signed'({1'b0, magnitude[13:0]});
+  assign magnitude_high = signed'({1'b0, magnitude[27:14]});
+  assign alpha_product_low_next = alpha * magnitude_low;
+  assign alpha_product_high_next = alpha * magnitude_high;
+
+  logic               product_valid;
+  logic [1:0]         product_context;
+  logic [2:0]         product_column;
+  logic signed [19:0] product_pivot_real;
+  logic signed [19:0] product_pivot_imag;
+  logic [23:0]        product_diagonal;
+  logic signed [27:0] product_alpha;
+  logic signed [41:0] alpha_product_low;
+  logic signed [41:0] alpha_product_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= magnitude_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_context <= magnitude_context;
+    product_column <= magnitude_column;
+    product_pivot_real <= magnitude_pivot_real;
+    product_pivot_imag <= magnitude_pivot_imag;
+    product_diagonal <= magnitude_diagonal;
+    product_alpha <= alpha;
+    alpha_product_low <= alpha_product_low_next;
+    alpha_product_high <= alpha_product_high_next;
+  end
+
+  // Alpha times magnitude, second half (T+4)
+  logic signed [55:0] alpha_product;
+  logic [21:0]        unused_alpha_product;
+
+  assign alpha_product = {alpha_product_high, 14'd0} + {{14{alpha_product_low[41]}}, alpha_product_low};
+  assign unused_alpha_product = alpha_product[21:0];
+
+  logic               term_valid;
+  logic [1:0]         term_context;
+  logic [2:0]         term_column;
+  logic signed [19:0] term_pivot_real;
+  logic signed [19:0] term_pivot_imag;
+  logic [23:0]        term_diagonal;
+  logic signed [27:0] term_alpha;
+  logic signed [33:0] term;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_context <= product_context;
+    term_column <= product_column;
+    term_pivot_real <= product_pivot_real;
+    term_pivot_imag <= product_pivot_imag;
+    term_diagonal <= product_diagonal;
+    term_alpha <= product_alpha;
+    term <= alpha_product[55:22];
+  end
+
+  // New diagonal and rejection (T+5)
+  logic signed [34:0] new_sum;
+  logic               new_reject;
+  logic [23:0]        new_diagonal;
+
+  assign new_sum = signed'({11'd0, term_diagonal}) + signed'({term[33], term});
+  assign new_reject = new_sum[34] | (new_sum == 35'sd0);
+  assign new_diagonal = (|new_sum[33:24]) ? 24'hFFFFFF : new_sum[23:0];
+
+  logic               check_valid_register;
+  logic               check_clear;
+  logic               check_reject_register;
+  logic [1:0]         check_context_register;
+  logic [2:0]         check_column_register;
+  logic signed [19:0] check_pivot_real;
+  logic signed [19:0] check_pivot_imag;
+  logic [23:0]        check_old_diagonal;
+  logic [23:0]        check_new_diagonal;
+  logic signed [27:0] check_alpha;
+
+  // The clear enters here while the lane is idle and takes the pivot path from normalisation on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid_register <= 1'b0;
+      check_clear <= 1'b0;
+    end else begin
+      check_valid_register <= term_valid & ~clear_request;
+      check_clear <= clear_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_reject_register <= new_reject;
+    check_context_register <= term_context;
+    check_column_register <= term_column;
+    check_pivot_real <= term_pivot_real;
+    check_pivot_imag <= term_pivot_imag;
+    check_old_diagonal <= term_diagonal;
+    check_new_diagonal <= clear_request ? clear_diagonal : new_diagonal;
+    check_alpha <= term_alpha;
+  end
+
+  assign check_valid = check_valid_register;
+  assign check_context = check_context_register;
+  assign check_column = check_column_register;
+  assign check_reject = check_reject_register;
+  assign check_diagonal = check_new_diagonal;
+
+  // Normalise (T+6)
+  logic [4:0]  leading_zeros;
+  logic [23:0] normal_mantissa_next;
+  logic        small_next;
+
+  always_comb begin
+    leading_zeros = 5'd24;
+    for (int position = 0; position < 24; position++) begin
+      if (check_new_diagonal[position]) begin
+        leading_zeros = 5'(23 - position);
+      end
+    end
+  end
+
+  assign normal_mantissa_next = check_new_diagonal << leading_zeros;
+  assign small_next = ~|check_new_diagonal[23:16];
+
+  logic               normal_valid;
+  logic               normal_clear;
+  logic [1:0]         normal_context;
+  logic [2:0]         normal_column;
+  logic signed [19:0] normal_pivot_real;
+  logic signed [19:0] normal_pivot_imag;
+  logic [23:0]        normal_diagonal;
+  logic signed [27:0] normal_alpha;
+  logic [23:0]        normal_mantissa;
+  logic [4:0]         normal_shift;
+  logic               normal_small;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      normal_valid <= 1'b0;
+      normal_clear <= 1'b0;
+    end else begin
+      normal_valid <= (check_valid_register & ~check_reject_register) | check_clear;
+      normal_clear <= check_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    normal_context <= check_context_register;
+    normal_column <= check_column_register;
+    normal_pivot_real <= check_pivot_real;
+    normal_pivot_imag <= check_pivot_imag;
+    normal_diagonal <= check_old_diagonal;
+    normal_alpha <= check_alpha;
+    normal_mantissa <= normal_mantissa_next;
+    normal_shift <= leading_zeros;
+    normal_small <= small_next;
+  end
+
+  // Reciprocal (T+7 to T+13)
+  localparam int PIVOT_TAG_WIDTH = 1 + 2 + 3 + 5 + 1 + 28 + 20 + 20 + 24;
+
+  logic [PIVOT_TAG_WIDTH-1:0] reciprocal_start_tag;
+  logic [PIVOT_TAG_WIDTH-1:0] reciprocal_done_tag;
+  logic                       reciprocal_valid;
+  logic [24:0]                reciprocal_quotient;
+
+  assign reciprocal_start_tag = {normal_clear, normal_context, normal_column, normal_shift, normal_small,
+                                 normal_alpha, normal_pivot_real, normal_pivot_imag, normal_diagonal};
+
+  reciprocal #(
+    .TAG_WIDTH (PIVOT_TAG_WIDTH)
+  ) u_reciprocal (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start_valid (normal_valid),
+    .mantissa    (normal_mantissa),
+    .start_tag   (reciprocal_start_tag),
+    .done_valid  (reciprocal_valid),
+    .quotient    (reciprocal_quotient),
+    .done_tag    (reciprocal_done_tag)
+  );
+
+  logic               quotient_clear;
+  logic [1:0]         quotient_context;
+  logic [2:0]         quotient_column;
+  logic [4:0]         quotient_shift;
+  logic               quotient_small;
+  logic signed [27:0] quotient_alpha;
+  logic signed [19:0] quotient_pivot_real;
+  logic signed [19:0] quotient_pivot_imag;
+  logic [23:0]        quotient_diagonal;
+
+  assign {quotient_clear, quotient_context, quotient_column, quotient_shift, quotient_small,
+          quotient_alpha, quotient_pivot_real, quotient_pivot_imag, quotient_diagonal} = reciprocal_done_tag;
+
+  // Gain (T+14 on)
+  logic [5:0] gain_start_tag;
+  logic [5:0] gain_done_tag;
+  logic       gain_done;
+  logic [15:0] gain_value;
+  logic       gain_clear;
+
+  assign gain_start_tag = {quotient_clear, quotient_context, quotient_column};
+
+  inverse_sqrt #(
+    .TAG_WIDTH (6)
+  ) u_inverse_sqrt (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start_valid    (reciprocal_valid),
+    .quotient       (reciprocal_quotient),
+    .shift          (quotient_shift),
+    .small_diagonal (quotient_small),
+    .start_tag      (gain_start_tag),
+    .done_valid     (gain_done),
+    .gain           (gain_value),
+    .done_tag       (gain_done_tag)
+  );
+
+  assign {gain_clear, gain_context, gain_column} = gain_done_tag;
+  assign gain_valid = gain_done & ~gain_clear;
+  assign gain = gain_value;
+  assign clear_done = gain_done & gain_clear;
+  assign clear_gain = gain_value;
+
+  // Scaled alpha, first half (T+14)
+  logic signed [13:0] quotient_low;
+  logic signed [12:0] quotient_high;
+  logic signed [41:0] scale_product_low_next;
+  logic signed [40:0] scale_product_high_next;
+
+  assign quotient_low = signed'({1'b0, reciprocal_quotient[12:0]});
+  assign quotient_high = signed'({1'b0, reciprocal_quotient[24:13]});
+  assign scale_product_low_next = quotient_alpha * quotient_low;
+  assign scale_product_high_next = quotient_alpha * quotient_high;
+
+  logic               scale_valid;
+  logic [1:0]         scale_context;
+  logic [2:0]         scale_column;
+  logic [4:0]         scale_shift;
+  logic signed [19:0] scale_pivot_real;
+  logic signed [19:0] scale_pivot_imag;
+  logic [23:0]        scale_diagonal;
+  logic signed [41:0] scale_product_low;
+  logic signed [40:0] scale_product_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_valid <= 1'b0;
+    end else begin
+      scale_valid <= reciprocal_valid & ~quotient_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_context <= quotient_context;
+    scale_column <= quotient_column;
+    scale_shift <= quotient_shift;
+    scale_pivot_real <= quotient_pivot_real;
+    scale_pivot_imag <= quotient_pivot_imag;
+    scale_diagonal <= quotient_diagonal;
+    scale_product_low <= scale_product_low_next;
+    scale_product_high <= scale_product_high_next;
+  end
+
+  // Scaled alpha, second half (T+15)
+  logic signed [53:0] scale_product;
+  logic [5:0]         scale_distance;
+  logic signed [53:0] scale_shifted;
+  logic signed [27:0] weight_next;
+  logic               scale_overflow_high;
+  logic               scale_overflow_low;
+
+  assign scale_product = {scale_product_high, 13'd0} + {{12{scale_product_low[41]}}, scale_product_low};
+  assign scale_distance = 6'd29 - {1'b0, scale_shift};
+  assign scale_shifted = scale_product >>> scale_distance;
+  assign scale_overflow_high = ~scale_shifted[53] & (|scale_shifted[52:27]);
+  assign scale_overflow_low = scale_shifted[53] & ~(&scale_shifted[52:27]);
+
+  always_comb begin
+    if (scale_overflow_high) begin
+      weight_next = 28'sh7FFFFFF;
+    end else if (scale_overflow_low) begin
+      weight_next = 28'sh8000000;
+    end else begin
+      weight_next = scale_shifted[27:0];
+    end
+  end
+
+  logic               weight_valid;
+  logic [1:0]         weight_context;
+  logic [2:0]         weight_column;
+  logic signed [19:0] weight_pivot_real;
+  logic signed [19:0] weight_pivot_imag;
+  logic [23:0]        weight_diagonal;
+  logic signed [27:0] weight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_valid <= 1'b0;
+    end else begin
+      weight_valid <= scale_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight_context <= scale_context;
+    weight_column <= scale_column;
+    weight_pivot_real <= scale_pivot_real;
+    weight_pivot_imag <= scale_pivot_imag;
+    weight_diagonal <= scale_diagonal;
+    weight <= weight_next;
+  end
+
+  // Beta and next alpha, first half (T+16)
+  logic signed [9:0]  real_high;
+  logic signed [10:0] real_low;
+  logic signed [9:0]  imag_high;
+  logic signed [10:0] imag_low;
+  logic signed [12:0] diagonal_high;
+  logic signed [12:0] diagonal_low;
+
+  assign real_high = weight_pivot_real[19:10];
+  assign real_low = signed'({1'b0, weight_pivot_real[9:0]});
+  assign imag_high = weight_pivot_imag[19:10];
+  assign imag_low = signed'({1'b0, weight_pivot_imag[9:0]});
+  assign diagonal_high = signed'({1'b0, weight_diagonal[23:12]});
+  assign diagonal_low = signed'({1'b0, weight_diagonal[11:0]});
+
+  logic signed [37:0] real_product_high_next;
+  logic signed [38:0] real_product_low_next;
+  logic signed [37:0] imag_product_high_next;
+  logic signed [38:0] imag_product_low_next;
+  logic signed [40:0] diagonal_product_high_next;
+  logic signed [40:0] diagonal_product_low_next;
+
+  assign real_product_high_next = weight * real_high;
+  assign real_product_low_next = weight * real_low;
+  assign imag_product_high_next = weight * imag_high;
+  assign imag_product_low_next = weight * imag_low;
+  assign diagonal_product_high_next = weight * diagonal_high;
+  assign diagonal_product_low_next = weight * diagonal_low;
+
+  logic               beta_valid;
+  logic [1:0]         beta_context;
+  logic [2:0]         beta_column;
+  logic signed [37:0] real_product_high;
+  logic signed [38:0] real_product_low;
+  logic signed [37:0] imag_product_high;
+  logic signed [38:0] imag_product_low;
+  logic signed [40:0] diagonal_product_high;
+  logic signed [40:0] diagonal_product_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beta_valid <= 1'b0;
+    end else begin
+      beta_valid <= weight_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beta_context <= weight_context;
+    beta_column <= weight_column;
+    real_product_high <= real_product_high_next;
+    real_product_low <= real_product_low_next;
+    imag_product_high <= imag_product_high_next;
+    imag_product_low <= imag_product_low_next;
+    diagonal_product_high <= diagonal_product_high_next;
+    diagonal_product_low <= diagonal_product_low_next;
+  end
+
+  // Beta and next alpha, second half (T+17)
+  logic signed [47:0] real_product;
+  logic signed [47:0] imag_product;
+  logic signed [47:0] imag_negated;
+  logic signed [52:0] diagonal_product;
+  logic [19:0]        unused_real_product;
+  logic [19:0]        unused_imag_product;
+  logic [17:0]        unused_diagonal_product;
+
+  assign real_product = {real_product_high, 10'd0} + {{9{real_product_low[38]}}, real_product_low};
+  assign imag_product = {imag_product_high, 10'd0} + {{9{imag_product_low[38]}}, imag_product_low};
+  assign imag_negated = -imag_product;
+  assign diagonal_product = {diagonal_product_high, 12'd0} + {{12{diagonal_product_low[40]}}, diagonal_product_low};
+  assign unused_real_product = real_product[19:0];
+  assign unused_imag_product = imag_negated[19:0];
+  assign unused_diagonal_product = diagonal_product[17:0];
+
+  logic               update_valid_register;
+  logic [1:0]         update_context_register;
+  logic [2:0]         update_column_register;
+  logic signed [19:0] beta_real_register;
+  logic signed [19:0] beta_imag_register;
+  logic signed [27:0] next_alpha_register;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid_register <= 1'b0;
+    end else begin
+      update_valid_register <= beta_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_context_register <= beta_context;
+    update_column_register <= beta_column;
+    beta_real_register <= saturate_20(real_product[47:20]);
+    beta_imag_register <= saturate_20(imag_negated[47:20]);
+    next_alpha_register <= saturate_28(diagonal_product[52:18]);
+  end
+
+  assign update_valid = update_valid_register;
+  assign update_context = update_context_register;
+  assign update_column = update_column_register;
+  assign beta_i = beta_real_register;
+  assign beta_q = beta_imag_register;
+  assign next_alpha = next_alpha_register;
+
+  // A clear must never meet a pivot at the rejection stage
+  clear_while_idle : assert property (@(posedge clk) !(clear_request && term_valid));
+
+endmodule

@@ -1,0 +1,105 @@
+// Pipelined reciprocal
+
+module reciprocal #(
+  parameter int TAG_WIDTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 start_valid,
+  input  logic [23:0]          mantissa,
+  input  logic [TAG_WIDTH-1:0] start_tag,
+  output logic                 done_valid,
+  output logic [24:0]          quotient,
+  output logic [TAG_WIDTH-1:0] done_tag
+);
+
+  localparam int RECIPROCAL_LATENCY = 7;
+  localparam int QUOTIENT_BITS = 25;
+
+  // Four quotient bits in each of the first four stages, three in the last three.
+  function automatic int first_step(input int stage);
+    first_step = (stage < 4) ? 4 * stage : 16 + 3 * (stage - 4);
+  endfunction
+
+  function automatic int step_count(input int stage);
+    step_count = (stage < 4) ? 4 : 3;
+  endfunction
+
+  // stage inputs, index 0 is the unit input
+  logic                 valid     [0:RECIPROCAL_LATENCY];
+  logic [23:0]          divisor   [0:RECIPROCAL_LATENCY-1];
+  logic [23:0]          remainder [0:RECIPROCAL_LATENCY-1];
+  logic [24:0]          partial   [0:RECIPROCAL_LATENCY];
+  logic [TAG_WIDTH-1:0] tag       [0:RECIPROCAL_LATENCY];
+
+  assign valid[0] = start_valid;
+  assign divisor[0] = mantissa;
+  // The first stage starts from a constant
+  assign remainder[0] = 24'd0;
+  assign partial[0] = 25'd0;
+  assign tag[0] = start_tag;
+
+  for (genvar stage = 0; stage < RECIPROCAL_LATENCY; stage++) begin : stage_g
+    localparam int STEPS = step_count(stage);
+    localparam int FIRST = first_step(stage);
+
+    logic [23:0] step_remainder [0:STEPS];
+    logic [24:0] step_partial   [0:STEPS];
+
+    assign step_remainder[0] = remainder[stage];
+    assign step_partial[0] = partial[stage];
+
+    for (genvar step = 0; step < STEPS; step++) begin : step_g
+      localparam int BIT = QUOTIENT_BITS - 1 - FIRST - step;
+
+      logic [24:0] shifted;
+      logic [23:0] difference;
+      logic        borrow;
+      logic        unused_difference;
+      logic        quotient_bit;
+      logic [24:0] bit_mask;
+
+      // The first bit compares 2^23 with the divisor, which is 2^47 scaled down by 2^24.
+      if (FIRST + step == 0) begin : top_g
+        assign shifted = 25'h0800000;
+      end else begin : shift_g
+        assign shifted = {step_remainder[step], 1'b0};
+      end
+
+      // Subtract and select
+      // The remainder stays below the divisor, so bit 24 of the difference is never needed.
+      assign {borrow, unused_difference, difference} = {1'b0, shifted} - {2'b00, divisor[stage]};
+      assign quotient_bit = ~borrow;
+      assign step_remainder[step + 1] = quotient_bit ? difference : shifted[23:0];
+      assign bit_mask = {24'd0, quotient_bit} << BIT;
+      assign step_partial[step + 1] = step_partial[step] | bit_mask;
+    end
+
+    // Stage register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid[stage + 1] <= 1'b0;
+      end else begin
+        valid[stage + 1] <= valid[stage];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      partial[stage + 1] <= step_partial[STEPS];
+      tag[stage + 1] <= tag[stage];
+    end
+
+    // Divisor and remainder are not needed after the last stage
+    if (stage < RECIPROCAL_LATENCY - 1) begin : carry_g
+      always_ff @(posedge clk) begin
+        divisor[stage + 1] <= divisor[stage];
+        remainder[stage + 1] <= step_remainder[STEPS];
+      end
+    end
+  end
+
+  assign done_valid = valid[RECIPROCAL_LATENCY];
+  assign quotient = partial[RECIPROCAL_LATENCY];
+  assign done_tag = tag[RECIPROCAL_LATENCY];
+
+endmodule

@@ -1,0 +1,2 @@
+rtl/reciprocal.sv
+tests/unit/tb_reciprocal.sv

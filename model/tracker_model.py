@@ -6,6 +6,7 @@ import cmath
 import math
 import random
 import sys
+import textwrap
 from collections import defaultdict
 from dataclasses import dataclass
 from pathlib import Path
@@ -1009,7 +1010,9 @@ def error_record(seed, results):
         "",
         f"In the realistic case no value is clipped. The fullest format is {worst[1]} at "
         f"{worst[0]:.0%} of its full scale, and the others keep more than a bit of "
-        "headroom. One correction on its own is accurate: L is within "
+        "headroom. The gain is at its full scale only because the clear sets d to 1/16, "
+        "whose gain of 4 is the top of the gain format, so a diagonal below 1/16 gives "
+        "the clipped gain. One correction on its own is accurate: L is within "
         f"{realistic.largest('step_L_lsb'):.1f} LSB, d within "
         f"{realistic.largest('step_d_lsb'):.1f} LSB and the gains within "
         f"{realistic.largest('step_gain_lsb'):.1f} LSB of the exact result from the "
@@ -1043,7 +1046,13 @@ def error_record(seed, results):
         "of relative d for each correction of the run.",
         "",
     ]
-    return "\n".join(out)
+    wrapped = []
+    for line in out:
+        if len(line) > 79 and not line.startswith(("..", "=")):
+            wrapped += textwrap.wrap(line, 79, break_on_hyphens=False)
+        else:
+            wrapped.append(line)
+    return "\n".join(wrapped) + "\n"
 
 
 def rst_table(header_cells, rows):

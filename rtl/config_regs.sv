@@ -1,0 +1,147 @@
+// Configuration and status registers
+
+module config_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        reg_valid,
+  output logic        reg_ready,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+
+  input  logic [3:0]  sts_ready,
+  input  logic [3:0]  sts_commit,
+  input  logic [3:0]  sts_reject,
+  input  logic        malformed,
+
+  output logic        lanes_ready,
+  output logic        events_enabled,
+  output logic [23:0] initial_diagonal,
+
+  output logic        rsp_valid,
+  input  logic        rsp_ready,
+  output logic [7:0]  rsp_addr,
+  output logic [31:0] rsp_data
+);
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_INITIAL_DIAGONAL = 8'h02;
+  localparam logic [7:0] ADDR_STATUS = 8'h03;
+  localparam logic [7:0] ADDR_COMMIT_COUNT = 8'h04;
+  localparam logic [7:0] ADDR_REJECT_COUNT = 8'h05;
+  localparam logic [7:0] ADDR_MALFORMED_COUNT = 8'h06;
+
+  localparam logic [31:0] ID_VALUE = 32'h4A4E_0001;
+
+  logic [3:0]  status;
+  logic [3:0]  commit_pulse;
+  logic [3:0]  reject_pulse;
+  logic        malformed_pulse;
+  logic [31:0] commit_count;
+  logic [31:0] reject_count;
+  logic [31:0] malformed_count;
+  logic        write;
+  logic        read;
+  logic        queue_ready;
+  logic [31:0] read_value;
+
+  function automatic logic [31:0] count_ones(input logic [3:0] bits);
+    count_ones = {31'd0, bits[0]} + {31'd0, bits[1]} + {31'd0, bits[2]} + {31'd0, bits[3]};
+  endfunction
+
+  assign write = reg_valid && reg_write;
+  assign read = reg_valid && !reg_write && queue_ready;
+  assign reg_ready = reg_write || queue_ready;
+  assign lanes_ready = &status;
+
+  // Register the lane status and event pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= 4'd0;
+      commit_pulse <= 4'd0;
+      reject_pulse <= 4'd0;
+      malformed_pulse <= 1'b0;
+    end else begin
+      status <= sts_ready;
+      commit_pulse <= sts_commit;
+      reject_pulse <= sts_reject;
+      malformed_pulse <= malformed;
+    end
+  end
+
+  // Write the control registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_enabled <= 1'b1;
+      initial_diagonal <= 24'h10_0000;
+    end else if (write) begin
+      if (reg_addr == ADDR_CONTROL) begin
+        events_enabled <= reg_wdata[0];
+      end
+      if (reg_addr == ADDR_INITIAL_DIAGONAL) begin
+        initial_diagonal <= reg_wdata[23:0];
+      end
+    end
+  end
+
+  // Count events, and clear a counter on any write to it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_count <= 32'd0;
+      reject_count <= 32'd0;
+      malformed_count <= 32'd0;
+    end else begin
+      if (write && reg_addr == ADDR_COMMIT_COUNT) begin
+        commit_count <= 32'd0;
+      end else begin
+        commit_count <= commit_count + count_ones(commit_pulse);
+      end
+      if (write && reg_addr == ADDR_REJECT_COUNT) begin
+        reject_count <= 32'd0;
+      end else begin
+        reject_count <= reject_count + count_ones(reject_pulse);
+      end
+      if (write && reg_addr == ADDR_MALFORMED_COUNT) begin
+        malformed_count <= 32'd0;
+      end else begin
+        malformed_count <= malformed_count + {31'd0, malformed_pulse};
+      end
+    end
+  end
+
+  // Select the read data
+  always_comb begin
+    case (reg_addr)
+      ADDR_ID: read_value = ID_VALUE;
+      ADDR_CONTROL: read_value = {31'd0, events_enabled};
+      ADDR_INITIAL_DIAGONAL: read_value = {8'd0, initial_diagonal};
+      ADDR_STATUS: read_value = {28'd0, status};
+      ADDR_COMMIT_COUNT: read_value = commit_count;
+      ADDR_REJECT_COUNT: read_value = reject_count;
+      ADDR_MALFORMED_COUNT: read_value = malformed_count;
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  // Queue read responses toward the egress
+  skid_buffer #(
+    .WIDTH(40)
+  ) u_response_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(read),
+    .in_ready(queue_ready),
+    .in_data({reg_addr, read_value}),
+    .out_valid(rsp_valid),
+    .out_ready(rsp_ready),
+    .out_data({rsp_addr, rsp_data})
+  );
+
+  // Check the request handshake
+  assert property (@(posedge clk) disable iff (!rst_n) reg_valid |-> lanes_ready)
+    else $error("config_regs: register request before the lanes were ready");
+
+endmodule

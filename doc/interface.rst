@@ -133,6 +133,8 @@ Address   Name                 Kind  Reset      Function
 ========  ===================  ====  =========  ===================================
 
 RC counters are 32 bits, wrap at 2^32 and are cleared by a write of any value.
+A read returns the value when the read packet is accepted, so corrections that
+are still inside the lanes are not counted yet.
 A write to a read-only or unmapped address is ignored, and a read of an
 unmapped address returns 0. Unused bits read as 0. A read packet is answered by
 one egress word at address 0x800 + register address with the value in bits

@@ -63,7 +63,11 @@ Fixed-point formats
 
 Every quantity is a two's complement or unsigned integer n that stands for
 n / 2^F. Products are formed exactly. "Floor" below is an arithmetic right
-shift, and "sat" clips to the range of the destination format.
+shift, and "sat" clips to the range of the destination format. The entry
+arithmetic rounds to nearest (half an LSB is added before the shift), because
+with floor an update and the downdate that removes it both lose half an LSB,
+and the factor drifts by thousands of LSBs over a few hundred corrections
+(runs/model_error.rst).
 
 ==================  ========  =========  ====================  ==================
 Quantity            Bits      F          Range                 Where it lives
@@ -94,11 +98,12 @@ scaled alpha          w = sat28(floor(alpha * q * 2^z / 2^29))
 beta                  beta_I = sat20(floor(w * pr / 2^20)),
                       beta_Q = sat20(floor(-(w * pi) / 2^20))
 next alpha            alpha = sat28(floor(w * d / 2^18)), with the old d
-gain                  g = 65535 if d' < 2^16, else isqrt(q * 2^(z + 1))
+gain                  g = 65535 if d' <= 2^16, else isqrt(q * 2^(z + 1))
 ====================  ==========================================================
 
-isqrt(v) is the largest integer whose square is at most v. For d' >= 2^16,
-q * 2^(z+1) is below 2^32, so g fits in 16 bits.
+isqrt(v) is the largest integer whose square is at most v. For d' > 2^16,
+q * 2^(z+1) is below 2^32, so g fits in 16 bits. At d' = 2^16 it would be
+65536, which is why that value takes the saturated gain.
 
 Entry arithmetic, for row i of column j with L = (Lr, Li), x_i = (xr, xi) and
 beta = (br, bi):
@@ -107,11 +112,11 @@ beta = (br, bi):
 Step                  Integer operation
 ====================  ==========================================================
 first product         u_I = pr Lr - pi Li, u_Q = pr Li + pi Lr
-new x_i               x_I = sat20(xr - floor(u_I / 2^14)),
-                      x_Q = sat20(xi - floor(u_Q / 2^14))
+new x_i               x_I = sat20(xr - floor((u_I + 2^13) / 2^14)),
+                      x_Q = sat20(xi - floor((u_Q + 2^13) / 2^14))
 second product        v_I = br x_I - bi x_Q, v_Q = br x_Q + bi x_I
-new L_ij              L_I = sat16(Lr + floor(v_I / 2^18)),
-                      L_Q = sat16(Li + floor(v_Q / 2^18))
+new L_ij              L_I = sat16(Lr + floor((v_I + 2^17) / 2^18)),
+                      L_Q = sat16(Li + floor((v_Q + 2^17) / 2^18))
 ====================  ==========================================================
 
 The reference model (model/tracker_model.py) implements exactly these
@@ -211,7 +216,12 @@ The table meets these rules, which follow from the pipeline below:
 * Entry (i, j) comes at most 9 cycles after pivot j + 2, because pivot j + 2
   overwrites the beta register of column j.
 
-A stall only delays later slots, so every rule still holds after one.
+The pipelines keep running while issue is stalled, so a stall inside a round
+can separate an entry from the pivot that later overwrites its beta register.
+Issue therefore stalls only at the end of a round, after the slot with
+r = 35, where no such pair straddles the stall. A rejection found inside a
+round lets the round finish (the rejected context's slots issue nothing) and
+then stalls.
 
 A group therefore takes 36 slots, a lane finishes one every 36 cycles, and
 the tracker one every 9. A sweep of the 256 groups takes 2,304 cycles.
@@ -282,11 +292,12 @@ of the context is loaded at the end of the same cycle. At commit the
 lane writes the eight new diagonals to the diagonal memory (four words) and
 hands k and the eight gains to the result unit, which reads the 28 new entries
 back and sends the group's eight result beats. If the result unit is still
-busy with an earlier group, issue is stalled until it is free.
+busy with an earlier group, issue is stalled until it is free (local time 143
+is the last slot of a round, so this stall is at a round's end).
 
 When the pivot of column j finds s <= 0, the context is marked rejected and its
-remaining slots issue nothing. The lane then stalls issue, lets the pipelines
-drain (13 cycles), and copies back from the undo log exactly the entries whose
+remaining slots issue nothing. At the end of the round the lane stalls issue,
+lets the pipelines drain (13 cycles), and copies back from the undo log exactly the entries whose
 bits are set in the context's written mask. A bit is set when the entry's write
 reaches the bank, so the mask covers entries of earlier columns that were still
 in flight when the later pivot failed, and none that never issued. Columns are

@@ -1,0 +1,10 @@
+`verilator_config
+
+// kit models are read as they lie
+lint_off -file "*/sg13g2_sram/verilog/*"
+
+// reset also gates the assertions
+lint_off -rule SYNCASYNCNET
+
+// the testbench mixes int arithmetic with port widths
+lint_off -rule WIDTH -file "*tests/lane/lane_smoke_tb.sv"

@@ -1,0 +1,226 @@
+// Lane entry unit
+
+module entry_unit #(
+  parameter int MULTIPLIERS = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               issue_valid,
+  input  logic [1:0]         issue_context,
+  input  logic [2:0]         issue_row,
+  input  logic [2:0]         issue_column,
+  input  logic [4:0]         issue_entry,
+  input  logic signed [19:0] pivot_i,
+  input  logic signed [19:0] pivot_q,
+  input  logic signed [19:0] x_i,
+  input  logic signed [19:0] x_q,
+
+  input  logic signed [15:0] old_i,
+  input  logic signed [15:0] old_q,
+
+  output logic               xnew_valid,
+  output logic [1:0]         xnew_context,
+  output logic [2:0]         xnew_row,
+  output logic signed [19:0] xnew_i,
+  output logic signed [19:0] xnew_q,
+
+  output logic [1:0]         beta_context,
+  output logic [2:0]         beta_column,
+  input  logic signed [19:0] beta_i,
+  input  logic signed [19:0] beta_q,
+
+  output logic               write_valid,
+  output logic [1:0]         write_context,
+  output logic [4:0]         write_entry,
+  output logic signed [15:0] new_i,
+  output logic signed [15:0] new_q,
+  output logic [31:0]        old_word
+);
+
+  // One complex multiplier for each product. One or three multipliers would need another slot table.
+  if (MULTIPLIERS != 2) begin : unsupported_g
+    $error("entry_unit supports MULTIPLIERS = 2 only");
+  end
+
+  localparam int LAST = 11;
+
+  // Slot tag, index n is visible in cycle T+n
+  logic       slot_valid  [1:LAST];
+  logic [1:0] slot_context [1:LAST];
+  logic [2:0] slot_row    [1:LAST];
+  logic [2:0] slot_column [1:LAST];
+  logic [4:0] slot_entry  [1:LAST];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= LAST; stage++) begin
+        slot_valid[stage] <= 1'b0;
+      end
+    end else begin
+      slot_valid[1] <= issue_valid;
+      for (int stage = 2; stage <= LAST; stage++) begin
+        slot_valid[stage] <= slot_valid[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_context[1] <= issue_context;
+    slot_row[1] <= issue_row;
+    slot_column[1] <= issue_column;
+    slot_entry[1] <= issue_entry;
+    for (int stage = 2; stage <= LAST; stage++) begin
+      slot_context[stage] <= slot_context[stage - 1];
+      slot_row[stage] <= slot_row[stage - 1];
+      slot_column[stage] <= slot_column[stage - 1];
+      slot_entry[stage] <= slot_entry[stage - 1];
+    end
+  end
+
+  // Pivot and x until the first product
+  logic signed [19:0] pivot_real [1:3];
+  logic signed [19:0] pivot_imag [1:3];
+  logic signed [19:0] x_real     [1:5];
+  logic signed [19:0] x_imag     [1:5];
+
+  always_ff @(posedge clk) begin
+    pivot_real[1] <= pivot_i;
+    pivot_imag[1] <= pivot_q;
+    x_real[1] <= x_i;
+    x_imag[1] <= x_q;
+    for (int stage = 2; stage <= 3; stage++) begin
+      pivot_real[stage] <= pivot_real[stage - 1];
+      pivot_imag[stage] <= pivot_imag[stage - 1];
+    end
+    for (int stage = 2; stage <= 5; stage++) begin
+      x_real[stage] <= x_real[stage - 1];
+      x_imag[stage] <= x_imag[stage - 1];
+    end
+  end
+
+  // Old entry until the write
+  logic signed [15:0] old_real [4:LAST];
+  logic signed [15:0] old_imag [4:LAST];
+
+  always_ff @(posedge clk) begin
+    old_real[4] <= old_i;
+    old_imag[4] <= old_q;
+    for (int stage = 5; stage <= LAST; stage++) begin
+      old_real[stage] <= old_real[stage - 1];
+      old_imag[stage] <= old_imag[stage - 1];
+    end
+  end
+
+  // First product p L (T+3 and T+4)
+  logic signed [36:0] first_real;
+  logic signed [36:0] first_imag;
+
+  complex_multiplier #(
+    .A_WIDTH (20),
+    .B_WIDTH (16)
+  ) u_first_product (
+    .clk       (clk),
+    .a_i       (pivot_real[3]),
+    .a_q       (pivot_imag[3]),
+    .b_i       (old_i),
+    .b_q       (old_q),
+    .product_i (first_real),
+    .product_q (first_imag)
+  );
+
+  // New x (T+5)
+  logic signed [23:0] x_difference_real;
+  logic signed [23:0] x_difference_imag;
+  logic signed [19:0] x_new_real;
+  logic signed [19:0] x_new_imag;
+  logic [13:0]        unused_first_real;
+  logic [13:0]        unused_first_imag;
+
+  assign unused_first_real = first_real[13:0];
+  assign unused_first_imag = first_imag[13:0];
+  assign x_difference_real = {{4{x_real[5][19]}}, x_real[5]} - {first_real[36], first_real[36:14]};
+  assign x_difference_imag = {{4{x_imag[5][19]}}, x_imag[5]} - {first_imag[36], first_imag[36:14]};
+  assign x_new_real = saturate_20(x_difference_real);
+  assign x_new_imag = saturate_20(x_difference_imag);
+
+  assign xnew_valid = slot_valid[5];
+  assign xnew_context = slot_context[5];
+  assign xnew_row = slot_row[5];
+  assign xnew_i = x_new_real;
+  assign xnew_q = x_new_imag;
+
+  // New x until the second product
+  logic signed [19:0] x_held_real [6:9];
+  logic signed [19:0] x_held_imag [6:9];
+
+  always_ff @(posedge clk) begin
+    x_held_real[6] <= x_new_real;
+    x_held_imag[6] <= x_new_imag;
+    for (int stage = 7; stage <= 9; stage++) begin
+      x_held_real[stage] <= x_held_real[stage - 1];
+      x_held_imag[stage] <= x_held_imag[stage - 1];
+    end
+  end
+
+  // Second product beta x (T+9 and T+10)
+  assign beta_context = slot_context[9];
+  assign beta_column = slot_column[9];
+
+  logic signed [40:0] second_real;
+  logic signed [40:0] second_imag;
+
+  complex_multiplier #(
+    .A_WIDTH (20),
+    .B_WIDTH (20)
+  ) u_second_product (
+    .clk       (clk),
+    .a_i       (beta_i),
+    .a_q       (beta_q),
+    .b_i       (x_held_real[9]),
+    .b_q       (x_held_imag[9]),
+    .product_i (second_real),
+    .product_q (second_imag)
+  );
+
+  // New entry (T+11)
+  logic signed [23:0] entry_sum_real;
+  logic signed [23:0] entry_sum_imag;
+  logic [17:0]        unused_second_real;
+  logic [17:0]        unused_second_imag;
+
+  assign unused_second_real = second_real[17:0];
+  assign unused_second_imag = second_imag[17:0];
+  assign entry_sum_real = {{8{old_real[LAST][15]}}, old_real[LAST]} + {second_real[40], second_real[40:18]};
+  assign entry_sum_imag = {{8{old_imag[LAST][15]}}, old_imag[LAST]} + {second_imag[40], second_imag[40:18]};
+
+  assign write_valid = slot_valid[LAST];
+  assign write_context = slot_context[LAST];
+  assign write_entry = slot_entry[LAST];
+  assign new_i = saturate_16(entry_sum_real);
+  assign new_q = saturate_16(entry_sum_imag);
+  assign old_word = {old_imag[LAST], old_real[LAST]};
+
+  // Saturate to 20 bits
+  function automatic logic signed [19:0] saturate_20(input logic signed [23:0] value);
+    if (value > 24'sd524287) begin
+      saturate_20 = 20'sh7FFFF;
+    end else if (value < -24'sd524288) begin
+      saturate_20 = 20'sh80000;
+    end else begin
+      saturate_20 = value[19:0];
+    end
+  endfunction
+
+  // Saturate to 16 bits
+  function automatic logic signed [15:0] saturate_16(input logic signed [23:0] value);
+    if (value > 24'sd32767) begin
+      saturate_16 = 16'sh7FFF;
+    end else if (value < -24'sd32768) begin
+      saturate_16 = 16'sh8000;
+    end else begin
+      saturate_16 = value[15:0];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,2 @@
+rtl/inverse_sqrt.sv
+tests/unit/tb_inverse_sqrt.sv

@@ -1,0 +1,67 @@
+# Tracker layout settings
+
+set design tracker
+set build $::env(TRACKER_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+# Kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set corner_names {slow typ fast}
+set cell_libs(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(typ)  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_libs(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sdfbbp_1}
+
+# Lane abstract
+set lane_views $::env(TRACKER_LANE_VIEWS)
+set lane_lef $lane_views/lane.lef
+foreach corner $corner_names { set lane_libs($corner) $lane_views/lane_$corner.lib }
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+
+# Floorplan
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set core_margin_x 9.6
+set core_margin_y 7.56
+set strip_width 250.0
+set strip_gap 20.0
+set lane_channel 20.0
+set lane_orientation R0
+set slice_width 110.0
+set slice_patterns {u_distributor?u_slice%d?* u_egress?u_slice%d?*}
+set west_pin_span 360.0
+set west_pin_layers {Metal3}
+set tone_pin_length 1.0
+set signal_layers Metal1-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Power grid
+set rail_width 0.44
+set strip_stripe_layer TopMetal1
+set strip_stripe_width 2.2
+set strip_stripe_pitch 75.6
+set strip_stripe_offset 13.6
+set die_stripe_layer TopMetal2
+set die_stripe_width 2.2
+set die_stripe_pitch 75.6
+set die_stripe_offset 13.6
+set lane_supply_layer TopMetal1
+
+# Scan
+set scan_chains 8
+set lane_scan_chains 4
+set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set synchronizer_pattern {*reset_sync*}
+set scan_row 20.0
+
+# Global placement
+set place_density 0.45
+set place_seed 1
+
+# Detailed placement
+set max_displacement 60

@@ -38,7 +38,6 @@ module config_regs (
   logic [3:0]  status;
   logic [3:0]  commit_pulse;
   logic [3:0]  reject_pulse;
-  logic        malformed_pulse;
   logic [31:0] commit_count;
   logic [31:0] reject_count;
   logic [31:0] malformed_count;
@@ -56,18 +55,16 @@ module config_regs (
   assign reg_ready = reg_write || queue_ready;
   assign lanes_ready = &status;
 
-  // Register the lane status and event pulses
+  // Register the lane status and event pulses, which cross the strip
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= 4'd0;
       commit_pulse <= 4'd0;
       reject_pulse <= 4'd0;
-      malformed_pulse <= 1'b0;
     end else begin
       status <= sts_ready;
       commit_pulse <= sts_commit;
       reject_pulse <= sts_reject;
-      malformed_pulse <= malformed;
     end
   end
 
@@ -87,6 +84,8 @@ module config_regs (
   end
 
   // Count events, and clear a counter on any write to it
+  // The parser's malformed pulse is counted without a register, so that a
+  // read right behind a malformed packet already counts it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_count <= 32'd0;
@@ -106,7 +105,7 @@ module config_regs (
       if (write && reg_addr == ADDR_MALFORMED_COUNT) begin
         malformed_count <= 32'd0;
       end else begin
-        malformed_count <= malformed_count + {31'd0, malformed_pulse};
+        malformed_count <= malformed_count + {31'd0, malformed};
       end
     end
   end

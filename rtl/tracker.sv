@@ -270,7 +270,7 @@ module tracker (
   );
 
   // Check the ingress handshake
-  assert property (@(posedge clk) !rst_n |-> !in_ready)
+  assert property (@(posedge clk) in_ready |-> rst_n)
     else $error("tracker: in_ready high during reset");
   assert property (@(posedge clk) disable iff (!top_rst_n) in_valid && in_ready |-> lanes_ready)
     else $error("tracker: ingress beat accepted before every lane was ready");

@@ -41,6 +41,7 @@ module tb_egress_merge;
   int      valid_percent = 60;
   int      rsp_percent = 30;
   int      busy_cycles = 0;
+  int      finish_at [4];
 
   always #5 clk = !clk;
 
@@ -147,6 +148,9 @@ module tb_egress_merge;
             errors++;
           end
           expected.delete(position);
+          if (source < 4) begin
+            finish_at[source] = words_out;
+          end
         end
       end
     end
@@ -229,6 +233,23 @@ module tb_egress_merge;
     if (busy_cycles > 34 + 8) begin
       $display("ERROR: 34 words took %0d cycles", busy_cycles);
       errors++;
+    end
+
+    // Check that round-robin lets the four lanes finish close together
+    begin
+      int first;
+      int last;
+      first = finish_at[0];
+      last = finish_at[0];
+      for (int lane = 1; lane < 4; lane++) begin
+        first = finish_at[lane] < first ? finish_at[lane] : first;
+        last = finish_at[lane] > last ? finish_at[lane] : last;
+      end
+      $display("lanes finished between word %0d and word %0d", first, last);
+      if (last - first > 6) begin
+        $display("ERROR: lanes finished %0d words apart", last - first);
+        errors++;
+      end
     end
 
     // Repeat with events in every lane

@@ -84,12 +84,29 @@ module pivot_unit (
     input_diagonal <= diagonal;
   end
 
-  // Squares (T+1)
-  logic signed [39:0] square_real_full;
-  logic signed [39:0] square_imag_full;
+  // Partial squares (T+1)
+  // Each square is split into halves of 10 bits, so that the multipliers and the sum share two stages.
+  logic signed [9:0]  real_upper;
+  logic signed [10:0] real_lower;
+  logic signed [9:0]  imag_upper;
+  logic signed [10:0] imag_lower;
+  logic signed [19:0] real_upper_square_full;
+  logic signed [20:0] real_cross_full;
+  logic signed [21:0] real_lower_square_full;
+  logic signed [19:0] imag_upper_square_full;
+  logic signed [20:0] imag_cross_full;
+  logic signed [21:0] imag_lower_square_full;
 
-  assign square_real_full = input_real * input_real;
-  assign square_imag_full = input_imag * input_imag;
+  assign real_upper = input_real[19:10];
+  assign real_lower = signed'({1'b0, input_real[9:0]});
+  assign imag_upper = input_imag[19:10];
+  assign imag_lower = signed'({1'b0, input_imag[9:0]});
+  assign real_upper_square_full = real_upper * real_upper;
+  assign real_cross_full = real_upper * real_lower;
+  assign real_lower_square_full = real_lower * real_lower;
+  assign imag_upper_square_full = imag_upper * imag_upper;
+  assign imag_cross_full = imag_upper * imag_lower;
+  assign imag_lower_square_full = imag_lower * imag_lower;
 
   logic               square_valid;
   logic [1:0]         square_context;
@@ -97,14 +114,18 @@ module pivot_unit (
   logic signed [19:0] square_pivot_real;
   logic signed [19:0] square_pivot_imag;
   logic [23:0]        square_diagonal;
-  logic [38:0]        square_real;
-  logic [38:0]        square_imag;
-  logic               unused_square_real_sign;
-  logic               unused_square_imag_sign;
+  logic [19:0]        real_upper_square;
+  logic signed [20:0] real_cross;
+  logic [19:0]        real_lower_square;
+  logic [19:0]        imag_upper_square;
+  logic signed [20:0] imag_cross;
+  logic [19:0]        imag_lower_square;
+  logic [1:0]         unused_real_lower_square;
+  logic [1:0]         unused_imag_lower_square;
 
-  // A square is at most 2^38, so bit 39 is always clear
-  assign unused_square_real_sign = square_real_full[39];
-  assign unused_square_imag_sign = square_imag_full[39];
+  // Squares of the lower halves are below 2^20, so their top bits are clear
+  assign unused_real_lower_square = real_lower_square_full[21:20];
+  assign unused_imag_lower_square = imag_lower_square_full[21:20];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,15 +141,25 @@ module pivot_unit (
     square_pivot_real <= input_real;
     square_pivot_imag <= input_imag;
     square_diagonal <= input_diagonal;
-    square_real <= square_real_full[38:0];
-    square_imag <= square_imag_full[38:0];
+    real_upper_square <= real_upper_square_full;
+    real_cross <= real_cross_full;
+    real_lower_square <= real_lower_square_full[19:0];
+    imag_upper_square <= imag_upper_square_full;
+    imag_cross <= imag_cross_full;
+    imag_lower_square <= imag_lower_square_full[19:0];
   end
 
   // Magnitude (T+2)
-  logic [39:0] square_sum;
-  logic [11:0] unused_square_sum;
+  // The sum of both squares is at most 2^39, so 41 bits hold every partial sum.
+  logic signed [40:0] square_sum;
+  logic               unused_square_sign;
+  logic [11:0]        unused_square_sum;
 
-  assign square_sum = {1'b0, square_real} + {1'b0, square_imag};
+  assign square_sum = signed'({1'b0, real_upper_square, 20'd0}) + signed'({{9{real_cross[20]}}, real_cross, 11'd0})
+                      + signed'({21'd0, real_lower_square})
+                      + signed'({1'b0, imag_upper_square, 20'd0}) + signed'({{9{imag_cross[20]}}, imag_cross, 11'd0})
+                      + signed'({21'd0, imag_lower_square});
+  assign unused_square_sign = square_sum[40];
   assign unused_square_sum = square_sum[11:0];
 
   logic               magnitude_valid;

@@ -1,0 +1,131 @@
+# Jalori-NLP tracker build
+
+include tools/tools.mk
+ifneq ($(wildcard flow/tracker/tracker.mk),)
+include flow/tracker/tracker.mk
+endif
+
+SHELL := /bin/bash
+PYTHON ?= python3
+STAMP := $(PYTHON) scripts/stamp.py
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIB_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+.PHONY: help lane-synth lane-floorplan lane-scan-swap lane-pdn lane-global-place \
+        lane-scan-stitch lane-detail-place lane-place lane-views FORCE
+.DEFAULT_GOAL := help
+
+help:
+	@echo "Lane targets (outputs under build/lane):"
+	@echo "  lane-synth          synthesis of the lane"
+	@echo "  lane-floorplan      outline, macro column, corridor, pins"
+	@echo "  lane-scan-swap      flops swapped for their scan twins"
+	@echo "  lane-pdn            power grid"
+	@echo "  lane-global-place   timing-driven global placement"
+	@echo "  lane-scan-stitch    four scan chains stitched by location"
+	@echo "  lane-detail-place   repair and detailed placement, picture"
+	@echo "  lane-place          all of the above"
+	@echo "  lane-views          abstract LEF and Liberty of the placed lane"
+	@echo "Settings: THREADS=$(THREADS), LANE_SDC=$(LANE_SDC), LANE_RTL_LIST=$(LANE_RTL_LIST)"
+
+# Lane inputs
+LANE := build/lane
+LANE_TOP := lane
+LANE_KEEP := tone_stage reset_sync clock_gate
+LANE_SDC ?= $(firstword $(wildcard flow/constraints/lane_func.sdc) build/scratch/scratch.sdc)
+# The views read the same SDC, which leaves out its driving cell in their sessions
+LANE_VIEW_SDC ?= $(LANE_SDC)
+ifneq ($(wildcard rtl/lane.f),)
+LANE_RTL_LIST ?= rtl/lane.f
+else ifneq ($(wildcard rtl/lane.sv),)
+LANE_RTL_LIST ?= $(LANE)/rtl.f
+else
+LANE_RTL_LIST ?= build/scratch/lane.f
+endif
+LANE_NETLIST := $(LANE)/synth/$(LANE_TOP).v
+SDC_DIR := /opt/signoff
+FLOW_LANE := flow/lane
+LANE_COMMON := $(FLOW_LANE)/settings.tcl $(FLOW_LANE)/stage.tcl
+
+export LANE_BUILD := $(LANE)
+export LANE_NETLIST
+export LANE_SDC
+
+# RTL file list, rewritten only when the set of files changes
+$(LANE)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@ls rtl/*.sv rtl/*.v 2>/dev/null | grep -v '/tracker' > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "rtl.f: $$(wc -l < $@) files"; fi
+
+# Synthesis
+$(LANE)/synth.stamp: FORCE $(filter $(LANE)/%,$(LANE_RTL_LIST))
+	@$(STAMP) $@ --list $(LANE_RTL_LIST) --file $(LANE_SDC) --file $(SYNTH_SCRIPT) \
+	  --file $(CELL_LIB_SLOW) $(addprefix --file ,$(MACRO_LIB_SLOW)) --file $(TECH_LEF) \
+	  $(addprefix --file ,$(wildcard flow/constraints/lane_budgets.tcl $(SDC_DIR)/sdc.tcl)) --value "$(SYNTH_VERSION)" --value "keep=$(LANE_KEEP) threads=$(THREADS)"
+
+$(LANE_NETLIST): $(LANE)/synth.stamp
+	@mkdir -p $(LANE)/logs
+	$(SYNTH) $(SYNTH_SCRIPT) top=$(LANE_TOP) files=$(LANE_RTL_LIST) sdc=$(LANE_SDC) \
+	  out=$(LANE)/synth threads=$(THREADS) lef=$(TECH_LEF) "keep=$(LANE_KEEP)" sdc_dir=$(SDC_DIR) \
+	  "libs=$(CELL_LIB_SLOW) $(MACRO_LIB_SLOW)" 2>&1 | tee $(LANE)/logs/synth.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+lane-synth: $(LANE_NETLIST)
+
+# Layout stages: each reads the checkpoint before it and writes its own .odb and .def
+define pnr_stage
+$(LANE)/$(1).stamp: FORCE $(3)
+	@$$(STAMP) $$@ --file $(FLOW_LANE)/$(2).tcl $$(addprefix --file ,$$(LANE_COMMON) $(3)) \
+	  --file $$(LANE_SDC) --value "$$(PNR_VERSION)" --value "threads=$$(THREADS)"
+
+$(LANE)/$(1).odb: $(LANE)/$(1).stamp
+	@mkdir -p $(LANE)/logs
+	$$(PNR) $(FLOW_LANE)/$(2).tcl 2>&1 | tee $(LANE)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+$(eval $(call pnr_stage,1_floorplan,floorplan,$(LANE_NETLIST)))
+$(eval $(call pnr_stage,2_scan_swap,scan_swap,$(LANE)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_pdn,pdn,$(LANE)/2_scan_swap.odb))
+$(eval $(call pnr_stage,4_global_place,global_place,$(LANE)/3_pdn.odb))
+$(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(LANE)/4_global_place.odb))
+$(eval $(call pnr_stage,6_detail_place,detail_place,$(LANE)/5_scan_stitch.odb))
+
+lane-floorplan: $(LANE)/1_floorplan.odb
+lane-scan-swap: $(LANE)/2_scan_swap.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-global-place: $(LANE)/4_global_place.odb
+lane-scan-stitch: $(LANE)/5_scan_stitch.odb
+lane-detail-place: $(LANE)/6_detail_place.odb
+
+# Picture of the placed lane
+$(LANE)/reports/lane_placed.png: $(LANE)/6_detail_place.odb $(FLOW_LANE)/picture.tcl
+	@mkdir -p $(@D)
+	LANE_DEF=$(LANE)/6_detail_place.def LANE_IMAGE=$@ $(VIEWER) $(FLOW_LANE)/picture.tcl 2>&1 | tee $(LANE)/logs/picture.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+lane-place: $(LANE)/6_detail_place.odb $(LANE)/reports/lane_placed.png
+
+# Views for the top, one session a corner
+LANE_VIEWS := $(LANE)/views/lane.lef $(foreach corner,slow typ fast,$(LANE)/views/lane_$(corner).lib)
+
+$(LANE)/views.stamp: FORCE $(LANE)/6_detail_place.odb
+	@$(STAMP) $@ --file $(FLOW_LANE)/views.tcl $(addprefix --file ,$(LANE_COMMON)) \
+	  --file $(LANE)/6_detail_place.odb --file $(LANE_VIEW_SDC) --value "$(PNR_VERSION)"
+
+$(LANE)/views/lane_%.lib: $(LANE)/views.stamp
+	@mkdir -p $(@D) $(LANE)/logs
+	LANE_CORNER=$* LANE_VIEW_SDC=$(LANE_VIEW_SDC) $(PNR) $(FLOW_LANE)/views.tcl 2>&1 | tee $(LANE)/logs/views_$*.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+$(LANE)/views/lane.lef: $(LANE)/views/lane_slow.lib
+
+lane-views: $(LANE_VIEWS)
+
+FORCE:

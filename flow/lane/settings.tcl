@@ -1,0 +1,79 @@
+# Lane layout settings
+
+set design lane
+set build $::env(LANE_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+# Kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macro_lefs [lmap macro $macros { string cat $kit/sg13g2_sram/lef/$macro.lef }]
+set corner_names {slow typ fast}
+set cell_libs(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(typ)  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_libs(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(typ)  typ_1p20V_25C
+set macro_corner(fast) fast_1p32V_m55C
+foreach corner $corner_names {
+  set macro_libs($corner) [lmap macro $macros { string cat $kit/sg13g2_sram/lib/${macro}_$macro_corner($corner).lib }]
+}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sdfbbp_1}
+
+# Floorplan
+set site CoreSite
+set row_height 3.78
+set core_margin_x 4.80
+set core_margin_y 3.78
+set core_rows 318
+set target_utilization 0.52
+# Clock tree, hold and repair cells on top of the scan netlist (15 to 20% seen on this kit).
+set repair_allowance 0.18
+set least_logic_width 120.0
+set corridor_width 120.0
+set macro_halo 6.0
+set pin_channel 58.0
+set pair_gap 14.0
+set south_channel 26.0
+set tone_region_height 300.0
+set tone_region_bottom 24.0
+set tone_pin_pitch 0.48
+set signal_layers Metal1-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set west_pin_layers Metal3
+set tone_pin_layers {Metal2 Metal4}
+
+# Power grid
+set rail_width 0.44
+set strap_layer Metal5
+# Straps lie between two rails, so that the via stacks from the rails to TopMetal1 stay free.
+set strap_width 1.6
+set strap_pitch 52.92
+set strap_offset 12.8
+set macro_strap_width 2.0
+set macro_strap_pitch 24.0
+set macro_strap_offset 6.0
+set pin_stripe_layer TopMetal1
+set pin_stripe_width 2.2
+set pin_stripe_pitch 75.6
+set pin_stripe_offset 13.6
+
+# Scan
+set scan_chains 4
+set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_tie_cell {sg13g2_tielo L_LO}
+set scan_row_height 30.0
+set synchronizer_pattern {*reset_sync*}
+
+# Global placement
+set place_density 0.60
+set place_seed 1
+
+# Detailed placement
+set max_displacement 60

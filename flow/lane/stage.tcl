@@ -1,0 +1,61 @@
+# Lane stage helpers
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(THREADS)
+
+proc read_views {{corner slow}} {
+  foreach lib [concat [list $::cell_libs($corner)] $::macro_libs($corner)] { read_liberty $lib }
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs { read_lef $lef }
+}
+
+# Find the instances of a kept module in the netlist
+proc module_instances {module} {
+  set text [read [set file [open $::env(LANE_NETLIST)]]]
+  close $file
+  regexp -all -inline -line "^\\s*$module\\s+(\\S+)\\s*\\(" $text
+}
+proc members {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$prefix/" [$inst getName]] == 0} { lappend found $inst }
+  }
+  return $found
+}
+
+proc open_stage {name} {
+  puts "stage: open $name"
+  read_physical
+  read_views slow
+  read_db $::build/$name.odb
+  read_sdc $::env(LANE_SDC)
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+proc save_stage {name} {
+  puts "stage: save $name"
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+proc report_stage_timing {name} {
+  estimate_parasitics -placement
+  set file $::reports/${name}_timing.rpt
+  puts "stage: timing of $name at the slow corner"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  with_output_to_variable slack { report_worst_slack -max -digits 3 }
+  with_output_to_variable tns { report_tns -digits 3 }
+  set out [open $file w]
+  puts $out $slack
+  puts $out $tns
+  close $out
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $file
+  report_design_area
+  puts "stage: report in $file"
+}

@@ -131,7 +131,7 @@ module tb_inverse_sqrt;
       step(1'b1, 25'h0FFFFFF, 5'(zeros), 1'b0);
     end
 
-    // Random diagonals and random inputs within the contract
+    // Random diagonals, and random inputs with the shift below 8 unless the diagonal is small
     $display("inverse_sqrt: %0d random inputs", RANDOM_COUNT);
     for (int count = 0; count < RANDOM_COUNT; count++) begin
       case ($urandom % 4)

@@ -25,14 +25,18 @@ module egress_merge (
   logic [3:0][9:0]   slice_addr;
   logic [3:0][127:0] slice_data;
 
-  logic [1:0]        half_valid;
-  logic [1:0]        half_taken;
-  logic [1:0][11:0]  half_addr;
-  logic [1:0][127:0] half_data;
   logic [1:0]        half_last_grant;
   logic [1:0]        half_grant;
   logic [1:0]        half_load;
   logic [1:0]        half_drop;
+  logic [1:0]        half_push;
+  logic [1:0]        half_space;
+  logic [1:0][11:0]  half_in_addr;
+  logic [1:0][127:0] half_in_data;
+  logic [1:0]        half_valid;
+  logic [1:0]        half_taken;
+  logic [1:0][11:0]  half_addr;
+  logic [1:0][127:0] half_data;
 
   logic [2:0]        center_request;
   logic [1:0]        center_last_grant;
@@ -105,44 +109,69 @@ module egress_merge (
       end else begin
         half_grant[half] = slice_valid[2 * half + 1];
       end
-      half_load[half] = (slice_valid[2 * half] || slice_valid[2 * half + 1]) && (!half_valid[half] || half_taken[half]);
+      half_load[half] = (slice_valid[2 * half] || slice_valid[2 * half + 1]) && half_space[half];
       slice_ready[2 * half] = half_load[half] && !half_grant[half];
       slice_ready[2 * half + 1] = half_load[half] && half_grant[half];
       half_drop[half] = slice_addr[2 * half + half_grant[half]][9] && !events_enabled;
+      half_push[half] = half_load[half] && !half_drop[half];
     end
   end
 
-  // Hold the translated word of each half
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      half_valid <= 2'b00;
       half_last_grant <= 2'b00;
     end else begin
       for (int half = 0; half < 2; half++) begin
         if (half_load[half]) begin
-          half_valid[half] <= !half_drop[half];
           half_last_grant[half] <= half_grant[half];
-        end else if (half_taken[half]) begin
-          half_valid[half] <= 1'b0;
         end
       end
     end
   end
 
   // Translate result beats and rejection events to egress addresses
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int half = 0; half < 2; half++) begin
-      if (half_load[half]) begin
-        if (slice_addr[2 * half + half_grant[half]][9]) begin
-          half_addr[half] <= {4'hC, slice_addr[2 * half + half_grant[half]][8:3], half[0], half_grant[half]};
-          half_data[half] <= {125'd0, slice_addr[2 * half + half_grant[half]][2:0]};
-        end else begin
-          half_addr[half] <= {1'b0, slice_addr[2 * half + half_grant[half]][8:3], half[0], half_grant[half], slice_addr[2 * half + half_grant[half]][2:0]};
-          half_data[half] <= slice_data[2 * half + half_grant[half]];
-        end
+      if (slice_addr[2 * half + half_grant[half]][9]) begin
+        half_in_addr[half] = {4'hC, slice_addr[2 * half + half_grant[half]][8:3], half[0], half_grant[half]};
+        half_in_data[half] = {125'd0, slice_addr[2 * half + half_grant[half]][2:0]};
+      end else begin
+        half_in_addr[half] = {1'b0, slice_addr[2 * half + half_grant[half]][8:3], half[0], half_grant[half], slice_addr[2 * half + half_grant[half]][2:0]};
+        half_in_data[half] = slice_data[2 * half + half_grant[half]];
       end
     end
   end
+
+  // Hold each half's word in a slice of its own
+  // The centre's grant then only steers these slices, and the path from it
+  // stops before the round-robin of the half.
+  skid_buffer #(
+    .WIDTH(140)
+  ) u_half0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(half_push[0]),
+    .in_ready(half_space[0]),
+    .in_data({half_in_addr[0], half_in_data[0]}),
+    .out_valid(half_valid[0]),
+    .out_ready(half_taken[0]),
+    .out_data({half_addr[0], half_data[0]})
+  );
+
+  skid_buffer #(
+    .WIDTH(140)
+  ) u_half1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(half_push[1]),
+    .in_ready(half_space[1]),
+    .in_data({half_in_addr[1], half_in_data[1]}),
+    .out_valid(half_valid[1]),
+    .out_ready(half_taken[1]),
+    .out_data({half_addr[1], half_data[1]})
+  );
 
   // Pick a half or the register data in turn at the centre
   assign center_request = {rsp_valid, half_valid};

@@ -129,7 +129,9 @@ module entry_unit #(
     .product_q (first_imag)
   );
 
-  // New x (T+5)
+  // New x (T+5), rounded to nearest
+  logic signed [36:0] first_rounded_real;
+  logic signed [36:0] first_rounded_imag;
   logic signed [23:0] x_difference_real;
   logic signed [23:0] x_difference_imag;
   logic signed [19:0] x_new_real;
@@ -137,10 +139,12 @@ module entry_unit #(
   logic [13:0]        unused_first_real;
   logic [13:0]        unused_first_imag;
 
-  assign unused_first_real = first_real[13:0];
-  assign unused_first_imag = first_imag[13:0];
-  assign x_difference_real = {{4{x_real[5][19]}}, x_real[5]} - {first_real[36], first_real[36:14]};
-  assign x_difference_imag = {{4{x_imag[5][19]}}, x_imag[5]} - {first_imag[36], first_imag[36:14]};
+  assign first_rounded_real = first_real + 37'sd8192;
+  assign first_rounded_imag = first_imag + 37'sd8192;
+  assign unused_first_real = first_rounded_real[13:0];
+  assign unused_first_imag = first_rounded_imag[13:0];
+  assign x_difference_real = {{4{x_real[5][19]}}, x_real[5]} - {first_rounded_real[36], first_rounded_real[36:14]};
+  assign x_difference_imag = {{4{x_imag[5][19]}}, x_imag[5]} - {first_rounded_imag[36], first_rounded_imag[36:14]};
   assign x_new_real = saturate_20(x_difference_real);
   assign x_new_imag = saturate_20(x_difference_imag);
 
@@ -183,16 +187,20 @@ module entry_unit #(
     .product_q (second_imag)
   );
 
-  // New entry (T+11)
+  // New entry (T+11), rounded to nearest
+  logic signed [40:0] second_rounded_real;
+  logic signed [40:0] second_rounded_imag;
   logic signed [23:0] entry_sum_real;
   logic signed [23:0] entry_sum_imag;
   logic [17:0]        unused_second_real;
   logic [17:0]        unused_second_imag;
 
-  assign unused_second_real = second_real[17:0];
-  assign unused_second_imag = second_imag[17:0];
-  assign entry_sum_real = {{8{old_real[LAST][15]}}, old_real[LAST]} + {second_real[40], second_real[40:18]};
-  assign entry_sum_imag = {{8{old_imag[LAST][15]}}, old_imag[LAST]} + {second_imag[40], second_imag[40:18]};
+  assign second_rounded_real = second_real + 41'sd131072;
+  assign second_rounded_imag = second_imag + 41'sd131072;
+  assign unused_second_real = second_rounded_real[17:0];
+  assign unused_second_imag = second_rounded_imag[17:0];
+  assign entry_sum_real = {{8{old_real[LAST][15]}}, old_real[LAST]} + {second_rounded_real[40], second_rounded_real[40:18]};
+  assign entry_sum_imag = {{8{old_imag[LAST][15]}}, old_imag[LAST]} + {second_rounded_imag[40], second_rounded_imag[40:18]};
 
   assign write_valid = slot_valid[LAST];
   assign write_context = slot_context[LAST];

@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/unit
 seeds=${SEEDS:-"1 2"}
-units="pivot_unit reciprocal inverse_sqrt entry_unit complex_multiplier"
+units=${UNITS:-"pivot_unit reciprocal inverse_sqrt entry_unit complex_multiplier"}
 passed=0
 failed=0
 

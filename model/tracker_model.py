@@ -33,12 +33,11 @@ SELFTEST_SEED = 77
 
 # Limits that the fixed-point model must keep against the double model on
 # realistic groups, about twice the largest error of the error analysis.
-# The drift limits are per correction because the floors add up.
-BOUND_STEP_L_LSB = 16
-BOUND_STEP_D_LSB = 512
-BOUND_STEP_GAIN_LSB = 16
-BOUND_L_LSB_PER_CORRECTION = 10
-BOUND_D_RELATIVE_PER_CORRECTION = 1e-3
+BOUND_STEP_L_LSB = 4
+BOUND_STEP_D_LSB = 128
+BOUND_STEP_GAIN_LSB = 4
+BOUND_L_LSB = 160
+BOUND_D_RELATIVE = 0.016
 
 
 def entry_index(i, j):
@@ -93,14 +92,14 @@ def saturate(value, bits, name=None, peaks=None):
 
 
 def gain_from(d_new, q, shift):
-    if d_new < 1 << 16:
+    # Saturate at d' = 2^16 too, where the root would be 65536.
+    if d_new <= 1 << 16:
         return GAIN_MAX
-    # d' = 2^16 gives exactly 2^16, one above the format, so it is clipped.
-    return min(GAIN_MAX, math.isqrt(q << (shift + 1)))
+    return math.isqrt(q << (shift + 1))
 
 
 def gain_of_diagonal(d):
-    if d < 1 << 16:
+    if d <= 1 << 16:
         return GAIN_MAX
     shift = 24 - d.bit_length()
     return gain_from(d, (1 << 47) // (d << shift), shift)
@@ -131,8 +130,8 @@ def pivot_step(pr, pi, d, alpha, peaks=None):
     alpha_next = saturate((w * d) >> 18, 28, "alpha", peaks)
 
     gain = gain_from(d_new, q, shift)
-    if peaks is not None and d_new >= 1 << 16:
-        peaks.note("gain", math.isqrt(q << (shift + 1)))
+    if peaks is not None and d_new > 1 << 16:
+        peaks.note("gain", gain)
     return d_new, beta, alpha_next, gain
 
 
@@ -145,14 +144,14 @@ def entry_step(pivot, entry, x, beta, peaks=None):
     # reduce x_i by the pivot
     ur = pr * lr - pi * li
     uq = pr * li + pi * lr
-    xr = saturate(xr - (ur >> 14), 20, "x", peaks)
-    xi = saturate(xi - (uq >> 14), 20, "x", peaks)
+    xr = saturate(xr - ((ur + (1 << 13)) >> 14), 20, "x", peaks)
+    xi = saturate(xi - ((uq + (1 << 13)) >> 14), 20, "x", peaks)
 
     # update L_ij with the new x_i
     vr = br * xr - bi * xi
     vq = br * xi + bi * xr
-    lr = saturate(lr + (vr >> 18), 16, "L", peaks)
-    li = saturate(li + (vq >> 18), 16, "L", peaks)
+    lr = saturate(lr + ((vr + (1 << 17)) >> 18), 16, "L", peaks)
+    li = saturate(li + ((vq + (1 << 17)) >> 18), 16, "L", peaks)
     return (xr, xi), (lr, li)
 
 
@@ -443,8 +442,15 @@ ENTRY_READ_BETA = 9
 ENTRY_BANK_WRITE = 12
 
 # A group comes back five lifetimes later, so every bank read must see the
-# writes of a group's previous lifetime.
+# writes of the group's last committed lifetime.
 GROUP_REUSE = 5
+
+# Restore timing is not in the pipeline tables. The check reads one undo word
+# a cycle from every bank and writes it back three cycles later.
+DRAIN = 13
+RESTORE_WORDS = 7
+RESTORE_WRITE = 3
+RESTORE_STALL = DRAIN + RESTORE_WORDS + RESTORE_WRITE
 
 
 def check_address_map():
@@ -466,7 +472,15 @@ def check_address_map():
     return problems
 
 
-def check_slots(table, lifetimes=10, stalls=None):
+@dataclass
+class SlotRun:
+    problems: list
+    commits: list
+    stalls: list
+    restores: list
+
+
+def check_slots(table, lifetimes=10, requests=None, rejections=None, forced=None, stall_at_flag=False):
     problems = []
     residues = [t % ROUND for t, *_ in table]
     if len(table) != ROUND or len(set(residues)) != ROUND:
@@ -475,22 +489,38 @@ def check_slots(table, lifetimes=10, stalls=None):
     for t, kind, i, j in table:
         slots.setdefault(t, []).append((kind, i, j))
     by_residue = {t % ROUND: t for t in slots}
-    stalls = dict(stalls or {})
+    requests = dict(requests or {})
+    rejections = dict(rejections or {})
+    forced = dict(forced or {})
 
     context = []
     for c in range(4):
         context.append({"x": [None] * LINES, "d": [None] * LINES, "alpha": None,
                         "beta": [None, None], "gain": [None] * LINES})
     bank = {}
+    undo = {}
+    old_values = {}
+    masks = defaultdict(dict)
+    sampled = {}
+    flagged = set()
+    pending = []
     events = defaultdict(list)
     write_cycles = defaultdict(list)
     port_a = defaultdict(int)
     port_b = defaultdict(int)
     commits = []
+    stall_log = []
+    restores = []
 
     def problem(text):
         if len(problems) < 50:
             problems.append(text)
+
+    def committed_before(life):
+        earlier = life - GROUP_REUSE
+        while earlier >= 0 and earlier in rejections:
+            earlier -= GROUP_REUSE
+        return earlier if earlier >= 0 else "clear"
 
     def load(c, life):
         context[c] = {"x": [(life, 0)] * LINES, "d": [(life, "old")] * LINES,
@@ -523,7 +553,11 @@ def check_slots(table, lifetimes=10, stalls=None):
             problem(f"T {T}: context {c} owns the slot, the table rule gives {formula}")
         life = 4 * n + c
         group = life % GROUP_REUSE
-        previous = life - GROUP_REUSE if life >= GROUP_REUSE else "clear"
+        previous = committed_before(life)
+
+        # issue nothing for a rejected context
+        if life in flagged:
+            return
 
         for kind, i, j in slots[t]:
             if kind == "pivot":
@@ -534,16 +568,18 @@ def check_slots(table, lifetimes=10, stalls=None):
                 write(cycle + PIVOT_BETA, c, "beta", j % 2, (life, j), life)
                 write(cycle + PIVOT_BETA, c, "alpha", None, (life, j + 1), life)
                 write(cycle + PIVOT_GAIN, c, "gain", j, (life, j), life)
+                if rejections.get(life) == j:
+                    events[cycle + PIVOT_DIAGONAL].append(("reject", c, life))
             else:
                 e = entry_index(i, j)
                 read(cycle, c, "x", i, (life, j), f"entry ({i},{j}) x_{i}")
                 read(cycle, c, "x", j, (life, j), f"entry ({i},{j}) pivot x_{j}")
                 events[cycle + ENTRY_BANK_SAMPLE].append(("bank_read", e % 4, (group, e), previous,
-                                                          f"entry ({i},{j}) L of group {group}"))
+                                                          life, f"entry ({i},{j}) L of group {group}"))
                 write(cycle + ENTRY_NEW_X, c, "x", i, (life, j + 1), life)
                 read(cycle + ENTRY_READ_BETA, c, "beta", j % 2, (life, j), f"entry ({i},{j}) beta")
                 events[cycle + ENTRY_BANK_WRITE].append(("bank_write", e % 4, (group, e), life,
-                                                         (e + 2) % 4))
+                                                         (e + 2) % 4, c))
                 write_cycles[life].append(cycle + ENTRY_BANK_WRITE)
 
     def boundaries(T, cycle):
@@ -554,10 +590,20 @@ def check_slots(table, lifetimes=10, stalls=None):
             n = (T - ROUND * c) // LIFETIME
             if t != COMMIT_TIME:
                 continue
-            if n >= 0:
+            if n >= 0 and 4 * n + c not in rejections:
                 events[cycle].append(("commit", c, 4 * n + c))
             if n + 1 < lifetimes:
                 events[cycle].append(("load", c, 4 * (n + 1) + c))
+
+    def restore(life, start):
+        # Sample the written mask once the pipelines have drained.
+        c = life % 4
+        group = life % GROUP_REUSE
+        restores.append((life, start))
+        events[start + DRAIN].append(("sample", life))
+        for word in range(RESTORE_WORDS):
+            events[start + DRAIN + word].append(("undo_read", c, life, group, word))
+        events[start + RESTORE_STALL].append(("restored", life, group))
 
     def process(cycle):
         batch = events.pop(cycle, [])
@@ -569,9 +615,10 @@ def check_slots(table, lifetimes=10, stalls=None):
                 if have != expected:
                     problem(f"cycle {cycle}: {what} of context {c} sees {have}, needs {expected}")
             elif kind == "bank_read":
-                _, b, key, expected, what = event
+                _, b, key, expected, life, what = event
                 port_a[(b, cycle)] += 1
                 have = bank.get(key, "clear")
+                old_values[(life, key[1])] = have
                 if have != expected:
                     problem(f"cycle {cycle}: {what} reads lifetime {have}, needs {expected}")
             elif kind == "commit":
@@ -583,6 +630,25 @@ def check_slots(table, lifetimes=10, stalls=None):
                 for j in range(LINES):
                     if context[c]["gain"][j] != (life, j) or context[c]["d"][j] != (life, "new"):
                         problem(f"cycle {cycle}: lifetime {life} commits without d' or gain {j}")
+            elif kind == "sample":
+                sampled[event[1]] = dict(masks[event[1]])
+            elif kind == "undo_read":
+                _, c, life, group, word = event
+                for e, old in sampled[life].items():
+                    if e // 4 != word:
+                        continue
+                    port_a[((e + 2) % 4, cycle)] += 1
+                    if undo.get((c, e)) != (life, old):
+                        problem(f"cycle {cycle}: restore of lifetime {life} finds {undo.get((c, e))} "
+                                f"in the undo word of entry {e}")
+                    events[cycle + RESTORE_WRITE].append(("restore_write", e % 4, (group, e), old))
+            elif kind == "restored":
+                _, life, group = event
+                expected = committed_before(life)
+                wrong = [e for e in range(ENTRIES) if bank.get((group, e), "clear") != expected]
+                if wrong:
+                    problem(f"cycle {cycle}: restore of lifetime {life} leaves entries {wrong} "
+                            f"other than lifetime {expected}")
         written = set()
         for event in batch:
             kind = event[0]
@@ -596,10 +662,22 @@ def check_slots(table, lifetimes=10, stalls=None):
                 else:
                     context[c][name][index] = value
             elif kind == "bank_write":
-                _, b, key, life, undo_bank = event
+                _, b, key, life, undo_bank, c = event
                 port_b[(b, cycle)] += 1
                 port_b[(undo_bank, cycle)] += 1
+                if life in sampled:
+                    problem(f"cycle {cycle}: entry {key[1]} of lifetime {life} lands after its restore began")
+                old = old_values.pop((life, key[1]))
+                undo[(c, key[1])] = (life, old)
+                masks[life][key[1]] = old
                 bank[key] = life
+            elif kind == "restore_write":
+                _, b, key, old = event
+                port_b[(b, cycle)] += 1
+                bank[key] = old
+            elif kind == "reject":
+                flagged.add(event[2])
+                pending.append(event[2])
         for event in batch:
             if event[0] == "load":
                 load(event[1], event[2])
@@ -610,13 +688,26 @@ def check_slots(table, lifetimes=10, stalls=None):
     T = 0
     cycle = 0
     stall_left = 0
-    while T < end or events:
+    held = 0
+    while T < end or events or pending:
+        # start a restore or a held stall at the round's end
+        round_end = T > 0 and T % ROUND == 0
+        if not stall_left and pending and (round_end or stall_at_flag):
+            restore(pending.pop(0), cycle)
+            stall_left = RESTORE_STALL
+            stall_log.append((T, stall_left))
+        elif not stall_left and held and round_end:
+            stall_left, held = held, 0
+            stall_log.append((T, stall_left))
         if stall_left:
             stall_left -= 1
         elif T < end:
             issue(T, cycle)
             boundaries(T, cycle)
-            stall_left = stalls.get(T, 0)
+            held += requests.get(T, 0)
+            if forced.get(T):
+                stall_left = forced[T]
+                stall_log.append((T + 1, stall_left))
             T += 1
         process(cycle)
         cycle += 1
@@ -627,7 +718,10 @@ def check_slots(table, lifetimes=10, stalls=None):
     for (b, cycle), count in sorted(port_b.items()):
         if count > 1:
             problem(f"cycle {cycle}: bank {b} has {count} port-B writes")
-    return problems, commits
+    missing = sorted(life for life in rejections if life < 4 * lifetimes and life not in sampled)
+    if missing:
+        problem(f"lifetimes {missing} were never restored")
+    return SlotRun(problems, commits, stall_log, restores)
 
 
 def mutated_tables():
@@ -663,6 +757,12 @@ def run_slots(show=True):
         ok = ok and passed
         say(f"check {name}: {'ok' if passed else 'FAIL'}{' (' + detail + ')' if detail else ''}")
 
+    def first(run, otherwise=""):
+        return run.problems[0] if run.problems else otherwise
+
+    def at_round_ends(run):
+        return all(T % ROUND == 0 for T, _ in run.stalls)
+
     # check the entry set and the address map
     entries = sorted(entry_index(i, j) for _, kind, i, j in SLOT_TABLE if kind == "entry")
     pivots = sorted(j for _, kind, _, j in SLOT_TABLE if kind == "pivot")
@@ -672,14 +772,14 @@ def run_slots(show=True):
 
     # run the table
     lifetimes = 10
-    problems, commits = check_slots(SLOT_TABLE, lifetimes)
-    verdict(f"four contexts, {lifetimes} lifetimes each, no stall", not problems,
-            problems[0] if problems else f"{len(commits)} commits")
-    for text in problems[1:5]:
+    run = check_slots(SLOT_TABLE, lifetimes)
+    verdict(f"four contexts, {lifetimes} lifetimes each, no stall", not run.problems,
+            first(run, f"{len(run.commits)} commits"))
+    for text in run.problems[1:5]:
         say("    " + text)
 
     # measure the group time
-    cycles = sorted(cycle for _, _, cycle in commits)
+    cycles = sorted(cycle for _, _, cycle in run.commits)
     gaps = sorted(set(b - a for a, b in zip(cycles, cycles[1:])))
     lane = gaps[0] if len(gaps) == 1 else None
     verdict("one commit every 36 cycles a lane", lane == ROUND, f"gaps {gaps}")
@@ -691,20 +791,36 @@ def run_slots(show=True):
             f"({sweep * 8.5 / 1000:.2f} us at 8.5 ns)")
         verdict("tracker 9 cycles a group, sweep 2,304", tracker == 9 and sweep == 2304)
 
-    # stall at round boundaries
-    stalls = {ROUND * 5 - 1: 3, ROUND * 9 - 1: 13, ROUND * 14 - 1: 40, ROUND * 22 - 1: 1}
-    problems, _ = check_slots(SLOT_TABLE, lifetimes, stalls)
-    verdict("stalls after the slot of residue 35", not problems, problems[0] if problems else "")
+    # hold stall requests to the round's end
+    requests = {ROUND * 5 + 7: 3, ROUND * 9 + 20: 13, ROUND * 14 + 30: 40, ROUND * 22 + 35: 1}
+    run = check_slots(SLOT_TABLE, lifetimes, requests=requests)
+    verdict("stall requests held to the end of the round", not run.problems and at_round_ends(run)
+            and len(run.stalls) == len(requests),
+            first(run, "stalls before T " + ", ".join(str(T) for T, _ in run.stalls)))
+
+    # reject at every column, twice in one round
+    rejections = {6: 0, 9: 7, 13: 2, 21: 5, 26: 1, 29: 6, 30: 3, 33: 4}
+    run = check_slots(SLOT_TABLE, lifetimes, requests=requests, rejections=rejections)
+    verdict("rejections restored at the end of the round",
+            not run.problems and at_round_ends(run) and len(run.restores) == len(rejections),
+            first(run, f"{len(run.restores)} restores of {RESTORE_STALL} cycles, "
+                       f"{len(run.commits)} commits, stalls before T "
+                       + ", ".join(str(T) for T, _ in run.stalls)))
+    for text in run.problems[1:5]:
+        say("    " + text)
 
     # stall inside a round
-    problems, _ = check_slots(SLOT_TABLE, lifetimes, {ROUND * 6 + 18: 13})
-    verdict("a stall inside a round is caught", bool(problems), problems[0] if problems else "not caught")
+    run = check_slots(SLOT_TABLE, lifetimes, forced={ROUND * 6 + 18: 13})
+    verdict("a stall inside a round is caught", bool(run.problems), first(run, "not caught"))
+
+    # stall as soon as a rejection is found
+    run = check_slots(SLOT_TABLE, lifetimes, rejections={10: 5}, stall_at_flag=True)
+    verdict("a rejection stall inside a round is caught", bool(run.problems), first(run, "not caught"))
 
     # break one rule at a time
     for name, table in mutated_tables():
-        problems, _ = check_slots(table, 4)
-        verdict(f"mutated table caught: {name}", bool(problems),
-                problems[0] if problems else "not caught")
+        run = check_slots(table, 4)
+        verdict(f"mutated table caught: {name}", bool(run.problems), first(run, "not caught"))
     return ok
 
 
@@ -788,16 +904,17 @@ def compare_states(stats, fixed, double, gains, true_A):
     stats.add("double_reconstruction", relative_difference(rebuild(double.L, double.d), true_A))
 
 
-def nearest_entry_step(pivot, entry, x, beta, peaks=None):
-    # Round to nearest instead of floor, for comparison only.
+def floor_entry_step(pivot, entry, x, beta, peaks=None):
+    # Plain floors in place of rounding. The error analysis runs it only to
+    # show the drift that made the entry arithmetic round to nearest.
     pr, pi = pivot
     lr, li = entry
     xr, xi = x
     br, bi = beta
-    xr = saturate(xr - ((pr * lr - pi * li + (1 << 13)) >> 14), 20, "x", peaks)
-    xi = saturate(xi - ((pr * li + pi * lr + (1 << 13)) >> 14), 20, "x", peaks)
-    lr = saturate(lr + ((br * xr - bi * xi + (1 << 17)) >> 18), 16, "L", peaks)
-    li = saturate(li + ((br * xi + bi * xr + (1 << 17)) >> 18), 16, "L", peaks)
+    xr = saturate(xr - ((pr * lr - pi * li) >> 14), 20, "x", peaks)
+    xi = saturate(xi - ((pr * li + pi * lr) >> 14), 20, "x", peaks)
+    lr = saturate(lr + ((br * xr - bi * xi) >> 18), 16, "L", peaks)
+    li = saturate(li + ((br * xi + bi * xr) >> 18), 16, "L", peaks)
     return (xr, xi), (lr, li)
 
 
@@ -879,7 +996,7 @@ def full_scale(rng, H):
 ERROR_CASES = [
     # name, seed offset, groups, steps, window, regularization, scale, drift, entry arithmetic
     ("realistic", 0, 16, 300, 16, 1 / 16, realistic_scale(16, 1 / 16), 0.01, entry_step),
-    ("realistic, nearest", 0, 16, 300, 16, 1 / 16, realistic_scale(16, 1 / 16), 0.01, nearest_entry_step),
+    ("realistic, floor", 0, 16, 300, 16, 1 / 16, realistic_scale(16, 1 / 16), 0.01, floor_entry_step),
     ("large x", 1, 8, 150, 2, 1 / 16, realistic_scale(2, 1 / 16), 0.01, entry_step),
     ("full-scale x", 2, 8, 100, 1, 1 / 16, full_scale, 0.0, entry_step),
 ]
@@ -912,9 +1029,13 @@ def run_error(seed=ERROR_SEED, path=None):
     return results
 
 
+def paragraph(text):
+    return textwrap.wrap(text, 79, break_on_hyphens=False) + [""]
+
+
 def error_record(seed, results):
     realistic = results[0][1]
-    nearest = results[1][1]
+    floor = results[1][1]
     full = results[3][1]
     corrections = ERROR_CASES[0][4] + 2 * ERROR_CASES[0][3]
     out = [
@@ -923,6 +1044,8 @@ def error_record(seed, results):
         "Fixed-point error of the tracker recurrence",
         "===========================================",
         "",
+    ]
+    out += paragraph(
         "The fixed-point model was run against the double-precision recurrence on the "
         "same packet values, and both were compared after every correction. Each group "
         "starts from a clear with every diagonal at 1/16 and then tracks the Gram matrix "
@@ -931,29 +1054,26 @@ def error_record(seed, results):
         "and crosstalk couplings of -20 to -30 dB that drift by 1% a step, and s is "
         "complex Gaussian. The diagonal of the tracked matrix is therefore near 1. Every "
         "step adds one vector and removes a held one by a downdate with its exact packet "
-        "value, in random order, so the double model returns to the same Gram matrix "
-        "that the window describes.",
-        "",
+        "value, in random order, so the double model returns to the Gram matrix that the "
+        "window describes.")
+    out += paragraph(
         "In the realistic case the window holds 16 vectors and the components of x have "
-        "an RMS of about 0.24. The second column runs the same sequences with the two "
-        "floors of the entry arithmetic replaced by rounding to nearest, which is not the "
-        "format of the specification and is shown for comparison. The large case holds "
-        "two vectors (RMS about 0.7). The full-scale case adds and removes one vector "
-        "with components spread over the whole packet range, which shows where the "
-        "formats stop.",
-        "",
-        "Errors",
-        "------",
-        "",
+        "an RMS of about 0.24. The fixed-point model uses the formats of the "
+        "specification, in which the entry arithmetic rounds to nearest. The floor column "
+        "runs the same sequences with plain floors in the four roundings of the entry "
+        "arithmetic, as the formats stood before, and shows why they were changed. The "
+        "large case holds two vectors (RMS about 0.7). The full-scale case adds and "
+        "removes one vector with components spread over the whole packet range, which "
+        "shows where the formats stop.")
+    out += ["Errors", "------", ""]
+    out += paragraph(
         "L is counted in LSBs of its format (2^-14) for I and Q separately, d in LSBs of "
         "2^-20 and relative to d, and the gain in LSBs of 2^-14 against 1/sqrt(d) of the "
         "double model. The rows for one correction start the double model from the fixed "
         "factor just before that correction, so they show the rounding of one correction "
         "alone. The rows for the sequence compare the two models after every correction "
         "of the run. The rebuilt row is the Frobenius norm of L D L^H less the tracked "
-        "Gram matrix, relative to that matrix.",
-        "",
-    ]
+        "Gram matrix, relative to that matrix.")
     figures = [
         ("corrections", lambda s: f"{s.corrections}"),
         ("rejected", lambda s: f"{s.rejected}"),
@@ -974,17 +1094,30 @@ def error_record(seed, results):
     ]
     table = [[label] + [cell(stats) for _, stats in results] for label, cell in figures]
     out += rst_table(["Quantity"] + [case[0] for case, _ in results], table)
-    out += [
-        "",
-        "Saturation",
-        "----------",
-        "",
+    out += ["", "Rounding", "--------", ""]
+    out += paragraph(
+        "With floors, each rounding of the entry arithmetic takes half an LSB from x_i or "
+        "L_ij on average, whatever the size of the product, and an update and the "
+        "downdate that removes it take it twice instead of cancelling. In the floor "
+        f"column L therefore drifts from {floor.largest_early(50):.1f} LSB in the first 50 "
+        f"corrections of a group to {floor.largest_late(50):.0f} LSB in the last 50 of "
+        f"{corrections}, and d is off by up to {floor.largest('d_relative'):.0%}.")
+    out += paragraph(
+        "Adding half an LSB before each shift removes the bias. On the same sequences L "
+        f"ends within {realistic.largest_late(50):.0f} LSB and d within "
+        f"{realistic.largest('d_relative'):.1%}, and one correction alone is within "
+        f"{realistic.largest('step_L_lsb'):.1f} LSB of L instead of "
+        f"{floor.largest('step_L_lsb'):.1f}. The error still grows over the run "
+        f"({realistic.largest_early(50):.1f} LSB in the first 50 corrections), but far "
+        f"more slowly than with floors. These runs stop at {corrections} corrections a group, so they do "
+        "not show whether the growth levels off in a group that is corrected for much "
+        "longer.")
+    out += ["Saturation", "----------", ""]
+    out += paragraph(
         "The largest magnitude that each quantity reached before saturation, as a "
         "fraction of its full scale, with the number of clipped values in parentheses. "
         "The last row gives the smallest new diagonal before the rejection test, in "
-        "units of 1.0.",
-        "",
-    ]
+        "units of 1.0.")
     scales = {"magnitude": "16", "d": "16", "w": "128", "alpha": "32", "beta": "8",
               "x": "8", "L": "2", "gain": "4"}
     shown = [results[0], results[2], results[3]]
@@ -1001,58 +1134,29 @@ def error_record(seed, results):
 
     peaks = realistic.peaks
     worst = max((peaks.peak[n] / Peaks.LIMITS[n], n) for n in scales if n != "gain")
-    early = realistic.largest_early(50)
-    late = realistic.largest_late(50)
-    out += [
-        "",
-        "Margin",
-        "------",
-        "",
+    clipped = [f"{n} ({full.peaks.saturated[n]} values)" for n in scales if full.peaks.saturated[n]]
+    out += ["", "Margin", "------", ""]
+    out += paragraph(
         f"In the realistic case no value is clipped. The fullest format is {worst[1]} at "
         f"{worst[0]:.0%} of its full scale, and the others keep more than a bit of "
-        "headroom. The gain is at its full scale only because the clear sets d to 1/16, "
-        "whose gain of 4 is the top of the gain format, so a diagonal below 1/16 gives "
-        "the clipped gain. One correction on its own is accurate: L is within "
-        f"{realistic.largest('step_L_lsb'):.1f} LSB, d within "
-        f"{realistic.largest('step_d_lsb'):.1f} LSB and the gains within "
-        f"{realistic.largest('step_gain_lsb'):.1f} LSB of the exact result from the "
-        "same factor.",
-        "",
-        "The error does not stay there over a long sequence. Each floor of the entry "
-        "arithmetic takes half an LSB from x_i or L_ij on average, whatever the size of "
-        "the product, and an update and the downdate that removes it take it twice "
-        f"instead of cancelling. L therefore drifts from {early:.1f} LSB in the first 50 "
-        f"corrections of a group to {late:.0f} LSB in the last 50 of {corrections}, and d by up to "
-        f"{realistic.largest('d_relative'):.0%}. With rounding to nearest in the entry "
-        f"arithmetic alone, the same sequences end within "
-        f"{nearest.largest_late(50):.0f} LSB and "
-        f"{nearest.largest('d_relative'):.1e} of d, a random walk instead of a drift. "
-        "With the formats of the specification, a group that takes hundreds of "
-        "updates and downdates must therefore be initialized again from time to time, "
-        "or the entry arithmetic must round to nearest.",
-        "",
+        "headroom. The gain comes within an LSB of its full scale only because the clear "
+        "sets d to 1/16, whose gain of 4 is the top of the gain format. A new diagonal "
+        "of 1/16 or less takes the saturated gain of 65535, and the row counts only the "
+        "gains computed above it.")
+    out += paragraph(
         "Larger vectors increase the error with the size of L, and in the large and "
-        "full-scale cases the factor leaves the formats: "
-        + ", ".join(f"{n} ({full.peaks.saturated[n]} values)"
-                    for n in scales if full.peaks.saturated[n]) +
-        " are clipped in the full-scale case, and downdates that the double model "
-        "accepts are rejected. Packets should therefore keep the components of x well "
-        "below the packet range for a factor whose diagonal is near 1.",
-        "",
-        "The self-test checks one correction against the limits of "
+        "full-scale cases the factor leaves the formats. In the full-scale case "
+        + ", ".join(clipped[:-1]) + " and " + clipped[-1] +
+        " are clipped, and downdates that the double model accepts are rejected. Packets "
+        "should therefore keep the components of x well below the packet range for a "
+        "factor whose diagonal is near 1.")
+    out += paragraph(
+        "The self-test holds one correction to "
         f"{BOUND_STEP_L_LSB} LSB for L, {BOUND_STEP_D_LSB} LSB for d and "
-        f"{BOUND_STEP_GAIN_LSB} LSB for the gains, and a shorter realistic run against "
-        f"{BOUND_L_LSB_PER_CORRECTION} LSB of L and {BOUND_D_RELATIVE_PER_CORRECTION:.0e} "
-        "of relative d for each correction of the run.",
-        "",
-    ]
-    wrapped = []
-    for line in out:
-        if len(line) > 79 and not line.startswith(("..", "=")):
-            wrapped += textwrap.wrap(line, 79, break_on_hyphens=False)
-        else:
-            wrapped.append(line)
-    return "\n".join(wrapped) + "\n"
+        f"{BOUND_STEP_GAIN_LSB} LSB for the gains, and a shorter realistic run to "
+        f"{BOUND_L_LSB} LSB of L and {BOUND_D_RELATIVE:.1%} of relative d. It also checks "
+        "that the floor variant leaves these limits on that run.")
+    return "\n".join(out).rstrip("\n") + "\n"
 
 
 def rst_table(header_cells, rows):
@@ -1193,6 +1297,25 @@ def run_vectors(seed=VECTOR_SEED, directory=None):
         raise SystemExit(f"vectors: rejections {events}, expected {expect_rejections}")
     if tracker.malformed_count != 3:
         raise SystemExit("vectors: malformed packets were not all counted")
+
+    # A counter read returns the count at acceptance, so the model agrees with
+    # the lanes only for reads that follow a full block of padding.
+    pad = write_packet(REG_ID, 0)
+    in_flight = 0
+    padding = 0
+    for packet in packets:
+        if packet == pad:
+            padding += 1
+            if padding >= PAD_BEATS:
+                in_flight = 0
+            continue
+        padding = 0
+        kind = (packet[0][1] >> 120) & 0xFF
+        address = (packet[0][1] >> 16) & 0xFF
+        if kind == TYPE_CORRECTION:
+            in_flight += 1
+        elif kind == TYPE_READ and address in (REG_COMMIT_COUNT, REG_REJECT_COUNT) and in_flight:
+            raise SystemExit(f"vectors: counter {address:#x} read with {in_flight} corrections in flight")
 
     # write both files
     in_path = directory / "model_in.hex"
@@ -1370,7 +1493,7 @@ def test_tracker(test):
 
 def test_gains(test):
     cases = [(ONE_D, 16384), (4 * ONE_D, 8192), (ONE_D // 4, 32768), ((1 << 16) - 1, GAIN_MAX),
-             (1 << 16, GAIN_MAX), (D_MAX, 4096)]
+             (1 << 16, GAIN_MAX), ((1 << 16) + 1, GAIN_MAX), (D_MAX, 4096)]
     results = [(d, gain_of_diagonal(d), g) for d, g in cases]
     test.check("gains of chosen diagonals", all(a == b for _, a, b in results),
                ", ".join(f"{d:#x}->{a}" for d, a, _ in results))
@@ -1380,25 +1503,35 @@ def test_gains(test):
         worst = max(worst, abs(gain_of_diagonal(d) - exact))
     test.check("gain within one LSB of 1/sqrt(d)", worst <= 1.0, f"largest error {worst:.3f} LSB")
 
+    # cover the bottom of the unsaturated range, where the root comes nearest 2^16
+    largest = max(gain_of_diagonal(d) for d in range((1 << 16) + 1, (1 << 17) + 1))
+    test.check("unsaturated gain fits 16 bits", largest <= GAIN_MAX, f"largest {largest}")
+
 
 def test_fixed_against_double(test, rng):
-    stats = ErrorStatistics()
     steps = 120
-    for _ in range(4):
-        track_group(rng, stats, steps, 16, 1 / 16, realistic_scale(16, 1 / 16), 0.01)
     corrections = 16 + 2 * steps
-    test.check("one correction, fixed against double",
-               stats.largest("step_L_lsb") <= BOUND_STEP_L_LSB and
-               stats.largest("step_d_lsb") <= BOUND_STEP_D_LSB and
-               stats.largest("step_gain_lsb") <= BOUND_STEP_GAIN_LSB,
-               f"{stats.corrections} corrections, L {stats.largest('step_L_lsb'):.2f} LSB, "
-               f"d {stats.largest('step_d_lsb'):.1f} LSB, gain {stats.largest('step_gain_lsb'):.2f} LSB")
-    test.check(f"{corrections} corrections a group, fixed against double",
-               stats.largest("L_lsb") <= BOUND_L_LSB_PER_CORRECTION * corrections and
-               stats.largest("d_relative") <= BOUND_D_RELATIVE_PER_CORRECTION * corrections and
-               stats.disagreements == 0 and stats.rejected == 0,
-               f"L {stats.largest('L_lsb'):.1f} LSB, d {stats.largest('d_relative'):.2e} relative, "
-               f"gain {stats.largest('gain_lsb'):.1f} LSB")
+    state = rng.getstate()
+    for entry in (entry_step, floor_entry_step):
+        rng.setstate(state)
+        stats = ErrorStatistics()
+        for _ in range(4):
+            track_group(rng, stats, steps, 16, 1 / 16, realistic_scale(16, 1 / 16), 0.01, entry)
+        within = (stats.largest("L_lsb") <= BOUND_L_LSB and
+                  stats.largest("d_relative") <= BOUND_D_RELATIVE and
+                  stats.disagreements == 0 and stats.rejected == 0)
+        figures = (f"L {stats.largest('L_lsb'):.1f} LSB, d {stats.largest('d_relative'):.2e} relative, "
+                   f"gain {stats.largest('gain_lsb'):.1f} LSB")
+        if entry is floor_entry_step:
+            test.check("floor variant leaves the sequence limits", not within, figures)
+            continue
+        test.check("one correction, fixed against double",
+                   stats.largest("step_L_lsb") <= BOUND_STEP_L_LSB and
+                   stats.largest("step_d_lsb") <= BOUND_STEP_D_LSB and
+                   stats.largest("step_gain_lsb") <= BOUND_STEP_GAIN_LSB,
+                   f"{stats.corrections} corrections, L {stats.largest('step_L_lsb'):.2f} LSB, "
+                   f"d {stats.largest('step_d_lsb'):.1f} LSB, gain {stats.largest('step_gain_lsb'):.2f} LSB")
+        test.check(f"{corrections} corrections a group, fixed against double", within, figures)
 
 
 def read_hex(path, width):

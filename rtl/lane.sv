@@ -55,6 +55,7 @@ module lane #(
   logic [7:0]   slot_column_select;
   logic [4:0]   slot_entry_index;
   logic         stalled;
+  logic         round_stalled;
   logic [3:0]   lifetime_end;
 
   // issue operands
@@ -219,6 +220,7 @@ module lane #(
     .slot_column_select(slot_column_select),
     .slot_entry_index(slot_entry_index),
     .stalled(stalled),
+    .round_stalled(round_stalled),
     .lifetime_end(lifetime_end)
   );
 
@@ -238,6 +240,7 @@ module lane #(
     .slot_row_select(slot_row_select),
     .slot_column_select(slot_column_select),
     .stalled(stalled),
+    .round_stalled(round_stalled),
     .lifetime_end(lifetime_end),
     .context_ready(context_ready),
     .rejection_hold(rejection_hold),

@@ -20,6 +20,7 @@ module lane_command (
   input  logic [7:0]          slot_row_select,
   input  logic [7:0]          slot_column_select,
   input  logic                stalled,
+  input  logic                round_stalled,
   input  logic [3:0]          lifetime_end,
   output logic [3:0]          context_ready,
   output logic                rejection_hold,
@@ -228,7 +229,7 @@ module lane_command (
         end
       end
       STAGE_LOAD: begin
-        if (lifetime_end != 4'd0) begin
+        if (load != 4'd0) begin
           stage_next = STAGE_EMPTY;
         end
       end
@@ -359,9 +360,12 @@ module lane_command (
   assign lane_idle = all_idle && reject_state == REJECT_IDLE && !result_hold && !cleared_busy && !diagonal_busy && pivot_quiet && entry_quiet;
 
   // Load at lifetime end, commit an active context
+  // A context whose last pivot failed reaches its lifetime end before the
+  // restore, because a rejection stalls only at the end of the round. It
+  // keeps its group until the restore has finished and takes no new one.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      load[c] = stage == STAGE_LOAD && lifetime_end[c];
+      load[c] = stage == STAGE_LOAD && lifetime_end[c] && state[c] != CONTEXT_REJECTED;
       commit[c] = lifetime_end[c] && state[c] == CONTEXT_ACTIVE;
     end
   end
@@ -421,7 +425,8 @@ module lane_command (
         end
       end
       REJECT_DRAIN: begin
-        if (stalled && entry_quiet) begin
+        // Wait for the stall after the round, not a commit stall that ends on its own
+        if (round_stalled && entry_quiet) begin
           reject_state_next = REJECT_START;
         end
       end
@@ -643,7 +648,7 @@ module lane_command (
   assign commit_pulse = commit_valid;
 
   // Interlock and stall rules
-  assert property (@(posedge clk) disable iff (!rst_n) restore_start |-> stalled && entry_quiet);
+  assert property (@(posedge clk) disable iff (!rst_n) restore_start |-> round_stalled && entry_quiet);
   assert property (@(posedge clk) disable iff (!rst_n) commit_valid |-> !result_busy);
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(commit));
   assert property (@(posedge clk) disable iff (!rst_n) load != 4'd0 |-> !group_busy);
@@ -654,5 +659,7 @@ module lane_command (
   assert property (@(posedge clk) disable iff (!rst_n) gain_valid |-> state[gain_context] != CONTEXT_IDLE);
   assert property (@(posedge clk) disable iff (!rst_n) update_valid |-> state[update_context] != CONTEXT_IDLE);
   assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> stage == STAGE_EMPTY);
+  assert property (@(posedge clk) disable iff (!rst_n) reject_state inside {REJECT_START, REJECT_SETTLE, REJECT_WAIT, REJECT_EVENT} |-> stalled && !slot_pivot && !slot_entry);
+  assert property (@(posedge clk) disable iff (!rst_n) commit_valid |-> !(check_valid && check_reject && lifetime_end[check_context]));
 
 endmodule

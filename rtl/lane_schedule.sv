@@ -18,6 +18,7 @@ module lane_schedule (
   output logic [7:0] slot_column_select,
   output logic [4:0] slot_entry_index,
   output logic       stalled,
+  output logic       round_stalled,
   output logic [3:0] lifetime_end
 );
 
@@ -34,7 +35,6 @@ module lane_schedule (
 
   logic [1:0] next_context;
   logic [1:0] ending_context;
-  logic       beta_window;
   logic       next_stall;
   logic       next_valid;
 
@@ -277,24 +277,25 @@ module lane_schedule (
   assign next_context = next_round - table_round;
   assign ending_context = next_round + 2'd1;
 
-  // A stall after pivot 3 and before entry 11, or after pivot 4 and before
-  // entry 16, would let the later pivot overwrite the beta register of the
-  // same parity before the entry reads it. A rejection stall is therefore
-  // held off while the next slot lies in one of these two windows.
-  assign beta_window = (next_slot_time >= 6'd13 && next_slot_time <= 6'd20) || (next_slot_time >= 6'd29 && next_slot_time <= 6'd33);
-
   // Decide the stall of the next cycle
   always_comb begin
     next_stall = 1'b0;
-    if (rejection_hold && (stalled || !beta_window)) begin
+    // Hold a rejection until the round has finished. The pipelines keep
+    // running in a stall, so a stall inside a round could let pivot 3 or 4
+    // overwrite a beta register before entry 11 or 16 has read it.
+    if (rejection_hold && next_slot_time == 6'd0) begin
       next_stall = 1'b1;
     end
+    // Hold the last slot of the round while the result unit is busy
     if (next_slot_time == 6'd35 && context_ready[ending_context] && commit_blocked) begin
       next_stall = 1'b1;
     end
   end
 
   assign next_valid = !next_stall && context_ready[next_context];
+
+  // A stall before slot 0 comes only from a rejection
+  assign round_stalled = stalled && slot_time == 6'd0;
 
   // Register the slot and the counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -334,5 +335,6 @@ module lane_schedule (
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lifetime_end));
   assert property (@(posedge clk) disable iff (!rst_n) !(slot_pivot && slot_entry));
   assert property (@(posedge clk) disable iff (!rst_n) lifetime_end != 4'd0 |-> !stalled && slot_time == 6'd35);
+  assert property (@(posedge clk) disable iff (!rst_n) stalled |-> slot_time == 6'd0 || slot_time == 6'd35);
 
 endmodule

@@ -121,6 +121,7 @@ module lane_smoke_tb;
   endfunction
 
   // Apply one correction to the model, as in the fixed-point tables
+  // The entry arithmetic rounds to nearest, the pivot arithmetic floors.
   task automatic model_correction(input int packet_i [8], input int packet_q [8], input bit downdate);
     longint x_i [8];
     longint x_q [8];
@@ -173,18 +174,18 @@ module lane_smoke_tb;
       beta_i = saturate((w * x_i[j]) >>> 20, 20);
       beta_q = saturate((-(w * x_q[j])) >>> 20, 20);
       alpha = saturate((w * d[j]) >>> 18, 28);
-      gains[j] = (new_d < 65536) ? 65535 : int'(integer_sqrt(quotient <<< (shift + 1)));
+      gains[j] = (new_d <= 65536) ? 65535 : int'(integer_sqrt(quotient <<< (shift + 1)));
       d[j] = new_d;
       for (int i = j + 1; i < 8; i++) begin
         e = entry_index(i, j);
         u_i = x_i[j] * l_i[e] - x_q[j] * l_q[e];
         u_q = x_i[j] * l_q[e] + x_q[j] * l_i[e];
-        x_i[i] = saturate(x_i[i] - (u_i >>> 14), 20);
-        x_q[i] = saturate(x_q[i] - (u_q >>> 14), 20);
+        x_i[i] = saturate(x_i[i] - ((u_i + 8192) >>> 14), 20);
+        x_q[i] = saturate(x_q[i] - ((u_q + 8192) >>> 14), 20);
         v_i = beta_i * x_i[i] - beta_q * x_q[i];
         v_q = beta_i * x_q[i] + beta_q * x_i[i];
-        l_i[e] = saturate(l_i[e] + (v_i >>> 18), 16);
-        l_q[e] = saturate(l_q[e] + (v_q >>> 18), 16);
+        l_i[e] = saturate(l_i[e] + ((v_i + 131072) >>> 18), 16);
+        l_q[e] = saturate(l_q[e] + ((v_q + 131072) >>> 18), 16);
       end
     end
     for (int n = 0; n < 8; n++) begin

@@ -25,6 +25,12 @@ files_of() {
     tb_egress_merge)
       echo "$rtl/skid_buffer.sv $rtl/egress_merge.sv $bench_dir/tb_egress_merge.sv"
       ;;
+    tb_lane_distributor)
+      echo "$rtl/skid_buffer.sv $rtl/lane_distributor.sv $bench_dir/tb_lane_distributor.sv"
+      ;;
+    tb_config_regs)
+      echo "$rtl/skid_buffer.sv $rtl/config_regs.sv $bench_dir/tb_config_regs.sv"
+      ;;
   esac
 }
 
@@ -44,7 +50,7 @@ record() {
   fi
 }
 
-for bench in tb_skid_buffer tb_ingress_parser tb_egress_merge; do
+for bench in tb_skid_buffer tb_ingress_parser tb_egress_merge tb_lane_distributor tb_config_regs; do
   list=$build/$bench.f
   for file in $(files_of "$bench"); do
     echo "$file"

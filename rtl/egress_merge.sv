@@ -43,7 +43,7 @@ module egress_merge (
   logic [1:0]        center_grant;
   logic              center_any;
 
-  // Slices beside lane 0 and lane 1
+  // Register the results beside lanes 0 and 1
   skid_buffer #(
     .WIDTH(138)
   ) u_slice0 (
@@ -72,7 +72,7 @@ module egress_merge (
     .out_data({slice_addr[1], slice_data[1]})
   );
 
-  // Slices beside lane 2 and lane 3
+  // Register the results beside lanes 2 and 3
   skid_buffer #(
     .WIDTH(138)
   ) u_slice2 (

@@ -82,7 +82,7 @@ module lane_distributor (
     end
   end
 
-  // Slices beside lane 0 and lane 1
+  // Register the commands beside lanes 0 and 1
   skid_buffer #(
     .WIDTH(129)
   ) u_slice0 (
@@ -111,7 +111,7 @@ module lane_distributor (
     .out_data({lane_cmd_last[1], lane_cmd_data[1]})
   );
 
-  // Slices beside lane 2 and lane 3
+  // Register the commands beside lanes 2 and 3
   skid_buffer #(
     .WIDTH(129)
   ) u_slice2 (

@@ -90,6 +90,7 @@ module tracker (
     .out_data({beat_last, beat_data})
   );
 
+  // Parse packets and hold the registers
   ingress_parser u_parser (
     .clk(clk),
     .rst_n(top_rst_n),
@@ -132,6 +133,7 @@ module tracker (
     .rsp_data(rsp_data)
   );
 
+  // Hand commands to the lanes and merge their results
   lane_distributor u_distributor (
     .clk(clk),
     .rst_n(top_rst_n),
@@ -176,7 +178,7 @@ module tracker (
   assign lane_tone_in[3] = lane_tone_out[2];
   assign tone_out = lane_tone_out[3];
 
-  // Lanes, north to south
+  // Place the four lanes, north to south
   lane u_lane0 (
     .clk(clk),
     .rst_n(rst_n),

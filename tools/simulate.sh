@@ -1,18 +1,13 @@
 #!/bin/sh
 # Simulator hook
-# Usage: tools/simulate.sh FILES.f TOP SEED
-# Compiles and runs one testbench in the simulator with a 1 ns default
-# timescale and one thread. Exits non-zero on an error, a failed assertion
-# or a missing simulator.
 
+# Compile and run one testbench with a 1 ns default timescale on one thread
 if [ "$#" -ne 3 ]; then
   echo "usage: tools/simulate.sh FILES.f TOP SEED" >&2
   exit 2
 fi
-
 if ! command -v poppy >/dev/null 2>&1; then
   echo "simulate.sh: poppy is not on PATH" >&2
   exit 127
 fi
-
 exec poppy sim -f "$1" --top "$2" --seed "$3" --timescale 1ns/1ps --threads 1 --build-threads 2

@@ -221,7 +221,7 @@ module tb_egress_merge;
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
 
-    // Four lanes finishing together with register data beside them
+    // Finish four lanes together with register data beside them
     valid_percent = 100;
     rsp_percent = 100;
     for (int lane = 0; lane < 4; lane++) begin

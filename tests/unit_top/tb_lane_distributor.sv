@@ -166,7 +166,7 @@ module tb_lane_distributor;
     end
     wait_drained("slow lanes 0 and 3");
 
-    // Broadcast only
+    // Send broadcasts only
     ready_percent = '{60, 60, 60, 60};
     for (int count = 0; count < 100; count++) begin
       queue_packet(2);

@@ -1,0 +1,68 @@
+#!/bin/bash
+# Floorplan check on bad inputs
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+work=build/tests/check_floorplan
+mkdir -p "$work"
+threads=${THREADS:-4}
+passed=0
+failed=0
+
+# Run the check and keep its log
+check() {
+  local level=$1 def=$2 log=$3
+  LEVEL=$level DEF=$def timeout 900 openroad -no_init -no_splash -threads "$threads" -exit \
+    scripts/check_floorplan.tcl > "$log" 2>&1
+}
+
+# Show that one edit makes exactly the named check fail
+expect_fail() {
+  local level=$1 def=$2 name=$3
+  shift 3
+  local case=$work/${level}_$name
+  echo "test: $level, $name, edit: $*"
+  if [ ! -s "$def" ]; then
+    echo "test: FAIL, no placed $level layout at $def"
+    failed=$((failed + 1))
+    return
+  fi
+  if [ ! -s "$work/${level}_good.log" ]; then
+    check "$level" "$def" "$work/${level}_good.log"
+  fi
+  if ! grep -Eq "check_floorplan: PASS +$name " "$work/${level}_good.log"; then
+    echo "test: FAIL, the $name check does not pass on the original layout"
+    grep -E "check_floorplan: (FAIL|PASS) +$name " "$work/${level}_good.log" || tail -3 "$work/${level}_good.log"
+    failed=$((failed + 1))
+    return
+  fi
+  if ! python3 tests/check_floorplan/make_bad_def.py "$def" "$case.def" "$@"; then
+    echo "test: FAIL, the edit could not be made"
+    failed=$((failed + 1))
+    return
+  fi
+  check "$level" "$case.def" "$case.log"
+  local status=$?
+  if [ $status -ne 0 ] && grep -Eq "check_floorplan: FAIL +$name " "$case.log"; then
+    grep -E "check_floorplan: FAIL +$name " "$case.log"
+    echo "test: pass, the check exits $status on the bad layout"
+    passed=$((passed + 1))
+  else
+    echo "test: FAIL, the check exits $status and does not fail $name"
+    tail -3 "$case.log"
+    failed=$((failed + 1))
+  fi
+}
+
+lane_def=${LANE_DEF:-build/lane/6_detail_place.def}
+tracker_def=${TRACKER_DEF:-build/tracker/detail_place.def}
+rm -f "$work"/*_good.log
+
+expect_fail lane "$lane_def" orientation flip 'u_factor_store.g_bank[0].u_bank.u_macro'
+expect_fail lane "$lane_def" keep-outs move _ -60 -60
+expect_fail tracker "$tracker_def" orientation flip u_lane2
+expect_fail tracker "$tracker_def" keep-outs move u_distributor.u_slice0. 20 200
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -2,12 +2,16 @@
 # Simulator hook
 
 # Compile and run one testbench with a 1 ns default timescale on one thread
-if [ "$#" -ne 3 ]; then
-  echo "usage: tools/simulate.sh FILES.f TOP SEED" >&2
+if [ "$#" -lt 3 ]; then
+  echo "usage: tools/simulate.sh FILES.f TOP SEED [+PLUSARG ...]" >&2
   exit 2
 fi
 if ! command -v poppy >/dev/null 2>&1; then
   echo "simulate.sh: poppy is not on PATH" >&2
   exit 127
 fi
-exec poppy sim -f "$1" --top "$2" --seed "$3" --timescale 1ns/1ps --threads 1 --build-threads 2
+files=$1
+top=$2
+seed=$3
+shift 3
+exec poppy sim -f "$files" --top "$top" --seed "$seed" --timescale 1ns/1ps --threads 1 --build-threads 2 "$@"

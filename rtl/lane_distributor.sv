@@ -143,7 +143,7 @@ module lane_distributor (
   // Check the handshakes
   assert property (@(posedge clk) disable iff (!rst_n) cmd_valid && !cmd_ready |=> cmd_valid && $stable(cmd_data) && $stable(cmd_last))
     else $error("lane_distributor: command beat changed before it was taken");
-  assert property (@(posedge clk) disable iff (!rst_n) broadcast |-> cmd_last)
+  assert property (@(posedge clk) disable iff (!rst_n) cmd_valid && broadcast |-> cmd_last)
     else $error("lane_distributor: broadcast initialize longer than one beat");
 
 endmodule

@@ -177,6 +177,9 @@ module tb_egress_merge;
           res_addr[lane] = lane_queue[position].addr;
           res_data[lane] = lane_queue[position].data;
           lane_queue.delete(position);
+        end else begin
+          res_addr[lane] = 10'($urandom);
+          res_data[lane] = {$urandom, $urandom, $urandom, $urandom};
         end
       end
     end
@@ -186,6 +189,9 @@ module tb_egress_merge;
         rsp_addr = register_queue[0].addr[7:0];
         rsp_data = register_queue[0].data[31:0];
         void'(register_queue.pop_front());
+      end else begin
+        rsp_addr = 8'($urandom);
+        rsp_data = $urandom;
       end
     end
   end

@@ -225,9 +225,12 @@ module tb_ingress_parser;
         void'(send_queue.pop_front());
       end
       in_valid = send_queue.size() != 0 && $urandom_range(99) < valid_percent;
-      if (send_queue.size() != 0) begin
+      if (in_valid) begin
         in_last = send_queue[0].last;
         in_data = send_queue[0].data;
+      end else begin
+        in_last = 1'($urandom);
+        in_data = random_beat();
       end
     end
     cmd_ready = $urandom_range(99) < cmd_ready_percent;

@@ -115,9 +115,13 @@ module tb_lane_distributor;
         void'(send_queue.pop_front());
       end
       cmd_valid = send_queue.size() != 0 && $urandom_range(99) < valid_percent;
-      if (send_queue.size() != 0) begin
+      if (cmd_valid) begin
         cmd_last = send_queue[0].last;
         cmd_data = send_queue[0].data;
+      end else begin
+        cmd_last = 1'($urandom);
+        cmd_data = {$urandom, $urandom, $urandom, $urandom};
+        cmd_data[127:120] = 8'($urandom_range(2, 1));
       end
     end
     for (int lane = 0; lane < 4; lane++) begin

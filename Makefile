@@ -34,6 +34,7 @@ help:
 	@echo "  lane-place          all of the above"
 	@echo "  lane-views          abstract LEF and Liberty of the placed lane"
 	@echo "Settings: THREADS=$(THREADS), LANE_SDC=$(LANE_SDC), LANE_RTL_LIST=$(LANE_RTL_LIST)"
+	@if [ -f flow/tracker/tracker.mk ]; then $(MAKE) --no-print-directory tracker-help; fi
 
 # Lane inputs
 LANE := build/lane
@@ -51,8 +52,20 @@ LANE_RTL_LIST ?= build/scratch/lane.f
 endif
 LANE_NETLIST := $(LANE)/synth/$(LANE_TOP).v
 SDC_DIR := /opt/signoff
+LANE_SDC_FILES := $(LANE_SDC) $(wildcard flow/constraints/lane_budgets.tcl $(SDC_DIR)/sdc.tcl)
 FLOW_LANE := flow/lane
-LANE_COMMON := $(FLOW_LANE)/settings.tcl $(FLOW_LANE)/stage.tcl
+LANE_COMMON := $(FLOW_LANE)/stage.tcl
+LANE_RTL_EXCLUDE := rtl/tracker.sv rtl/ingress_parser.sv rtl/config_regs.sv rtl/lane_distributor.sv \
+                    rtl/egress_merge.sv
+
+# Each stage hashes the sections of the settings that it reads
+SETTINGS := $(FLOW_LANE)/settings.tcl
+SET_KIT := --section $(SETTINGS) Kit
+SET_FLOORPLAN := --section $(SETTINGS) Floorplan
+SET_GRID := --section $(SETTINGS) "Power grid"
+SET_SCAN := --section $(SETTINGS) Scan
+SET_GLOBAL := --section $(SETTINGS) "Global placement"
+SET_DETAIL := --section $(SETTINGS) "Detailed placement"
 
 export LANE_BUILD := $(LANE)
 export LANE_NETLIST
@@ -61,19 +74,19 @@ export LANE_SDC
 # RTL file list, rewritten only when the set of files changes
 $(LANE)/rtl.f: FORCE
 	@mkdir -p $(@D)
-	@ls rtl/*.sv rtl/*.v 2>/dev/null | grep -v '/tracker' > $@.new; \
+	@printf '%s\n' $(filter-out $(LANE_RTL_EXCLUDE),$(wildcard rtl/*.sv rtl/*.v)) > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "rtl.f: $$(wc -l < $@) files"; fi
 
 # Synthesis
 $(LANE)/synth.stamp: FORCE $(filter $(LANE)/%,$(LANE_RTL_LIST))
-	@$(STAMP) $@ --list $(LANE_RTL_LIST) --file $(LANE_SDC) --file $(SYNTH_SCRIPT) \
+	@$(STAMP) $@ --list $(LANE_RTL_LIST) --file $(SYNTH_SCRIPT) \
 	  --file $(CELL_LIB_SLOW) $(addprefix --file ,$(MACRO_LIB_SLOW)) --file $(TECH_LEF) \
-	  $(addprefix --file ,$(wildcard flow/constraints/lane_budgets.tcl $(SDC_DIR)/sdc.tcl)) --value "$(SYNTH_VERSION)" --value "keep=$(LANE_KEEP) threads=$(THREADS)"
+	  $(addprefix --file ,$(LANE_SDC_FILES)) --value "$(SYNTH_VERSION)" --value "keep=$(LANE_KEEP) reset=rst_n threads=$(THREADS)"
 
 $(LANE_NETLIST): $(LANE)/synth.stamp
 	@mkdir -p $(LANE)/logs
 	$(SYNTH) $(SYNTH_SCRIPT) top=$(LANE_TOP) files=$(LANE_RTL_LIST) sdc=$(LANE_SDC) \
-	  out=$(LANE)/synth threads=$(THREADS) lef=$(TECH_LEF) "keep=$(LANE_KEEP)" sdc_dir=$(SDC_DIR) \
+	  out=$(LANE)/synth threads=$(THREADS) lef=$(TECH_LEF) "keep=$(LANE_KEEP)" sdc_dir=$(SDC_DIR) reset=rst_n \
 	  "libs=$(CELL_LIB_SLOW) $(MACRO_LIB_SLOW)" 2>&1 | tee $(LANE)/logs/synth.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -82,20 +95,20 @@ lane-synth: $(LANE_NETLIST)
 # Layout stages: each reads the checkpoint before it and writes its own .odb and .def
 define pnr_stage
 $(LANE)/$(1).stamp: FORCE $(3)
-	@$$(STAMP) $$@ --file $(FLOW_LANE)/$(2).tcl $$(addprefix --file ,$$(LANE_COMMON) $(3)) \
-	  --file $$(LANE_SDC) --value "$$(PNR_VERSION)" --value "threads=$$(THREADS)"
+	@$$(STAMP) $$@ --file $(FLOW_LANE)/$(2).tcl $$(addprefix --file ,$$(LANE_COMMON) $(3)) $(4) \
+	  $$(addprefix --file ,$$(LANE_SDC_FILES)) --value "$$(PNR_VERSION)" --value "threads=$$(THREADS)"
 
 $(LANE)/$(1).odb: $(LANE)/$(1).stamp
 	@mkdir -p $(LANE)/logs
 	$$(PNR) $(FLOW_LANE)/$(2).tcl 2>&1 | tee $(LANE)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
-$(eval $(call pnr_stage,1_floorplan,floorplan,$(LANE_NETLIST)))
-$(eval $(call pnr_stage,2_scan_swap,scan_swap,$(LANE)/1_floorplan.odb))
-$(eval $(call pnr_stage,3_pdn,pdn,$(LANE)/2_scan_swap.odb))
-$(eval $(call pnr_stage,4_global_place,global_place,$(LANE)/3_pdn.odb))
-$(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(LANE)/4_global_place.odb))
-$(eval $(call pnr_stage,6_detail_place,detail_place,$(LANE)/5_scan_stitch.odb))
+$(eval $(call pnr_stage,1_floorplan,floorplan,$(LANE_NETLIST),$(SET_KIT) $(SET_FLOORPLAN) $(SET_SCAN)))
+$(eval $(call pnr_stage,2_scan_swap,scan_swap,$(LANE)/1_floorplan.odb,$(SET_KIT) $(SET_SCAN)))
+$(eval $(call pnr_stage,3_pdn,pdn,$(LANE)/2_scan_swap.odb,$(SET_KIT) $(SET_FLOORPLAN) $(SET_GRID)))
+$(eval $(call pnr_stage,4_global_place,global_place,$(LANE)/3_pdn.odb,$(SET_KIT) $(SET_GLOBAL)))
+$(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(LANE)/4_global_place.odb,$(SET_KIT) $(SET_SCAN)))
+$(eval $(call pnr_stage,6_detail_place,detail_place,$(LANE)/5_scan_stitch.odb,$(SET_KIT) $(SET_DETAIL)))
 
 lane-floorplan: $(LANE)/1_floorplan.odb
 lane-scan-swap: $(LANE)/2_scan_swap.odb
@@ -116,8 +129,8 @@ lane-place: $(LANE)/6_detail_place.odb $(LANE)/reports/lane_placed.png
 LANE_VIEWS := $(LANE)/views/lane.lef $(foreach corner,slow typ fast,$(LANE)/views/lane_$(corner).lib)
 
 $(LANE)/views.stamp: FORCE $(LANE)/6_detail_place.odb
-	@$(STAMP) $@ --file $(FLOW_LANE)/views.tcl $(addprefix --file ,$(LANE_COMMON)) \
-	  --file $(LANE)/6_detail_place.odb --file $(LANE_VIEW_SDC) --value "$(PNR_VERSION)"
+	@$(STAMP) $@ --file $(FLOW_LANE)/views.tcl $(addprefix --file ,$(LANE_COMMON)) $(SET_KIT) \
+	  --file $(LANE)/6_detail_place.odb $(addprefix --file ,$(LANE_SDC_FILES)) --value "$(PNR_VERSION)"
 
 $(LANE)/views/lane_%.lib: $(LANE)/views.stamp
 	@mkdir -p $(@D) $(LANE)/logs

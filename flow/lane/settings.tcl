@@ -72,7 +72,7 @@ set scan_row_height 30.0
 set synchronizer_pattern {*reset_sync*}
 
 # Global placement
-set place_density 0.60
+set place_density 0.85
 set place_seed 1
 
 # Detailed placement

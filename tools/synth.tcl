@@ -49,6 +49,12 @@ link_design $arg(top)
 # The SDC sources the sign-off helper for its port budgets
 if {[info exists arg(sdc_dir)]} { read_sdc -read_dir $arg(sdc_dir) $arg(sdc) } else { read_sdc $arg(sdc) }
 
+# Time the reset against the clock in synthesis alone
+# A maximum delay from the reset input keeps every enable behind that reset from a clock gate
+# (SEQ-011 counts them as untimed), so synthesis drops that exception and keeps the input delay.
+# The layout reads the constraints whole.
+if {[info exists arg(reset)]} { unset_path_exceptions -setup -from [get_ports $arg(reset)] }
+
 # Build the netlist
 synthesize -stages $arg(out)/stages
 report_results

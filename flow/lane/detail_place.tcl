@@ -11,11 +11,33 @@ repair_design
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
+# Check the chains and the scan enable tree
+trace_chains
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+puts "detail_place: scan_en drives [llength [$scan_enable getITerms]] pins from its port"
+report_check_types -max_fanout -max_slew -max_capacitance -violators
+
 report_stage_timing 6_detail_place
 save_stage 6_detail_place
 
-# Check that the tone register kept its region
+# Measure utilization as the plan defines it
 set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master getType] eq "BLOCK"} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+set out [open $reports/6_detail_place_utilization.rpt w]
+puts $out [format "standard cells %.0f um2, core free of macros %.0f um2, utilization %.3f" $cell_area [expr {$core_area - $macro_area}] $utilization]
+close $out
+puts [format "detail_place: standard cells %.0f um2, utilization %.3f of the core free of macros" $cell_area $utilization]
+
+# Check that the tone register kept its region
 set region [$block findRegion tone_register]
 set box [lindex [$region getBoundaries] 0]
 set outside 0

@@ -22,19 +22,42 @@ foreach inst [$block getInsts] {
 set count [llength $flops]
 puts "scan_stitch: $count scan flops, $synchronizer_flops of them in synchronizers"
 
-# Group the flops of each gated clock into one unit at its centre
+# Order flops in an even number of rows, east and west in turn
+proc serpentine {flops} {
+  if {[llength $flops] < 2} { return $flops }
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set low [tcl::mathfunc::min {*}$ys]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $low + 1e-3}]
+  set rows [expr {2 * max(1, int(ceil($height / (2 * $::scan_row_height))))}]
+  set keyed {}
+  foreach flop $flops {
+    set row [expr {min($rows - 1, int(([lindex $flop 2] - $low) / $height * $rows))}]
+    set x [lindex $flop 1]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Group the tone register and the flops of each gated clock into units at their centres
+# The tone register stays in one piece, so that its outputs see short scan hops only.
 set main_clock [[[$block findBTerm clk] getNet] getName]
+set tone_cells {}
+foreach {module name} [module_instances tone_stage] {
+  foreach inst [members $name] { dict set tone_cells [$inst getName] 1 }
+}
 set units {}
-set gated {}
+set grouped {}
 foreach flop $flops {
   lassign $flop inst x y clock
-  if {$clock eq $main_clock} {
-    lappend units [list $x $y [list $flop]]
+  if {[dict exists $tone_cells [$inst getName]]} {
+    dict lappend grouped tone_register $flop
+  } elseif {$clock ne $main_clock} {
+    dict lappend grouped $clock $flop
   } else {
-    dict lappend gated $clock $flop
+    lappend units [list $x $y [list $flop]]
   }
 }
-dict for {clock members} $gated {
+dict for {key members} $grouped {
   set sum_x 0.0
   set sum_y 0.0
   foreach flop $members {
@@ -42,9 +65,9 @@ dict for {clock members} $gated {
     set sum_y [expr {$sum_y + [lindex $flop 2]}]
   }
   set size [llength $members]
-  lappend units [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] [lsort -real -index 1 $members]]
+  lappend units [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] [serpentine $members]]
 }
-puts "scan_stitch: [dict size $gated] gated clocks kept together"
+puts "scan_stitch: [expr {[dict size $grouped] - 1}] gated clocks and the tone register kept together"
 
 # Deal the units into strips from north to south
 set units [lsort -real -decreasing -index 1 $units]
@@ -102,7 +125,23 @@ proc pin_net {iterm name} {
   return $net
 }
 
+# Drive a long hop from a buffer beside its source flop
+# The buffer keeps the scan wire off the functional net, the tone outputs among them.
+proc hop_buffer {net inst x y} {
+  set block [ord::get_db_block]
+  set name "scan_hop_[incr ::hop_buffers]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::scan_hop_cell 0]] $name]
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm [lindex $::scan_hop_cell 1]] connect $net
+  set out [odb::dbNet_create $block $name]
+  [$buffer findITerm [lindex $::scan_hop_cell 2]] connect $out
+  return $out
+}
+
 # Stitch the chains
+set hop_buffers 0
 set tie_net [$block findNet scan_data_tie]
 $tie_net setDoNotTouch 0
 set out [open $reports/scan_chains.rpt w]
@@ -122,13 +161,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign $flop inst x y
     set data [$inst findITerm SCD]
     $data disconnect
+    if {$last_x ne "" && abs($x - $last_x) + abs($y - $last_y) > $scan_hop_limit} {
+      set previous [hop_buffer $previous $last_inst $last_x $last_y]
+    }
     $data connect $previous
     set previous [pin_net [$inst findITerm Q] "scan_chain_${chain}_[incr link]"]
     if {$last_x ne ""} { set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}] }
     set last_x $x
     set last_y $y
+    set last_inst $inst
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set port [$scan_out getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  if {abs([$port xMin] / $dbu - $last_x) + abs([$port yMin] / $dbu - $last_y) > $scan_hop_limit} {
+    set previous [hop_buffer $previous $last_inst $last_x $last_y]
+  }
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
@@ -147,12 +195,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [[lindex $members end 0] getName]]
 }
 close $out
+puts "scan_stitch: $hop_buffers hops over $scan_hop_limit um driven by buffers"
 
 # Remove the tie that held scan data
 set left [llength [$tie_net getITerms]]
 if {$left != 1} { error "scan_stitch: [expr {$left - 1}] scan data pins still on the tie" }
 foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
 odb::dbNet_destroy $tie_net
+
+# Check the chains end to end
+set traced [trace_chains]
+set stitched [lmap members $chains { llength $members }]
+if {$traced ne $stitched} { error "scan_stitch: traced $traced flops, stitched $stitched" }
 
 report_stage_timing 5_scan_stitch
 save_stage 5_scan_stitch

@@ -39,7 +39,7 @@ set macro_halo 6.0
 set pin_channel 58.0
 set pair_gap 14.0
 set south_channel 26.0
-set tone_region_height 300.0
+set tone_region_height 200.0
 set tone_region_bottom 24.0
 set tone_pin_pitch 0.48
 set signal_layers Metal1-Metal5
@@ -69,6 +69,8 @@ set scan_chains 4
 set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set scan_tie_cell {sg13g2_tielo L_LO}
 set scan_row_height 30.0
+set scan_hop_limit 150.0
+set scan_hop_cell {sg13g2_buf_2 A X}
 set synchronizer_pattern {*reset_sync*}
 
 # Global placement

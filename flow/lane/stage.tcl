@@ -27,6 +27,45 @@ proc members {prefix} {
   return $found
 }
 
+# Follow each scan chain from its input to its output, through buffers
+proc trace_chains {} {
+  set block [ord::get_db_block]
+  set lengths {}
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set target "scan_out\[$chain\]"
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops 0
+    set ended 0
+    while {!$ended} {
+      set next ""
+      set queue [list $net]
+      while {[llength $queue] && $next eq "" && !$ended} {
+        set queue [lassign $queue here]
+        foreach bterm [$here getBTerms] { if {[$bterm getName] eq $target} { set ended 1 } }
+        foreach iterm [$here getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "SCD"} {
+            set next $inst
+          } elseif {[string match sg13g2_buf_* $master]} {
+            lappend queue [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      if {$ended} break
+      if {$next eq ""} { error "trace_chains: chain $chain breaks after $flops flops" }
+      incr flops
+      if {$flops > 1000000} { error "trace_chains: chain $chain loops" }
+      set net [[$next findITerm Q] getNet]
+    }
+    puts "trace_chains: chain $chain runs from scan_in\[$chain\] through $flops flops to $target"
+    lappend lengths $flops
+  }
+  return $lengths
+}
+
 proc open_stage {name} {
   puts "stage: open $name"
   read_physical

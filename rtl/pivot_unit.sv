@@ -624,6 +624,6 @@ module pivot_unit (
   assign next_alpha = next_alpha_register;
 
   // A clear must never meet a pivot at the rejection stage
-  clear_while_idle : assert property (@(posedge clk) !(clear_request && term_valid));
+  clear_while_idle : assert property (@(posedge clk) disable iff (!rst_n) !(clear_request && term_valid));
 
 endmodule

@@ -37,6 +37,19 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops swapped, scan data tied to [$tie_net getName] for now"
 
+# Hold every clock gate open during shift
+# Synthesis ties the test enable of the gates it infers, which would stop their flops in shift.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set test [$inst findITerm SCE]
+  if {[$test getNet] eq $scan_enable} continue
+  $test disconnect
+  $test connect $scan_enable
+  incr gates
+}
+puts "scan_swap: test enable of $gates clock gates moved to [$scan_enable getName]"
+
 # Leave the tie unbuffered until the chains replace it
 set_dont_touch [get_nets scan_data_tie]
 

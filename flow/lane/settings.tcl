@@ -68,6 +68,7 @@ set pin_stripe_offset 13.6
 set scan_chains 4
 set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set scan_tie_cell {sg13g2_tielo L_LO}
+set clock_gate_cell sg13g2_slgcp_1
 set scan_row_height 30.0
 set scan_hop_limit 150.0
 set scan_hop_cell {sg13g2_buf_2 A X}

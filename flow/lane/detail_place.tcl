@@ -7,6 +7,24 @@ open_stage 5_scan_stitch
 estimate_parasitics -placement
 repair_design
 
+# Let the region keep the cells that placement put in it
+# The legalizer admits only members to a region, so buffers that repair put beside the tone register
+# would be thrown out over the macros.
+set block [ord::get_db_block]
+set region [$block findRegion tone_register]
+set group [lindex [$region getGroups] 0]
+set box [lindex [$region getBoundaries] 0]
+set adopted 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
+  lassign [$inst getLocation] x y
+  if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+    $group addInst $inst
+    incr adopted
+  }
+}
+puts "detail_place: $adopted cells placed in the region tone_register join it"
+
 # Legalize
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
@@ -21,7 +39,6 @@ report_stage_timing 6_detail_place
 save_stage 6_detail_place
 
 # Measure utilization as the plan defines it
-set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,10 +55,8 @@ close $out
 puts [format "detail_place: standard cells %.0f um2, utilization %.3f of the core free of macros" $cell_area $utilization]
 
 # Check that the tone register kept its region
-set region [$block findRegion tone_register]
-set box [lindex [$region getBoundaries] 0]
 set outside 0
-foreach inst [[lindex [$region getGroups] 0] getInsts] {
+foreach inst [$group getInsts] {
   lassign [$inst getLocation] x y
   if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { incr outside }
 }

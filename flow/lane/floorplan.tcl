@@ -158,6 +158,7 @@ set tone_name [lindex $tone_instances 1]
 set tone_cells [members $tone_name]
 set dbu [$block getDbUnitsPerMicron]
 set region [odb::dbRegion_create $block tone_register]
+$region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($corridor_x0 * $dbu)}] [expr {round(($core_y0 + $tone_region_bottom) * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($region_y1 * $dbu)}]
 set group [odb::dbGroup_create $region tone_register]

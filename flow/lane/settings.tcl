@@ -39,8 +39,8 @@ set macro_halo 6.0
 set pin_channel 58.0
 set pair_gap 14.0
 set south_channel 26.0
-set tone_region_height 200.0
-set tone_region_bottom 24.0
+set tone_region_height 260.0
+set tone_region_bottom 0.0
 set tone_pin_pitch 0.48
 set signal_layers Metal1-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -79,7 +79,7 @@ proc open_stage {name} {
 proc save_stage {name} {
   puts "stage: save $name"
   # Connect the supplies of the cells that this stage added
-  global_connect
+  if {[llength [[ord::get_db_block] getGlobalConnects]]} { global_connect }
   write_db $::build/$name.odb
   write_def $::build/$name.def
 }

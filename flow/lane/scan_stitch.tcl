@@ -22,18 +22,19 @@ foreach inst [$block getInsts] {
 set count [llength $flops]
 puts "scan_stitch: $count scan flops, $synchronizer_flops of them in synchronizers"
 
-# Order flops in an even number of rows, east and west in turn
-proc serpentine {flops} {
-  if {[llength $flops] < 2} { return $flops }
-  set ys [lmap flop $flops { lindex $flop 2 }]
+# Order items in an even number of rows, east and west in turn
+# Both ends then lie on the west side, where the scan ports stand.
+proc serpentine {items x_index y_index} {
+  if {[llength $items] < 2} { return $items }
+  set ys [lmap item $items { lindex $item $y_index }]
   set low [tcl::mathfunc::min {*}$ys]
   set height [expr {[tcl::mathfunc::max {*}$ys] - $low + 1e-3}]
   set rows [expr {2 * max(1, int(ceil($height / (2 * $::scan_row_height))))}]
   set keyed {}
-  foreach flop $flops {
-    set row [expr {min($rows - 1, int(([lindex $flop 2] - $low) / $height * $rows))}]
-    set x [lindex $flop 1]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+  foreach item $items {
+    set row [expr {min($rows - 1, int(([lindex $item $y_index] - $low) / $height * $rows))}]
+    set x [lindex $item $x_index]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
   }
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
@@ -65,7 +66,7 @@ dict for {key members} $grouped {
     set sum_y [expr {$sum_y + [lindex $flop 2]}]
   }
   set size [llength $members]
-  lappend units [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] [serpentine $members]]
+  lappend units [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] [serpentine $members 1 2]]
 }
 puts "scan_stitch: [expr {[dict size $grouped] - 1}] gated clocks and the tone register kept together"
 
@@ -80,22 +81,11 @@ foreach unit $units {
   incr placed [llength [lindex $unit 2]]
 }
 
-# Run each strip in rows, east and west in turn, over an even number of rows
-# Both ends of a chain then lie near the west edge, where the scan ports stand.
+# Run each strip in rows
 set order {}
 foreach strip $strips {
-  set ys [lmap unit $strip { lindex $unit 1 }]
-  set low [tcl::mathfunc::min {*}$ys]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - $low + 1e-3}]
-  set rows [expr {2 * max(1, int(ceil($height / (2 * $scan_row_height))))}]
-  set keyed {}
-  foreach unit $strip {
-    set row [expr {min($rows - 1, int(([lindex $unit 1] - $low) / $height * $rows))}]
-    set x [lindex $unit 0]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
-  }
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    foreach flop [lindex $entry 2 2] { lappend order $flop }
+  foreach unit [serpentine $strip 0 1] {
+    foreach flop [lindex $unit 2] { lappend order $flop }
   }
 }
 
@@ -105,7 +95,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
   set members [lrange $order $first $last]
-  # End no chain on a synchronizer, whose first stage would then capture the scan output.
+  # End no chain on a flop of the reset synchronizer, since sign-off's crossing check fails that.
   set end [expr {[llength $members] - 1}]
   while {[dict exists $synchronizers [[lindex $members $end 0] getName]]} { incr end -1 }
   if {$end < [llength $members] - 1} {
@@ -127,7 +117,7 @@ proc pin_net {iterm name} {
 
 # Drive a long hop from a buffer beside its source flop
 # The buffer keeps the scan wire off the functional net, the tone outputs among them.
-proc hop_buffer {net inst x y} {
+proc hop_buffer {net x y} {
   set block [ord::get_db_block]
   set name "scan_hop_[incr ::hop_buffers]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::scan_hop_cell 0]] $name]
@@ -138,6 +128,23 @@ proc hop_buffer {net inst x y} {
   set out [odb::dbNet_create $block $name]
   [$buffer findITerm [lindex $::scan_hop_cell 2]] connect $out
   return $out
+}
+
+# Remove the buffers and ties that drove a net that nothing reads any more
+proc remove_unread {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} return }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv|tie)} [[$driver getMaster] getName]]} continue
+    set inputs {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs { remove_unread $input }
+  }
+  if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
 }
 
 # Stitch the chains
@@ -162,33 +169,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set data [$inst findITerm SCD]
     $data disconnect
     if {$last_x ne "" && abs($x - $last_x) + abs($y - $last_y) > $scan_hop_limit} {
-      set previous [hop_buffer $previous $last_inst $last_x $last_y]
+      set previous [hop_buffer $previous $last_x $last_y]
     }
     $data connect $previous
     set previous [pin_net [$inst findITerm Q] "scan_chain_${chain}_[incr link]"]
     if {$last_x ne ""} { set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}] }
     set last_x $x
     set last_y $y
-    set last_inst $inst
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set port [$scan_out getBBox]
   set dbu [$block getDbUnitsPerMicron]
   if {abs([$port xMin] / $dbu - $last_x) + abs([$port yMin] / $dbu - $last_y) > $scan_hop_limit} {
-    set previous [hop_buffer $previous $last_inst $last_x $last_y]
+    set previous [hop_buffer $previous $last_x $last_y]
   }
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-      if {[string match sg13g2_tie* [[$driver getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-  }
+  if {$old ne "NULL"} { remove_unread $old }
   puts $out [format "%-6d %7d %10.0f  %-40s %s" $chain [llength $members] $wire \
     [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
   puts [format "scan_stitch: chain %d, %d flops, %.0f um, ends on %s" $chain [llength $members] $wire \

@@ -72,7 +72,6 @@ set clock_gate_cell sg13g2_slgcp_1
 set scan_row_height 30.0
 set scan_hop_limit 150.0
 set scan_hop_cell {sg13g2_buf_2 A X}
-set synchronizer_pattern {*reset_sync*}
 
 # Global placement
 set place_density 0.85

@@ -19,6 +19,8 @@ proc module_instances {module} {
   close $file
   regexp -all -inline -line "^\\s*$module\\s+(\\S+)\\s*\\(" $text
 }
+
+# Find the cells under a hierarchical instance
 proc members {prefix} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -13,7 +13,8 @@ picture of the placed lane to ``lane_placed.png`` there.
 Timing by stage
 ---------------
 
-Commit a5e9de7, placement seed 1. The slacks after scan stitching include the
+Commit a5e9de7, placement seed 1, with the chain figures below from the
+stitching of the commit that follows it, whose timing is the same. The slacks after scan stitching include the
 buffers on long scan hops, and detailed placement repairs slew, load and
 fanout before it legalizes.
 
@@ -107,18 +108,19 @@ Scan chains
 =====  =====  ============  ================================
 Chain  Flops  Wire (um)     Last flop
 =====  =====  ============  ================================
-0      2,530  59,360        u_entry_unit.u_second_product
-1      2,531  75,612        u_lane_command.staged_x_q
-2      2,531  98,413        u_lane_command.staged_x_q
-3      2,531  79,906        u_pivot_unit.square_pivot_imag
+0      2,530  64,397        u_entry_unit.u_second_product
+1      2,531  83,768        u_lane_command.staged_x_q
+2      2,531  105,492       beat_data
+3      2,531  54,892        u_pivot_unit.u_reciprocal.tag
 =====  =====  ============  ================================
 
-The wire column is the sum of the distances between neighbours in the chain,
-from the run of commit 777f5ef. Each chain runs in rows, east and west in turn,
+The wire column is the sum of the distances between neighbours in the chain.
+Each chain runs in rows, east and west in turn,
 so that both ends lie near the west edge. The tone register and the flops of
 each gated clock stay together, and no chain ends on a flop of the reset
 synchronizer. Hops over 150 um are driven by a buffer beside the source flop
-(321 of them). Both the stitching and the detailed placement trace every chain
+(293 of them), and the buffers that drove the scan outputs from a tie are
+removed. Both the stitching and the detailed placement trace every chain
 from ``scan_in`` to ``scan_out``.
 
 Fixes in these runs

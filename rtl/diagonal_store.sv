@@ -21,7 +21,7 @@ module diagonal_store (
   localparam int WORD_BITS = 48;
   localparam int WORDS_PER_GROUP = 4;
 
-  // clear sequence
+  // step the clear
   logic                 clearing;
   logic                 clear_tail;
   logic [7:0]           clear_address;
@@ -54,7 +54,7 @@ module diagonal_store (
 
   assign clear_busy = clearing || clear_tail;
 
-  // commit buffer
+  // hold the commit
   logic         commit_pending;
   logic [1:0]   commit_word;
   logic [5:0]   commit_group_held;
@@ -85,7 +85,7 @@ module diagonal_store (
     end
   end
 
-  // prefetch requests
+  // step the prefetch
   logic       prefetch_pending;
   logic [1:0] prefetch_word;
   logic [5:0] prefetch_group_held;
@@ -114,7 +114,7 @@ module diagonal_store (
     end
   end
 
-  // memory input flops
+  // load the memory input flops
   logic                 memory_enable;
   logic                 memory_write;
   logic [7:0]           memory_address;
@@ -157,7 +157,7 @@ module diagonal_store (
     capture <= memory_read_data;
   end
 
-  // read pipeline to the staging buffer
+  // carry reads to the staging buffer
   logic       read_stage_valid [1:3];
   logic [1:0] read_stage_word  [1:3];
 
@@ -190,7 +190,7 @@ module diagonal_store (
   assign busy = clearing || commit_pending || prefetch_pending || (memory_enable && memory_write)
                 || read_stage_valid[1] || read_stage_valid[2] || read_stage_valid[3];
 
-  // contract checks
+  // check the contract
   assert property (@(posedge clk) disable iff (!rst_n) prefetch_start |-> !busy)
     else $error("prefetch started while busy");
   assert property (@(posedge clk) disable iff (!rst_n) commit_write |-> !commit_pending)

@@ -47,7 +47,7 @@ module factor_store (
     undo_base = UNDO_BASE + {4'd0, context_index, 3'b000} - {7'd0, context_index};
   endfunction
 
-  // bank pins
+  // declare the bank pins
   logic        port_a_enable  [BANKS];
   logic [8:0]  port_a_address [BANKS];
   logic        port_b_enable  [BANKS];
@@ -56,7 +56,7 @@ module factor_store (
   logic [31:0] bank_read_data [BANKS];
   logic [31:0] capture        [BANKS];
 
-  // entry read decode
+  // decode the entry read
   logic [3:0] entry_read_hit;
   logic [8:0] entry_read_address;
 
@@ -68,7 +68,7 @@ module factor_store (
     end
   end
 
-  // entry write decode
+  // decode the entry write
   logic [3:0] entry_new_hit;
   logic [3:0] entry_undo_hit;
   logic [8:0] entry_new_address;
@@ -86,7 +86,7 @@ module factor_store (
     end
   end
 
-  // written masks
+  // keep the written masks
   logic [ENTRIES-1:0] written_mask [CONTEXTS];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,7 +106,7 @@ module factor_store (
     end
   end
 
-  // restore read sequence
+  // step the restore reads
   // The marks of the context are copied at the start and shifted by one word
   // each step, so bits 3:0 always belong to the word being read.
   logic                 restore_reading;
@@ -155,7 +155,7 @@ module factor_store (
     end
   end
 
-  // restore write pipeline, three stages to the capture flops
+  // carry restore steps to the capture flops
   logic       restore_stage_valid [1:3];
   logic [3:0] restore_stage_marks [1:3];
   logic [2:0] restore_stage_word  [1:3];
@@ -194,7 +194,7 @@ module factor_store (
   assign restore_busy = restore_reading || restore_stage_valid[1] || restore_stage_valid[2]
                         || restore_stage_valid[3] || restore_write_tail;
 
-  // clear sequence
+  // step the clear
   logic       clearing;
   logic       clear_tail;
   logic [8:0] clear_address;
@@ -225,14 +225,14 @@ module factor_store (
 
   assign clear_busy = clearing || clear_tail;
 
-  // result read grants
+  // grant result reads
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       result_grant[b] = result_request[b] && !entry_read_hit[b] && !restore_read_hit[b];
     end
   end
 
-  // port A flops
+  // load the port A flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -257,7 +257,7 @@ module factor_store (
     end
   end
 
-  // port B flops
+  // load the port B flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -288,7 +288,7 @@ module factor_store (
     end
   end
 
-  // banks and read capture
+  // place the banks and capture read data
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_2p_512x32 u_bank (
       .clk           (clk),
@@ -307,7 +307,7 @@ module factor_store (
     assign result_data[32*b +: 32] = capture[b];
   end
 
-  // read select behind the capture flops
+  // select the old value behind the capture flops
   logic [1:0] entry_bank_stage [1:3];
 
   always_ff @(posedge clk) begin
@@ -319,7 +319,7 @@ module factor_store (
   assign old_i = capture[entry_bank_stage[3]][15:0];
   assign old_q = capture[entry_bank_stage[3]][31:16];
 
-  // result valid pipeline
+  // delay the result valid
   logic [3:0] result_stage [1:3];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -336,7 +336,7 @@ module factor_store (
 
   assign result_valid = result_stage[3];
 
-  // contract checks
+  // check the contract
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0({entry_new_hit[b], entry_undo_hit[b], restore_write_hit[b], clearing}))

@@ -32,7 +32,7 @@ module result_unit (
   localparam int ENTRY_WORDS = 7;
   localparam logic [3:0] ALL_SENT = 4'd8;
 
-  // output register
+  // hand over the output register
   logic       res_load;
   logic       res_accept;
   logic       res_group_last;
@@ -41,7 +41,7 @@ module result_unit (
   assign res_load = !res_valid || res_ready;
   assign res_accept = res_valid && res_ready;
 
-  // committed group
+  // hold the committed group
   logic         group_active;
   logic [5:0]   group_index;
   logic [127:0] group_gains;
@@ -49,7 +49,7 @@ module result_unit (
 
   assign busy = group_active;
 
-  // bank reads, each bank on its own
+  // read each bank on its own
   logic [2:0] requested [BANKS];
   logic [2:0] reserved  [BANKS];
   logic [8:0] read_address [BANKS];
@@ -106,21 +106,21 @@ module result_unit (
     end
   end
 
-  // rejection events
+  // hold a rejection event
   logic       event_pending;
   logic [5:0] event_group_held;
   logic [2:0] event_column_held;
 
   assign event_ready = !event_pending;
 
-  // cleared groups
+  // hold the cleared groups
   logic        cleared_active;
   logic        cleared_sweep;
   logic [5:0]  cleared_index;
   logic [15:0] cleared_gain_held;
   logic [3:0]  cleared_word;
 
-  // beat selection
+  // select the next beat
   // A group or cleared group that has sent its first beat keeps the port until
   // its eighth, so events and other beats fall between groups.
   logic group_open;
@@ -142,7 +142,7 @@ module result_unit (
   assign take_event = res_load && event_pending && !group_open && !cleared_open;
   assign buffer_pop = take_group && (send_word != 4'd7);
 
-  // group state
+  // track the group
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_active <= 1'b0;
@@ -167,7 +167,7 @@ module result_unit (
     end
   end
 
-  // event state
+  // track the event
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_pending <= 1'b0;
@@ -185,7 +185,7 @@ module result_unit (
     end
   end
 
-  // cleared state
+  // track the cleared groups
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cleared_active <= 1'b0;
@@ -221,7 +221,7 @@ module result_unit (
 
   assign cleared_busy = cleared_active;
 
-  // output register
+  // load the output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -252,7 +252,7 @@ module result_unit (
     end
   end
 
-  // contract checks
+  // check the contract
   assert property (@(posedge clk) disable iff (!rst_n) commit_valid |-> !group_active && !cleared_active)
     else $error("commit while the result unit is busy");
   assert property (@(posedge clk) disable iff (!rst_n) cleared_valid |-> !group_active && !cleared_active)

@@ -13,13 +13,11 @@ failures=0
 
 mkdir -p "$build"
 
-# check the inputs first
-for tool in verilator; do
-  if ! command -v "$tool" >/dev/null 2>&1; then
-    echo "run.sh: $tool is not on PATH"
-    exit 1
-  fi
-done
+# check the tools and the kit models first
+if ! command -v verilator >/dev/null 2>&1; then
+  echo "run.sh: verilator is not on PATH"
+  exit 1
+fi
 if [ ! -x "$root/tools/simulate.sh" ]; then
   echo "run.sh: the simulator hook tools/simulate.sh is missing"
   exit 1
@@ -55,7 +53,7 @@ write_list() {
   } > "$list"
 }
 
-# pass needs exit 0 and the testbench's own PASS line
+# judge a run by its exit status and its PASS line
 judge() {
   local name=$1
   local status=$2

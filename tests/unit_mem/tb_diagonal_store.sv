@@ -23,7 +23,7 @@ module tb_diagonal_store;
 
   diagonal_store dut (.*);
 
-  // reference memory and a cycle model of the single port
+  // mirror the memory and its single port
   logic [47:0]  model [256];
   bit           known [256];
   int           clear_left = 0;
@@ -35,7 +35,7 @@ module tb_diagonal_store;
   int           prefetch_left = 0;
   int           prefetch_base;
 
-  // history of issued accesses, by cycle modulo 8
+  // record issued accesses by cycle modulo 8
   bit           wrote [8];
   bit           wrote_clear_last [8];
   bit           read_issued [8];
@@ -90,7 +90,7 @@ module tb_diagonal_store;
     #1;
     now = cycle % 8;
 
-    // outputs of this cycle from the state it starts with
+    // check outputs against the state at the start of the cycle
     busy_expected = (clear_left > 0) || (commit_left > 0) || (prefetch_left > 0) || wrote[(cycle + 7) % 8];
     for (int d = 1; d <= 3; d++) begin
       busy_expected |= read_issued[(cycle + 8 - d) % 8];
@@ -108,7 +108,7 @@ module tb_diagonal_store;
       fail($sformatf("prefetch_done %b, expected %b", prefetch_done, done_expected));
     end
 
-    // staging words land one cycle after their capture
+    // land staging words one cycle after their capture
     if (read_issued[back]) begin
       staging[48 * read_word[back] +: 48] = read_value[back];
       staging_known &= read_known[back];
@@ -127,7 +127,7 @@ module tb_diagonal_store;
       end
     end
 
-    // one access in this cycle, clear first, then commit, then prefetch
+    // issue one access, clear first, then commit, then prefetch
     wrote[now] = 1'b0;
     wrote_clear_last[now] = 1'b0;
     read_issued[now] = 1'b0;
@@ -153,7 +153,7 @@ module tb_diagonal_store;
       prefetch_left--;
     end
 
-    // starts take effect from the next cycle
+    // take starts, which act from the next cycle
     if (clear_start) begin
       clears++;
       clear_left = clear_all ? 256 : 4;
@@ -204,7 +204,7 @@ module tb_diagonal_store;
     prefetch_group = 6'(group);
   endtask
 
-  // the kit model's array, read through the hierarchy
+  // compare the kit model's array through the hierarchy
   task automatic check_array();
     int mismatches;
     mismatches = 0;

@@ -37,13 +37,13 @@ module tb_factor_store;
 
   factor_store dut (.*);
 
-  // reference banks
+  // mirror the banks
   logic [31:0] model [4][512];
   bit          known [4][512];
   logic [27:0] model_mask [4];
   logic [5:0]  context_group [4];
 
-  // pending checks, by cycle modulo 16
+  // queue checks by cycle modulo 16
   bit          expect_old_valid [16];
   bit          expect_old_known [16];
   logic [31:0] expect_old [16];
@@ -51,7 +51,7 @@ module tb_factor_store;
   bit          expect_result_known [16][4];
   logic [31:0] expect_result [16][4];
 
-  // restore and clear in the model
+  // follow restore and clear
   int          restore_started = -100;
   int          restore_context_model;
   int          restore_group_model;
@@ -60,7 +60,7 @@ module tb_factor_store;
   int          clear_first;
   int          clear_count;
 
-  // background result reads
+  // drive background result reads
   int          sweep_queue [4][$];
   int          result_percent = 30;
   bit          result_background = 1'b1;
@@ -160,7 +160,7 @@ module tb_factor_store;
     slot = cycle % 16;
     later = (cycle + 3) % 16;
 
-    // restore reads of this cycle
+    // predict the restore reads
     restore_reads = '0;
     step = cycle - restore_started - 1;
     if (step >= 0 && step < 7) begin
@@ -169,7 +169,7 @@ module tb_factor_store;
       end
     end
 
-    // grants
+    // check the grants
     entry_reads = '0;
     if (read_valid) begin
       entry_reads[read_entry[1:0]] = 1'b1;
@@ -181,7 +181,7 @@ module tb_factor_store;
       fail($sformatf("grant %b, expected %b (request %b)", result_grant, grant_expected, result_request));
     end
 
-    // old value of the entry read three cycles ago
+    // check the entry read of three cycles ago
     if (expect_old_valid[slot]) begin
       if (expect_old_known[slot]) begin
         old_checks++;
@@ -192,7 +192,7 @@ module tb_factor_store;
       expect_old_valid[slot] = 1'b0;
     end
 
-    // result reads granted three cycles ago
+    // check the result reads of three cycles ago
     for (int b = 0; b < 4; b++) begin
       if (result_valid[b] !== expect_result_valid[slot][b]) begin
         fail($sformatf("result_valid[%0d] %b, expected %b", b, result_valid[b], expect_result_valid[slot][b]));
@@ -206,7 +206,7 @@ module tb_factor_store;
       expect_result_valid[slot][b] = 1'b0;
     end
 
-    // busy windows
+    // check the busy windows
     restore_busy_expected = (cycle > restore_started) && (cycle <= restore_started + 11);
     clear_busy_expected = (cycle > clear_started) && (cycle <= clear_started + clear_count + 1);
     if (restore_busy !== restore_busy_expected) begin
@@ -216,7 +216,7 @@ module tb_factor_store;
       fail($sformatf("clear_busy %b, expected %b", clear_busy, clear_busy_expected));
     end
 
-    // reads see the banks before this cycle's writes
+    // read the mirror before this cycle's writes
     if (read_valid) begin
       bank = read_entry % 4;
       word = group_base(read_group) + read_entry / 4;
@@ -241,7 +241,7 @@ module tb_factor_store;
       end
     end
 
-    // writes presented in this cycle
+    // apply the writes of this cycle
     if (write_valid) begin
       bank = write_entry % 4;
       word = group_base(write_group) + write_entry / 4;
@@ -273,7 +273,7 @@ module tb_factor_store;
       end
     end
 
-    // masks and starts
+    // update masks and starts
     if (mask_clear) begin
       model_mask[mask_clear_context] = '0;
     end
@@ -356,7 +356,7 @@ module tb_factor_store;
     read_group = 6'(group);
   endtask
 
-  // random entry traffic on the groups of the four contexts
+  // drive random entry traffic on the groups of the four contexts
   task automatic traffic(int count);
     int c;
     repeat (count) begin

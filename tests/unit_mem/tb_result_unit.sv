@@ -7,7 +7,7 @@ module tb_result_unit;
 
   always #5 clk = ~clk;
 
-  // factor store side
+  // connect the factor store
   logic               read_valid;
   logic [4:0]         read_entry;
   logic [5:0]         read_group;
@@ -29,7 +29,7 @@ module tb_result_unit;
   logic [3:0]         result_valid;
   logic [127:0]       result_data;
 
-  // result unit side
+  // connect the result unit
   logic         commit_valid;
   logic [5:0]   commit_group;
   logic [127:0] commit_gains;
@@ -107,10 +107,10 @@ module tb_result_unit;
     .res_data       (res_data)
   );
 
-  // reference banks, entry words only
+  // mirror the entry words of the banks
   logic [31:0] model [4][448];
 
-  // expected beats
+  // track the expected beats
   bit           group_pending = 1'b0;
   int           group_index;
   logic [127:0] group_words [8];
@@ -124,11 +124,11 @@ module tb_result_unit;
   bit           inside_cleared = 1'b0;
   bit           cleared_busy_model = 1'b0;
 
-  // entry of each slot of the table modulo 36, -1 for a pivot
+  // list the entry of each slot modulo 36, -1 for a pivot
   int slot_entry [36] = '{-1, 9, 22, 24, -1, 20, 13, 14, -1, 15, 0, 23, -1, 5, 2, 17, -1, 1,
                           25, 4, 11, 6, 18, 26, -1, 19, 7, 10, -1, 12, 21, 3, -1, 16, 27, 8};
 
-  // knobs
+  // set the traffic
   bit  slot_traffic = 1'b0;
   int  read_percent = 0;
   int  write_percent = 0;
@@ -181,7 +181,7 @@ module tb_result_unit;
     cleared_gain = '0;
     res_ready = ($urandom_range(99) < ready_percent);
 
-    // entry traffic that competes for port A and keeps away from the group in read-out
+    // compete for port A, keeping writes away from the group in read-out
     if (slot_traffic) begin
       if (slot_entry[cycle % 36] >= 0) begin
         read_valid = 1'b1;
@@ -200,7 +200,7 @@ module tb_result_unit;
       drive_write(group, $urandom_range(27));
     end
 
-    // events are held until accepted
+    // hold events until accepted
     if (event_taken) begin
       event_valid = 1'b0;
       event_taken = 1'b0;
@@ -228,7 +228,7 @@ module tb_result_unit;
 
     #1;
 
-    // busy flags
+    // check the busy flags
     if (busy !== busy_model) begin
       fail($sformatf("busy %b, expected %b", busy, busy_model));
     end
@@ -236,7 +236,7 @@ module tb_result_unit;
       fail($sformatf("cleared_busy %b, expected %b", cleared_busy, cleared_busy_model));
     end
 
-    // a held beat stays as it was
+    // check that a held beat stays
     if (held_valid && (!res_valid || res_addr !== held_addr || res_data !== held_data)) begin
       fail("beat changed while it was held");
     end
@@ -244,7 +244,7 @@ module tb_result_unit;
     held_addr = res_addr;
     held_data = res_data;
 
-    // accepted beat against the expected stream
+    // match an accepted beat to the expected stream
     if (res_valid && res_ready) begin
       beats++;
       if (group_next != 0) begin
@@ -271,7 +271,7 @@ module tb_result_unit;
       end
     end
 
-    // inputs accepted in this cycle
+    // take the inputs of this cycle
     if (event_valid && event_ready) begin
       event_queue.push_back({1'b1, event_group, event_column});
     end
@@ -379,7 +379,7 @@ module tb_result_unit;
     latency_count = 0;
   endtask
 
-  // commits every 36 cycles, as the lane makes them
+  // commit every 36 cycles, as the lane does
   task automatic paced_commits(int count, string name, int limit);
     reset_latency();
     for (int n = 0; n < count; n++) begin

@@ -18,6 +18,9 @@ MACRO_LIB_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p
                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
+# Run one tool at a time, since each takes THREADS threads
+.NOTPARALLEL:
+
 .PHONY: help lane-synth lane-floorplan lane-scan-swap lane-pdn lane-global-place \
         lane-scan-stitch lane-detail-place lane-place lane-views FORCE
 .DEFAULT_GOAL := help
@@ -30,8 +33,8 @@ help:
 	@echo "  lane-pdn            power grid"
 	@echo "  lane-global-place   timing-driven global placement"
 	@echo "  lane-scan-stitch    four scan chains stitched by location"
-	@echo "  lane-detail-place   repair and detailed placement, picture"
-	@echo "  lane-place          all of the above"
+	@echo "  lane-detail-place   repair, detailed placement and timing"
+	@echo "  lane-place          all of the above and the picture"
 	@echo "  lane-views          abstract LEF and Liberty of the placed lane"
 	@echo "Settings: THREADS=$(THREADS), LANE_SDC=$(LANE_SDC), LANE_RTL_LIST=$(LANE_RTL_LIST)"
 	@if [ -f flow/tracker/tracker.mk ]; then $(MAKE) --no-print-directory tracker-help; fi
@@ -40,16 +43,10 @@ help:
 LANE := build/lane
 LANE_TOP := lane
 LANE_KEEP := tone_stage reset_sync clock_gate
-LANE_SDC ?= $(firstword $(wildcard flow/constraints/lane_func.sdc) build/scratch/scratch.sdc)
+LANE_SDC ?= flow/constraints/lane_func.sdc
 # The views read the same SDC, which leaves out its driving cell in their sessions
 LANE_VIEW_SDC ?= $(LANE_SDC)
-ifneq ($(wildcard rtl/lane.f),)
-LANE_RTL_LIST ?= rtl/lane.f
-else ifneq ($(wildcard rtl/lane.sv),)
-LANE_RTL_LIST ?= $(LANE)/rtl.f
-else
-LANE_RTL_LIST ?= build/scratch/lane.f
-endif
+LANE_RTL_LIST ?= $(if $(wildcard rtl/lane.f),rtl/lane.f,$(LANE)/rtl.f)
 LANE_NETLIST := $(LANE)/synth/$(LANE_TOP).v
 SDC_DIR := /opt/signoff
 LANE_SDC_FILES := $(LANE_SDC) $(wildcard flow/constraints/lane_budgets.tcl $(SDC_DIR)/sdc.tcl)
@@ -118,8 +115,12 @@ lane-scan-stitch: $(LANE)/5_scan_stitch.odb
 lane-detail-place: $(LANE)/6_detail_place.odb
 
 # Picture of the placed lane
-$(LANE)/reports/lane_placed.png: $(LANE)/6_detail_place.odb $(FLOW_LANE)/picture.tcl
-	@mkdir -p $(@D)
+$(LANE)/picture.stamp: FORCE $(LANE)/6_detail_place.odb
+	@$(STAMP) $@ --file $(FLOW_LANE)/picture.tcl $(SET_KIT) --file $(LANE)/6_detail_place.def \
+	  --value "$(VIEWER_VERSION)"
+
+$(LANE)/reports/lane_placed.png: $(LANE)/picture.stamp
+	@mkdir -p $(@D) $(LANE)/logs
 	LANE_DEF=$(LANE)/6_detail_place.def LANE_IMAGE=$@ $(VIEWER) $(FLOW_LANE)/picture.tcl 2>&1 | tee $(LANE)/logs/picture.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
 

@@ -74,5 +74,5 @@ Total                            61,087  10,123     1,673,657
 The pivot unit with its reciprocal and inverse square root holds 28,130 cells,
 almost half of the lane, and the command unit with the four contexts another
 12,158. At the run of the current flow ``rtl/result_unit.sv`` was not yet
-under version control, so these figures hold for the working copy of that
-commit.
+under version control. It was committed unchanged in 72c8b31, so the figures
+hold for the RTL of that commit.

@@ -31,12 +31,9 @@ check_placement -verbose
 
 # Check the chains and the scan enable tree
 trace_chains
-set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
 puts "detail_place: scan_en drives [llength [$scan_enable getITerms]] pins from its port"
 report_check_types -max_fanout -max_slew -max_capacitance -violators
-
-report_stage_timing 6_detail_place
-save_stage 6_detail_place
 
 # Measure utilization as the plan defines it
 set cell_area 0.0
@@ -62,6 +59,9 @@ foreach inst [$group getInsts] {
 }
 puts "detail_place: $outside cells of the tone register outside its region"
 if {$outside} { error "detail_place: the tone register left its region" }
+
+report_stage_timing 6_detail_place
+save_stage 6_detail_place
 
 # Estimate congestion by a global route, which is not kept
 global_route -allow_congestion -congestion_report_file $reports/6_detail_place_congestion.rpt -verbose

@@ -5,6 +5,5 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(LANE_DEF)
-gui::set_display_controls "Instances/Physical/*" visible false
 save_image -width 3000 $::env(LANE_IMAGE)
 puts "picture: $::env(LANE_IMAGE)"

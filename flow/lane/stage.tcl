@@ -1,4 +1,4 @@
-# Lane stage helpers
+# Lane stage procedures
 
 source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)

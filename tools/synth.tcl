@@ -46,7 +46,7 @@ read_rtl -top $arg(top) {*}$sources
 # Keep the modules that the layout finds by name
 if {[info exists arg(keep)] && $arg(keep) ne ""} { set_keep_hierarchy {*}$arg(keep) }
 link_design $arg(top)
-# The SDC sources the sign-off helper for its port budgets
+# Let the SDC source the port budget procedures of sign-off
 if {[info exists arg(sdc_dir)]} { read_sdc -read_dir $arg(sdc_dir) $arg(sdc) } else { read_sdc $arg(sdc) }
 
 # Time the reset against the clock in synthesis alone

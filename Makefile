@@ -59,6 +59,8 @@ LANE_RTL_EXCLUDE := rtl/tracker.sv rtl/ingress_parser.sv rtl/config_regs.sv rtl/
 SETTINGS := $(FLOW_LANE)/settings.tcl
 SET_KIT := --section $(SETTINGS) Kit
 SET_FLOORPLAN := --section $(SETTINGS) Floorplan
+# The outline reads the tracker's stack sizes
+SET_STACK := --section flow/tracker/settings.tcl Floorplan
 SET_GRID := --section $(SETTINGS) "Power grid"
 SET_SCAN := --section $(SETTINGS) Scan
 SET_GLOBAL := --section $(SETTINGS) "Global placement"
@@ -100,7 +102,7 @@ $(LANE)/$(1).odb: $(LANE)/$(1).stamp
 	$$(PNR) $(FLOW_LANE)/$(2).tcl 2>&1 | tee $(LANE)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
-$(eval $(call pnr_stage,1_floorplan,floorplan,$(LANE_NETLIST),$(SET_KIT) $(SET_FLOORPLAN) $(SET_SCAN)))
+$(eval $(call pnr_stage,1_floorplan,floorplan,$(LANE_NETLIST),$(SET_KIT) $(SET_FLOORPLAN) $(SET_STACK) $(SET_SCAN)))
 $(eval $(call pnr_stage,2_scan_swap,scan_swap,$(LANE)/1_floorplan.odb,$(SET_KIT) $(SET_SCAN)))
 $(eval $(call pnr_stage,3_pdn,pdn,$(LANE)/2_scan_swap.odb,$(SET_KIT) $(SET_FLOORPLAN) $(SET_GRID)))
 $(eval $(call pnr_stage,4_global_place,global_place,$(LANE)/3_pdn.odb,$(SET_KIT) $(SET_GLOBAL)))

@@ -57,37 +57,67 @@ set diagonal_width [expr {[$diagonal_master getWidth] / 1000.0}]
 set diagonal_height [expr {[$diagonal_master getHeight] / 1000.0}]
 puts "floorplan: banks [lmap bank $banks { $bank getName }], diagonal [$diagonal getName]"
 
+# Read the stack sizes of the tracker
+set file [open $tracker_settings]
+set text [read $file]
+close $file
+foreach name {core_margin_x core_margin_y strip_width strip_gap lane_channel site_width row_height lanes} {
+  if {![regexp -line "^set $name (.+)$" $text -> value]} { error "floorplan: $name missing from $tracker_settings" }
+  set tracker($name) [lindex $value 0]
+}
+set lane_count [llength $tracker(lanes)]
+
 # Derive the outline
-set core_height [expr {$core_rows * $row_height}]
+# Height and width are solved together: the core area gives the target utilization and the
+# tracker die is outline_aspect times as tall as wide. With the stack's fixed sizes
+# extra_width and extra_height, aspect x (W + extra_width) = lanes x H + extra_height and
+# H x W = core area, a quadratic in W.
 set routed_area [expr {$cell_area * (1.0 + $repair_allowance)}]
-set derived_width [expr {($routed_area / $target_utilization + $macro_area) / $core_height}]
+set needed_area [expr {$routed_area / $target_utilization + $macro_area}]
+set extra_width [expr {2 * $core_margin_x + $tracker(strip_width) + $tracker(strip_gap) + 2 * $tracker(core_margin_x)}]
+set extra_height [expr {$lane_count * 2 * $core_margin_y + ($lane_count - 1) * $tracker(lane_channel) + 2 * $tracker(core_margin_y)}]
+set linear [expr {$outline_aspect * $extra_width - $extra_height}]
+set solved_width [expr {(-$linear + sqrt($linear * $linear + 4 * $outline_aspect * $lane_count * $needed_area)) / (2 * $outline_aspect)}]
+set solved_height [expr {$needed_area / $solved_width}]
+
+# Round the height up to rows and the width up to sites
+set core_rows [expr {int(ceil($solved_height / $row_height - 1e-6))}]
+set core_height [expr {$core_rows * $row_height}]
+set derived_width [expr {$needed_area / $core_height}]
 set least_width [expr {$least_logic_width + 2 * $macro_halo + $bank_width + $corridor_width}]
 set core_width [expr {max($derived_width, $least_width)}]
-set sites [expr {int(ceil($core_width / $track_x_pitch))}]
+set sites [expr {int(ceil($core_width / $track_x_pitch - 1e-6))}]
 set core_width [expr {$sites * $track_x_pitch}]
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
-set out [open $reports/outline.rpt w]
-foreach {label value} [list \
+# Size the tracker die as its floorplan does
+set tracker_core_width [expr {ceil(($tracker(strip_width) + $tracker(strip_gap) + $die_width) / $tracker(site_width) - 1e-6) * $tracker(site_width)}]
+set tracker_core_height [expr {ceil(($lane_count * $die_height + ($lane_count - 1) * $tracker(lane_channel)) / $tracker(row_height) - 1e-6) * $tracker(row_height)}]
+set tracker_width [expr {$tracker_core_width + 2 * $tracker(core_margin_x)}]
+set tracker_height [expr {$tracker_core_height + 2 * $tracker(core_margin_y)}]
+
+set figures [list \
     "flops mapped to scan twins" $flops \
     "standard-cell area as scan netlist (um2)" [format %.0f $cell_area] \
     "allowance for tree, hold and repair" $repair_allowance \
     "expected routed cell area (um2)" [format %.0f $routed_area] \
     "macro area (um2)" [format %.0f $macro_area] \
     "target utilization" $target_utilization \
-    "core height (um)" [format %.2f $core_height] \
+    "core area needed (um2)" [format %.0f $needed_area] \
+    "tracker aspect wanted" $outline_aspect \
+    "solved core (um)" [format "%.2f x %.2f" $solved_width $solved_height] \
+    "core height (um)" [format "%.2f, %d rows" $core_height $core_rows] \
     "derived core width (um)" [format %.2f $derived_width] \
     "least core width (um)" [format %.2f $least_width] \
     "core width (um)" [format %.2f $core_width] \
     "core area free of macros (um2)" [format %.0f $free_area] \
     "scan netlist utilization" [format %.3f [expr {$cell_area / $free_area}]] \
-    "die (um)" [format "%.2f x %.2f" $die_width $die_height]] {
-  puts $out [format "%-44s %s" $label $value]
-  puts [format "floorplan: %-44s %s" $label $value]
-}
-close $out
+    "expected routed utilization" [format %.3f [expr {$routed_area / $free_area}]] \
+    "die (um)" [format "%.2f x %.2f" $die_width $die_height] \
+    "tracker die (um)" [format "%.2f x %.2f" $tracker_width $tracker_height] \
+    "tracker aspect" [format %.3f [expr {$tracker_height / $tracker_width}]]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -104,26 +134,52 @@ set_routing_layers -signal $signal_layers
 # Place the macro column
 # Rows snap the macros to whole rows, so each channel is a little wider than asked.
 proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set column_x [expr {$core_x0 + floor(($core_width - $corridor_width - $macro_halo - $bank_width) / $track_x_pitch) * $track_x_pitch}]
 set diagonal_x [expr {$column_x + floor(($bank_width - $diagonal_width) / $track_x_pitch) * $track_x_pitch}]
-set y [expr {$core_y0 + [snap_up $south_channel $row_height]}]
-set placements [list [list $diagonal $diagonal_x $y R0]]
-set y [expr {$core_y0 + [snap_up [expr {$y - $core_y0 + $diagonal_height + $pair_gap}] $row_height]}]
-foreach {upper lower} [lreverse $banks] {
-  # Reversed: bank 3 (MX) lowest, then bank 2 (R0), bank 1 (MX), bank 0 (R0)
-  lappend placements [list $upper $column_x $y MX]
-  set y [expr {$core_y0 + [snap_up [expr {$y - $core_y0 + $bank_height + $pin_channel}] $row_height]}]
-  lappend placements [list $lower $column_x $y R0]
-  set y [expr {$core_y0 + [snap_up [expr {$y - $core_y0 + $bank_height + $pair_gap}] $row_height]}]
+
+# Stack the pairs down from the north edge
+# Bank 0 (R0) over bank 1 (MX), then bank 2 (R0) over bank 3 (MX), each pair around its pin channel.
+set pair_pitch [snap_up [expr {$bank_height + $pin_channel}] $row_height]
+set bank_pitch [snap_up [expr {$bank_height + $pair_gap}] $row_height]
+set bank_y(0) [expr {$core_y0 + [snap_down [expr {$core_height - $north_margin - $bank_height}] $row_height]}]
+set bank_y(1) [expr {$bank_y(0) - $pair_pitch}]
+set bank_y(2) [expr {$bank_y(1) - $bank_pitch}]
+set bank_y(3) [expr {$bank_y(2) - $pair_pitch}]
+
+# Close the column with the diagonal memory on the south channel
+set diagonal_y [expr {$core_y0 + [snap_up $south_channel $row_height]}]
+set spare [expr {$bank_y(3) - $diagonal_y - $diagonal_height - $pair_gap}]
+if {$spare < 0} {
+  error [format "floorplan: the macro column is %.2f um taller than the core" [expr {-$spare}]]
 }
-set column_top [expr {[lindex $placements end 2] + $bank_height}]
-if {$column_top > $core_y1 - $macro_halo} {
-  error "floorplan: the macro column ends at $column_top, above the core top $core_y1 less the halo"
+
+# Share the spare height between the pairs and the gap above the diagonal memory
+set shift [snap_down [expr {$spare * $spare_between_pairs}] $row_height]
+foreach index {2 3} { set bank_y($index) [expr {$bank_y($index) - $shift}] }
+set placements [list [list $diagonal $diagonal_x $diagonal_y R0]]
+foreach index {3 2 1 0} orientation {MX R0 MX R0} {
+  lappend placements [list [lindex $banks $index] $column_x $bank_y($index) $orientation]
 }
+lappend figures \
+  "pin channels (um)" [format %.2f [expr {$pair_pitch - $bank_height}]] \
+  "gap between the pairs (um)" [format %.2f [expr {$bank_y(1) - $bank_y(2) - $bank_height}]] \
+  "gap above the diagonal memory (um)" [format %.2f [expr {$bank_y(3) - $diagonal_y - $diagonal_height}]] \
+  "north margin (um)" [format %.2f [expr {$core_y1 - $bank_y(0) - $bank_height}]]
+
+# Write the outline figures
+set out [open $reports/outline.rpt w]
+foreach {label value} $figures {
+  puts $out [format "%-44s %s" $label $value]
+  puts [format "floorplan: %-44s %s" $label $value]
+}
+close $out
+
+# Place the macros
 foreach placement $placements {
   lassign $placement inst x y orientation
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

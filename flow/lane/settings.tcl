@@ -29,8 +29,10 @@ set site CoreSite
 set row_height 3.78
 set core_margin_x 4.80
 set core_margin_y 3.78
-set core_rows 318
 set target_utilization 0.52
+# Height over width of the tracker die, whose stack sizes come from the tracker's own settings
+set outline_aspect 3.0
+set tracker_settings [file join [file dirname [info script]] .. tracker settings.tcl]
 # Clock tree, hold and repair cells on top of the scan netlist (15 to 20% seen on this kit).
 set repair_allowance 0.18
 set least_logic_width 120.0
@@ -39,6 +41,9 @@ set macro_halo 6.0
 set pin_channel 58.0
 set pair_gap 14.0
 set south_channel 26.0
+set north_margin 6.0
+# Share of the spare column height that goes between the pairs; the rest opens above the diagonal memory.
+set spare_between_pairs 0.0
 set tone_region_height 260.0
 set tone_region_bottom 0.0
 set tone_pin_pitch 0.48

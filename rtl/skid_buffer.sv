@@ -42,14 +42,14 @@ module skid_buffer #(
   end
 
   // Move the data
+  // Neither enable reads in_valid, and only the output's reads out_ready: the spare entry takes
+  // every beat offered while it is free, and the output loads on each advance. Both may then hold
+  // a beat that is not valid, which the valid bits never pass on.
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (spare_valid) begin
-        out_data <= spare_data;
-      end else if (push) begin
-        out_data <= in_data;
-      end
-    end else if (push) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+    if (in_ready) begin
       spare_data <= in_data;
     end
   end

@@ -38,40 +38,58 @@ module ingress_parser (
   } parse_state_t;
 
   parse_state_t state;
-  logic         accepting;
+  logic         ready;
   logic [1:0]   pending;
+  logic [1:0]   pending_next;
+  logic         reg_valid_next;
+  logic         header_last;
   logic [127:0] beat [3];
+  logic [1:0]   slot;
   logic         take;
   logic         forward;
   logic [7:0]   header_type;
 
   assign header_type = in_data[127:120];
-  assign in_ready = accepting && pending == 2'd0 && !reg_valid;
+  assign in_ready = ready;
   assign take = in_valid && in_ready;
+  assign header_last = take && state == WAIT_HEADER && in_last;
 
   assign cmd_valid = pending != 2'd0;
   assign cmd_last = pending == 2'd1;
-  assign cmd_data = beat[0];
+  assign cmd_data = beat[slot];
   assign forward = cmd_valid && cmd_ready;
 
+  // Count the command beats still to forward and the register request
+  always_comb begin
+    pending_next = forward ? pending - 2'd1 : pending;
+    if (header_last && header_type == TYPE_INITIALIZE) begin
+      pending_next = 2'd1;
+    end
+    if (take && state == WAIT_THIRD && in_last) begin
+      pending_next = 2'd3;
+    end
+    reg_valid_next = reg_valid && !reg_ready;
+    if (header_last && (header_type == TYPE_WRITE || header_type == TYPE_READ)) begin
+      reg_valid_next = 1'b1;
+    end
+  end
+
   // Frame packets and decide their fate
+  // in_ready is registered from the next state, so that the ingress slice and the beat enables
+  // hang off a flop and not off the decode of pending and the register request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accepting <= 1'b0;
+      ready <= 1'b0;
       state <= WAIT_HEADER;
       pending <= 2'd0;
       reg_valid <= 1'b0;
       reg_write <= 1'b0;
       malformed <= 1'b0;
     end else begin
-      accepting <= lanes_ready;
+      ready <= lanes_ready && pending_next == 2'd0 && !reg_valid_next;
+      pending <= pending_next;
+      reg_valid <= reg_valid_next;
       malformed <= 1'b0;
-      if (forward) begin
-        pending <= pending - 2'd1;
-      end
-      if (reg_valid && reg_ready) begin
-        reg_valid <= 1'b0;
-      end
       if (take) begin
         case (state)
           WAIT_HEADER: begin
@@ -82,14 +100,11 @@ module ingress_parser (
                 state <= WAIT_SECOND;
               end
             end else if (header_type == TYPE_INITIALIZE) begin
-              if (in_last) begin
-                pending <= 2'd1;
-              end else begin
+              if (!in_last) begin
                 state <= DROP;
               end
             end else if (header_type == TYPE_WRITE || header_type == TYPE_READ) begin
               if (in_last) begin
-                reg_valid <= 1'b1;
                 reg_write <= header_type == TYPE_WRITE;
               end else begin
                 state <= DROP;
@@ -110,7 +125,6 @@ module ingress_parser (
           end
           WAIT_THIRD: begin
             if (in_last) begin
-              pending <= 2'd3;
               state <= WAIT_HEADER;
             end else begin
               state <= DROP;
@@ -127,21 +141,31 @@ module ingress_parser (
     end
   end
 
-  // Collect beats, then shift them out one by one
+  // Point at the beat to forward
+  // The beats stay where they landed and a pointer steps through them, so that the distributor's
+  // ready reaches only the pointer and the count, not the 384 beat flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 2'd0;
+    end else if (forward) begin
+      slot <= cmd_last ? 2'd0 : slot + 2'd1;
+    end
+  end
+
+  // Collect the beats of a packet
   always_ff @(posedge clk) begin
-    if (forward) begin
-      beat[0] <= beat[1];
-      beat[1] <= beat[2];
-    end else if (take) begin
-      if (state == WAIT_HEADER && header_type == TYPE_INITIALIZE) begin
+    if (take && state == WAIT_HEADER) begin
+      if (header_type == TYPE_INITIALIZE) begin
         beat[0] <= {in_data[127:56], initial_diagonal, in_data[31:0]};
-      end else if (state == WAIT_HEADER) begin
+      end else begin
         beat[0] <= in_data;
-      end else if (state == WAIT_SECOND) begin
-        beat[1] <= in_data;
-      end else if (state == WAIT_THIRD) begin
-        beat[2] <= in_data;
       end
+    end
+    if (take && state == WAIT_SECOND) begin
+      beat[1] <= in_data;
+    end
+    if (take && state == WAIT_THIRD) begin
+      beat[2] <= in_data;
     end
   end
 
@@ -160,6 +184,10 @@ module ingress_parser (
     else $error("ingress_parser: command beat changed before it was taken");
   assert property (@(posedge clk) disable iff (!rst_n) reg_valid && !reg_ready |=> reg_valid && $stable({reg_write, reg_addr, reg_wdata}))
     else $error("ingress_parser: register request changed before it was taken");
+  assert property (@(posedge clk) disable iff (!rst_n) in_ready |-> pending == 2'd0 && !reg_valid)
+    else $error("ingress_parser: ready with a command or register request still held");
+  assert property (@(posedge clk) disable iff (!rst_n) pending == 2'd0 |-> slot == 2'd0)
+    else $error("ingress_parser: beat pointer left off the first beat");
   assert property (@(posedge clk) disable iff (!rst_n) !(cmd_valid && reg_valid))
     else $error("ingress_parser: command and register request at once");
 

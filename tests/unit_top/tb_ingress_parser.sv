@@ -155,6 +155,10 @@ module tb_ingress_parser;
         $display("ERROR: in_ready high while the path ahead is full");
         errors++;
       end
+      if (!in_ready && lanes_were_ready && !cmd_valid && !reg_valid) begin
+        $display("ERROR: in_ready low with the lanes ready and the path ahead empty");
+        errors++;
+      end
       if (in_valid && in_ready) begin
         accepted++;
         packet.push_back('{last: in_last, data: in_data});

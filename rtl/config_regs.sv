@@ -36,8 +36,8 @@ module config_regs (
   localparam logic [31:0] ID_VALUE = 32'h4A4E_0001;
 
   logic [3:0]  status;
-  logic [3:0]  commit_pulse;
-  logic [3:0]  reject_pulse;
+  logic [2:0]  commit_events;
+  logic [2:0]  reject_events;
   logic [31:0] commit_count;
   logic [31:0] reject_count;
   logic [31:0] malformed_count;
@@ -46,8 +46,8 @@ module config_regs (
   logic        queue_ready;
   logic [31:0] read_value;
 
-  function automatic logic [31:0] count_ones(input logic [3:0] bits);
-    count_ones = {31'd0, bits[0]} + {31'd0, bits[1]} + {31'd0, bits[2]} + {31'd0, bits[3]};
+  function automatic logic [2:0] count_ones(input logic [3:0] bits);
+    count_ones = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
   endfunction
 
   assign write = reg_valid && reg_write;
@@ -55,16 +55,18 @@ module config_regs (
   assign reg_ready = reg_write || queue_ready;
   assign lanes_ready = &status;
 
-  // Register the lane status and event pulses, which cross the strip
+  // Register the lane status and the sums of the event pulses, which cross the strip
+  // The pulses are summed before their register, so that the counters' carry chains start at a
+  // flop beside them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= 4'd0;
-      commit_pulse <= 4'd0;
-      reject_pulse <= 4'd0;
+      commit_events <= 3'd0;
+      reject_events <= 3'd0;
     end else begin
       status <= sts_ready;
-      commit_pulse <= sts_commit;
-      reject_pulse <= sts_reject;
+      commit_events <= count_ones(sts_commit);
+      reject_events <= count_ones(sts_reject);
     end
   end
 
@@ -95,12 +97,12 @@ module config_regs (
       if (write && reg_addr == ADDR_COMMIT_COUNT) begin
         commit_count <= 32'd0;
       end else begin
-        commit_count <= commit_count + count_ones(commit_pulse);
+        commit_count <= commit_count + {29'd0, commit_events};
       end
       if (write && reg_addr == ADDR_REJECT_COUNT) begin
         reject_count <= 32'd0;
       end else begin
-        reject_count <= reject_count + count_ones(reject_pulse);
+        reject_count <= reject_count + {29'd0, reject_events};
       end
       if (write && reg_addr == ADDR_MALFORMED_COUNT) begin
         malformed_count <= 32'd0;

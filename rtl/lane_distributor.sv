@@ -18,69 +18,99 @@ module lane_distributor (
   localparam logic [7:0] TYPE_INITIALIZE = 8'h02;
 
   logic              first_beat;
-  logic [1:0]        target_held;
+  logic [1:0]        lane_held;
+  logic              header_broadcast;
+  logic [1:0]        header_lane;
+  logic              beat_valid;
+  logic              beat_taken;
+  logic              beat_broadcast;
+  logic [1:0]        beat_lane;
+  logic              beat_last;
+  logic [127:0]      beat_data;
   logic [1:0]        copy_index;
-  logic              broadcast;
   logic [1:0]        target;
   logic              place;
   logic [1:0]        bus_free;
-  logic [1:0][1:0]   bus_valid;
+  logic [1:0]        bus_valid;
+  logic [1:0]        bus_lane;
   logic [1:0][1:0]   bus_ready;
   logic [1:0]        bus_last;
   logic [1:0][127:0] bus_data;
 
-  // Route the packet from its header
-  assign broadcast = first_beat && cmd_data[127:120] == TYPE_INITIALIZE && cmd_data[9];
-  assign target = broadcast ? copy_index : (first_beat ? cmd_data[1:0] : target_held);
+  // Route each beat from its packet's header
+  assign header_broadcast = first_beat && cmd_data[127:120] == TYPE_INITIALIZE && cmd_data[9];
+  assign header_lane = first_beat ? cmd_data[1:0] : lane_held;
 
-  // Place the beat on the bus of the target's half
-  assign bus_free[0] = bus_valid[0] == 2'b00 || (bus_valid[0] & bus_ready[0]) != 2'b00;
-  assign bus_free[1] = bus_valid[1] == 2'b00 || (bus_valid[1] & bus_ready[1]) != 2'b00;
-  assign place = cmd_valid && bus_free[target[1]];
-  assign cmd_ready = place && (!broadcast || copy_index == 2'd3);
-
-  // Track packets and broadcast copies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_beat <= 1'b1;
-      target_held <= 2'd0;
-      copy_index <= 2'd0;
-    end else begin
-      if (cmd_valid && cmd_ready) begin
-        first_beat <= cmd_last;
-        target_held <= target;
-      end
-      if (place && broadcast) begin
-        copy_index <= copy_index + 2'd1;
-      end
+      lane_held <= 2'd0;
+    end else if (cmd_valid && cmd_ready) begin
+      first_beat <= cmd_last;
+      lane_held <= header_lane;
     end
   end
 
-  // Drive the valid wires of each half bus
+  // Hold the routed beat in a slice of its own
+  // The route travels with the beat, so the halves' ready reaches this slice through a few gates
+  // and never through the header decode or back into the parser.
+  skid_buffer #(
+    .WIDTH(132)
+  ) u_input (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(cmd_valid),
+    .in_ready(cmd_ready),
+    .in_data({header_broadcast, header_lane, cmd_last, cmd_data}),
+    .out_valid(beat_valid),
+    .out_ready(beat_taken),
+    .out_data({beat_broadcast, beat_lane, beat_last, beat_data})
+  );
+
+  // Place the beat in the slice of the target's half, once for each lane of a broadcast
+  assign target = beat_broadcast ? copy_index : beat_lane;
+  assign place = beat_valid && bus_free[target[1]];
+  assign beat_taken = place && (!beat_broadcast || copy_index == 2'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_valid <= '0;
-    end else begin
-      for (int half = 0; half < 2; half++) begin
-        if (bus_free[half]) begin
-          bus_valid[half] <= 2'b00;
-          if (place && target[1] == half[0]) begin
-            bus_valid[half] <= target[0] ? 2'b10 : 2'b01;
-          end
-        end
-      end
+      copy_index <= 2'd0;
+    end else if (place && beat_broadcast) begin
+      copy_index <= copy_index + 2'd1;
     end
   end
 
-  // Drive the shared data and last wires
-  always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      if (place && bus_free[half] && target[1] == half[0]) begin
-        bus_data[half] <= cmd_data;
-        bus_last[half] <= cmd_last;
-      end
-    end
-  end
+  // Drive each half's bus from a slice at the middle of the strip
+  // The slice's registered ready is all that the parser side sees of a half, and the long run to a
+  // lane's own slice starts and ends at flops.
+  skid_buffer #(
+    .WIDTH(130)
+  ) u_half0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(place && !target[1]),
+    .in_ready(bus_free[0]),
+    .in_data({target[0], beat_last, beat_data}),
+    .out_valid(bus_valid[0]),
+    .out_ready(bus_ready[0][bus_lane[0]]),
+    .out_data({bus_lane[0], bus_last[0], bus_data[0]})
+  );
+
+  skid_buffer #(
+    .WIDTH(130)
+  ) u_half1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(place && target[1]),
+    .in_ready(bus_free[1]),
+    .in_data({target[0], beat_last, beat_data}),
+    .out_valid(bus_valid[1]),
+    .out_ready(bus_ready[1][bus_lane[1]]),
+    .out_data({bus_lane[1], bus_last[1], bus_data[1]})
+  );
 
   // Register the commands beside lanes 0 and 1
   skid_buffer #(
@@ -89,7 +119,7 @@ module lane_distributor (
     .clk(clk),
     .rst_n(rst_n),
     .enable(1'b1),
-    .in_valid(bus_valid[0][0]),
+    .in_valid(bus_valid[0] && bus_lane[0] == 1'b0),
     .in_ready(bus_ready[0][0]),
     .in_data({bus_last[0], bus_data[0]}),
     .out_valid(lane_cmd_valid[0]),
@@ -103,7 +133,7 @@ module lane_distributor (
     .clk(clk),
     .rst_n(rst_n),
     .enable(1'b1),
-    .in_valid(bus_valid[0][1]),
+    .in_valid(bus_valid[0] && bus_lane[0] == 1'b1),
     .in_ready(bus_ready[0][1]),
     .in_data({bus_last[0], bus_data[0]}),
     .out_valid(lane_cmd_valid[1]),
@@ -118,7 +148,7 @@ module lane_distributor (
     .clk(clk),
     .rst_n(rst_n),
     .enable(1'b1),
-    .in_valid(bus_valid[1][0]),
+    .in_valid(bus_valid[1] && bus_lane[1] == 1'b0),
     .in_ready(bus_ready[1][0]),
     .in_data({bus_last[1], bus_data[1]}),
     .out_valid(lane_cmd_valid[2]),
@@ -132,7 +162,7 @@ module lane_distributor (
     .clk(clk),
     .rst_n(rst_n),
     .enable(1'b1),
-    .in_valid(bus_valid[1][1]),
+    .in_valid(bus_valid[1] && bus_lane[1] == 1'b1),
     .in_ready(bus_ready[1][1]),
     .in_data({bus_last[1], bus_data[1]}),
     .out_valid(lane_cmd_valid[3]),
@@ -143,7 +173,7 @@ module lane_distributor (
   // Check the handshakes
   assert property (@(posedge clk) disable iff (!rst_n) cmd_valid && !cmd_ready |=> cmd_valid && $stable(cmd_data) && $stable(cmd_last))
     else $error("lane_distributor: command beat changed before it was taken");
-  assert property (@(posedge clk) disable iff (!rst_n) cmd_valid && broadcast |-> cmd_last)
+  assert property (@(posedge clk) disable iff (!rst_n) cmd_valid && header_broadcast |-> cmd_last)
     else $error("lane_distributor: broadcast initialize longer than one beat");
 
 endmodule

@@ -26,6 +26,7 @@ module tb_lane_distributor;
   int    errors = 0;
   int    delivered [4];
   int    broadcasts = 0;
+  int    stalls = 0;
   int    valid_percent = 80;
   int    ready_percent [4] = '{70, 70, 70, 70};
 
@@ -79,6 +80,9 @@ module tb_lane_distributor;
     if (rst_n) begin
       if (cmd_valid && cmd_ready && cmd_data[127:120] == 8'h02 && cmd_data[9]) begin
         broadcasts++;
+      end
+      if (cmd_valid && !cmd_ready) begin
+        stalls++;
       end
       for (int lane = 0; lane < 4; lane++) begin
         if (lane_cmd_valid[lane] && lane_cmd_ready[lane]) begin
@@ -162,6 +166,18 @@ module tb_lane_distributor;
       queue_packet($urandom_range(2));
     end
     wait_drained("streaming");
+
+    // Check that the slices pass one beat a cycle without broadcasts
+    for (int count = 0; count < 300; count++) begin
+      queue_packet($urandom_range(1));
+    end
+    repeat (2) @(posedge clk);
+    stalls = 0;
+    wait_drained("full rate");
+    if (stalls != 0) begin
+      $display("ERROR: full rate: %0d stalled cycles with every lane ready", stalls);
+      errors++;
+    end
 
     // Starve one lane of each half
     ready_percent = '{5, 100, 100, 5};

@@ -39,27 +39,80 @@ foreach lane $lanes {
 cut_rows -halo_width_x 2.0 -halo_width_y [expr {$lane_channel / 2 + 1.0}]
 set block [ord::get_db_block]
 
-# Fence each lane's register slices in the strip beside it
-set strip_east [expr {$core_margin_x + $strip_width}]
-foreach lane $lanes {
-  set index [string index $lane end]
-  set bounds [[$block findInst $lane] getBBox]
-  set region [odb::dbRegion_create $block slices_$lane]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [microns [expr {$strip_east - $slice_width}]] [$bounds yMin] [microns $strip_east] [$bounds yMax]
-  set group [odb::dbGroup_create $region slices_$lane]
-  set count 0
+# Fence a set of strip cells in a box of the strip
+# The box is stretched about its middle until the members fill at most fence_density of it, so
+# a short pin span still leaves the legalizer room.
+proc fence {name patterns x0 x1 y0 y1 floor ceiling} {
+  set block [ord::get_db_block]
+  set members {}
+  set area 0.0
   foreach inst [$block getInsts] {
-    foreach pattern $slice_patterns {
-      if {[string match [format $pattern $index] [$inst getName]]} {
-        $group addInst $inst
-        incr count
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
         break
       }
     }
   }
-  if {!$count} { error "floorplan: no register slice cells found for $lane" }
-  puts "floorplan: $count slice cells fenced beside $lane"
+  if {![llength $members]} { error "floorplan: no cells found for the fence $name" }
+  set wanted [expr {$area / ($::fence_density * ($x1 - $x0))}]
+  if {$y1 - $y0 < $wanted} {
+    set middle [expr {($y0 + $y1) / 2.0}]
+    set y0 [expr {$middle - $wanted / 2.0}]
+    set y1 [expr {$middle + $wanted / 2.0}]
+  }
+  if {$y0 < $floor} { set y1 [expr {$y1 + $floor - $y0}]; set y0 $floor }
+  if {$y1 > $ceiling} { set y0 [expr {max($floor, $y0 - ($y1 - $ceiling))}]; set y1 $ceiling }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  puts [format "floorplan: %d cells fenced in %s, y %.1f to %.1f um, %.0f%% full" \
+    [llength $members] $name $y0 $y1 [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+  return [list $y0 $y1]
+}
+
+# Fence each half's bus slices at the middle, where its buses turn north or south
+# The middle is the channel between lanes 1 and 2. These fences are sized first, and the slice
+# fences of lanes 1 and 2 keep clear of them.
+set strip_east [expr {$core_margin_x + $strip_width}]
+set north_lane [[$block findInst u_lane1] getBBox]
+set south_lane [[$block findInst u_lane2] getBBox]
+set middle [expr {([$north_lane yMin] + [$south_lane yMax]) / 2.0 / $dbu}]
+set north_edge [expr {$middle + $middle_gap / 2.0}]
+set south_edge [expr {$middle - $middle_gap / 2.0}]
+set north_box [fence middle_north [lmap pattern $middle_patterns { format $pattern 0 }] \
+  [expr {$strip_east - $middle_width}] $strip_east $north_edge $north_edge $north_edge [expr {[$north_lane yMax] / double($dbu)}]]
+set south_box [fence middle_south [lmap pattern $middle_patterns { format $pattern 1 }] \
+  [expr {$strip_east - $middle_width}] $strip_east $south_edge $south_edge [expr {[$south_lane yMin] / double($dbu)}] $south_edge]
+
+# Fence each lane's register slices beside its command and result pins
+foreach lane $lanes {
+  set index [string index $lane end]
+  set inst [$block findInst $lane]
+  set bounds [$inst getBBox]
+  set low [$bounds yMax]
+  set high [$bounds yMin]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match cmd_* $pin] && ![string match res_* $pin]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set low [expr {min($low, $y)}]
+    set high [expr {max($high, $y)}]
+  }
+  if {$high < $low} { error "floorplan: no command or result pins found on $lane" }
+  set floor [expr {[$bounds yMin] / double($dbu)}]
+  set ceiling [expr {[$bounds yMax] / double($dbu)}]
+  if {$lane eq "u_lane1"} { set floor [lindex $north_box 1] }
+  if {$lane eq "u_lane2"} { set ceiling [lindex $south_box 0] }
+  set patterns [lmap pattern $slice_patterns { format $pattern $index }]
+  fence slices_$lane $patterns [expr {$strip_east - $slice_width}] $strip_east \
+    [expr {max($floor, $low / double($dbu) - $slice_margin)}] [expr {min($ceiling, $high / double($dbu) + $slice_margin)}] \
+    $floor $ceiling
 }
 
 # Place the tone pins over the lanes' tone pins

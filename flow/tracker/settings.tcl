@@ -33,7 +33,12 @@ set strip_gap 20.0
 set lane_channel 20.0
 set lane_orientation R0
 set slice_width 110.0
+set slice_margin 30.0
 set slice_patterns {u_distributor?u_slice%d?* u_egress?u_slice%d?*}
+set middle_width 110.0
+set middle_gap 4.0
+set middle_patterns {u_distributor?u_half%d?* u_egress?u_half%d?*}
+set fence_density 0.5
 set west_pin_span 360.0
 set west_pin_layers {Metal3}
 set tone_pin_length 1.0

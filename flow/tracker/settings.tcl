@@ -65,7 +65,7 @@ set synchronizer_pattern {*reset_sync*}
 set scan_row 20.0
 
 # Global placement
-set place_density 0.45
+set place_density 0.85
 set place_seed 1
 
 # Detailed placement

@@ -31,6 +31,12 @@ adopt_repair_cells
 
 # Legalise the strip
 detailed_placement -max_displacement $max_displacement
+
+# Size and buffer the failing paths, then legalise again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
+adopt_repair_cells
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 

@@ -70,3 +70,5 @@ set place_seed 1
 
 # Detailed placement
 set max_displacement 60
+set setup_margin 0.0
+set repair_passes 20

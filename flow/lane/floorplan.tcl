@@ -7,7 +7,7 @@ read_physical
 read_views slow
 read_verilog $::env(LANE_NETLIST)
 link_design $design
-read_sdc $::env(LANE_SDC)
+read_constraints $::env(LANE_SDC)
 set_dont_use $dont_use
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -68,12 +68,74 @@ proc trace_chains {} {
   return $lengths
 }
 
+# Read the constraints and stop on any warning
+# A constraint whose object matches nothing is only warned about and then does nothing.
+proc read_constraints {sdc} {
+  with_output_to_variable text { read_sdc $sdc }
+  puts -nonewline $text
+  set warnings [regexp -all -line {^\[WARNING} $text]
+  if {$warnings} { error "stage: $sdc gave $warnings warnings, such as an object that matches nothing" }
+}
+
+# Check that every macro is placed on the manufacturing grid, inside the core and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![$inst isPlaced]} { lappend faults "$name is not placed"; continue }
+    set box [$inst getBBox]
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$value % $grid} { lappend faults "$name is off the manufacturing grid"; break }
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches outside the core"
+    }
+    foreach other $macros {
+      set near [$other getBBox]
+      if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  foreach fault $faults { puts "stage: macro fault, $fault" }
+  if {[llength $faults]} { error "stage: [llength $faults] macro faults" }
+  puts "stage: [llength $macros] macros placed on the grid, inside the core and apart"
+}
+
+# Check that every supply pin of a cell or macro is on a supply net of its own kind
+proc check_supplies {} {
+  set pins 0
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      incr pins
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      } elseif {[$net getSigType] ne $kind} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], not a $kind net"
+      }
+    }
+  }
+  foreach fault [lrange $faults 0 9] { puts "stage: supply fault, $fault" }
+  if {[llength $faults]} { error "stage: [llength $faults] of $pins supply pins unconnected" }
+  puts "stage: $pins supply pins connected"
+}
+
 proc open_stage {name} {
   puts "stage: open $name"
   read_physical
   read_views slow
   read_db $::build/$name.odb
-  read_sdc $::env(LANE_SDC)
+  read_constraints $::env(LANE_SDC)
   source $::platform/setRC.tcl
   set_dont_use $::dont_use
 }

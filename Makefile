@@ -22,7 +22,7 @@ TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 .NOTPARALLEL:
 
 .PHONY: help lane-synth lane-floorplan lane-scan-swap lane-pdn lane-global-place \
-        lane-scan-stitch lane-detail-place lane-place lane-views FORCE
+        lane-scan-stitch lane-detail-place lane-place lane-views lane-script FORCE
 .DEFAULT_GOAL := help
 
 help:
@@ -143,5 +143,10 @@ $(LANE)/views/lane_%.lib: $(LANE)/views.stamp
 $(LANE)/views/lane.lef: $(LANE)/views/lane_slow.lib
 
 lane-views: $(LANE_VIEWS)
+
+# Run one script in the router on the checkpoints in LANE, as the flow checks' tests do
+lane-script:
+	@test -n "$(SCRIPT)" || { echo "lane-script: set SCRIPT to a layout script"; exit 1; }
+	$(PNR) $(SCRIPT)
 
 FORCE:

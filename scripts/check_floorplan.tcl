@@ -3,6 +3,13 @@
 # Usage: openroad -exit scripts/check_floorplan.tcl with LEVEL=lane or tracker and DEF=placed.def
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : ""}]
 if {$level ni {lane tracker}} { puts "check_floorplan: FAIL, LEVEL must be lane or tracker"; exit 1 }
+# A lane after global placement (STAGE=global) is neither legalized nor stitched yet, so its keep-outs are
+# checked by their blockages and its scan flops by their enables.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage ni {placed global} || ($stage eq "global" && $level ne "lane")} {
+  puts "check_floorplan: FAIL, STAGE must be placed, or global for the lane"
+  exit 1
+}
 set root [file dirname [file dirname [file normalize [info script]]]]
 set defaults(lane) {LANE_BUILD build/lane DEF build/lane/6_detail_place.def}
 set defaults(tracker) {TRACKER_BUILD build/tracker TRACKER_LANE_VIEWS build/lane/views DEF build/tracker/detail_place.def}
@@ -158,7 +165,25 @@ if {$level eq "lane"} {
   set ry0 [expr {[$core yMin] + round($tone_region_bottom * $dbu)}]
   set ry1 [expr {$ry0 + round($tone_region_height * $dbu)}]
   set halo [expr {round($macro_halo * $dbu)}]
-  foreach inst $cells {
+  set kept {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend kept [$blockage getBBox] }
+  }
+  proc blocked {x0 y0 x1 y1} {
+    foreach box $::kept { if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} { return 1 } }
+    return 0
+  }
+  if {$stage eq "global"} {
+    if {$ry1 < [$core yMax] && ![blocked $x0 $ry1 [$core xMax] [$core yMax]]} { lappend strays "no blockage over the corridor north of the tone register" }
+    if {$ry0 > [$core yMin] && ![blocked $x0 [$core yMin] [$core xMax] $ry0]} { lappend strays "no blockage over the corridor south of the tone register" }
+    foreach macro $macros {
+      set m [$macro getBBox]
+      if {![blocked [expr {[$m xMin] - $halo}] [expr {[$m yMin] - $halo}] [expr {[$m xMax] + $halo}] [expr {[$m yMax] + $halo}]]} {
+        lappend strays "no blockage over [$macro getName] and its halo"
+      }
+    }
+  }
+  foreach inst [expr {$stage eq "global" ? {} : $cells}] {
     set box [$inst getBBox]
     if {[overlaps $box $x0 [$core yMin] [$core xMax] [$core yMax]] && ![inside $box $x0 $ry0 [$core xMax] $ry1]} {
       lappend strays "[$inst getName] in the corridor"
@@ -172,7 +197,7 @@ if {$level eq "lane"} {
       }
     }
   }
-  set where "corridor outside the tone register region, macro halos"
+  set where [expr {$stage eq "global" ? "blockages over the corridor outside the tone register region and the macro halos" : "corridor outside the tone register region, macro halos"}]
 } else {
   set strip_x1 [expr {[$core xMin] + round($strip_width * $dbu)}]
   foreach inst $cells {
@@ -261,7 +286,7 @@ proc scan_sinks {net} {
 set visits [dict create]
 set broken {}
 set lengths {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+for {set chain 0} {$stage eq "placed" && $chain < $scan_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend broken "scan_in\[$chain\] missing"; continue }
   set net [$bterm getNet]
@@ -292,10 +317,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set flops 0
 set enables 0
 set enable_net [expr {[$block findBTerm scan_en] eq "NULL" ? "" : [[$block findBTerm scan_en] getNet]}]
+set plain_masters [dict keys $scan_swap]
 foreach inst $cells {
+  if {[[$inst getMaster] getName] in $plain_masters} { lappend broken "[$inst getName] is no scan flop" }
   if {![is_scan_flop $inst]} continue
   incr flops
-  if {![dict exists $visits [$inst getName]]} { lappend broken "[$inst getName] on no chain" }
+  if {$stage eq "placed" && ![dict exists $visits [$inst getName]]} { lappend broken "[$inst getName] on no chain" }
   set net [[$inst findITerm SCE] getNet]
   set inversions 0
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -310,8 +337,13 @@ foreach inst $cells {
   }
 }
 if {$enables != $flops} { lappend broken "[expr {$flops - $enables}] flops without scan_en through buffers" }
+if {$stage eq "global"} {
+  set summary "$flops scan flops on scan_en, to be stitched"
+} else {
+  set summary "$scan_chains chains of $lengths flops, [dict size $visits] of $flops on exactly one"
+}
 result scan [expr {![llength $broken] && $flops > 0}] \
-  "$scan_chains chains of $lengths flops, [dict size $visits] of $flops on exactly one: [llength $broken] faults[expr {[llength $broken] ? ", first [lindex $broken 0]" : ""}]"
+  "$summary: [llength $broken] faults[expr {[llength $broken] ? ", first [lindex $broken 0]" : ""}]"
 
 puts "check_floorplan: [expr {$checks - $failures}] passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]

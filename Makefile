@@ -22,7 +22,8 @@ TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 .NOTPARALLEL:
 
 .PHONY: help lane-synth lane-floorplan lane-scan-swap lane-pdn lane-global-place \
-        lane-scan-stitch lane-detail-place lane-place lane-views lane-script FORCE
+        lane-scan-stitch lane-detail-place lane-place lane-views lane-check-floorplan \
+        lane-script FORCE
 .DEFAULT_GOAL := help
 
 help:
@@ -36,6 +37,7 @@ help:
 	@echo "  lane-detail-place   repair, detailed placement and timing"
 	@echo "  lane-place          all of the above and the picture"
 	@echo "  lane-views          abstract LEF and Liberty of the placed lane"
+	@echo "  lane-check-floorplan floorplan and scan check after global placement"
 	@echo "Settings: THREADS=$(THREADS), LANE_SDC=$(LANE_SDC), LANE_RTL_LIST=$(LANE_RTL_LIST)"
 	@if [ -f flow/tracker/tracker.mk ]; then $(MAKE) --no-print-directory tracker-help; fi
 
@@ -143,6 +145,14 @@ $(LANE)/views/lane_%.lib: $(LANE)/views.stamp
 $(LANE)/views/lane.lef: $(LANE)/views/lane_slow.lib
 
 lane-views: $(LANE_VIEWS)
+
+# Floorplan and scan check of the globally placed lane, the last stage that CI reaches
+FLOORPLAN_CHECK := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+lane-check-floorplan: $(LANE)/4_global_place.odb
+	@mkdir -p $(LANE)/logs
+	STAGE=global LEVEL=lane DEF=$(LANE)/4_global_place.def $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LANE)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 # Run one script in the router on the checkpoints in LANE, as the flow checks' tests do
 lane-script:

@@ -1,0 +1,910 @@
+// Tracker testbench
+
+`timescale 1ns / 1ps
+
+module tracker_tb;
+  import tracker_ref_pkg::*;
+
+  localparam int CLEAR_WORDS  = 2048;
+  localparam int READY_MARGIN = 16;
+  localparam int STALL_LIMIT  = 6000;
+  localparam int SILENCE_LIMIT = 6000;
+  localparam int MAX_CYCLES   = 120000;
+  localparam int TAG_SWEEP    = 8;
+  localparam int MAX_VECTORS  = 65536;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  wire  [7:0]   scan_out;
+  logic         in_valid = 1'b0;
+  wire          in_ready;
+  logic         in_last = 1'b0;
+  logic [127:0] in_data = '0;
+  wire          coef_valid;
+  wire  [11:0]  coef_addr;
+  wire  [127:0] coef_data;
+  logic [268:0] tone_in = '0;
+  wire  [268:0] tone_out;
+
+  tracker dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_last    (in_last),
+    .in_data    (in_data),
+    .coef_valid (coef_valid),
+    .coef_addr  (coef_addr),
+    .coef_data  (coef_data),
+    .tone_in    (tone_in),
+    .tone_out   (tone_out)
+  );
+
+  // Clock
+  real period_ns = 8.5;
+
+  function automatic real clock_period();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) value = 8.5;
+    return value;
+  endfunction
+
+  initial begin : clock_source
+    period_ns = clock_period();
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Run state
+  string   test_name = "workload";
+  int      failures = 0;
+  longint  edges = 0;
+  bit      rst_at_edge = 1'b0;
+  bit      reset_seen = 1'b0;
+  bit      powered = 1'b0;
+  bit      idle_noise = 1'b1;
+  bit      modelled = 1'b1;
+  bit      trace = 1'b0;
+
+  // Statistics
+  longint  words_seen = 0;
+  longint  beats_sent = 0;
+  longint  packets_sent = 0;
+  int      resets_applied = 0;
+
+  tracker_model model;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %s (cycle %0d)", message, edges);
+    $error("%s", message);
+    if (failures >= 20) $fatal(1, "BENCH FAIL too many mismatches");
+  endfunction
+
+  function automatic void phase(string name);
+    $display("PHASE %-40s cycle %0d, words %0d", name, edges, words_seen);
+  endfunction
+
+  // Edge bookkeeping
+  logic [268:0] tone_history [8];
+
+  always @(posedge clk) begin
+    edges++;
+    rst_at_edge = rst_n;
+    if (!rst_n) reset_seen = 1'b1;
+    tone_history[edges % 8] = tone_in;
+  end
+
+  // Tone stream and idle noise
+  longint unsigned noise_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [63:0] noise64();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 7;
+    noise_state ^= noise_state << 17;
+    return noise_state;
+  endfunction
+
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    tone_in = {noise64(), noise64(), noise64(), noise64(), noise64()};
+    scan_in = noise64();
+  end
+
+  // Egress and port checks
+  function automatic void check_word(logic [11:0] address, logic [127:0] data);
+    string problem;
+    words_seen++;
+    if ($isunknown(address)) begin
+      fail("coef_addr unknown while coef_valid is high");
+      return;
+    end
+    if (trace) $display("WORD cycle %0d at %03h: %032h", edges, address, data);
+    problem = model.check_word(address, data, edges);
+    if (problem != "") fail(problem);
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      // Judge the reset values only once an edge has passed in reset.
+      if (!rst_at_edge && reset_seen) begin
+        if (coef_valid !== 1'b0) fail("coef_valid is not low in reset");
+        if (in_ready !== 1'b0) fail("in_ready is not low in reset");
+      end
+    end else if (powered) begin
+      if ($isunknown(coef_valid)) fail("coef_valid unknown");
+      if ($isunknown(in_ready)) fail("in_ready unknown");
+      if (in_ready === 1'b1 && model.clear_pending > READY_MARGIN)
+        fail($sformatf("in_ready high with %0d clear words still due", model.clear_pending));
+      if (coef_valid === 1'b1) check_word(coef_addr, coef_data);
+    end
+    if (edges >= 4 && tone_out !== tone_history[(edges - 3) % 8])
+      fail($sformatf("tone_out differs from tone_in of four cycles before: got %h, expected %h",
+                     tone_out, tone_history[(edges - 3) % 8]));
+  end
+
+  // Watchdog
+  initial begin : watchdog
+    #(clock_period() * MAX_CYCLES);
+    $display("BENCH FAIL watchdog: run still going after %0d cycles", MAX_CYCLES);
+    $fatal(1, "watchdog");
+  end
+
+  // Drive point, a quarter period after the rising edge
+  task automatic step(int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  // Ingress driver: beats leave in queue order, back to back
+  logic [128:0] beat_queue [$];
+  bit           ready_sample = 1'b0;
+  int           stalled = 0;
+
+  always @(negedge clk) ready_sample = (in_ready === 1'b1);
+
+  initial begin : driver
+    forever begin
+      step();
+      if (!rst_n) begin
+        in_valid = 1'b0;
+        continue;
+      end
+      if (in_valid && ready_sample) begin
+        in_valid = 1'b0;
+        beats_sent++;
+        stalled = 0;
+      end else if (in_valid) begin
+        stalled++;
+        if (stalled > STALL_LIMIT) begin
+          $display("BENCH FAIL in_ready stayed low for %0d cycles", STALL_LIMIT);
+          $fatal(1, "ingress stalled");
+        end
+      end
+      if (!in_valid && beat_queue.size() > 0) begin
+        {in_last, in_data} = beat_queue.pop_front();
+        in_valid = 1'b1;
+      end else if (!in_valid && idle_noise) begin
+        in_data = {noise64(), noise64()};
+        in_last = noise64() >> 63;
+      end
+    end
+  end
+
+  // Queue raw beats, the last one marked only when asked
+  task automatic queue_beats(logic [127:0] beats [$], bit mark_last = 1'b1);
+    foreach (beats[n]) beat_queue.push_back({mark_last && (n == beats.size() - 1), beats[n]});
+  endtask
+
+  task automatic send_packet(logic [127:0] beats [$]);
+    queue_beats(beats);
+    packets_sent++;
+    if (modelled) model.packet(beats);
+  endtask
+
+  task automatic flush();
+    while (beat_queue.size() > 0 || in_valid) step();
+  endtask
+
+  task automatic send_correction(int group, complex_t x [LINES], bit downdate = 1'b0);
+    logic [127:0] beats [$];
+    beats.push_back(correction_header(group, downdate));
+    beats.push_back(x_beat(x, 0));
+    beats.push_back(x_beat(x, 1));
+    send_packet(beats);
+  endtask
+
+  task automatic send_initialize(int group, bit all_groups = 1'b0);
+    logic [127:0] beats [$];
+    beats.push_back(initialize_header(group, all_groups));
+    send_packet(beats);
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    logic [127:0] beats [$];
+    beats.push_back(write_header(address, data));
+    send_packet(beats);
+  endtask
+
+  task automatic read_register(logic [7:0] address);
+    logic [127:0] beats [$];
+    beats.push_back(read_header(address));
+    send_packet(beats);
+  endtask
+
+  // Reset sequence
+  task automatic apply_reset(int cycles);
+    rst_n    = 1'b0;
+    in_valid = 1'b0;
+    beat_queue.delete();
+    model.reset();
+    resets_applied++;
+    step(cycles);
+    rst_n = 1'b1;
+    model.clear_after_reset();
+    powered = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (!(in_ready === 1'b1 && model.clear_pending == 0)) begin
+      step();
+      if (waited++ > 4000) begin
+        $display("BENCH FAIL ready not reached after the clear (%0d clear words due)", model.clear_pending);
+        $fatal(1, "no ready");
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int settle = 400);
+    int     silent = 0;
+    longint last_seen = words_seen;
+    flush();
+    while (model.outstanding > 0) begin
+      step();
+      if (words_seen != last_seen) begin
+        silent = 0;
+        last_seen = words_seen;
+      end else if (silent++ > SILENCE_LIMIT) begin
+        $display("BENCH FAIL %0d words never arrived", model.outstanding);
+        model.report_missing();
+        $fatal(1, "missing words");
+      end
+    end
+    step(settle);
+  endtask
+
+  // Stimulus helpers
+  function automatic void zero_x(output complex_t x [LINES]);
+    foreach (x[i]) x[i] = '0;
+  endfunction
+
+  task automatic send_random_correction(int group, int downdate_share = 20);
+    complex_t x [LINES];
+    bit downdate = model.pick_correction(group, downdate_share, x);
+    send_correction(group, x, downdate);
+  endtask
+
+  task automatic send_rejection(int group, int column);
+    complex_t x [LINES];
+    if (!model.find_rejection(group, column, x)) begin
+      fail($sformatf("no downdate found that group %0d rejects at column %0d", group, column));
+      return;
+    end
+    send_correction(group, x, 1'b1);
+  endtask
+
+  task automatic readback(int group);
+    complex_t x [LINES];
+    zero_x(x);
+    send_correction(group, x, 1'b0);
+  endtask
+
+  task automatic readback_pending();
+    for (int g = 0; g < GROUPS; g++)
+      if (model.needs_readback[g]) readback(g);
+  endtask
+
+  task automatic check_counters();
+    wait_quiet();
+    read_register(REG_COMMIT_COUNT);
+    read_register(REG_REJECT_COUNT);
+    read_register(REG_MALFORMED_COUNT);
+    read_register(REG_STATUS);
+    wait_quiet(50);
+  endtask
+
+  task automatic startup(int reset_cycles = 8);
+    model.reset();
+    rst_n = 1'b0;
+    step(reset_cycles);
+    rst_n = 1'b1;
+    model.clear_after_reset();
+    powered = 1'b1;
+    resets_applied++;
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    longint completion [4];
+    longint sweep_cycles;
+    idle_noise = 1'b0;
+    startup();
+    phase("reset clear");
+    wait_ready();
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      phase($sformatf("sweep %0d", sweep));
+      model.current_tag = TAG_SWEEP + sweep;
+      for (int g = 0; g < GROUPS; g++) send_random_correction(g, 20);
+    end
+    model.current_tag = TAG_NONE;
+    wait_quiet(50);
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      completion[sweep] = model.tag_last_cycle[TAG_SWEEP + sweep];
+      $display("NOTE sweep %0d completed at cycle %0d", sweep, completion[sweep]);
+    end
+    for (int sweep = 1; sweep < 4; sweep++)
+      $display("NOTE sweep %0d to %0d: %0d cycles", sweep - 1, sweep,
+               completion[sweep] - completion[sweep - 1]);
+    sweep_cycles = completion[3] - completion[2];
+    $display("FIGURE sweep_cycles %0d", sweep_cycles);
+    if (sweep_cycles > 2304) $display("NOTE sweep_cycles is above the target of 2304");
+    phase("counters");
+    check_counters();
+  endtask
+
+  task automatic run_reject();
+    int group, others [3];
+    startup();
+    phase("reset clear");
+    wait_ready();
+
+    phase("history of the groups");
+    for (int column = 0; column < LINES; column++) begin
+      int lane = column % 4;
+      for (int n = 0; n < 4; n++) begin
+        group = 4 * (4 * column + n) + lane;
+        send_random_correction(group, 0);
+        send_random_correction(group, 0);
+      end
+    end
+    wait_quiet(0);
+
+    phase("rejection at each column, lane busy");
+    for (int column = 0; column < LINES; column++) begin
+      int lane = column % 4;
+      group = 4 * (4 * column) + lane;
+      for (int n = 0; n < 3; n++) begin
+        others[n] = 4 * (4 * column + n + 1) + lane;
+        send_random_correction(others[n], 30);
+      end
+      send_rejection(group, column);
+    end
+
+    phase("two rejections in one lane");
+    send_rejection(4 * 40 + 1, 1);
+    send_random_correction(4 * 41 + 1, 0);
+    send_rejection(4 * 42 + 1, 6);
+    send_rejection(4 * 43 + 1, 3);
+
+    phase("read back the rejected groups");
+    readback_pending();
+    for (int column = 0; column < LINES; column++)
+      send_random_correction(4 * (4 * column) + column % 4, 0);
+    wait_quiet();
+
+    phase("rejection without events");
+    write_register(REG_CONTROL, 32'h0);
+    send_rejection(4 * 50 + 2, 4);
+    wait_quiet();
+    write_register(REG_CONTROL, 32'h1);
+    read_register(REG_CONTROL);
+    readback_pending();
+
+    phase("counters");
+    check_counters();
+  endtask
+
+  task automatic run_complex();
+    complex_t x [LINES];
+    logic [15:0] gains [LINES];
+    factor_t trial;
+    startup();
+    phase("reset clear");
+    wait_ready();
+
+    phase("two-line case x = (j, 1)");
+    zero_x(x);
+    x[0] = {16'sd16384, 16'sd0};
+    x[1] = {16'sd0, 16'sd16384};
+    trial = model.factor[17];
+    if (reference::correct(trial, x, 1'b0, gains) >= 0 || trial.l[0] !== {-16'sd8192, 16'sd0})
+      fail($sformatf("reference gives L10 = %08h for x = (j, 1), expected e0000000", trial.l[0]));
+    send_correction(17, x);
+    readback(17);
+
+    phase("imaginary and mixed corrections");
+    for (int round = 0; round < 6; round++)
+      for (int n = 0; n < 12; n++) begin
+        int group = 32 + 16 * (n % 3) + n / 3 + 4 * (n % 4);
+        random_x(x, 1 + random_below(2));
+        if (round == 0)
+          foreach (x[i]) x[i][15:0] = '0;
+        send_correction(group, x);
+      end
+
+    phase("complex downdates");
+    for (int n = 0; n < 16; n++) send_random_correction(32 + 16 * (n % 3) + (n % 12) / 3 + 4 * (n % 4), 60);
+    readback_pending();
+
+    phase("counters");
+    check_counters();
+  endtask
+
+  task automatic run_same_group();
+    startup();
+    phase("reset clear");
+    wait_ready();
+
+    phase("back-to-back corrections of one group");
+    for (int n = 0; n < 8; n++) begin
+      int group = 9 * n + 3;
+      send_random_correction(group, 25);
+      send_random_correction(group, 25);
+      send_random_correction(group, 25);
+    end
+    send_random_correction(100, 0);
+    send_random_correction(101, 0);
+    send_random_correction(100, 30);
+    send_random_correction(100, 30);
+
+    phase("initialize while a correction is in flight");
+    write_register(REG_INITIAL_DIAGONAL, 32'h0018_0000);
+    for (int n = 0; n < 4; n++) begin
+      send_random_correction(120 + n, 0);
+      send_initialize(120 + n);
+    end
+
+    phase("correction right after initialize");
+    write_register(REG_INITIAL_DIAGONAL, 32'h000C_8000);
+    for (int n = 0; n < 4; n++) begin
+      send_initialize(140 + 5 * n);
+      send_random_correction(140 + 5 * n, 0);
+    end
+
+    phase("correction, initialize, correction");
+    for (int n = 0; n < 4; n++) begin
+      send_random_correction(200 + n, 0);
+      send_initialize(200 + n);
+      send_random_correction(200 + n, 0);
+    end
+
+    phase("rejection then correction of one group");
+    for (int n = 0; n < 4; n++) begin
+      send_rejection(9 * n + 3, 2 * n + 1);
+      send_random_correction(9 * n + 3, 0);
+    end
+    readback_pending();
+
+    phase("counters");
+    check_counters();
+  endtask
+
+  task automatic run_registers();
+    logic [127:0] beats [$];
+    startup();
+
+    phase("register access in the first ready cycle");
+    read_register(REG_ID);
+    read_register(REG_STATUS);
+    write_register(REG_INITIAL_DIAGONAL, 32'h000C_8000);
+    read_register(REG_INITIAL_DIAGONAL);
+    write_register(REG_CONTROL, 32'h0);
+    read_register(REG_CONTROL);
+    write_register(REG_CONTROL, 32'h1);
+    read_register(REG_CONTROL);
+    wait_quiet(50);
+
+    phase("unused bits, read-only and unmapped addresses");
+    write_register(REG_INITIAL_DIAGONAL, 32'hFFAB_CDEF);
+    read_register(REG_INITIAL_DIAGONAL);
+    write_register(REG_CONTROL, 32'hFFFF_FFFE);
+    read_register(REG_CONTROL);
+    write_register(REG_CONTROL, 32'h8000_0003);
+    read_register(REG_CONTROL);
+    write_register(REG_ID, 32'h1234_5678);
+    write_register(REG_STATUS, 32'hFFFF_FFF0);
+    read_register(REG_ID);
+    read_register(REG_STATUS);
+    for (int n = 0; n < 8; n++) begin
+      logic [7:0] address = (n == 0) ? 8'h07 : (n == 1) ? 8'h08 : (n == 2) ? 8'h0F :
+                            (n == 3) ? 8'h10 : (n == 4) ? 8'h55 : (n == 5) ? 8'h80 :
+                            (n == 6) ? 8'hAA : 8'hFF;
+      write_register(address, random32());
+      read_register(address);
+    end
+    read_register(REG_INITIAL_DIAGONAL);
+    read_register(REG_CONTROL);
+    read_register(REG_COMMIT_COUNT);
+
+    phase("reserved header bits");
+    beats.push_back(read_header(REG_ID) | {8'h00, 56'h5A5A_5A5A_5A5A_5A, 40'h00_0000_0000, 8'h00, 16'hA5A5});
+    send_packet(beats);
+    beats.delete();
+    beats.push_back(write_header(REG_INITIAL_DIAGONAL, 32'h0010_0000) | {8'h00, 48'hFFFF_0000_FFFF, 72'h0});
+    send_packet(beats);
+    read_register(REG_INITIAL_DIAGONAL);
+    wait_quiet(50);
+
+    phase("counters and their clear");
+    for (int n = 0; n < 6; n++) send_random_correction(8 * n + 1, 0);
+    send_rejection(60, 2);
+    send_rejection(61, 5);
+    beats.delete();
+    beats.push_back({8'h07, 120'h0});
+    send_packet(beats);
+    beats.delete();
+    beats.push_back(read_header(REG_ID));
+    beats.push_back(read_header(REG_ID));
+    send_packet(beats);
+    check_counters();
+    read_register(REG_COMMIT_COUNT);
+    read_register(REG_REJECT_COUNT);
+    read_register(REG_MALFORMED_COUNT);
+    write_register(REG_COMMIT_COUNT, 32'hFFFF_FFFF);
+    read_register(REG_COMMIT_COUNT);
+    read_register(REG_REJECT_COUNT);
+    write_register(REG_REJECT_COUNT, 32'h0);
+    write_register(REG_MALFORMED_COUNT, 32'h1234_5678);
+    check_counters();
+    send_random_correction(62, 0);
+    readback_pending();
+    check_counters();
+
+    phase("initial diagonal written after initialize-all");
+    write_register(REG_INITIAL_DIAGONAL, 32'h000C_0000);
+    send_initialize(0, 1'b1);
+    write_register(REG_INITIAL_DIAGONAL, 32'h0028_0000);
+    read_register(REG_INITIAL_DIAGONAL);
+    wait_quiet(50);
+    for (int g = 0; g < 8; g++) send_random_correction(g, 20);
+    for (int g = 248; g < 256; g++) send_random_correction(g, 20);
+    send_initialize(77);
+    send_random_correction(77, 0);
+    readback_pending();
+
+    phase("counters");
+    check_counters();
+  endtask
+
+  task automatic run_reset_mid();
+    complex_t     x [LINES];
+    logic [127:0] beats [$];
+    startup();
+    phase("reset clear");
+    wait_ready();
+    write_register(REG_INITIAL_DIAGONAL, 32'h0030_0000);
+    write_register(REG_CONTROL, 32'h0);
+
+    phase("reset in mid-traffic");
+    for (int n = 0; n < 48; n++) send_random_correction((37 * n) % GROUPS, 20);
+    while (words_seen < CLEAR_WORDS + 24) step();
+    apply_reset(4);
+    send_random_correction(5, 0);
+    wait_quiet();
+    read_register(REG_CONTROL);
+    read_register(REG_INITIAL_DIAGONAL);
+    check_counters();
+
+    phase("reset after beat 1 of a correction");
+    for (int n = 0; n < 24; n++) send_random_correction((11 * n + 3) % GROUPS, 20);
+    random_x(x, 1);
+    beats.push_back(correction_header(200, 1'b0));
+    queue_beats(beats, 1'b0);
+    flush();
+    apply_reset(4);
+    send_random_correction(200, 0);
+    wait_quiet();
+
+    phase("reset after beat 2 of a correction");
+    for (int n = 0; n < 24; n++) send_random_correction((13 * n + 7) % GROUPS, 20);
+    beats.delete();
+    beats.push_back(correction_header(201, 1'b0));
+    beats.push_back(x_beat(x, 0));
+    queue_beats(beats, 1'b0);
+    flush();
+    apply_reset(4);
+    send_random_correction(201, 0);
+    wait_quiet();
+
+    phase("every group back to its initial factor");
+    for (int g = 0; g < GROUPS; g++) send_random_correction(g, 20);
+    readback_pending();
+
+    phase("counters");
+    check_counters();
+  endtask
+
+  task automatic run_reset_min();
+    startup(4);
+    phase("reset clear after a 4-cycle reset");
+    wait_ready();
+    phase("correction burst");
+    for (int n = 0; n < 32; n++) send_random_correction(random_below(GROUPS), 25);
+    readback_pending();
+    phase("counters");
+    check_counters();
+  endtask
+
+  task automatic send_beats(logic [127:0] header, int count);
+    logic [127:0] beats [$];
+    beats.push_back(header);
+    for (int n = 1; n < count; n++) beats.push_back({random32(), random32(), random32(), random32()});
+    send_packet(beats);
+  endtask
+
+  task automatic run_malformed();
+    logic [127:0] beats [$];
+    complex_t x [LINES];
+    startup();
+    phase("reset clear");
+    wait_ready();
+
+    phase("unknown types");
+    send_beats({8'h00, 120'h0}, 1);
+    read_register(REG_ID);
+    send_beats({8'h05, 112'h0, 8'h11}, 3);
+    send_random_correction(11, 0);
+    send_beats({8'hFF, 120'h201}, 2);
+    send_initialize(12);
+    send_beats({8'h81, 120'h0}, 1);
+    send_random_correction(13, 0);
+    send_beats({8'h10, 120'h0}, 4);
+    read_register(REG_CONTROL);
+
+    phase("truncated corrections");
+    send_beats(correction_header(14, 1'b0), 1);
+    send_random_correction(14, 0);
+    send_beats(correction_header(15, 1'b0), 2);
+    send_random_correction(15, 0);
+    send_beats(correction_header(16, 1'b1), 2);
+    read_register(REG_ID);
+
+    phase("overlong packets");
+    send_beats(correction_header(17, 1'b0), 4);
+    send_random_correction(17, 0);
+    beats.push_back(correction_header(18, 1'b0));
+    random_x(x, 2);
+    beats.push_back(x_beat(x, 0));
+    beats.push_back(x_beat(x, 1));
+    beats.push_back(read_header(REG_ID));
+    beats.push_back(initialize_header(0, 1'b1));
+    send_packet(beats);
+    send_random_correction(18, 0);
+    send_beats(initialize_header(19, 1'b0), 2);
+    send_random_correction(19, 0);
+    send_beats(initialize_header(0, 1'b1), 3);
+    read_register(REG_INITIAL_DIAGONAL);
+    beats.delete();
+    beats.push_back(write_header(REG_INITIAL_DIAGONAL, 32'h0020_0000));
+    beats.push_back(write_header(REG_CONTROL, 32'h0));
+    send_packet(beats);
+    read_register(REG_INITIAL_DIAGONAL);
+    read_register(REG_CONTROL);
+    beats.delete();
+    beats.push_back(read_header(REG_ID));
+    beats.push_back(correction_header(20, 1'b0));
+    send_packet(beats);
+    send_random_correction(20, 0);
+    send_beats(read_header(REG_STATUS), 3);
+    send_initialize(21);
+    send_random_correction(21, 0);
+
+    phase("good packets after each drop");
+    send_beats(correction_header(22, 1'b0), 1);
+    send_beats(correction_header(22, 1'b0), 5);
+    send_random_correction(22, 0);
+    readback_pending();
+
+    phase("counters");
+    check_counters();
+    write_register(REG_MALFORMED_COUNT, 32'h0);
+    read_register(REG_MALFORMED_COUNT);
+    wait_quiet(50);
+  endtask
+
+  task automatic run_egress();
+    startup();
+    phase("reset clear");
+    wait_ready();
+
+    phase("four lanes finishing together");
+    for (int round = 0; round < 40; round++) begin
+      int base = 4 * ((round * 23) % 64);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (round % 3 == 1 && lane == round % 4)
+          send_rejection(base + lane, round % 8);
+        else
+          send_random_correction(base + lane, 15);
+      end
+      if (round % 2 == 0) read_register(REG_ID);
+      if (round % 5 == 3) read_register(REG_INITIAL_DIAGONAL);
+      if (round % 8 == 6) send_initialize(base + 1);
+    end
+    readback_pending();
+
+    phase("counters");
+    check_counters();
+  endtask
+
+  task automatic run_tone();
+    startup();
+    phase("tone stream through the reset clear");
+    wait_ready();
+    phase("tone stream with traffic");
+    for (int n = 0; n < 16; n++) send_random_correction(16 * n + n % 4, 20);
+    step(100);
+    phase("tone stream through a reset");
+    apply_reset(4);
+    wait_ready();
+    step(50);
+    phase("tone stream through a long reset");
+    apply_reset(40);
+    for (int n = 0; n < 8; n++) send_random_correction(3 * n, 0);
+    readback_pending();
+    check_counters();
+  endtask
+
+  logic [131:0] stimulus [MAX_VECTORS];
+  logic [143:0] response [MAX_VECTORS];
+
+  task automatic run_vectors();
+    int in_count, out_count;
+    startup();
+    phase("reset clear");
+    wait_ready();
+
+    phase("vectors of the reference model");
+    foreach (stimulus[n]) stimulus[n] = {1'b1, 131'b0};
+    foreach (response[n]) response[n] = {1'b1, 143'b0};
+    $readmemh("tests/cases/model_in.hex", stimulus);
+    $readmemh("tests/cases/model_out.hex", response);
+    in_count  = stimulus_count();
+    out_count = response_count();
+    if (in_count < 0 || out_count < 0) return;
+    $display("NOTE %0d input beats, %0d expected words", in_count, out_count);
+
+    modelled = 1'b0;
+    for (int n = 1; n <= out_count; n++)
+      model.expect_word(int'(response[n][139:128]), response[n][127:0]);
+    for (int n = 1; n <= in_count; n++) beat_queue.push_back(stimulus[n][128:0]);
+    wait_quiet();
+    modelled = 1'b1;
+  endtask
+
+  // Line count of a vector file, written in hex or in decimal digits
+  function automatic int decode_count(logic [131:0] header, int entries);
+    int as_decimal = 0;
+    if (header[131]) return -1;
+    for (int digit = 7; digit >= 0; digit--) begin
+      logic [3:0] nibble = header[4 * digit +: 4];
+      if (nibble > 9) as_decimal = -1;
+      else if (as_decimal >= 0) as_decimal = as_decimal * 10 + nibble;
+    end
+    if (int'(header[31:0]) == entries) return entries;
+    if (as_decimal == entries) return entries;
+    return -2;
+  endfunction
+
+  function automatic int stimulus_count();
+    int entries = 0;
+    int count;
+    while (entries + 1 < MAX_VECTORS && !stimulus[entries + 1][131]) entries++;
+    count = decode_count(stimulus[0], entries);
+    if (count == -1) fail("tests/cases/model_in.hex is missing or empty");
+    else if (count < 0)
+      fail($sformatf("tests/cases/model_in.hex: the first line does not match its %0d lines", entries));
+    return count;
+  endfunction
+
+  function automatic int response_count();
+    int entries = 0;
+    int count;
+    while (entries + 1 < MAX_VECTORS && !response[entries + 1][143]) entries++;
+    count = decode_count({response[0][143], response[0][130:0]}, entries);
+    if (count == -1) fail("tests/cases/model_out.hex is missing or empty");
+    else if (count < 0)
+      fail($sformatf("tests/cases/model_out.hex: the first line does not match its %0d lines", entries));
+    return count;
+  endfunction
+
+  task automatic run_initialize();
+    startup();
+    phase("reset clear");
+    wait_ready();
+
+    phase("initialize single groups");
+    write_register(REG_INITIAL_DIAGONAL, 32'h000A_0000);
+    send_initialize(9);
+    send_random_correction(9, 20);
+    write_register(REG_INITIAL_DIAGONAL, 32'h0040_0000);
+    send_initialize(130);
+    send_random_correction(130, 20);
+    write_register(REG_INITIAL_DIAGONAL, 32'h0000_0800);
+    send_initialize(71);
+    send_random_correction(71, 0);
+    write_register(REG_INITIAL_DIAGONAL, 32'h00FF_FFFF);
+    send_initialize(252);
+    send_random_correction(252, 20);
+    send_random_correction(252, 20);
+    wait_quiet(50);
+
+    phase("initialize all groups");
+    write_register(REG_INITIAL_DIAGONAL, 32'h001C_0000);
+    send_initialize(0, 1'b1);
+    for (int n = 0; n < 16; n++) send_random_correction(17 * n % GROUPS, 20);
+    wait_quiet(50);
+
+    phase("initialize all groups, small diagonal");
+    write_register(REG_INITIAL_DIAGONAL, 32'h0000_C000);
+    send_initialize(3, 1'b1);
+    write_register(REG_INITIAL_DIAGONAL, 32'h0010_0000);
+    for (int n = 0; n < 16; n++) send_random_correction(31 * n % GROUPS, 10);
+    send_initialize(31);
+    readback_pending();
+
+    phase("counters");
+    check_counters();
+  endtask
+
+  // Main sequence
+  initial begin : main
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    period_ns = clock_period();
+    trace = $test$plusargs("trace");
+    random_seed(seed);
+    noise_state = noise_state ^ (longint'(seed) << 20);
+    model = new();
+    $display("RUN test=%s seed=%0d period %.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":   run_workload();
+      "reject":     run_reject();
+      "complex":    run_complex();
+      "same_group": run_same_group();
+      "registers":  run_registers();
+      "reset_mid":  run_reset_mid();
+      "reset_min":  run_reset_min();
+      "malformed":  run_malformed();
+      "egress":     run_egress();
+      "tone":       run_tone();
+      "vectors":    run_vectors();
+      "initialize": run_initialize();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet(50);
+    $display("SUMMARY test=%s cycles %0d, packets %0d, beats %0d, words %0d, commits %0d, rejects %0d, malformed %0d, resets %0d",
+             test_name, edges, packets_sent, beats_sent, words_seen, model.commits,
+             model.rejects, model.malformed, resets_applied);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches", failures);
+      $fatal(1, "bench failed");
+    end
+    $finish;
+  end
+
+endmodule

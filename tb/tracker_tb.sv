@@ -89,7 +89,7 @@ module tracker_tb;
   endfunction
 
   function automatic void phase(string name);
-    $display("PHASE %-40s cycle %0d, words %0d", name, edges, words_seen);
+    $display("PHASE %s, cycle %0d, words %0d", name, edges, words_seen);
   endfunction
 
   // Edge bookkeeping

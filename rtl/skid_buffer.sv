@@ -42,9 +42,9 @@ module skid_buffer #(
   end
 
   // Move the data
-  // Neither enable reads in_valid, and only the output's reads out_ready: the spare entry takes
-  // every beat offered while it is free, and the output loads on each advance. Both may then hold
-  // a beat that is not valid, which the valid bits never pass on.
+  // The spare entry takes every beat offered while it is free, and the output loads on each
+  // advance, so neither enable reads in_valid and only the output's reads out_ready. Both may then
+  // hold a beat that is not valid, which the valid bits never pass on.
   always_ff @(posedge clk) begin
     if (advance) begin
       out_data <= spare_valid ? spare_data : in_data;

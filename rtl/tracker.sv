@@ -272,7 +272,8 @@ module tracker (
   );
 
   // Check the ingress handshake
-  assert property (@(posedge clk) in_ready |-> rst_n)
+  // Judge in_ready from the second edge of a reset on, because a simulation that starts in reset sees no falling edge
+  assert property (@(posedge clk) !rst_n && $past(!rst_n) |-> !in_ready)
     else $error("tracker: in_ready high during reset");
   assert property (@(posedge clk) disable iff (!top_rst_n) in_valid && in_ready |-> lanes_ready)
     else $error("tracker: ingress beat accepted before every lane was ready");

@@ -15,3 +15,6 @@ VIEWER_VERSION := $(shell openroad -version 2>&1 | head -1)
 
 SIM := poppy
 EQUIV := eqcheck
+EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -1)
+# Reference, job file and run of the equivalence check
+EQUIV_CHECK := tools/equiv.sh

@@ -22,7 +22,7 @@ TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 .NOTPARALLEL:
 
 .PHONY: help lane-synth lane-floorplan lane-scan-swap lane-pdn lane-global-place \
-        lane-scan-stitch lane-detail-place lane-place lane-views lane-check-floorplan \
+        lane-scan-stitch lane-detail-place lane-place lane-views lane-check-floorplan lane-equiv \
         lane-script FORCE
 .DEFAULT_GOAL := help
 
@@ -38,6 +38,7 @@ help:
 	@echo "  lane-place          all of the above and the picture"
 	@echo "  lane-views          abstract LEF and Liberty of the placed lane"
 	@echo "  lane-check-floorplan floorplan and scan check after global placement"
+	@echo "  lane-equiv          equivalence of the stitched netlist with the RTL"
 	@echo "Settings: THREADS=$(THREADS), LANE_SDC=$(LANE_SDC), LANE_RTL_LIST=$(LANE_RTL_LIST)"
 	@if [ -f flow/tracker/tracker.mk ]; then $(MAKE) --no-print-directory tracker-help; fi
 
@@ -153,6 +154,18 @@ lane-check-floorplan: $(LANE)/4_global_place.odb
 	@mkdir -p $(LANE)/logs
 	STAGE=global LEVEL=lane DEF=$(LANE)/4_global_place.def $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LANE)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# Equivalence of the stitched netlist with the RTL
+# The RTL ties the scan outputs to zero, so they are left out of both sides, and scan_en is held low.
+LANE_EQUIV := $(LANE)/equiv
+
+lane-equiv: $(LANE)/5_scan_stitch.odb $(LANE_NETLIST)
+	@mkdir -p $(LANE_EQUIV) $(LANE)/logs
+	LANE_NETLIST_OUT=$(LANE)/5_scan_stitch.v LANE_COMPARED_OUT=$(LANE_EQUIV)/compared.v LANE_UNCOMPARED_PORTS='scan_out*' \
+	  $(PNR) $(FLOW_LANE)/netlist.tcl 2>&1 | tee $(LANE)/logs/netlist.log; test $${PIPESTATUS[0]} -eq 0
+	$(EQUIV_CHECK) top=$(LANE_TOP) files=$(LANE_RTL_LIST) netlist=$(LANE_EQUIV)/compared.v hints=$(LANE)/synth/hints \
+	  "libs=$(CELL_LIB_SLOW) $(MACRO_LIB_SLOW)" clock=clk hold=scan_en=0 remove=scan_out \
+	  out=$(LANE_EQUIV)/run threads=$(THREADS) wall=1800 2>&1 | tee $(LANE)/logs/equiv.log; test $${PIPESTATUS[0]} -eq 0
 
 # Run one script in the router on the checkpoints in LANE, as the flow checks' tests do
 lane-script:

@@ -19,6 +19,9 @@ def main():
     move.add_argument("text")
     move.add_argument("x", type=float, help="microns from the west edge, or from the east edge if negative")
     move.add_argument("y", type=float, help="microns from the south edge, or from the north edge if negative")
+    unblock = edits.add_parser("unblock", help="drop the placement blockage whose lower left corner is nearest")
+    unblock.add_argument("x", type=float, help="microns from the west edge")
+    unblock.add_argument("y", type=float, help="microns from the south edge")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -34,6 +37,9 @@ def main():
     if die is None:
         print("make_bad_def: no DIEAREA", file=sys.stderr)
         return 1
+
+    if args.edit == "unblock":
+        return drop_blockage(lines, units, args)
 
     done = False
     for index, line in enumerate(lines):
@@ -55,6 +61,25 @@ def main():
     if not done:
         print("make_bad_def: nothing matched the edit", file=sys.stderr)
         return 1
+    with open(args.target, "w") as handle:
+        handle.writelines(lines)
+    return 0
+
+
+def drop_blockage(lines, units, args):
+    blockage = re.compile(r"^\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \)")
+    found = [(index, int(match.group(1)), int(match.group(2)))
+             for index, match in ((index, blockage.match(line)) for index, line in enumerate(lines)) if match]
+    header = next((index for index, line in enumerate(lines) if line.startswith("BLOCKAGES ")), None)
+    if not found or header is None:
+        print("make_bad_def: no placement blockage", file=sys.stderr)
+        return 1
+    target = (args.x * units, args.y * units)
+    index, x, y = min(found, key=lambda item: abs(item[1] - target[0]) + abs(item[2] - target[1]))
+    count = int(lines[header].split()[1])
+    lines[header] = f"BLOCKAGES {count - 1} ;\n"
+    del lines[index]
+    print(f"make_bad_def: blockage at {x / units:.2f} {y / units:.2f} um dropped")
     with open(args.target, "w") as handle:
         handle.writelines(lines)
     return 0

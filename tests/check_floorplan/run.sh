@@ -13,7 +13,7 @@ failed=0
 # Run the check and keep its log
 check() {
   local level=$1 def=$2 log=$3
-  LEVEL=$level DEF=$def timeout 900 openroad -no_init -no_splash -threads "$threads" -exit \
+  STAGE=${stage:-placed} LEVEL=$level DEF=$def timeout 900 openroad -no_init -no_splash -threads "$threads" -exit \
     scripts/check_floorplan.tcl > "$log" 2>&1
 }
 
@@ -21,19 +21,20 @@ check() {
 expect_fail() {
   local level=$1 def=$2 name=$3
   shift 3
-  local case=$work/${level}_$name
-  echo "test: $level, $name, edit: $*"
+  local case=$work/${level}${stage:+_$stage}_$name
+  echo "test: $level${stage:+ after $stage placement}, $name, edit: $*"
   if [ ! -s "$def" ]; then
     echo "test: FAIL, no placed $level layout at $def"
     failed=$((failed + 1))
     return
   fi
-  if [ ! -s "$work/${level}_good.log" ]; then
-    check "$level" "$def" "$work/${level}_good.log"
+  local good=$work/${level}${stage:+_$stage}_good.log
+  if [ ! -s "$good" ]; then
+    check "$level" "$def" "$good"
   fi
-  if ! grep -Eq "check_floorplan: PASS +$name " "$work/${level}_good.log"; then
+  if ! grep -Eq "check_floorplan: PASS +$name " "$good"; then
     echo "test: FAIL, the $name check does not pass on the original layout"
-    grep -E "check_floorplan: (FAIL|PASS) +$name " "$work/${level}_good.log" || tail -3 "$work/${level}_good.log"
+    grep -E "check_floorplan: (FAIL|PASS) +$name " "$good" || tail -3 "$good"
     failed=$((failed + 1))
     return
   fi
@@ -56,11 +57,13 @@ expect_fail() {
 }
 
 lane_def=${LANE_DEF:-build/lane/6_detail_place.def}
+lane_global_def=${LANE_GLOBAL_DEF:-build/lane/4_global_place.def}
 tracker_def=${TRACKER_DEF:-build/tracker/detail_place.def}
 rm -f "$work"/*_good.log
 
 expect_fail lane "$lane_def" orientation flip 'u_factor_store.g_bank[0].u_bank.u_macro'
 expect_fail lane "$lane_def" keep-outs move _ -60 -60
+stage=global expect_fail lane "$lane_global_def" keep-outs unblock 0 0
 expect_fail tracker "$tracker_def" orientation flip u_lane2
 expect_fail tracker "$tracker_def" keep-outs move u_distributor.u_slice0. 20 200
 

@@ -2,8 +2,9 @@ Lane placement
 ==============
 
 The lane was placed through detailed placement on the outline of
-runs/lane_outline.rst (1,958.88 x 1,666.98 um core), with every flop swapped for its scan twin, the 887
-inferred clock gates and the one instantiated gate, and the func-mode
+runs/lane_outline.rst (a core of 1,958.88 x 1,666.98 um), with every flop
+swapped for its scan twin, the 887 inferred clock gates and the one
+instantiated gate, and the func-mode
 constraints at the slow corner (5% derates, 0.25 ns of setup uncertainty,
 ideal clocks). The aim is a worst slack no worse than 5% of the period
 (-0.425 ns) after detailed placement. You can repeat the run with
@@ -39,8 +40,9 @@ Seed   Worst slack after global placement   After detailed placement
 Before and after the new outline
 --------------------------------
 
-The before column is the flow of commit a4fb194 on the same netlist, which
-gives the figures recorded for that outline (2,716.80 x 1,202.04 um).
+The before column is the flow of commit a4fb194, with the core of
+2,716.80 x 1,202.04 um, rerun on the same netlist. It gives again the figures
+recorded for seed 1, and the slacks of seeds 2 and 3 are the recorded ones.
 
 =============================================  ======================  ======================
 Figure                                         Before                  After
@@ -58,6 +60,8 @@ Tightest gcell                                 129%                    116%
 Die above 100% of what routing can fill        0.6%                    0.9%
 Largest legalization move                      204 um                  132 um
 Standard-cell utilization after placement      46.0%                   46.1%
+Result data register to its pin, at most       1,808 um                1,033 um
+Slowest output slew                            1.49 ns                 1.33 ns
 =============================================  ======================  ======================
 
 The narrower logic region brings the entry unit closer to the pin channel
@@ -199,6 +203,8 @@ Hold, the clock tree, routing and the shift mode were not run. The timing
 views are written from the placed lane with ideal clocks, so their clock
 arrival times carry no insertion delay. No output has a slew limit in the
 constraints, so repair leaves output slews alone. The result data registers
-stand near the result unit, on average 868 um from their west pins (944 um on
-the earlier outline), and the slowest of them (``res_data[82]``) has a slew of
-1.33 ns at its pin.
+stand between the banks and their west pins, on average 868 um from the pins
+(944 um on the earlier outline), and the slowest of them (``res_data[82]``)
+has a slew of 1.33 ns at its pin. The pins are placed at the floorplan, before
+any cell is, so a second pin placement after global placement could shorten
+these nets.

@@ -184,7 +184,7 @@ Fixes on the earlier outline
 Figure                                  Before            After
 ======================================  ================  ================
 Worst slack at density 0.60 and 0.85    -0.352 ns         +0.163 ns
-Slowest output slew (``tone_out[4]``)   1.80 ns           0.69 ns
+Slew at ``tone_out[4]``                 1.80 ns           0.69 ns
 Clock gates with the test enable tied   887               0
 Largest legalization move               278 um            204 um
 ======================================  ================  ================

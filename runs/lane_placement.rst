@@ -205,6 +205,6 @@ arrival times carry no insertion delay. No output has a slew limit in the
 constraints, so repair leaves output slews alone. The result data registers
 stand between the banks and their west pins, on average 868 um from the pins
 (944 um on the earlier outline), and the slowest of them (``res_data[82]``)
-has a slew of 1.33 ns at its pin. The pins are placed at the floorplan, before
-any cell is, so a second pin placement after global placement could shorten
-these nets.
+has a slew of 1.33 ns at its pin. Most of that distance runs east to west,
+from the banks to the west edge, so moving the pins along the edge would not
+shorten it. A slew limit on the outputs would let repair buffer these nets.

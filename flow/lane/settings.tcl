@@ -42,7 +42,7 @@ set pin_channel 58.0
 set pair_gap 14.0
 set south_channel 26.0
 set north_margin 6.0
-# Share of the spare column height that goes between the pairs; the rest opens above the diagonal memory.
+# Share of the spare column height that goes between the pairs, and the rest opens above the diagonal memory
 set spare_between_pairs 0.0
 set tone_region_height 260.0
 set tone_region_bottom 0.0

@@ -138,7 +138,12 @@ module diagonal_store (
       memory_write_data <= clear_word;
     end else if (commit_go) begin
       memory_address <= {commit_group_held, commit_word};
-      memory_write_data <= commit_buffer[WORD_BITS*commit_word +: WORD_BITS];
+      case (commit_word)
+        2'd0: memory_write_data <= commit_buffer[47:0];
+        2'd1: memory_write_data <= commit_buffer[95:48];
+        2'd2: memory_write_data <= commit_buffer[143:96];
+        default: memory_write_data <= commit_buffer[191:144];
+      endcase
     end else if (prefetch_go) begin
       memory_address <= {prefetch_group_held, prefetch_word};
     end
@@ -181,9 +186,16 @@ module diagonal_store (
     read_stage_word[3] <= read_stage_word[2];
   end
 
+  // Select the staging word by case, because a part-select at a computed offset of up to 144 bits
+  // was read with a too narrow shift amount by one synthesis front end.
   always_ff @(posedge clk) begin
     if (read_stage_valid[3]) begin
-      prefetch_diagonal[WORD_BITS*read_stage_word[3] +: WORD_BITS] <= capture;
+      case (read_stage_word[3])
+        2'd0: prefetch_diagonal[47:0] <= capture;
+        2'd1: prefetch_diagonal[95:48] <= capture;
+        2'd2: prefetch_diagonal[143:96] <= capture;
+        default: prefetch_diagonal[191:144] <= capture;
+      endcase
     end
   end
 

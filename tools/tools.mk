@@ -18,3 +18,11 @@ EQUIV := eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -1)
 # Reference, job file and run of the equivalence check
 EQUIV_CHECK := tools/equiv.sh
+
+# Check that every tool of this folder is on PATH
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH) laypnr $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools found: $(SYNTH) laypnr $(SIM) $(EQUIV)"

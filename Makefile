@@ -172,4 +172,16 @@ lane-script:
 	@test -n "$(SCRIPT)" || { echo "lane-script: set SCRIPT to a layout script"; exit 1; }
 	$(PNR) $(SCRIPT)
 
+# Checks of continuous integration, the README's test command
+.PHONY: ci doc-images
+ci:
+	bash scripts/ci.sh
+
+# Small copies of the layout pictures for the documents, written from the build's pictures
+doc-images: $(LANE)/reports/lane_placed.png
+	@mkdir -p doc/images
+	convert $(LANE)/reports/lane_placed.png -resize 480x -colors 64 doc/images/lane_placed.png
+	if [ -f build/tracker/reports/tracker_placed.png ]; then \
+	  convert build/tracker/reports/tracker_placed.png -resize 300x -colors 64 doc/images/tracker_placed.png; fi
+
 FORCE:

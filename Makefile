@@ -16,7 +16,8 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIB_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The platform's technology view, as the layout and sign-off read it
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Run one tool at a time, since each takes THREADS threads
 .NOTPARALLEL:

@@ -8,8 +8,10 @@ file mkdir $reports
 # Kit
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Read the platform's technology and cell views, which sign-off reads too; the kit's own technology
+# view names its top via rules differently, so a grid made with it cannot be read there.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set macro_lefs [lmap macro $macros { string cat $kit/sg13g2_sram/lef/$macro.lef }]
 set corner_names {slow typ fast}
@@ -84,3 +86,27 @@ set place_seed 1
 
 # Detailed placement
 set max_displacement 60
+
+# Clock tree
+set repair_corners {slow fast}
+# Liberty's fanout limit of 8 binds the clock nets too.
+set clock_cluster_size 8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Bound the skew, or the tree builder spends it on data paths and the port registers leave the mean arrival.
+set clock_max_skew 0.15
+# A gated clock of this many registers or fewer can be left without a tree, and gets one buffer.
+set small_clock_sinks 10
+set small_clock_buffer sg13g2_buf_2
+# The SRAM inputs need about 1 ns of hold at the slow corner, and a margin under 0.1 ns left misses.
+set hold_margin 0.1
+set setup_margin 0.0
+
+# Global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# Detailed routing
+# Decap cells break rule M1.b, so the rows get fill cells alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600

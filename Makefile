@@ -24,7 +24,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: help lane-synth lane-floorplan lane-scan-swap lane-pdn lane-global-place \
         lane-scan-stitch lane-detail-place lane-place lane-views lane-check-floorplan lane-equiv \
-        lane-script FORCE
+        lane-cts lane-global-route lane-detail-route lane-fill lane-route lane-script FORCE
 .DEFAULT_GOAL := help
 
 help:
@@ -37,6 +37,11 @@ help:
 	@echo "  lane-scan-stitch    four scan chains stitched by location"
 	@echo "  lane-detail-place   repair, detailed placement and timing"
 	@echo "  lane-place          all of the above and the picture"
+	@echo "  lane-cts            clock tree, setup and hold repair at both corners"
+	@echo "  lane-global-route   input diodes, global routing, repair, antenna repair"
+	@echo "  lane-detail-route   detailed routing and timing on extracted wires"
+	@echo "  lane-fill           fill cells"
+	@echo "  lane-route          all of the above and the picture of the routed lane"
 	@echo "  lane-views          abstract LEF and Liberty of the placed lane"
 	@echo "  lane-check-floorplan floorplan and scan check after global placement"
 	@echo "  lane-equiv          equivalence of the stitched netlist with the RTL"
@@ -69,6 +74,10 @@ SET_GRID := --section $(SETTINGS) "Power grid"
 SET_SCAN := --section $(SETTINGS) Scan
 SET_GLOBAL := --section $(SETTINGS) "Global placement"
 SET_DETAIL := --section $(SETTINGS) "Detailed placement"
+SET_TREE := --section $(SETTINGS) "Clock tree"
+SET_GLOBAL_ROUTE := --section $(SETTINGS) "Global routing"
+SET_DETAIL_ROUTE := --section $(SETTINGS) "Detailed routing"
+ROUTE_COMMON := --file $(FLOW_LANE)/route_stage.tcl
 
 export LANE_BUILD := $(LANE)
 export LANE_NETLIST
@@ -119,6 +128,28 @@ lane-pdn: $(LANE)/3_pdn.odb
 lane-global-place: $(LANE)/4_global_place.odb
 lane-scan-stitch: $(LANE)/5_scan_stitch.odb
 lane-detail-place: $(LANE)/6_detail_place.odb
+
+# Stages after placement, timed at the slow and fast corners
+$(eval $(call pnr_stage,7_cts,cts,$(LANE)/6_detail_place.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_DETAIL) $(SET_TREE)))
+$(eval $(call pnr_stage,8_global_route,global_route,$(LANE)/7_cts.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_DETAIL) $(SET_TREE) $(SET_GLOBAL_ROUTE)))
+$(eval $(call pnr_stage,9_detail_route,detail_route,$(LANE)/8_global_route.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_TREE) $(SET_DETAIL_ROUTE)))
+$(eval $(call pnr_stage,10_fill,fill,$(LANE)/9_detail_route.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_TREE) $(SET_DETAIL_ROUTE)))
+
+lane-cts: $(LANE)/7_cts.odb
+lane-global-route: $(LANE)/8_global_route.odb
+lane-detail-route: $(LANE)/9_detail_route.odb
+lane-fill: $(LANE)/10_fill.odb
+
+# Picture of the routed lane
+$(LANE)/routed_picture.stamp: FORCE $(LANE)/10_fill.odb
+	@$(STAMP) $@ --file $(FLOW_LANE)/picture.tcl $(SET_KIT) --file $(LANE)/10_fill.def --value "$(VIEWER_VERSION)"
+
+$(LANE)/reports/lane_routed.png: $(LANE)/routed_picture.stamp
+	@mkdir -p $(@D) $(LANE)/logs
+	LANE_DEF=$(LANE)/10_fill.def LANE_IMAGE=$@ $(VIEWER) $(FLOW_LANE)/picture.tcl 2>&1 | tee $(LANE)/logs/routed_picture.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+lane-route: $(LANE)/10_fill.odb $(LANE)/reports/lane_routed.png
 
 # Picture of the placed lane
 $(LANE)/picture.stamp: FORCE $(LANE)/6_detail_place.odb

@@ -1,0 +1,15 @@
+# Lane fill
+
+source [file dirname [info script]]/route_stage.tcl
+open_corners 9_detail_route
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Check the routed layout with the fill in place
+drt::check_drc -output_file $reports/10_fill_drc.rpt
+set faults [check_wiring]
+puts "fill: $faults wiring faults"
+save_stage 10_fill

@@ -1,0 +1,132 @@
+# Lane procedures after placement
+
+source [file dirname [info script]]/stage.tcl
+
+# Open a checkpoint with the slow and fast views
+# Once the tree is built, the constraints take the port budgets from the mean clock arrival.
+proc open_corners {name {tree_built 1}} {
+  puts "stage: open $name at the corners $::repair_corners"
+  read_physical
+  define_corners {*}$::repair_corners
+  foreach corner $::repair_corners {
+    foreach lib [concat [list $::cell_libs($corner)] $::macro_libs($corner)] { read_liberty -corner $corner $lib }
+  }
+  read_db $::build/$name.odb
+  set ::clock_tree_built $tree_built
+  read_constraints $::env(LANE_SDC)
+  if {$tree_built} { set_propagated_clock [all_clocks] }
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use
+  set_routing_layers -signal $::signal_layers
+}
+
+# Worst setup and hold slack and TNS at each corner, returned as a dict
+proc corner_slacks {} {
+  set found {}
+  foreach corner $::repair_corners {
+    foreach {check side} {setup max hold min} {
+      dict set found $corner $check [format %.3f [worst_slack -$side -corner $corner]]
+      dict set found $corner ${check}_tns [format %.3f [total_negative_slack -$side -corner $corner]]
+    }
+  }
+  return $found
+}
+
+# Report setup and hold at each corner, with the worst paths to a file
+proc report_corners {name} {
+  set file $::reports/${name}_timing.rpt
+  set out [open $file w]
+  dict for {corner figures} [corner_slacks] {
+    set line [format "%s: setup %s ns (TNS %s), hold %s ns (TNS %s)" $corner \
+      [dict get $figures setup] [dict get $figures setup_tns] [dict get $figures hold] [dict get $figures hold_tns]]
+    puts "stage: timing of $name, $line"
+    puts $out $line
+  }
+  close $out
+  foreach corner $::repair_corners {
+    foreach side {max min} {
+      report_checks -corner $corner -path_delay $side -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 >> $file
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  puts "stage: report in $file"
+}
+
+# Clock arrival at every flop and SRAM clock pin, as {corner {pin seconds}}
+# The late arrival of the rising edge is taken, derates included.
+proc clock_arrivals {clock} {
+  set found {}
+  set head "([get_name [lindex [get_clocks $clock] 0]] ^) r "
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    foreach corner $::repair_corners {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      set at [string first $head $text]
+      if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+        dict set found $corner [get_full_name $pin] $late
+      }
+    }
+  }
+  return $found
+}
+
+# Report insertion delay and skew of the tree at each corner
+proc report_clock_tree {name clock} {
+  set file $::reports/${name}_clock.rpt
+  set out [open $file w]
+  dict for {corner pins} [clock_arrivals $clock] {
+    set times [lsort -real [dict values $pins]]
+    set count [llength $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+    set low [lindex $times 0]
+    set high [lindex $times end]
+    set line [format "%s: %d clock pins, insertion min %.3f mean %.3f max %.3f ns, spread %.3f ns" \
+      $corner $count $low $mean $high [expr {$high - $low}]]
+    puts "stage: clock of $name, $line"
+    puts $out $line
+    set far [lsort -real -decreasing -stride 2 -index 1 $pins]
+    puts $out "  latest: [lrange $far 0 5]"
+    puts $out "  earliest: [lrange [lreverse $far] 0 5]"
+    dict for {pin time} $pins {
+      if {[get_property [get_cells -of_objects [get_pins $pin]] is_macro]} { puts $out [format "  SRAM %s %.3f" $pin $time] }
+    }
+  }
+  close $out
+  foreach corner $::repair_corners {
+    with_output_to_variable text { report_clock_skew -setup -scenes $corner -digits 3 }
+    puts "stage: skew at $corner\n$text"
+    set out [open $file a]
+    puts $out "skew at $corner\n$text"
+    close $out
+  }
+  report_clock_latency -digits 3 >> $file
+  puts "stage: report in $file"
+}
+
+# Let the tone register's region keep the cells that a stage put in it
+# The legalizer admits only members to a region, so new buffers there would be thrown out over the macros.
+proc adopt_region_cells {stage} {
+  set block [ord::get_db_block]
+  set region [$block findRegion tone_register]
+  set group [lindex [$region getGroups] 0]
+  set box [lindex [$region getBoundaries] 0]
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      incr adopted
+    }
+  }
+  puts "$stage: $adopted new cells in the region tone_register join it"
+}
+
+# Legalize new cells and check the placement
+proc legalize {stage} {
+  adopt_region_cells $stage
+  detailed_placement -max_displacement $::max_displacement
+  check_placement -verbose
+}

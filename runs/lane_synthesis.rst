@@ -76,3 +76,17 @@ almost half of the lane, and the command unit with the four contexts another
 12,158. At the run of the current flow ``rtl/result_unit.sv`` was not yet
 under version control. It was committed unchanged in 72c8b31, so the figures
 hold for the RTL of that commit.
+
+Number of multipliers
+---------------------
+
+The entry unit's two complex multipliers (``MULTIPLIERS`` = 2) hold 12,810
+cells, a fifth of the lane. One multiplier would save about 6,400 cells, but
+an entry would then take two cycles, a group 64 and a sweep 4,096, against the
+2,304 cycles that the specification asks for. Three multipliers gain nothing
+under single issue. ``MULTIPLIERS`` therefore stays at 2, and the distance to
+the planned 18,000 cells a lane lies elsewhere: the pivot unit (28,130 cells,
+of which about 1,000 registers carry operands through the reciprocal) and the
+four contexts of the command unit (3,404 registers). These are the places to
+reduce the lane, and the size check of the sign-off (at most 1.5 times the
+36,000 cells that the lane's limits plan) stands open until then.

@@ -2,12 +2,19 @@
 
 source [file dirname [info script]]/route_stage.tcl
 open_corners 8_global_route
-set block [ord::get_db_block]
 
 # Route on the signal layers
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_time_limit $route_time_limit -output_drc $reports/9_detail_route_drc.rpt
+
+# Time on extracted wires
+set extract_rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $extract_rules
+report_corners 9_detail_route_first
+
+# Repair on extracted wires, where the fast corner loses its hold margin
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $extract_rules]
 
 # Check the wires
 set faults [check_wiring]
@@ -16,7 +23,7 @@ set violations [check_antennas -report_file $reports/9_detail_route_antennas.rpt
 puts "detail_route: $violations antenna violations"
 
 # Time on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $extract_rules
 report_clock_tree 9_detail_route clk
 report_corners 9_detail_route
 save_stage 9_detail_route

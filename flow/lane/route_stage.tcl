@@ -72,11 +72,44 @@ proc clock_arrivals {clock} {
   return $found
 }
 
+# Report how far the registers on port paths are clocked from the mean arrival
+# Port budgets count from the mean arrival, so these registers must stay near it.
+proc report_port_registers {name arrivals file} {
+  set inputs [lmap port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in {scan_en test_mode rst_n}} continue
+    set port
+  }]
+  set registers [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  set clock_pins {}
+  foreach cell $registers {
+    if {[get_full_name $cell] eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] { dict set clock_pins [get_full_name $pin] 1 }
+  }
+  set out [open $file a]
+  dict for {corner pins} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    set worst {0.0 none}
+    set count 0
+    foreach pin [dict keys $clock_pins] {
+      if {![dict exists $pins $pin]} continue
+      incr count
+      set gap [expr {[dict get $pins $pin] - $mean}]
+      if {abs($gap) > abs([lindex $worst 0])} { set worst [list $gap $pin] }
+    }
+    set line [format "%s: %d clock pins of port registers, farthest %+.3f ns from the mean arrival (%s)" $corner $count {*}$worst]
+    puts "stage: clock of $name, $line"
+    puts $out $line
+  }
+  close $out
+}
+
 # Report insertion delay and skew of the tree at each corner
 proc report_clock_tree {name clock} {
   set file $::reports/${name}_clock.rpt
+  set arrivals [clock_arrivals $clock]
   set out [open $file w]
-  dict for {corner pins} [clock_arrivals $clock] {
+  dict for {corner pins} $arrivals {
     set times [lsort -real [dict values $pins]]
     set count [llength $times]
     set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
@@ -90,10 +123,11 @@ proc report_clock_tree {name clock} {
     puts $out "  latest: [lrange $far 0 5]"
     puts $out "  earliest: [lrange [lreverse $far] 0 5]"
     dict for {pin time} $pins {
-      if {[get_property [get_cells -of_objects [get_pins $pin]] is_macro]} { puts $out [format "  SRAM %s %.3f" $pin $time] }
+      if {[get_property [get_cells -of_objects [get_pins $pin]] is_memory]} { puts $out [format "  SRAM %s %.3f" $pin $time] }
     }
   }
   close $out
+  report_port_registers $name $arrivals $file
   foreach corner $::repair_corners {
     with_output_to_variable text { report_clock_skew -setup -scenes $corner -digits 3 }
     puts "stage: skew at $corner\n$text"

@@ -257,6 +257,27 @@ T+12     bank b samples the new L_ij on port B, and bank (e + 2) mod 4
          samples the old L_ij into the undo log
 =======  ==================================================================
 
+The pivot loop runs from one pivot's alpha read (T+3) to the next alpha being
+written (T+18), 16 cycles with the next pivot's read. Its stages are budgeted
+as below. The delays are estimates at the slow corner from the synthesis of
+the pivot unit alone (about 7.3 ns of logic fit in a stage once clock-to-output,
+setup, 0.25 ns of uncertainty and the 5% derate are taken off).
+
+=============  ==============================================  =============
+Cycles         Step                                            Estimate (ns)
+=============  ==============================================  =============
+T+1 to T+2     two squares of 20 bits, split in 10-bit halves  6.5 a stage
+T+3 to T+4     alpha times magnitude, 28 by 28 bits            6.8 a stage
+T+5            new diagonal, rejection test, saturation        3.5
+T+6            leading zeros and normalisation                 4.0
+T+7 to T+13    reciprocal, 25 quotient bits (4,4,4,4,3,3,3)    7.2 a stage
+T+14 to T+15   w = alpha times q, shifted                      6.9 a stage
+T+16 to T+17   beta and the next alpha                         6.9 a stage
+=============  ==============================================  =============
+
+The placed lane confirms the budget: the reciprocal's stages are its slowest
+paths (runs/lane_placement.rst).
+
 Because every entry is written at the same stage, the two writes of a cycle
 belong to one entry and fall on two different banks. A bank therefore sees at
 most one read on port A and one write on port B in each cycle.

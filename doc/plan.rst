@@ -259,24 +259,26 @@ T+12     bank b samples the new L_ij on port B, and bank (e + 2) mod 4
 
 The pivot loop runs from one pivot's alpha read (T+3) to the next alpha being
 written (T+18), 16 cycles with the next pivot's read. Its stages are budgeted
-as below. The delays are estimates at the slow corner from the synthesis of
-the pivot unit alone (about 7.3 ns of logic fit in a stage once clock-to-output,
-setup, 0.25 ns of uncertainty and the 5% derate are taken off).
+as below, each at most one stage of logic at the slow corner (about 7.3 ns once
+clock-to-output, setup, 0.25 ns of uncertainty and the 5% derate are taken off
+the 8.5 ns period).
 
-=============  ==============================================  =============
-Cycles         Step                                            Estimate (ns)
-=============  ==============================================  =============
-T+1 to T+2     two squares of 20 bits, split in 10-bit halves  6.5 a stage
-T+3 to T+4     alpha times magnitude, 28 by 28 bits            6.8 a stage
-T+5            new diagonal, rejection test, saturation        3.5
-T+6            leading zeros and normalisation                 4.0
-T+7 to T+13    reciprocal, 25 quotient bits (4,4,4,4,3,3,3)    7.2 a stage
-T+14 to T+15   w = alpha times q, shifted                      6.9 a stage
-T+16 to T+17   beta and the next alpha                         6.9 a stage
-=============  ==============================================  =============
+=============  ==============================================
+Cycles         Step
+=============  ==============================================
+T+1 to T+2     two squares of 20 bits, split in 10-bit halves
+T+3 to T+4     alpha times magnitude, 28 by 28 bits
+T+5            new diagonal, rejection test, saturation
+T+6            leading zeros and normalisation
+T+7 to T+13    reciprocal, 25 quotient bits (4, 4, 4, 4, 3, 3, 3)
+T+14 to T+15   w = alpha times q, shifted
+T+16 to T+17   beta and the next alpha
+=============  ==============================================
 
-The placed lane confirms the budget: the reciprocal's stages are its slowest
-paths (runs/lane_placement.rst).
+Synthesis of the pivot unit alone at the slow corner met 8.5 ns with 0.13 ns
+to spare and 7.5 ns with 0.05 ns, with the reciprocal's 4-bit stages as its
+slowest paths. The placed lane confirms it (runs/lane_placement.rst), where the
+reciprocal's second stage is the worst path at +0.380 ns.
 
 Because every entry is written at the same stage, the two writes of a cycle
 belong to one entry and fall on two different banks. A bank therefore sees at

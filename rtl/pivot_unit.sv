@@ -624,6 +624,8 @@ module pivot_unit (
   assign next_alpha = next_alpha_register;
 
   // A clear must never meet a pivot at the rejection stage
+  /* verilator lint_off SYNCASYNCNET */
   clear_while_idle : assert property (@(posedge clk) disable iff (!rst_n) !(clear_request && term_valid));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

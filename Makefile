@@ -187,6 +187,12 @@ lane-check-floorplan: $(LANE)/4_global_place.odb
 	STAGE=global LEVEL=lane DEF=$(LANE)/4_global_place.def $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LANE)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
+# Floorplan and scan check of the placed tracker
+tracker-check-floorplan: tracker-place
+	@mkdir -p build/tracker/logs
+	LEVEL=tracker DEF=build/tracker/detail_place.def $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl 2>&1 \
+	  | tee build/tracker/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
 # Equivalence of the stitched netlist with the RTL
 # The RTL ties the scan outputs to zero, so they are left out of both sides, and scan_en is held low.
 LANE_EQUIV := $(LANE)/equiv
@@ -205,7 +211,7 @@ lane-script:
 	$(PNR) $(SCRIPT)
 
 # Checks of continuous integration, the README's test command
-.PHONY: ci doc-images
+.PHONY: ci doc-images tracker-check-floorplan
 ci:
 	bash scripts/ci.sh
 

@@ -28,16 +28,6 @@ step() {
   fi
 }
 
-# Hold a sign-off run to its verdict line
-signoff_step() {
-  local log=$1
-  shift
-  signoff run "$@" > "$log.run" 2>&1
-  local status=$?
-  cat "$log.run"
-  [ "$status" -eq 0 ] && tail -n 1 "$log.run" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"
-}
-
 # Tools that the checks need
 for tool in python3 verilator openroad signoff make yosys; do
   command -v "$tool" > /dev/null || { echo "missing tool: $tool"; echo "0 passed, 1 failed"; exit 1; }
@@ -53,22 +43,24 @@ step "lane smoke test" 900 bash tests/lane/run.sh
 
 # Testbench and its sign-off checks at both levels
 step "testbench" 1800 bash tb/run.sh
-step "lane sign-off lock, design, bench, mutants" 3600 signoff_step build/ci/so_lane \
+step "lane sign-off lock, design, bench, mutants" 3600 bash scripts/signoff_step.sh build/ci/so_lane \
   signoff/lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane
-step "tracker sign-off lock, design, bench, mutants" 3600 signoff_step build/ci/so_tracker \
+step "tracker sign-off lock, design, bench, mutants" 3600 bash scripts/signoff_step.sh build/ci/so_tracker \
   signoff/tracker.toml --only lock,design,bench,mutants --out build/signoff/ci_tracker
 
 # Lane flow through global placement, its equivalence and early sign-off
 step "lane flow through global placement" 3600 make lane-global-place
 step "lane equivalence after global placement" 2400 make lane-equiv
-step "lane early sign-off" 1800 signoff_step build/ci/early_lane \
+step "lane early sign-off" 1800 bash scripts/signoff_step.sh build/ci/early_lane \
   signoff/lane.toml --early build/lane/5_scan_stitch.def --out build/signoff/ci_lane_early
-step "tracker synthesis" 1800 make tracker-synth
-step "tracker early sign-off" 1800 signoff_step build/ci/early_tracker \
+step "lane placement and views" 1800 make lane-place lane-views
+step "tracker synthesis and placement" 1800 make tracker-place
+step "tracker early sign-off" 1800 bash scripts/signoff_step.sh build/ci/early_tracker \
   signoff/tracker.toml --early build/tracker/synth/tracker.v --out build/signoff/ci_tracker_early
 
 # Floorplan and scan targets, and the check's own bad input
 step "lane floorplan check" 900 make lane-check-floorplan
+step "tracker floorplan check" 900 make tracker-check-floorplan
 step "floorplan check fails on bad input" 1200 bash tests/check_floorplan/run.sh
 step "flow checks fail on bad inputs" 1800 bash tests/flow_checks/run.sh
 

@@ -217,6 +217,7 @@ package tracker_ref_pkg;
     expected_t   expected [4096][$];
     int          outstanding;
     int          clear_pending;
+    int          clear_lane_pending [4];
     int          tag_pending [TAGS];
     longint      tag_last_cycle [TAGS];
     int          next_word [GROUPS];
@@ -248,6 +249,7 @@ package tracker_ref_pkg;
       foreach (expected[a]) expected[a].delete();
       outstanding   = 0;
       clear_pending = 0;
+      foreach (clear_lane_pending[n]) clear_lane_pending[n] = 0;
       foreach (tag_pending[t]) tag_pending[t] = 0;
       foreach (next_word[g]) next_word[g] = 0;
       control_enable   = 1'b1;
@@ -272,7 +274,10 @@ package tracker_ref_pkg;
       expected[address].push_back(entry);
       outstanding++;
       tag_pending[entry.tag]++;
-      if (entry.tag == TAG_CLEAR) clear_pending++;
+      if (entry.tag == TAG_CLEAR) begin
+        clear_pending++;
+        clear_lane_pending[address[4:3]]++;
+      end
     endfunction
 
     function void expect_group(int group, logic [15:0] gains [LINES], int tag = -1);
@@ -381,7 +386,10 @@ package tracker_ref_pkg;
       outstanding--;
       tag_pending[entry.tag]--;
       tag_last_cycle[entry.tag] = cycle;
-      if (entry.tag == TAG_CLEAR) clear_pending--;
+      if (entry.tag == TAG_CLEAR) begin
+        clear_pending--;
+        clear_lane_pending[address[4:3]]--;
+      end
       if (data !== entry.data)
         problem = $sformatf("word at %03h: got %032h, expected %032h", address, data, entry.data);
       if (address < 12'h800) begin

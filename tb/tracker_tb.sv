@@ -7,6 +7,7 @@ module tracker_tb;
 
   localparam int CLEAR_WORDS  = 2048;
   localparam int READY_MARGIN = 16;
+  localparam int FAIR_LIMIT   = 8;
   localparam int STALL_LIMIT  = 6000;
   localparam int SILENCE_LIMIT = 6000;
   localparam int MAX_CYCLES   = 120000;
@@ -129,7 +130,45 @@ module tracker_tb;
     if (trace) $display("WORD cycle %0d at %03h: %032h", edges, address, data);
     problem = model.check_word(address, data, edges);
     if (problem != "") fail(problem);
+    check_fairness(address);
   endfunction
+
+  // Round-robin within each half of the egress merge
+  int run_lane [2] = '{-1, -1};
+  int run_length [2] = '{0, 0};
+
+  function automatic void check_fairness(logic [11:0] address);
+    int lane, half;
+    if (address[11:10] == 2'b10) return;
+    lane = address[11] ? int'(address[1:0]) : int'(address[4:3]);
+    half = lane / 2;
+    if (lane == run_lane[half]) begin
+      run_length[half]++;
+    end else begin
+      run_lane[half] = lane;
+      run_length[half] = 1;
+    end
+    if (run_length[half] == FAIR_LIMIT + 1 && model.clear_lane_pending[lane ^ 1] > 0)
+      fail($sformatf("lane %0d sent %0d words in a row while lane %0d had %0d clear words due",
+                     lane, run_length[half], lane ^ 1, model.clear_lane_pending[lane ^ 1]));
+  endfunction
+
+  function automatic void restart_fairness();
+    run_lane = '{-1, -1};
+    run_length = '{0, 0};
+  endfunction
+
+  // First ready cycle after a reset
+  bit ready_noted = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      ready_noted = 1'b0;
+    end else if (powered && in_ready === 1'b1 && !ready_noted) begin
+      ready_noted = 1'b1;
+      $display("NOTE in_ready rose at cycle %0d with %0d clear words due", edges, model.clear_pending);
+    end
+  end
 
   always @(negedge clk) begin
     if (!rst_n) begin
@@ -247,6 +286,7 @@ module tracker_tb;
     in_valid = 1'b0;
     beat_queue.delete();
     model.reset();
+    restart_fairness();
     resets_applied++;
     step(cycles);
     rst_n = 1'b1;
@@ -364,33 +404,51 @@ module tracker_tb;
 
   task automatic run_reject();
     int group, others [3];
+    int first_column [8] = '{2, 5, 4, 3, 2, 6, 4, 3};
+    int second_column [8] = '{5, 7, 6, 7, 6, 7, 5, 4};
     startup();
     phase("reset clear");
     wait_ready();
 
     phase("history of the groups");
-    for (int column = 0; column < LINES; column++) begin
-      int lane = column % 4;
-      for (int n = 0; n < 4; n++) begin
-        group = 4 * (4 * column + n) + lane;
-        send_random_correction(group, 0);
-        send_random_correction(group, 0);
-      end
-    end
+    for (int column = 0; column < LINES; column++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int n = 0; n < 4; n++) begin
+          group = 4 * (4 * column + n) + lane;
+          send_random_correction(group, 0);
+          send_random_correction(group, 0);
+        end
     wait_quiet(0);
 
-    phase("rejection at each column, lane busy");
-    for (int column = 0; column < LINES; column++) begin
-      int lane = column % 4;
-      group = 4 * (4 * column) + lane;
-      for (int n = 0; n < 3; n++) begin
-        others[n] = 4 * (4 * column + n + 1) + lane;
-        send_random_correction(others[n], 30);
+    phase("rejection at each column in every lane, lane busy");
+    for (int column = 0; column < LINES; column++)
+      for (int lane = 0; lane < 4; lane++) begin
+        group = 4 * (4 * column) + lane;
+        for (int n = 0; n < 3; n++) begin
+          others[n] = 4 * (4 * column + n + 1) + lane;
+          send_random_correction(others[n], 30);
+        end
+        send_rejection(group, column);
       end
-      send_rejection(group, column);
-    end
 
-    phase("two rejections in one lane");
+    phase("read back the rejected groups");
+    readback_pending();
+    wait_quiet(0);
+
+    // Vary the fillers ahead of each pair, so that the pairs fall into every context
+    phase("two rejections close together in every lane");
+    for (int lane = 0; lane < 4; lane++)
+      for (int pair = 0; pair < 8; pair++) begin
+        for (int n = 0; n < pair % 4; n++)
+          send_random_correction(4 * (48 + (4 * pair + n) % 16) + lane, 20);
+        send_rejection(4 * (32 + 2 * pair) + lane, first_column[pair]);
+        send_rejection(4 * (33 + 2 * pair) + lane, second_column[pair]);
+        send_random_correction(4 * (48 + (4 * pair + 3) % 16) + lane, 20);
+      end
+    readback_pending();
+    wait_quiet(0);
+
+    phase("two rejections queued in one lane");
     send_rejection(4 * 40 + 1, 1);
     send_random_correction(4 * 41 + 1, 0);
     send_rejection(4 * 42 + 1, 6);
@@ -638,6 +696,12 @@ module tracker_tb;
     startup(4);
     phase("reset clear after a 4-cycle reset");
     wait_ready();
+    phase("initialize right after the clear");
+    write_register(REG_INITIAL_DIAGONAL, 32'h0014_0000);
+    send_initialize(6);
+    send_random_correction(6, 0);
+    send_initialize(0, 1'b1);
+    wait_quiet(0);
     phase("correction burst");
     for (int n = 0; n < 32; n++) send_random_correction(random_below(GROUPS), 25);
     readback_pending();

@@ -54,13 +54,13 @@ step "lane equivalence after global placement" 2400 make lane-equiv
 step "lane early sign-off" 1800 bash scripts/signoff_step.sh build/ci/early_lane \
   signoff/lane.toml --early build/lane/5_scan_stitch.def --out build/signoff/ci_lane_early
 step "lane placement and views" 1800 make lane-place lane-views
-step "tracker synthesis and placement" 1800 make tracker-place
+step "tracker synthesis and placement" 1800 make tracker-place TRACKER_LANE_VIEWS=build/lane/views
 step "tracker early sign-off" 1800 bash scripts/signoff_step.sh build/ci/early_tracker \
   signoff/tracker.toml --early build/tracker/synth/tracker.v --out build/signoff/ci_tracker_early
 
 # Floorplan and scan targets, and the check's own bad input
 step "lane floorplan check" 900 make lane-check-floorplan
-step "tracker floorplan check" 900 make tracker-check-floorplan
+step "tracker floorplan check" 900 make tracker-check-floorplan TRACKER_LANE_VIEWS=build/lane/views
 step "floorplan check fails on bad input" 1200 bash tests/check_floorplan/run.sh
 step "flow checks fail on bad inputs" 1800 bash tests/flow_checks/run.sh
 

@@ -406,8 +406,31 @@ signals.
 Sizes
 ~~~~~
 
-The outline derivation, from the netlist mapped to scan flops, stands in
-runs/ with the run that gave it.
+The lane's outline is derived from its netlist mapped to scan flops. The core
+must hold the expected routed cell area at 52% of the area left free by the
+macros, and its height and width are chosen together so that the tracker die,
+four lane dies and three 20 um channels tall and one lane die, a 20 um gap and
+the 250 um strip wide, is three times as tall as it is wide. The column of
+banks and diagonal memory needs about 1,200 um of the height, and the rest
+opens as a logic region above the diagonal memory, beside the corridor.
+
+===========================================  ================================
+Figure                                       Value
+===========================================  ================================
+Cells of the lane netlist                    60,357 (10,123 flops)
+Cell area as scan netlist                    1,142,159 um2
+Allowance for tree, hold and repair          18%
+Macro area (four banks, diagonal memory)     673,450 um2
+Lane core                                    1,958.88 x 1,666.98 um
+Lane die                                     1,968.48 x 1,674.54 um
+Tracker die                                  2,257.92 x 6,773.76 um
+Channels between lanes                       20 um (at most 30 um)
+===========================================  ================================
+
+The figures come from the run of commit c178d41, and runs/lane_outline.rst
+gives the derivation in full. The lane has about three times the cells that
+were first estimated (runs/lane_synthesis.rst), which is why it is wider and
+taller than a lane sized for 18,000 cells.
 
 Power and layers
 ----------------

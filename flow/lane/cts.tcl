@@ -8,6 +8,35 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 report_corners 7_cts_ideal
 
+# Buffer the ports
+buffer_ports
+
+# Move the buffers of pins at a placement blockage beside their nearest load
+# The tone input pins stand at the corridor's blocked end, where the legalizer would throw their buffers out west.
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set reach [expr {round(($core_margin_y + $row_height) * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set blocked 0
+  foreach box $blockages {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} { set blocked 1 }
+  }
+  if {!$blocked} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    $buffer setLocation {*}[nearest_gate [[$buffer findITerm X] getNet] $x $y]
+    incr moved
+  }
+}
+puts "cts: $moved port buffers moved beside their loads"
+repair_design
+legalize cts
+
 # Build the tree
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -buf_list $clock_buffers
 report_cts -out_file $reports/7_cts_tree.rpt

@@ -16,11 +16,12 @@ report_corners 9_detail_route_first
 # Repair on extracted wires, where the fast corner loses its hold margin
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $extract_rules]
 
-# Check the wires
-set faults [check_wiring]
-puts "detail_route: $faults wiring faults"
+# Open the rings of wire that the repair's reroutes left, then check the wires
+finish_route
+set faults [wiring_faults detail_route]
 set violations [check_antennas -report_file $reports/9_detail_route_antennas.rpt]
 puts "detail_route: $violations antenna violations"
+if {$faults || $violations} { error "detail_route: $faults wiring faults and $violations antenna violations left" }
 
 # Time on extracted wires
 extract_parasitics -for_timing -ext_model_file $extract_rules

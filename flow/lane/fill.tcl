@@ -10,6 +10,9 @@ check_placement -verbose
 
 # Check the routed layout with the fill in place
 drt::check_drc -output_file $reports/10_fill_drc.rpt
-set faults [check_wiring]
-puts "fill: $faults wiring faults"
+set markers [llength [regexp -all -inline -line {^violation type} [read [set file [open $reports/10_fill_drc.rpt]]]]]
+close $file
+set faults [wiring_faults fill]
+puts "fill: $markers rule violations"
+if {$markers || $faults} { error "fill: the filled layout is not clean" }
 save_stage 10_fill

@@ -12,21 +12,20 @@ set diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set box [$bterm getBBox]
-  set nearest ""
-  foreach iterm [[$bterm getNet] getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $x $y] }
-  }
-  if {$nearest eq ""} continue
+  set place [nearest_gate [$bterm getNet] [$box xMin] [$box yMin]]
+  if {$place eq ""} continue
   set diode [odb::dbInst_create $block $diode_master pin_diode_$diodes]
-  $diode setLocation [lindex $nearest 1] [lindex $nearest 2]
+  $diode setLocation {*}$place
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$bterm getNet]
   incr diodes
 }
 puts "global_route: $diodes diodes beside the gates of the input pins"
 global_connect
+
+# Keep a site free beside each diode
+# A diode that abuts its own port buffer let the router close rings of Metal1 through both pins.
+set_placement_padding -masters $antenna_cell -left 1 -right 1
 legalize global_route
 
 # Route globally

@@ -139,6 +139,45 @@ proc report_clock_tree {name clock} {
   puts "stage: report in $file"
 }
 
+# Find where the load on a net nearest to a point stands, as {x y} in database units
+proc nearest_gate {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $gate_x $gate_y] }
+  }
+  lrange $nearest 1 2
+}
+
+# Count the wiring faults, apart from rings inside the pins of antenna diodes
+# The diode's pin is drawn in three pieces, and a route that enters two of them closes a ring of the
+# net's own metal, which is no open or short.
+proc wiring_faults {stage} {
+  with_output_to_variable text { check_wiring -verbose }
+  set diode_rings 0
+  set faults 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+) (\S+) (\S+) \(([-\d.]+), ([-\d.]+)\)} $line -> kind net layer x y]} continue
+    if {$kind eq "Loop" && [inside_diode $net $x $y]} { incr diode_rings } else { puts "$stage: $line"; incr faults }
+  }
+  puts "$stage: $faults wiring faults, $diode_rings rings inside diode pins"
+  return $faults
+}
+
+proc inside_diode {net_name x y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::antenna_cell} continue
+    set box [$inst getBBox]
+    if {$x * $units >= [$box xMin] && $x * $units <= [$box xMax] && $y * $units >= [$box yMin] && $y * $units <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
 # Let the tone register's region keep the cells that a stage put in it
 # The legalizer admits only members to a region, so new buffers there would be thrown out over the macros.
 proc adopt_region_cells {stage} {

@@ -104,6 +104,13 @@ package tracker_ref_pkg;
       return 16'(isqrt(quotient <<< (zeros + 1)));
     endfunction
 
+    // Radicand of the root, q * 2^(z + 1), for a diagonal above 2^16
+    static function longint gain_radicand(logic [23:0] diagonal);
+      int     zeros = leading_zeros24(longint'(diagonal));
+      longint quotient = (longint'(1) <<< 47) / (longint'(diagonal) <<< zeros);
+      return quotient <<< (zeros + 1);
+    endfunction
+
     static function logic [15:0] gain_of_diagonal(logic [23:0] diagonal);
       int     zeros;
       longint quotient;
@@ -151,7 +158,8 @@ package tracker_ref_pkg;
         diagonal  = (sum > 64'hFF_FFFF) ? 64'hFF_FFFF : sum;
         zeros     = leading_zeros24(diagonal);
         quotient  = (longint'(1) <<< 47) / (diagonal <<< zeros);
-        w         = saturate((alpha * quotient * (longint'(1) <<< zeros)) >>> 29, 28);
+        // Shift right by 29 - z instead of left by z, which overflows 64 bits for diagonals below 2^8
+        w         = saturate((alpha * quotient) >>> (29 - zeros), 28);
         beta_r    = saturate((w * pr) >>> 20, 20);
         beta_i    = saturate((-(w * pi)) >>> 20, 20);
         alpha     = saturate((w * d) >>> 18, 28);
@@ -197,6 +205,16 @@ package tracker_ref_pkg;
   // Random x, scaled down by a shift
   function automatic void random_x(output complex_t x [LINES], input int shift);
     for (int i = 0; i < LINES; i++) begin
+      logic signed [15:0] re = 16'(random32());
+      logic signed [15:0] im = 16'(random32());
+      x[i] = {im >>> shift, re >>> shift};
+    end
+  endfunction
+
+  // Random x with a scale of its own on each line, from full scale down to one LSB
+  function automatic void spread_x(output complex_t x [LINES]);
+    for (int i = 0; i < LINES; i++) begin
+      int                 shift = random_below(15);
       logic signed [15:0] re = 16'(random32());
       logic signed [15:0] im = 16'(random32());
       x[i] = {im >>> shift, re >>> shift};

@@ -13,6 +13,7 @@ module tracker_tb;
   localparam int MAX_CYCLES   = 120000;
   localparam int TAG_SWEEP    = 8;
   localparam int MAX_VECTORS  = 65536;
+  localparam int SWEEP_TARGET = 2304;
 
   // Ports
   logic         clk = 1'b0;
@@ -354,6 +355,101 @@ module tracker_tb;
       if (model.needs_readback[g]) readback(g);
   endtask
 
+  task automatic send_spread_correction(int group, int downdate_share);
+    complex_t x [LINES];
+    bit downdate = (random_below(100) < downdate_share);
+    spread_x(x);
+    if (downdate && model.rejected_column(group, x, 1'b1) >= 0) downdate = 1'b0;
+    send_correction(group, x, downdate);
+  endtask
+
+  function automatic int random_signed(int bits);
+    return int'(random_below(1 << (bits + 1))) - (1 << bits);
+  endfunction
+
+  // Clear a group to a diagonal with its leading one at the given bit, then update it with a
+  // pivot small enough to keep that leading one and to keep beta in range
+  task automatic send_leading_bit(int group, int position);
+    complex_t    x [LINES];
+    factor_t     trial;
+    logic [15:0] gains [LINES];
+    logic [23:0] diagonal = 24'(1) << position;
+    int          reach = (position - 4 < position / 2 + 2) ? position - 4 : position / 2 + 2;
+    if (reach < 0) reach = 0;
+    if (position > 1) diagonal |= 24'(random32()) & ((24'(1) << (position - 1)) - 24'(1));
+    write_register(REG_INITIAL_DIAGONAL, {8'h00, diagonal});
+    send_initialize(group);
+
+    random_x(x, 1 + random_below(2));
+    x[0] = {16'(random_signed(reach)), 16'(random_signed(reach))};
+    trial = model.factor[group];
+    if (reference::correct(trial, x, 1'b0, gains) >= 0 ||
+        reference::leading_zeros24(longint'(trial.d[0])) != 23 - position)
+      fail($sformatf("stimulus for leading bit %0d gives d0 = %06h", position, trial.d[0]));
+    send_correction(group, x);
+    send_spread_correction(group, 0);
+  endtask
+
+  // Find initial diagonals whose gain changes when one low bit of the root's radicand
+  // is forced, and clear a group to each of them
+  task automatic send_radicand_cases(int first_index);
+    localparam int BITS = 20;
+    logic [23:0] diagonal_for [2 * BITS];
+    bit          found [2 * BITS];
+    int          count = 0;
+    int          sent = 0;
+
+    foreach (found[n]) found[n] = 1'b0;
+    for (int attempt = 0; attempt < 300000 && count < 2 * BITS; attempt++) begin
+      int          zeros = random_below(8);
+      logic [23:0] diagonal = (24'h80_0000 >> zeros) | (24'(random32()) & (24'h7F_FFFF >> zeros));
+      longint      radicand, root, below, above;
+      if (diagonal <= 24'h01_0000) continue;
+      radicand = reference::gain_radicand(diagonal);
+      root  = reference::isqrt(radicand);
+      below = radicand - root * root;
+      above = (root + 1) * (root + 1) - radicand;
+      for (int bit_index = 0; bit_index < BITS; bit_index++) begin
+        longint weight = longint'(1) <<< bit_index;
+        int     slot = 2 * bit_index + int'(radicand[bit_index]);
+        bit     turns = radicand[bit_index] ? (below < weight) : (above <= weight);
+        if (turns && !found[slot]) begin
+          found[slot] = 1'b1;
+          diagonal_for[slot] = diagonal;
+          count++;
+        end
+      end
+    end
+    $display("NOTE %0d of %0d forced radicand bits change a gain", count, 2 * BITS);
+
+    foreach (found[slot])
+      if (found[slot]) begin
+        write_register(REG_INITIAL_DIAGONAL, {8'h00, diagonal_for[slot]});
+        send_initialize(4 * (first_index + sent % 16) + sent % 4);
+        sent++;
+      end
+  endtask
+
+  // Two rejections in one round of one lane while the context ahead commits. The first
+  // event waits behind that group's words on a saturated egress while the second restore runs.
+  task automatic send_rejection_pair(int lane, int base, int first_column, int second_column);
+    for (int round = 0; round < 6; round++) begin
+      for (int other = 0; other < 4; other++) begin
+        int group = 4 * ((base + round) % 64) + other;
+        if (other != lane || round < 2 || round > 4)
+          send_random_correction(group, 0);
+        else if (round == 3)
+          send_rejection(group, first_column);
+        else if (round == 4)
+          send_rejection(group, second_column);
+        else
+          send_random_correction(group, 0);
+        read_register(REG_ID);
+        read_register(REG_CONTROL);
+      end
+    end
+  endtask
+
   task automatic check_counters();
     wait_quiet();
     read_register(REG_COMMIT_COUNT);
@@ -397,7 +493,9 @@ module tracker_tb;
                completion[sweep] - completion[sweep - 1]);
     sweep_cycles = completion[3] - completion[2];
     $display("FIGURE sweep_cycles %0d", sweep_cycles);
-    if (sweep_cycles > 2304) $display("NOTE sweep_cycles is above the target of 2304");
+    if (sweep_cycles > SWEEP_TARGET)
+      fail($sformatf("a steady-state sweep took %0d cycles, above the %0d of the stated throughput",
+                     sweep_cycles, SWEEP_TARGET));
     phase("counters");
     check_counters();
   endtask
@@ -805,6 +903,13 @@ module tracker_tb;
       if (round % 8 == 6) send_initialize(base + 1);
     end
     readback_pending();
+    wait_quiet(0);
+
+    phase("two rejections in one round behind a commit, egress saturated");
+    for (int lane = 0; lane < 4; lane++)
+      for (int pair = 0; pair < 2; pair++)
+        send_rejection_pair(lane, 8 * (2 * lane + pair), 5 + pair, 3 + pair);
+    readback_pending();
 
     phase("counters");
     check_counters();
@@ -892,6 +997,8 @@ module tracker_tb;
   endfunction
 
   task automatic run_initialize();
+    logic [23:0] small_diagonals [8] = '{24'h00_0001, 24'h00_0021, 24'h00_00FF, 24'h00_0400,
+                                         24'h00_FFFF, 24'h01_0000, 24'h01_0001, 24'hFF_FFFF};
     startup();
     phase("reset clear");
     wait_ready();
@@ -924,6 +1031,28 @@ module tracker_tb;
     write_register(REG_INITIAL_DIAGONAL, 32'h0010_0000);
     for (int n = 0; n < 16; n++) send_random_correction(31 * n % GROUPS, 10);
     send_initialize(31);
+    readback_pending();
+    wait_quiet(0);
+
+    phase("small initial diagonals, new diagonals over the whole range");
+    foreach (small_diagonals[n]) begin
+      int group = 4 * (8 + n) + n % 4;
+      complex_t x [LINES];
+      write_register(REG_INITIAL_DIAGONAL, {8'h00, small_diagonals[n]});
+      send_initialize(group);
+      for (int round = 0; round < 3; round++) send_spread_correction(group, 20);
+      random_x(x, 0);
+      send_correction(group, x);
+      send_spread_correction(group, 30);
+    end
+
+    phase("first new diagonal at every leading bit");
+    for (int position = 0; position < 24; position++)
+      send_leading_bit(4 * (16 + position) + position % 4, position);
+
+    phase("gains on the low bits of the root's radicand");
+    send_radicand_cases(40);
+    write_register(REG_INITIAL_DIAGONAL, 32'h0010_0000);
     readback_pending();
 
     phase("counters");

@@ -24,7 +24,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: help lane-synth lane-floorplan lane-scan-swap lane-pdn lane-global-place \
         lane-scan-stitch lane-detail-place lane-place lane-views lane-check-floorplan lane-equiv \
-        lane-cts lane-global-route lane-detail-route lane-fill lane-route lane-script FORCE
+        lane-cts lane-global-route lane-detail-route lane-fill lane-route lane-final lane-script FORCE
 .DEFAULT_GOAL := help
 
 help:
@@ -42,6 +42,7 @@ help:
 	@echo "  lane-detail-route   detailed routing and timing on extracted wires"
 	@echo "  lane-fill           fill cells"
 	@echo "  lane-route          all of the above and the picture of the routed lane"
+	@echo "  lane-final          final DEF, netlist and merged GDS of the filled lane"
 	@echo "  lane-views          abstract LEF and Liberty of the placed lane"
 	@echo "  lane-check-floorplan floorplan and scan check after global placement"
 	@echo "  lane-equiv          equivalence of the stitched netlist with the RTL"
@@ -150,6 +151,34 @@ $(LANE)/reports/lane_routed.png: $(LANE)/routed_picture.stamp
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
 
 lane-route: $(LANE)/10_fill.odb $(LANE)/reports/lane_routed.png
+
+# Final DEF and netlist, written from the filled database before any extraction
+LANE_FINAL := $(LANE)/final
+
+$(LANE)/final.stamp: FORCE $(LANE)/10_fill.odb
+	@$(STAMP) $@ --file $(FLOW_LANE)/final.tcl $(addprefix --file ,$(LANE_COMMON)) $(SET_KIT) \
+	  --file $(LANE)/10_fill.odb --value "$(PNR_VERSION)"
+
+$(LANE_FINAL)/lane.def: $(LANE)/final.stamp
+	@mkdir -p $(@D) $(LANE)/logs
+	$(PNR) $(FLOW_LANE)/final.tcl 2>&1 | tee $(LANE)/logs/final.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@ && test -s $(LANE_FINAL)/lane.v
+
+$(LANE_FINAL)/lane.v: $(LANE_FINAL)/lane.def
+
+# GDS merged in the open layout viewer, from the platform's layer map and the kit's cell and SRAM layouts
+GDS_MERGE := klayout -zz -r
+GDS_MERGE_VERSION := $(shell klayout -v 2>&1 | head -1)
+
+$(LANE)/gds.stamp: FORCE $(LANE_FINAL)/lane.def
+	@$(STAMP) $@ --file $(FLOW_LANE)/gds.py --file $(LANE_FINAL)/lane.def --value "$(GDS_MERGE_VERSION)"
+
+$(LANE_FINAL)/lane.gds: $(LANE)/gds.stamp
+	@mkdir -p $(@D) $(LANE)/logs
+	LANE_DEF=$(LANE_FINAL)/lane.def LANE_GDS=$@ $(GDS_MERGE) $(FLOW_LANE)/gds.py 2>&1 | tee $(LANE)/logs/gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+lane-final: $(LANE_FINAL)/lane.def $(LANE_FINAL)/lane.v $(LANE_FINAL)/lane.gds
 
 # Picture of the placed lane
 $(LANE)/picture.stamp: FORCE $(LANE)/6_detail_place.odb

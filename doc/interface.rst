@@ -116,21 +116,21 @@ groups as the specification describes and sends their result beats.
 Registers
 ---------
 
-========  ===================  ====  =========  ===================================
-Address   Name                 Kind  Reset      Function
-========  ===================  ====  =========  ===================================
-0x00      ID                   RO    0x4A4E0001 Identifies the tracker
-0x01      CONTROL              RW    0x00000001 Bit 0: send rejection events on
-                                                the egress
-0x02      INITIAL_DIAGONAL     RW    0x00100000 Bits 23:0: the initial diagonal
-                                                (1.0), copied into initialize
-                                                packets and used after reset
-0x03      STATUS               RO    0x00000000 Bits 3:0: ready status of lanes
-                                                0 to 3
-0x04      COMMIT_COUNT         RC    0x00000000 Corrections committed
-0x05      REJECT_COUNT         RC    0x00000000 Corrections rejected
-0x06      MALFORMED_COUNT      RC    0x00000000 Malformed packets dropped
-========  ===================  ====  =========  ===================================
+========  ===================  ====  ===========  ===================================
+Address   Name                 Kind  Reset        Function
+========  ===================  ====  ===========  ===================================
+0x00      ID                   RO    0x4A4E0001   Identifies the tracker
+0x01      CONTROL              RW    0x00000001   Bit 0: send rejection events on
+                                                  the egress
+0x02      INITIAL_DIAGONAL     RW    0x00100000   Bits 23:0: the initial diagonal
+                                                  (1.0), copied into initialize
+                                                  packets and used after reset
+0x03      STATUS               RO    0x00000000   Bits 3:0: ready status of lanes
+                                                  0 to 3
+0x04      COMMIT_COUNT         RC    0x00000000   Corrections committed
+0x05      REJECT_COUNT         RC    0x00000000   Corrections rejected
+0x06      MALFORMED_COUNT      RC    0x00000000   Malformed packets dropped
+========  ===================  ====  ===========  ===================================
 
 RC counters are 32 bits, wrap at 2^32 and are cleared by a write of any value.
 A read returns the value when the read packet is accepted, so corrections that

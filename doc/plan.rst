@@ -46,7 +46,7 @@ A = L D L^H, with alpha = +1 for an update and -1 for a downdate. The lane
 applies it column by column, for j = 0 to 7:
 
 1. The pivot is p = x_j, as reduced by the earlier columns.
-2. The new diagonal is d'_j = d_j + alpha |p|^2. If d'_j <= 0 the correction
+2. The new diagonal is d'_j = d_j + alpha abs(p)^2. If d'_j <= 0 the correction
    is rejected.
 3. One reciprocal of d'_j gives w = alpha / d'_j, then
    beta = w conj(p) and the next alpha = w d_j.
@@ -127,31 +127,31 @@ recurrence in the model's error analysis (``python3 model/tracker_model.py
 Lane organisation
 -----------------
 
-=====================  =======================================================
-Unit                   Function
-=====================  =======================================================
-``lane_command``       Accepts command beats into a staging buffer, holds the
-                       context registers of the four groups in flight, and
-                       stalls a command whose group is still in flight, being
-                       restored or being read out
-``lane_schedule``      Issues one slot a cycle from the slot table: a pivot
-                       slot or an entry slot of one of the four contexts
-``pivot_unit``         Magnitude, new diagonal, rejection test, reciprocal,
-                       beta, next alpha and gain (the pivot loop)
-``reciprocal``         q = floor(2^47 / m), pipelined
-``inverse_sqrt``       The gain from q and z, pipelined, outside the loop
-``entry_unit``         The two complex multiply-accumulates of an entry slot
-``complex_multiplier`` Pipelined complex multiplier
-``factor_store``       Bank mapping, read-modify-write, undo log, written
-                       masks, restore after a rejection, clear
-``diagonal_store``     Diagonal memory, read into the staging buffer, written
-                       at commit and by a clear
-``result_unit``        Coefficient and gain beats after a commit or a clear,
-                       and the rejection event beats
-``tone_stage``         The lane's one register of the 269-bit tone stream
-Wrappers               ``sram_2p_512x32``, ``sram_1p_256x48``, ``clock_gate``,
-                       ``reset_sync``
-=====================  =======================================================
+=======================  =======================================================
+Unit                     Function
+=======================  =======================================================
+``lane_command``         Accepts command beats into a staging buffer, holds the
+                         context registers of the four groups in flight, and
+                         stalls a command whose group is still in flight, being
+                         restored or being read out
+``lane_schedule``        Issues one slot a cycle from the slot table: a pivot
+                         slot or an entry slot of one of the four contexts
+``pivot_unit``           Magnitude, new diagonal, rejection test, reciprocal,
+                         beta, next alpha and gain (the pivot loop)
+``reciprocal``           q = floor(2^47 / m), pipelined
+``inverse_sqrt``         The gain from q and z, pipelined, outside the loop
+``entry_unit``           The two complex multiply-accumulates of an entry slot
+``complex_multiplier``   Pipelined complex multiplier
+``factor_store``         Bank mapping, read-modify-write, undo log, written
+                         masks, restore after a rejection, clear
+``diagonal_store``       Diagonal memory, read into the staging buffer, written
+                         at commit and by a clear
+``result_unit``          Coefficient and gain beats after a commit or a clear,
+                         and the rejection event beats
+``tone_stage``           The lane's one register of the 269-bit tone stream
+Wrappers                 ``sram_2p_512x32``, ``sram_1p_256x48``, ``clock_gate``,
+                         ``reset_sync``
+=======================  =======================================================
 
 Contexts
 ~~~~~~~~

@@ -5,18 +5,18 @@ Each row is a run that decided something. Figures at placement are with ideal
 clocks at the slow corner (1.08 V, 125 C), 5% derates and 0.25 ns of setup
 uncertainty. The record of each run gives its paths and its cause and fix.
 
-==========================  =======  ================  =========  ==========  =========  ========  =====  ==========================  ==============================
-Run                         Commit   Stage reached     WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area                        Record
-==========================  =======  ================  =========  ==========  =========  ========  =====  ==========================  ==============================
-Model error analysis        1afd2ed  model             n/a        n/a         n/a        n/a       n/a    n/a                         runs/model_error.rst
-Lane, first synthesis       3375afa  synthesis         n/a        n/a         n/a        n/a       n/a    69,777 cells                runs/lane_synthesis.rst
-Lane, clock gates           54f46b6  synthesis         n/a        n/a         n/a        n/a       n/a    60,357 cells, 1,668,394 um2 runs/lane_synthesis.rst
-Lane, 2.7 mm outline        a5e9de7  detailed place    +0.186     0.000       not run    0 (GR)    n/a    2,726 x 1,210 um            runs/lane_placement.rst
-Lane, 3:1 outline           c178d41  detailed place    +0.380     0.000       not run    n/a       n/a    1,968 x 1,675 um            runs/lane_placement.rst
-Lane, routed                666ebff  detailed route    +0.409     0.000       +0.057     0         0      1,968 x 1,675 um            runs/lane_route.rst
-Tracker, first placement    b1cad11  detailed place    -1.563     -365.689    +0.050     n/a       n/a    2,258 x 6,774 um            runs/tracker_placement.rst
-Tracker, strip fixes        77aebfc  detailed place    -0.259     -62.068     +0.233     n/a       n/a    2,258 x 6,774 um            runs/tracker_placement.rst
-==========================  =======  ================  =========  ==========  =========  ========  =====  ==========================  ==============================
+==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
+Run                         Commit   Stage reached     WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area                            Record
+==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
+Model error analysis        1afd2ed  model             n/a        n/a         n/a        n/a       n/a    n/a                             runs/model_error.rst
+Lane, first synthesis       3375afa  synthesis         n/a        n/a         n/a        n/a       n/a    69,777 cells                    runs/lane_synthesis.rst
+Lane, clock gates           54f46b6  synthesis         n/a        n/a         n/a        n/a       n/a    60,357 cells, 1,668,394 um2     runs/lane_synthesis.rst
+Lane, 2.7 mm outline        a5e9de7  detailed place    +0.186     0.000       not run    0 (GR)    n/a    2,726 x 1,210 um                runs/lane_placement.rst
+Lane, 3:1 outline           c178d41  detailed place    +0.380     0.000       not run    n/a       n/a    1,968 x 1,675 um                runs/lane_placement.rst
+Lane, routed                561cd79  detailed route    +0.449     0.000       +0.101     0         0      1,968 x 1,675 um                runs/lane_route.rst
+Tracker, first placement    b1cad11  detailed place    -1.563     -365.689    +0.050     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
+Tracker, strip fixes        77aebfc  detailed place    -0.259     -62.068     +0.233     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
+==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 No run has reached the whole sign-off yet. The tracker's remaining setup miss
 is the ``tone_in`` input of lane 0 (0.259 ns), which the revision of the lane

@@ -287,12 +287,12 @@ most one read on port A and one write on port B in each cycle.
 Memories
 --------
 
-=====================  ==================================  =================
-Memory                 Macro                               Count in a lane
-=====================  ==================================  =================
+=====================  ===================================  =================
+Memory                 Macro                                Count in a lane
+=====================  ===================================  =================
 Factor bank 0 to 3     ``RM_IHPSG13_2P_512x32_c2_bm_bist``  4
 Diagonal memory        ``RM_IHPSG13_1P_256x48_c2_bm_bist``  1
-=====================  ==================================  =================
+=====================  ===================================  =================
 
 Entry e of local group k lies in bank (e mod 4) at word 7 k + (e div 4),
 with I in bits 15:0 and Q in bits 31:16. Words 448 to 511 of each bank hold

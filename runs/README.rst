@@ -14,10 +14,13 @@ Lane, clock gates           54f46b6  synthesis         n/a        n/a         n/
 Lane, 2.7 mm outline        a5e9de7  detailed place    +0.186     0.000       not run    0 (GR)    n/a    2,726 x 1,210 um                runs/lane_placement.rst
 Lane, 3:1 outline           c178d41  detailed place    +0.380     0.000       not run    n/a       n/a    1,968 x 1,675 um                runs/lane_placement.rst
 Lane, routed                561cd79  detailed route    +0.449     0.000       +0.101     0         0      1,968 x 1,675 um                runs/lane_route.rst
+Lane, first sign-off        5a1360e  sign-off, fail    +0.554     0.000       +0.097     n/a       0      1,968 x 1,675 um                runs/lane_signoff.rst
 Tracker, first placement    b1cad11  detailed place    -1.563     -365.689    +0.050     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
 Tracker, strip fixes        77aebfc  detailed place    -0.259     -62.068     +0.233     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
-No run has reached the whole sign-off yet. The tracker's remaining setup miss
-is the ``tone_in`` input of lane 0 (0.259 ns), which the revision of the lane
-budgets from flat timing is to settle.
+The lane has reached its first whole sign-off, with a clean layout and timing
+met in both modes at every corner. It fails on the names of the scan hop
+buffers and on the bench's start from all ones (runs/lane_signoff.rst). The
+tracker's remaining setup miss is the ``tone_in`` input of lane 0 (0.259 ns),
+which the revision of the lane budgets from flat timing is to settle.

@@ -24,7 +24,7 @@ puts "global_route: $diodes diodes beside the gates of the input pins"
 global_connect
 
 # Keep a site free beside each diode
-# A diode that abuts its own port buffer let the router close rings of Metal1 through both pins.
+# Without it the router closed rings of Metal1 through a diode and the port buffer that it abutted.
 set_placement_padding -masters $antenna_cell -left 1 -right 1
 legalize global_route
 

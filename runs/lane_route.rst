@@ -1,7 +1,7 @@
 Lane routing
 ============
 
-The placed lane of runs/lane_placement.rst was taken through the clock tree,
+The placed lane of the lane placement record was taken through the clock tree,
 timing repair, global routing, antenna repair, detailed routing and fill, with
 ``make lane-route`` on 6 threads from commit 561cd79. Each stage writes its
 database and DEF to ``build/lane`` (``7_cts`` to ``10_fill``), its reports to

@@ -61,7 +61,7 @@ step "tracker early sign-off" 1800 bash scripts/signoff_step.sh build/ci/early_t
 # Floorplan and scan targets, and the check's own bad input
 step "lane floorplan check" 900 make lane-check-floorplan
 step "tracker floorplan check" 900 make tracker-check-floorplan TRACKER_LANE_VIEWS=build/lane/views
-step "floorplan check fails on bad input" 1200 bash tests/check_floorplan/run.sh
+step "floorplan check fails on bad input" 1200 env TRACKER_LANE_VIEWS=build/lane/views bash tests/check_floorplan/run.sh
 step "flow checks fail on bad inputs" 1800 bash tests/flow_checks/run.sh
 
 echo

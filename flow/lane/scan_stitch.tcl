@@ -125,7 +125,8 @@ proc hop_buffer {net x y} {
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm [lindex $::scan_hop_cell 1]] connect $net
-  set out [odb::dbNet_create $block $name]
+  # Name the driven net apart from its buffer, so a written netlist has no cell and signal of one name
+  set out [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm [lindex $::scan_hop_cell 2]] connect $out
   return $out
 }

@@ -59,6 +59,15 @@ module tracker_tb;
     return value;
   endfunction
 
+  // Make a falling reset edge at time zero, so that flops with an asynchronous reset clear before the
+  // first clock edge whatever state they start in
+  initial begin : reset_edge
+    #0.001;
+    rst_n = 1'b1;
+    #0.001;
+    rst_n = 1'b0;
+  end
+
   initial begin : clock_source
     period_ns = clock_period();
     forever #(period_ns / 2.0) clk = ~clk;

@@ -91,3 +91,13 @@ nothing on their own subject, so equivalence, the RTL match, structure,
 crossings, power, IR drop and gate-level simulation of the final netlist are
 still to be seen. The density rules were not checked, and the two SRAMs are
 black boxes, checked at their pins only.
+
+After the run
+-------------
+
+Two fixes followed the run and have not been through a whole run yet. Scan
+stitching names each hop net apart from its buffer (``scan_hop_N_net``,
+commit 126b23c), so the written netlist reads back, and the testbench makes a falling
+reset edge at time zero, so that the asynchronous resets act before the first
+clock edge from the all-ones start of the gate-level runs. The rows of
+signoff/pending stay until a whole run shows the checks pass.

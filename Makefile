@@ -24,7 +24,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: help lane-synth lane-floorplan lane-scan-swap lane-pdn lane-global-place \
         lane-scan-stitch lane-detail-place lane-place lane-views lane-check-floorplan lane-equiv \
-        lane-cts lane-global-route lane-detail-route lane-fill lane-route lane-final lane-script FORCE
+        lane-cts lane-global-route lane-detail-route lane-fill lane-route lane-final lane-routed-views lane-script FORCE
 .DEFAULT_GOAL := help
 
 help:
@@ -44,6 +44,7 @@ help:
 	@echo "  lane-route          all of the above and the picture of the routed lane"
 	@echo "  lane-final          final DEF, netlist and merged GDS of the filled lane"
 	@echo "  lane-views          abstract LEF and Liberty of the placed lane"
+	@echo "  lane-routed-views   abstract LEF and Liberty of the routed lane, for the top"
 	@echo "  lane-check-floorplan floorplan and scan check after global placement"
 	@echo "  lane-equiv          equivalence of the stitched netlist with the RTL"
 	@echo "Settings: THREADS=$(THREADS), LANE_SDC=$(LANE_SDC), LANE_RTL_LIST=$(LANE_RTL_LIST)"
@@ -207,6 +208,22 @@ $(LANE)/views/lane_%.lib: $(LANE)/views.stamp
 $(LANE)/views/lane.lef: $(LANE)/views/lane_slow.lib
 
 lane-views: $(LANE_VIEWS)
+
+# Views of the routed lane, with its tree and extracted wires, one session a corner
+LANE_ROUTED_VIEWS := $(LANE)/views_routed/lane.lef $(foreach corner,slow typ fast,$(LANE)/views_routed/lane_$(corner).lib)
+
+$(LANE)/views_routed.stamp: FORCE $(LANE)/10_fill.odb
+	@$(STAMP) $@ --file $(FLOW_LANE)/views.tcl $(addprefix --file ,$(LANE_COMMON)) $(SET_KIT) \
+	  --file $(LANE)/10_fill.odb $(addprefix --file ,$(LANE_SDC_FILES)) --value "$(PNR_VERSION)"
+
+$(LANE)/views_routed/lane_%.lib: $(LANE)/views_routed.stamp
+	@mkdir -p $(@D) $(LANE)/logs
+	LANE_CORNER=$* LANE_VIEW_STAGE=10_fill LANE_VIEW_DIR=$(@D) LANE_VIEW_SDC=$(LANE_VIEW_SDC) $(PNR) $(FLOW_LANE)/views.tcl 2>&1 \
+	  | tee $(LANE)/logs/views_routed_$*.log; test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+$(LANE)/views_routed/lane.lef: $(LANE)/views_routed/lane_slow.lib
+
+lane-routed-views: $(LANE_ROUTED_VIEWS)
 
 # Floorplan and scan check of the globally placed lane, the last stage that CI reaches
 FLOORPLAN_CHECK := openroad -no_init -no_splash -threads $(THREADS) -exit

@@ -4,6 +4,8 @@ include tools/tools.mk
 ifneq ($(wildcard flow/tracker/tracker.mk),)
 include flow/tracker/tracker.mk
 endif
+# The project's own checks of netlists, timing and layout
+-include tests/netlist_checks.mk scripts/flat_timing.mk scripts/checks.mk
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -47,6 +49,7 @@ help:
 	@echo "  lane-routed-views   abstract LEF and Liberty of the routed lane, for the top"
 	@echo "  lane-check-floorplan floorplan and scan check after global placement"
 	@echo "  lane-equiv          equivalence of the stitched netlist with the RTL"
+	@echo "  signoff             every level to GDS, the sign-off command on each and the project's own checks"
 	@echo "Settings: THREADS=$(THREADS), LANE_SDC=$(LANE_SDC), LANE_RTL_LIST=$(LANE_RTL_LIST)"
 	@if [ -f flow/tracker/tracker.mk ]; then $(MAKE) --no-print-directory tracker-help; fi
 
@@ -250,6 +253,13 @@ lane-equiv: $(LANE)/5_scan_stitch.odb $(LANE_NETLIST)
 	$(EQUIV_CHECK) top=$(LANE_TOP) files=$(LANE_RTL_LIST) netlist=$(LANE_EQUIV)/compared.v hints=$(LANE)/synth/hints \
 	  "libs=$(CELL_LIB_SLOW) $(MACRO_LIB_SLOW)" clock=clk hold=scan_en=0 remove=scan_out \
 	  out=$(LANE_EQUIV)/run threads=$(THREADS) wall=1800 2>&1 | tee $(LANE)/logs/equiv.log; test $${PIPESTATUS[0]} -eq 0
+
+# Every level from the checkout to GDS, the sign-off command on each, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory lane-final lane-routed-views THREADS=$(THREADS)
+	$(MAKE) --no-print-directory tracker-final TRACKER_LANE_VIEWS=$(LANE)/views_routed THREADS=$(THREADS)
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 # Run one script in the router on the checkpoints in LANE, as the flow checks' tests do
 lane-script:

@@ -1,0 +1,63 @@
+#!/bin/bash
+# Sign-off of every level and the project's own checks
+
+set -u
+cd "$(dirname "$0")/.." || exit 1
+threads=${THREADS:-8}
+logs=build/signoff_logs
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+# Run one named step and keep going after a failure
+step() {
+  local name=$1
+  shift
+  local log=$logs/$(echo "$name" | tr ' ,:/' '____').log
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    local status=$?
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name (exit $status, $((SECONDS - start)) s, log $log)"
+  fi
+  tail -n 3 "$log" | sed 's/^/      /'
+}
+
+# Accept only a signed-off verdict from the command
+# OPEN (every miss pending) and FAIL both leave the level unsigned.
+whole_run() {
+  local config=$1
+  local output
+  output=$(mktemp)
+  signoff run "$config" -j "$threads" | tee "$output"
+  local verdict
+  verdict=$(tail -n 1 "$output")
+  rm -f "$output"
+  [[ $verdict == "SIGNOFF PASS"* ]]
+}
+
+# Run the command on each level, one whole run at a time
+step "sign-off of the lane" whole_run signoff/lane.toml
+step "sign-off of the tracker" whole_run signoff/tracker.toml
+
+# Run the project's own checks
+step "flat timing" make --no-print-directory flat-timing THREADS="$threads"
+step "lane scan shift" make --no-print-directory scan-shift-lane THREADS="$threads"
+step "tracker scan shift" make --no-print-directory scan-shift-tracker THREADS="$threads"
+step "lane four-state reset" make --no-print-directory four-state-lane THREADS="$threads"
+step "tracker four-state reset" make --no-print-directory four-state-tracker THREADS="$threads"
+step "lane final layout targets" make --no-print-directory lane-check-final THREADS="$threads"
+step "tracker final layout targets" make --no-print-directory tracker-check-final THREADS="$threads"
+
+echo
+for name in "${failures[@]}"; do
+  echo "missed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -56,7 +56,7 @@ step "lane early sign-off" 1800 bash scripts/signoff_step.sh build/ci/early_lane
 step "lane placement and views" 1800 make lane-place lane-views
 step "tracker synthesis and placement" 1800 make tracker-place TRACKER_LANE_VIEWS=build/lane/views
 step "tracker early sign-off" 1800 bash scripts/signoff_step.sh build/ci/early_tracker \
-  signoff/tracker.toml --early build/tracker/synth/tracker.v --out build/signoff/ci_tracker_early
+  signoff/tracker.toml -D lane_views=build/lane/views --early build/tracker/synth/tracker.v --out build/signoff/ci_tracker_early
 
 # Floorplan and scan targets, and the check's own bad input
 step "lane floorplan check" 900 make lane-check-floorplan

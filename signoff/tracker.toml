@@ -15,12 +15,16 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# Views of the routed lane; continuous integration points lane_views at the placed lane's
+[vars]
+lane_views = "build/lane/views_routed"
+
 # Hardened lane partition
 [[macro]]
 name = "lane"
-lef = "build/lane/views/lane.lef"
+lef = "$lane_views/lane.lef"
 gds = "build/lane/final/lane.gds"
-lib = { slow = "build/lane/views/lane_slow.lib", typical = "build/lane/views/lane_typ.lib", fast = "build/lane/views/lane_fast.lib" }
+lib = { slow = "$lane_views/lane_slow.lib", typical = "$lane_views/lane_typ.lib", fast = "$lane_views/lane_fast.lib" }
 
 # Modes
 [[mode]]

@@ -235,13 +235,14 @@ def trace(modules, top, chain, inputs, outputs):
     net = (("",), start)
     flops = []
     inverted = False
+    entry = start
     while True:
         found = []
         ended = None
-        queue = [(net, inverted)]
+        queue = [(net, inverted, entry)]
         seen = set()
         while queue:
-            (path, bit), parity = queue.pop()
+            (path, bit), parity, through = queue.pop()
             if (path, bit) in seen:
                 continue
             seen.add((path, bit))
@@ -251,22 +252,22 @@ def trace(modules, top, chain, inputs, outputs):
             if len(path) > 1 and bit in module.output_bits:
                 parent = modules[path[-3]] if len(path) > 3 else root
                 index = path[-2]
-                queue.append(((path[:-2], parent.pin_nets[index][bit]), parity))
+                queue.append(((path[:-2], parent.pin_nets[index][bit]), parity, through))
             for index, pin_bit in module.loads.get(bit, []):
                 cell, name, pins = module.instances[index]
                 child = modules.get(cell)
                 if child is not None:
                     if child.direction.get(pin_bit.split("[")[0]) == "input":
-                        queue.append(((path + (index, cell), pin_bit), parity))
+                        queue.append(((path + (index, cell), pin_bit), parity, pin_bit))
                     continue
                 if SCAN_FLOP.match(cell) and pin_bit == "SCD":
-                    found.append((path, index, parity))
+                    found.append((path, index, parity, through))
                     continue
                 for prefix, input_pin, output_pin, inverts in PASS_CELLS:
                     if cell.startswith(prefix) and pin_bit == input_pin:
                         out = module.pin_nets[index].get(output_pin)
                         if out is not None:
-                            queue.append(((path, out), parity ^ inverts))
+                            queue.append(((path, out), parity ^ inverts, through))
         place = hierarchy_name(modules, top, net[0])
         if ended is not None and found:
             raise NetlistError(f"chain {chain} forks after {len(flops)} flops: the net reaches {target} and a scan input")
@@ -277,10 +278,10 @@ def trace(modules, top, chain, inputs, outputs):
                                f"{' in ' + place if place else ''}")
         if len(found) > 1:
             raise NetlistError(f"chain {chain} forks after {len(flops)} flops into {len(found)} scan inputs")
-        path, index, inverted = found[0]
+        path, index, inverted, entry = found[0]
         module = modules[path[-1]] if len(path) > 1 else root
         cell, name, pins = module.instances[index]
-        flops.append((path, index))
+        flops.append((path, index, entry))
         if len(flops) > 1000000:
             raise NetlistError(f"chain {chain} loops")
         bits = module.pin_nets[index]
@@ -340,9 +341,15 @@ def main():
     parser.add_argument("--outputs", default="scan_out")
     parser.add_argument("--report", help="JSON report of the chains")
     parser.add_argument("--plusargs", help="file for the testbench's chain plusargs")
+    parser.add_argument("--route", action="append", default=[],
+                        help="CHAIN=SEGMENTS, the expected route, such as 0=tracker,u_lane0:scan_in[0]")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
+    routes = {}
+    for text in args.route:
+        chain, _, route = text.partition("=")
+        routes[int(chain)] = route
     start = time.time()
     try:
         modules = read_netlists(args.netlists)
@@ -365,22 +372,28 @@ def main():
                 chains.append(None)
                 continue
             segments = {}
-            previous = None
-            for path, index in flops:
+            route = []
+            for path, index, entry in flops:
                 segment = segment_of(modules, args.top, path)
-                if segment != previous and segment in segments:
-                    faults.append(f"chain {chain} enters {segment} twice")
-                previous = segment
+                if not route or route[-1][0] != segment:
+                    if segment in segments:
+                        faults.append(f"chain {chain} enters {segment} twice")
+                    route.append((segment, entry))
                 segments[segment] = segments.get(segment, 0) + 1
                 if (path, index) in on_chain:
                     faults.append(f"chain {chain} passes a flop that another chain passes")
                 on_chain.add((path, index))
+            route_text = ",".join(segment if segment == args.top else f"{segment}:{entry}" for segment, entry in route)
+            if chain in routes and routes[chain] != route_text:
+                faults.append(f"chain {chain} runs through {route_text}, not {routes[chain]}")
             parts = ", ".join(f"{name} {count}" for name, count in segments.items())
-            print(f"scan_chains: chain {chain} has {len(flops)} flops ({parts})"
+            print(f"scan_chains: chain {chain} has {len(flops)} flops ({parts}), route {route_text}"
                   f"{', inverted' if inverted else ''}", flush=True)
             chains.append({"chain": chain, "length": len(flops), "inverted": inverted, "segments": segments,
-                           "first": full_name(modules, args.top, *flops[0]) if flops else None,
-                           "last": full_name(modules, args.top, *flops[-1]) if flops else None})
+                           "first": full_name(modules, args.top, *flops[0][:2]) if flops else None,
+                           "last": full_name(modules, args.top, *flops[-1][:2]) if flops else None,
+                           "route": route_text,
+                           "flops": [full_name(modules, args.top, path, index) for path, index, entry in flops]})
 
         # Report scan flops that no chain passes
         missing = [flop for flop in scan if flop not in on_chain]

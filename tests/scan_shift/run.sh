@@ -22,9 +22,21 @@ check_tools
 copy_netlists "$@"
 make_models
 
+# Expect chain c through the top's segment c, then lanes 0 and 1 (or 2 and 3) at their chain c mod 4
+routes=()
+for ((chain = 0; chain < chains; chain++)); do
+  if [ "$level" = lane ]; then
+    routes+=(--route "$chain=lane")
+  else
+    lane_chain=$((chain % 4))
+    first=$((chain / 4 * 2))
+    routes+=(--route "$chain=tracker,u_lane$first:scan_in[$lane_chain],u_lane$((first + 1)):scan_in[$lane_chain]")
+  fi
+done
+
 # Trace the chains in the netlist
 echo "$check: tracing $chains chains of $level"
-python3 tests/netlist_checks/scan_chains.py --top "$level" --chains "$chains" \
+python3 tests/netlist_checks/scan_chains.py --top "$level" --chains "$chains" "${routes[@]}" \
   --report "$work/chains.json" --plusargs "$work/chains.args" "${copies[@]}" | tee "$work/chains.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the chains of the netlist do not trace"
 

@@ -65,7 +65,7 @@ module four_state_tb;
 
   always #(PERIOD_NS / 2) clk = ~clk;
 
-  int cycles = 600;
+  int cycles = 1000;
   int unknown [CONTROLS];
   int high [CONTROLS];
   int first_unknown [CONTROLS];

@@ -7,14 +7,13 @@ check=four_state
 level=${1:-}
 usage="usage: $0 lane LANE.v | tracker TRACKER.v LANE.v"
 case "$level" in
-  lane) [ $# -eq 2 ] || { echo "$usage"; exit 2; } ;;
-  tracker) [ $# -eq 3 ] || { echo "$usage"; exit 2; } ;;
+  lane) cycles=${CYCLES:-1000}; [ $# -eq 2 ] || { echo "$usage"; exit 2; } ;;
+  tracker) cycles=${CYCLES:-2500}; [ $# -eq 3 ] || { echo "$usage"; exit 2; } ;;
   *) echo "$usage"; exit 2 ;;
 esac
 shift
 work=${WORK:-build/netsim/four_state_$level}
 seed=${SEED:-1}
-cycles=${CYCLES:-600}
 limit=${TIME_LIMIT:-1500}
 mkdir -p "$work"
 source tests/netlist_checks/common.sh

@@ -74,10 +74,17 @@ module four_state_tb;
   int words = 0;
   int unknown_words = 0;
 
+  function automatic string control_list();
+    string text = "";
+    foreach (NAMES[index]) text = {text, index ? ", " : "", NAMES[index]};
+    return text;
+  endfunction
+
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
     $display("four_state: %s from X, reset for %0d cycles, then %0d cycles checked at %0.1f ns",
              LEVEL, RESET_CYCLES, cycles, PERIOD_NS);
+    $display("four_state: control outputs %s", control_list());
     foreach (unknown[index]) begin
       unknown[index] = 0;
       high[index] = 0;

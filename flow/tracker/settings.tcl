@@ -74,3 +74,27 @@ set place_seed 1
 set max_displacement 60
 set setup_margin 0.0
 set repair_passes 20
+
+# Clock tree
+set repair_corners {slow fast}
+# Liberty's fanout limit of 8 binds the clock nets too.
+set clock_cluster_size 8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_skew 0.15
+# Largest gap between the strip registers' mean arrival and the lane registers' mean arrival.
+set lane_balance_limit 0.1
+set insertion_limit 5.1
+set hold_margin 0.1
+set tree_setup_margin 0.0
+
+# Global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+# Diodes go on rows within this distance of a lane pin, and pins with no row so near get none.
+set diode_reach 30.0
+
+# Detailed routing
+# Decap cells break rule M1.b, so the rows get fill cells alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600

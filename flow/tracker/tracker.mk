@@ -20,7 +20,8 @@ export TRACKER_SDC
 export TRACKER_LANE_VIEWS
 
 .PHONY: tracker-help tracker-synth tracker-floorplan tracker-scan-swap tracker-pdn \
-        tracker-global-place tracker-scan-stitch tracker-detail-place tracker-place
+        tracker-global-place tracker-scan-stitch tracker-detail-place tracker-place \
+        tracker-cts tracker-global-route tracker-detail-route tracker-fill tracker-route tracker-final
 
 tracker-help:
 	@echo "Tracker targets (outputs under $(TRACKER)):"
@@ -32,6 +33,12 @@ tracker-help:
 	@echo "  tracker-scan-stitch   eight chains through the strip and the lanes"
 	@echo "  tracker-detail-place  repair, detailed placement, timing"
 	@echo "  tracker-place         all of the above and the picture"
+	@echo "  tracker-cts           clock tree, setup and hold repair at both corners"
+	@echo "  tracker-global-route  lane pin diodes, global routing, repair, antenna repair"
+	@echo "  tracker-detail-route  detailed routing and timing on extracted wires"
+	@echo "  tracker-fill          fill cells"
+	@echo "  tracker-route         all of the above and the picture of the routed tracker"
+	@echo "  tracker-final         final DEF, netlist and GDS merged with the lane's"
 	@echo "Lane views from $(TRACKER_LANE_VIEWS)"
 
 # RTL file list of the top's own modules
@@ -89,3 +96,76 @@ $(TRACKER)/reports/tracker_placed.png: $(TRACKER)/detail_place.odb $(FLOW_TRACKE
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
 
 tracker-place: $(TRACKER)/detail_place.odb $(TRACKER)/reports/tracker_placed.png
+
+# Stages after placement, timed at the slow and fast corners
+# Each hashes the sections of the settings that it reads.
+TRACKER_SETTINGS := $(FLOW_TRACKER)/settings.tcl
+TRACKER_ROUTE_COMMON := $(FLOW_TRACKER)/stage.tcl $(FLOW_TRACKER)/route_stage.tcl
+TRACKER_SET_PLACED := --section $(TRACKER_SETTINGS) Kit --section $(TRACKER_SETTINGS) "Lane abstract" \
+  --section $(TRACKER_SETTINGS) Floorplan --section $(TRACKER_SETTINGS) "Detailed placement" \
+  --section $(TRACKER_SETTINGS) "Clock tree"
+TRACKER_SET_GLOBAL_ROUTE := --section $(TRACKER_SETTINGS) "Global routing"
+TRACKER_SET_DETAIL_ROUTE := --section $(TRACKER_SETTINGS) "Detailed routing"
+
+define tracker_route_stage
+$(TRACKER)/$(1).stamp: FORCE $(2)
+	@$$(STAMP) $$@ --file $(FLOW_TRACKER)/$(1).tcl $$(addprefix --file ,$$(TRACKER_ROUTE_COMMON) $(2)) \
+	  $$(TRACKER_SET_PLACED) $(3) $$(addprefix --file ,$$(TRACKER_SDC_FILES) $$(TRACKER_LANE_FILES)) \
+	  --value "$$(PNR_VERSION)" --value "threads=$$(THREADS)"
+
+$(TRACKER)/$(1).odb: $(TRACKER)/$(1).stamp
+	@mkdir -p $(TRACKER)/logs
+	$$(PNR) $(FLOW_TRACKER)/$(1).tcl 2>&1 | tee $(TRACKER)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+$(eval $(call tracker_route_stage,cts,$(TRACKER)/detail_place.odb,))
+$(eval $(call tracker_route_stage,global_route,$(TRACKER)/cts.odb,$(TRACKER_SET_GLOBAL_ROUTE)))
+$(eval $(call tracker_route_stage,detail_route,$(TRACKER)/global_route.odb,$(TRACKER_SET_GLOBAL_ROUTE) $(TRACKER_SET_DETAIL_ROUTE)))
+$(eval $(call tracker_route_stage,fill,$(TRACKER)/detail_route.odb,$(TRACKER_SET_GLOBAL_ROUTE) $(TRACKER_SET_DETAIL_ROUTE)))
+
+tracker-cts: $(TRACKER)/cts.odb
+tracker-global-route: $(TRACKER)/global_route.odb
+tracker-detail-route: $(TRACKER)/detail_route.odb
+tracker-fill: $(TRACKER)/fill.odb
+
+# Picture of the routed tracker
+$(TRACKER)/routed_picture.stamp: FORCE $(TRACKER)/fill.odb
+	@$(STAMP) $@ --file $(FLOW_TRACKER)/routed_picture.tcl --section $(TRACKER_SETTINGS) Kit \
+	  --file $(TRACKER)/fill.def --file $(TRACKER_LANE_VIEWS)/lane.lef --value "$(VIEWER_VERSION)"
+
+$(TRACKER)/reports/tracker_routed.png: $(TRACKER)/routed_picture.stamp
+	@mkdir -p $(@D) $(TRACKER)/logs
+	@rm -f $@
+	$(VIEWER) $(FLOW_TRACKER)/routed_picture.tcl 2>&1 | tee $(TRACKER)/logs/routed_picture.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+tracker-route: $(TRACKER)/fill.odb $(TRACKER)/reports/tracker_routed.png
+
+# Final DEF and netlist, written from the filled database
+TRACKER_FINAL := $(TRACKER)/final
+
+$(TRACKER)/final.stamp: FORCE $(TRACKER)/fill.odb
+	@$(STAMP) $@ --file $(FLOW_TRACKER)/final.tcl $(addprefix --file ,$(TRACKER_COMMON)) \
+	  --file $(TRACKER)/fill.odb --file $(TRACKER_LANE_VIEWS)/lane.lef --value "$(PNR_VERSION)"
+
+$(TRACKER_FINAL)/tracker.def: $(TRACKER)/final.stamp
+	@mkdir -p $(@D) $(TRACKER)/logs
+	$(PNR) $(FLOW_TRACKER)/final.tcl 2>&1 | tee $(TRACKER)/logs/final.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@ && test -s $(TRACKER_FINAL)/tracker.v
+
+$(TRACKER_FINAL)/tracker.v: $(TRACKER_FINAL)/tracker.def
+
+# GDS merged in the open layout viewer, with the lane's own GDS in place of its abstract
+TRACKER_LANE_GDS ?= build/lane/final/lane.gds
+
+$(TRACKER)/gds.stamp: FORCE $(TRACKER_FINAL)/tracker.def
+	@$(STAMP) $@ --file $(FLOW_TRACKER)/gds.py --file $(TRACKER_FINAL)/tracker.def --file $(TRACKER_LANE_VIEWS)/lane.lef \
+	  --file $(TRACKER_LANE_GDS) --value "$(GDS_MERGE_VERSION)"
+
+$(TRACKER_FINAL)/tracker.gds: $(TRACKER)/gds.stamp
+	@mkdir -p $(@D) $(TRACKER)/logs
+	TRACKER_DEF=$(TRACKER_FINAL)/tracker.def TRACKER_GDS=$@ TRACKER_LANE_GDS=$(TRACKER_LANE_GDS) \
+	  $(GDS_MERGE) $(FLOW_TRACKER)/gds.py 2>&1 | tee $(TRACKER)/logs/gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+tracker-final: $(TRACKER_FINAL)/tracker.def $(TRACKER_FINAL)/tracker.v $(TRACKER_FINAL)/tracker.gds

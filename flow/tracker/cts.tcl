@@ -1,0 +1,38 @@
+# Tracker clock tree and repair
+
+source [file dirname [info script]]/route_stage.tcl
+open_corners detail_place 0
+
+# Record timing with ideal clocks
+estimate_parasitics -placement
+report_corners cts_ideal
+
+# Build the tree to the lane clock pins and the strip's registers
+# The lanes' views give their own insertion, which the tree builder takes off each lane's branch.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -buf_list $clock_buffers
+report_cts -out_file $reports/cts_tree.rpt
+
+# Take the port budgets from the tree
+set ::clock_tree_built 1
+read_sdc $::env(TRACKER_SDC)
+estimate_parasitics -placement
+report_clock_tree cts
+report_corners cts_tree
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+legalize cts
+
+# Check the balance of the two levels and the insertion limit
+estimate_parasitics -placement
+dict for {corner figures} [report_clock_tree cts_repaired] {
+  lassign $figures strip lane flat
+  if {abs($strip - $lane) > $lane_balance_limit} {
+    error [format "cts: at %s the strip registers are clocked %+.3f ns from the lane registers" $corner [expr {$strip - $lane}]]
+  }
+  if {$flat > $insertion_limit} { error [format "cts: insertion reaches %.3f ns at %s" $flat $corner] }
+}
+report_corners cts
+report_design_area
+save_stage cts

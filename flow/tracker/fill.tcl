@@ -1,0 +1,18 @@
+# Tracker fill
+
+source [file dirname [info script]]/route_stage.tcl
+open_corners detail_route
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Check the routed layout with the fill in place
+drt::check_drc -output_file $reports/fill_drc.rpt
+set markers [llength [regexp -all -inline -line {^violation type} [read [set file [open $reports/fill_drc.rpt]]]]]
+close $file
+set faults [wiring_faults fill]
+puts "fill: $markers rule violations"
+if {$markers || $faults} { error "fill: the filled layout is not clean" }
+save_stage fill

@@ -5,7 +5,7 @@
 module four_state_tb;
 
   localparam real PERIOD_NS = 8.5;
-  // Shortest reset that the specification allows, in clk cycles
+  // Shortest reset allowed, in clk cycles
   localparam int RESET_CYCLES = 4;
 
   logic clk = 1'b0;

@@ -343,6 +343,7 @@ proc budget_of {port} {
 set table [open $out/ports.tsv w]
 tab $table instance port bus direction interface budget_ns setup_slack_ns hold_slack_ns late_ns early_ns status
 set matched [dict create]
+set unbudgeted [dict create]
 set totals [dict create checked 0 over 0 untimed 0 constant 0]
 foreach lane $lanes {
   foreach pin [lsort -dictionary [lmap pin [get_pins $lane/*] { get_full_name $pin }]] {
@@ -352,7 +353,7 @@ foreach lane $lanes {
     set object [get_pins $pin]
     set direction [get_property $object direction]
     set budget [budget_of $port]
-    if {![llength $budget]} { problem budget "no budget entry for $port"; continue }
+    if {![llength $budget]} { dict lappend unbudgeted $lane $port; continue }
     lassign $budget interface expected limit
     if {$expected ne $direction} { problem budget "$port is an $direction, and its budget is for an $expected"; continue }
     dict incr totals checked
@@ -406,6 +407,9 @@ foreach lane $lanes {
   }
 }
 close $table
+dict for {lane ports} $unbudgeted {
+  problem budget "$lane: [llength $ports] ports without a budget entry ([lrange $ports 0 3] ...)"
+}
 foreach budget $budgets {
   foreach pattern [lindex $budget 2] {
     if {![dict exists $matched $pattern]} { problem budget "budget pattern $pattern matches no lane port" }

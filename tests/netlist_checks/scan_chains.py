@@ -17,7 +17,7 @@ TOKEN = re.compile(r"""
 
 # Cells that pass the scan data on, with their input and output pins
 PASS_CELLS = (("sg13g2_buf_", "A", "X", False), ("sg13g2_dlygate", "A", "X", False),
-              ("sg13g2_inv_", "A", "Y", True))
+              ("sg13g2_inv_", "A", "Y", True), ("assign", "A", "X", False))
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 
@@ -169,7 +169,16 @@ class Parser:
                 self.take()
                 self.declaration(module, text)
             elif text == "assign":
-                raise NetlistError(f"module {module.name} has an assign statement, which is not followed")
+                # Keep each assigned bit as a buffer, so that the trace passes it
+                self.take()
+                target = self.expression(module)
+                self.take("=")
+                source = self.expression(module)
+                self.take(";")
+                if len(target) != len(source):
+                    raise NetlistError(f"module {module.name}: assign of {len(source)} bits to {len(target)}")
+                for bit_out, bit_in in zip(target, source):
+                    module.instances.append(("assign", f"assign {bit_out}", {"A": [bit_in], "X": [bit_out]}))
             else:
                 cell = self.take()
                 if self.ahead[1] == "#":

@@ -74,11 +74,11 @@ high. Some lines from the logs:
 
 .. code-block:: text
 
-   four_state: cmd_ready  pass, known in all 1000 cycles, high in 233 (first in cycle 535)
-   four_state: res_valid  pass, known in all 1000 cycles, high in 512 (first in cycle 21)
-   four_state: sts_ready  pass, known in all 1000 cycles, high in 466 (first in cycle 535)
+   four_state: cmd_ready pass, known in all 1000 cycles, high in 233 (first in cycle 535)
+   four_state: res_valid pass, known in all 1000 cycles, high in 512 (first in cycle 21)
+   four_state: sts_ready pass, known in all 1000 cycles, high in 466 (first in cycle 535)
    four_state: 512 valid output words, 0 with unknown address or data bits
-   four_state: in_ready   pass, known in all 2500 cycles, high in 436 (first in cycle 2065)
+   four_state: in_ready pass, known in all 2500 cycles, high in 436 (first in cycle 2065)
    four_state: coef_valid pass, known in all 2500 cycles, high in 2048 (first in cycle 24)
 
 The lane sends its 512 result beats of the clear and raises ``sts_ready`` 535

@@ -125,11 +125,11 @@ module four_state_tb;
     // Report every control output
     for (int index = 0; index < CONTROLS; index++) begin
       if (unknown[index] == 0) begin
-        $display("four_state: %-10s pass, known in all %0d cycles, high in %0d%s", NAMES[index], cycles, high[index],
+        $display("four_state: %s pass, known in all %0d cycles, high in %0d%s", NAMES[index], cycles, high[index],
                  first_high[index] < 0 ? "" : $sformatf(" (first in cycle %0d)", first_high[index]));
       end else begin
         failures++;
-        $error("four_state: %-10s FAIL, unknown in %0d of %0d cycles, first in cycle %0d", NAMES[index],
+        $error("four_state: %s FAIL, unknown in %0d of %0d cycles, first in cycle %0d", NAMES[index],
                unknown[index], cycles, first_unknown[index]);
       end
     end

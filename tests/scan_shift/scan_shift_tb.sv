@@ -87,10 +87,11 @@ module scan_shift_tb;
   endfunction
 
   initial begin
-    int longest = 0;
+    int longest;
     int cycles;
 
     // Read the chain lengths that the netlist gives
+    longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int flag;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin

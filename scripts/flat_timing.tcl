@@ -107,7 +107,7 @@ set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set inputs [dict create \
+set flat_inputs [dict create \
   tracker_netlist [setting FLAT_TRACKER_NETLIST] lane_netlist [setting FLAT_LANE_NETLIST] \
   tracker_spef [setting FLAT_TRACKER_SPEF] lane_spef [setting FLAT_LANE_SPEF] \
   budgets [setting FLAT_BUDGETS $root/flow/constraints/lane_budgets.tcl] \
@@ -117,19 +117,19 @@ set lefs [concat [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcel
 set libs [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib] \
   [lmap macro $macros { string cat $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib }]]
 set missing 0
-dict for {name file} $inputs {
+dict for {name file} $flat_inputs {
   if {$file eq "" || ![file isfile $file] || ![file size $file]} { problem missing "$name: '$file'"; incr missing }
 }
 foreach file [concat $lefs $libs] {
   if {![file isfile $file]} { problem missing "kit file $file"; incr missing }
 }
 if {$missing} { error "$missing inputs missing" }
-dict for {name file} $inputs { tab $result input $name [file normalize $file] }
+dict for {name file} $flat_inputs { tab $result input $name [file normalize $file] }
 
 # Read the lane budgets
 # Every entry is interface, direction, ports, outside delay and reason; every minimum is 0.0 ns.
-namespace eval ::budget_table [list source [dict get $inputs budgets]]
-if {![info exists ::budget_table::lane_budgets]} { error "[dict get $inputs budgets] sets no lane_budgets" }
+namespace eval ::budget_table [list source [dict get $flat_inputs budgets]]
+if {![info exists ::budget_table::lane_budgets]} { error "[dict get $flat_inputs budgets] sets no lane_budgets" }
 set budgets {}
 set entry 0
 foreach line [split [string trim $::budget_table::lane_budgets] \n] {
@@ -154,8 +154,8 @@ puts "flat_timing: [llength $budgets] budget entries"
 # The lanes are linked as netlists, and no lane Liberty is read, so every lane register is timed.
 foreach lef $lefs { read_lef $lef }
 foreach lib $libs { read_liberty $lib }
-read_verilog [dict get $inputs tracker_netlist]
-read_verilog [dict get $inputs lane_netlist]
+read_verilog [dict get $flat_inputs tracker_netlist]
+read_verilog [dict get $flat_inputs lane_netlist]
 link_design -hier tracker
 foreach lane $lanes {
   if {[get_cells -quiet $lane] eq "" || ![get_property [get_cells $lane] is_hierarchical]} {
@@ -165,8 +165,8 @@ foreach lane $lanes {
 
 # Read the parasitics
 proc read_parasitics {} {
-  read_spef [dict get $::inputs tracker_spef]
-  foreach lane $::lanes { read_spef -path $lane [dict get $::inputs lane_spef] }
+  read_spef [dict get $::flat_inputs tracker_spef]
+  foreach lane $::lanes { read_spef -path $lane [dict get $::flat_inputs lane_spef] }
 }
 read_parasitics
 
@@ -178,7 +178,7 @@ foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} { set ::env($name) [set 
 set ::clock_tree_built 1
 set here [pwd]
 cd $root
-uplevel #0 [list source [dict get $inputs sdc]]
+uplevel #0 [list source [dict get $flat_inputs sdc]]
 cd $here
 foreach clock [all_clocks] { if {![get_property $clock is_virtual]} { set_propagated_clock $clock } }
 set_operating_conditions -analysis_type on_chip_variation

@@ -672,7 +672,9 @@ def check_lane(report, lef, design):
     # Utilization
     core = row_box(design)
     cells = 0
+    counted = 0
     spacers = 0
+    left_out = 0
     unplaced = []
     macros = []
     spacer_names = set()
@@ -686,17 +688,22 @@ def check_lane(report, lef, design):
             macros.append((name, box))
         elif master["class"] == "CORE SPACER":
             spacers += area(box)
+            left_out += 1
             spacer_names.add(component["master"])
         else:
             cells += area(box)
+            counted += 1
     macro_area = sum(area(clip(box, core)) for _, box in macros if clip(box, core))
     free = area(core) - macro_area
+    # Compare in whole database units, at or below the bound, because the outline was rounded up to keep
+    # the routed lane at or below its target and a rounded percentage could hide a miss of a few um2.
     ok = not unplaced and free > 0 and 100 * cells <= LANE_UTILIZATION * free
     report.result("utilization", ok,
-                  f"{100 * cells / free:.2f}% = cells {cells / units ** 2:,.0f} um2 / (core "
+                  f"{100 * cells / free:.2f}% = {counted:,} cells {cells / units ** 2:,.0f} um2 / (core "
                   f"{um(core[2] - core[0], units):.2f} x {um(core[3] - core[1], units):.2f} um less "
                   f"{len(macros)} macros {macro_area / units ** 2:,.0f} um2), bound {LANE_UTILIZATION}%; "
-                  f"fill and decap {spacers / units ** 2:,.0f} um2 ({', '.join(sorted(spacer_names)) or 'none'})"
+                  f"{left_out:,} fill and decap cells {spacers / units ** 2:,.0f} um2 left out "
+                  f"({', '.join(sorted(spacer_names)) or 'none'})"
                   + (f"; {len(unplaced)} cells not placed, first {unplaced[0]}" if unplaced else ""))
 
     check_signals(report, lef, design)

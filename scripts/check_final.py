@@ -138,7 +138,7 @@ def statements(path):
                     raise ReadError(f"line {number}: no space before ';' in {word}")
                 else:
                     tokens.append(word)
-            if tokens and tokens[0] == "END" and len(tokens) == 2:
+            if tokens and (tokens[0] == "END" and len(tokens) == 2 or tokens == ["PROPERTYDEFINITIONS"]):
                 yield start, tokens
                 tokens = []
         if tokens:
@@ -227,7 +227,7 @@ def read_def(path, lef):
                 elif keyword == "UNITS" and tokens[1:3] == ["DISTANCE", "MICRONS"]:
                     design.units = int(tokens[3])
                 elif keyword == "DIEAREA":
-                    numbers = [int(word) for word in tokens[1:] if word not in "()"]
+                    numbers = [int(word) for word in tokens[1:] if word not in ("(", ")")]
                     if len(numbers) != 4:
                         raise ReadError("DIEAREA is not a rectangle")
                     design.die = (min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
@@ -249,6 +249,8 @@ def read_def(path, lef):
                     raise ReadError(f"END {' '.join(tokens[1:])} inside {closed}")
                 if count is not None and found != count:
                     raise ReadError(f"{closed} declares {count} items and holds {found}")
+                continue
+            if section == "PROPERTYDEFINITIONS":
                 continue
             if keyword != "-":
                 raise ReadError(f"{section} item without '-'")

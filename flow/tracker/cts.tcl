@@ -7,6 +7,16 @@ open_corners detail_place 0
 estimate_parasitics -placement
 report_corners cts_ideal
 
+# Clear the gap between the strip and the lanes
+# Global placement spills cells into the gap, which must stay free. The blockage keeps the cells of
+# this stage and the next out of it too, until fill.
+set block [ord::get_db_block]
+set strip_east [microns [expr {$core_margin_x + $strip_width}]]
+set lane_west [[[$block findInst [lindex $lanes 0]] getBBox] xMin]
+set core [$block getCoreArea]
+odb::dbBlockage_create $block $strip_east [$core yMin] $lane_west [$core yMax]
+legalize cts
+
 # Build the tree to the lane clock pins and the strip's registers
 # The lanes' views give their own insertion, which the tree builder takes off each lane's branch.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -buf_list $clock_buffers

@@ -3,7 +3,12 @@
 source [file dirname [info script]]/route_stage.tcl
 open_corners detail_route
 
-# Fill the rows
+# Fill the rows, the gap between the strip and the lanes too
+set block [ord::get_db_block]
+set strip_east [microns [expr {$core_margin_x + $strip_width}]]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] xMin] == $strip_east} { odb::dbBlockage_destroy $blockage }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -5,12 +5,14 @@ open_corners cts
 set block [ord::get_db_block]
 
 # Find the nearest place for a diode on a row within reach of a point, as {x y} in database units
+# Rows reach into the gap between the strip and the lanes, where a blockage keeps cells out.
 proc row_place {x y reach} {
   set width [[[ord::get_db] findMaster $::antenna_cell] getWidth]
+  set strip_east [microns [expr {$::core_margin_x + $::strip_width}]]
   set nearest ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    set place_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set place_x [expr {min(max($x, [$box xMin]), min([$box xMax], $strip_east) - $width)}]
     set place_y [$box yMin]
     set distance [expr {abs($place_x - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$distance <= $reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {

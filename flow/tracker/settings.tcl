@@ -92,6 +92,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_ratio_margin 30
 # Diodes go on rows within this distance of a lane pin, and pins with no row so near get none.
+# The strip's edge stands 20 um west of the lane pins.
 set diode_reach 30.0
 
 # Detailed routing

@@ -201,6 +201,11 @@ foreach line [lrange [split $text \n] 1 end] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    incr unannotated
+    puts "flat_timing: unannotated port $name"
+    continue
+  }
   if {$pin eq ""} { problem unparsed "annotation report line: $name"; continue }
   set net [get_property $pin net]
   if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} continue

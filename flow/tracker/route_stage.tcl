@@ -126,8 +126,9 @@ proc statistics {values} {
 }
 
 # Report the clock arrival at the strip's registers and the lane pins, and how the two levels balance
-# The lane registers are taken at the lane pin's arrival plus the lane's own insertion. Returns
-# {corner {strip mean, lane registers' mean, latest flat insertion}} in ns, midway between early and late.
+# The lane registers are taken at the lane pin's arrival plus the lane's own insertion, and the latest
+# of them that much later again. Returns {corner {strip mean, lane registers' mean, latest flat insertion}}
+# in ns, the means midway between early and late.
 proc report_clock_tree {name} {
   set file $::reports/${name}_clock.rpt
   set out [open $file w]
@@ -159,7 +160,7 @@ proc report_clock_tree {name} {
       set inside [lane_insertion $corner $slew]
       lappend lane_late $arrival
       lappend lane_middle [expr {($early + $arrival) / 2 + $inside}]
-      set flat [expr {max($flat, $arrival + $inside)}]
+      set flat [expr {max($flat, $arrival + $inside + $::lane_late_allowance)}]
       set line [format "%s: %s insertion %.3f ns at a slew of %.3f ns, lane's own insertion %.3f ns" \
         $corner [get_full_name $pin] $arrival $slew $inside]
       puts "stage: clock of $name, $line"

@@ -176,6 +176,7 @@ set ::SIGNOFF_CORNER [dict get $corner_names $corner]
 set ::SIGNOFF_ROLE $corner
 foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} { set ::env($name) [set ::$name] }
 set ::clock_tree_built 1
+# The constraints run at the global level from the project's root, so their variables share it with this script.
 set here [pwd]
 cd $root
 uplevel #0 [list source [dict get $flat_inputs sdc]]
@@ -234,7 +235,8 @@ foreach side {setup hold} {
 tab $result figure period $period
 
 # Measure insertion at every flop and SRAM clock pin
-# Clock gates are no registers here; their flops and the SRAM pins are.
+# Clock gates are no registers here; their flops and the SRAM pins are. The limit is held to the late arrival,
+# derate included, and each lane's mean leaves out the SRAMs, as the budget helper does.
 set limit [setting FLAT_INSERTION_LIMIT 5.1]
 set over 0
 set unclocked 0
@@ -333,6 +335,7 @@ proc budget_of {port} {
     foreach pattern $ports {
       if {[string match $pattern $port]} {
         dict incr ::matched $pattern
+        # Every lane port is half a period away in shift mode, as in the lane's shift constraints.
         if {$::mode eq "shift"} { return [list $interface $direction [expr {$::period / 2.0}]] }
         return [list $interface $direction [expr {$percent eq "%" ? $::period * $number / 100.0 : $number}]]
       }
@@ -342,9 +345,10 @@ proc budget_of {port} {
 }
 
 # Check every lane port against its budget
-# An input counts from the mean arrival at its lane's registers to the pin, where the timer takes the outside
-# driver's arrival. An output counts from the lane's own driver onwards, so the wire of a crossing belongs to the
-# lane that receives it, as the tone budgets assume.
+# Both count from the mean arrival at the lane's own registers. An input is taken at the output of its outside
+# driver and an output from the lane's own driver onwards, so the wire of a crossing belongs to the lane that
+# receives it, as the tone budgets assume. The timer's figures at a hierarchical pin are those of one leaf pin
+# on its net, so they are not used.
 set table [open $out/ports.tsv w]
 tab $table instance port bus direction interface budget_ns setup_slack_ns hold_slack_ns late_ns early_ns status
 set matched [dict create]

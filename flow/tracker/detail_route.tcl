@@ -18,10 +18,14 @@ repair_routed_timing -setup_margin $tree_setup_margin -hold_margin $hold_margin 
 
 # Open the rings of wire that the repair's reroutes left, then check the wires
 finish_route
+set markers [llength [regexp -all -inline -line {^violation type} [read [set file [open $reports/detail_route_drc.rpt]]]]]
+close $file
 set faults [wiring_faults detail_route]
 set violations [check_antennas -report_file $reports/detail_route_antennas.rpt]
-puts "detail_route: $violations antenna violations"
-if {$faults || $violations} { error "detail_route: $faults wiring faults and $violations antenna violations left" }
+puts "detail_route: $markers rule violations, $violations antenna violations"
+if {$markers || $faults || $violations} {
+  error "detail_route: $markers rule violations, $faults wiring faults and $violations antenna violations left"
+}
 
 # Time on extracted wires
 extract_parasitics -for_timing -ext_model_file $extract_rules

@@ -13,6 +13,19 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Check that every supply pin is on its net
+set supply_pins 0
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    incr supply_pins
+    if {[$iterm getNet] eq "NULL"} { incr unconnected }
+  }
+}
+puts "fill: $unconnected of $supply_pins supply pins unconnected"
+if {$unconnected} { error "fill: $unconnected supply pins unconnected" }
+
 # Check the routed layout with the fill in place
 drt::check_drc -output_file $reports/fill_drc.rpt
 set markers [llength [regexp -all -inline -line {^violation type} [read [set file [open $reports/fill_drc.rpt]]]]]

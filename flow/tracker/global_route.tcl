@@ -32,9 +32,9 @@ proc add_diode {net place} {
 }
 
 # Put a diode beside every lane input pin and beside every gate that a lane output drives
-# The lane's abstract gives no antenna areas for the gates behind its pins, so the router cannot
-# count them. Pins in the channels between lanes have no row within reach, and the lane's own diode
-# at the gate behind the pin covers those.
+# An abstract of the placed lane carries no antenna areas, so the router cannot count the gates
+# behind its pins. Pins in the channels between lanes have no row within reach, and the lane's own
+# diode at the gate behind the pin covers those.
 set diodes 0
 set unreached 0
 set reach [microns $diode_reach]
@@ -61,7 +61,7 @@ puts "global_route: $diodes diodes at lane pins and the gates they drive, $unrea
 global_connect
 
 # Keep a site free beside each diode
-# Without it the router closed rings of Metal1 through a diode and the cell that it abutted.
+# A diode that abuts a cell lets the router close a ring of Metal1 through both pins.
 set_placement_padding -masters $antenna_cell -left 1 -right 1
 legalize global_route
 

@@ -15,6 +15,11 @@ set strip_east [microns [expr {$core_margin_x + $strip_width}]]
 set lane_west [[[$block findInst [lindex $lanes 0]] getBBox] xMin]
 set core [$block getCoreArea]
 odb::dbBlockage_create $block $strip_east [$core yMin] $lane_west [$core yMax]
+
+# Buffer the west ports
+# Sign-off asks for a buffer at every port that switches. The tone nets are kept as laid, so their
+# ports get none.
+buffer_ports
 legalize cts
 
 # Build the tree to the lane clock pins and the strip's registers

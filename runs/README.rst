@@ -18,12 +18,13 @@ Lane, first sign-off        5a1360e  sign-off, fail    +0.554     0.000       +0
 Tracker, first placement    b1cad11  detailed place    -1.563     -365.689    +0.050     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
 Tracker, strip fixes        77aebfc  detailed place    -0.259     -62.068     +0.233     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
 Tracker, tone nets kept     ed25174  detailed route    -0.722     -313.639    +0.029     835       0      2,258 x 6,774 um                runs/tracker_route.rst
-Tracker, routed             295ccab  fill, GDS         -0.751     -345.368    +0.057     3,242     0      2,258 x 6,774 um                runs/tracker_route.rst
+Tracker, strip gap cleared  295ccab  fill, GDS         -0.751     -345.368    +0.057     3,242     0      2,258 x 6,774 um                runs/tracker_route.rst
+Tracker, ports buffered     f5466d6  fill, GDS         -0.698     -288.184    +0.086     973       0      2,258 x 6,774 um                runs/tracker_route.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane has reached its first whole sign-off, with a clean layout and timing
 met in both modes at every corner. It fails on the names of the scan hop
 buffers and on the bench's start from all ones (runs/lane_signoff.rst). The
 routed tracker misses only the layout constraints' budgets at the lanes'
-``tone_in`` pins (0.751 ns), and meets both corners against the lane views
+``tone_in`` pins (0.698 ns), and meets both corners against the lane views
 alone (runs/tracker_route.rst).

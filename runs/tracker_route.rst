@@ -49,10 +49,11 @@ Detailed routing, extracted           -0.698 (-288.2)     +0.280           -0.24
 
 After detailed routing every failing endpoint is a lane ``tone_in`` pin, all
 269 of each of the four lanes at both corners. The repair on extracted wires
-found nothing that it could mend: it undid its first round, and its second
+found nothing that it could mend. It undid its first round, and its second
 changed nothing. The worst of the other paths ends at
-``u_distributor.u_slice2.out_data[118]`` (+0.430 ns at the slow corner). Timed against the lane views alone (the func
-constraints, as sign-off reads them), the routed tracker meets both corners:
+``u_distributor.u_slice2.out_data[118]`` (+0.430 ns at the slow corner).
+Timed against the lane views alone (the func constraints, as sign-off reads
+them), the routed tracker meets both corners.
 
 =======================================  =========  =========
 Check, views alone                       Slow       Fast
@@ -156,8 +157,8 @@ Routing
 Signals route on Metal1 to Metal5 with the lane's layer adjustments (Metal2
 0.65, Metal3 0.5, Metal4 and Metal5 0.15). Against that lowered capacity
 973 tracks on 854 gcell edges overflow after repair, 502 of them on Metal2,
-and every one of these edges has free tracks. The tightest area lies at lane 0's ``tone_in`` pins
-under the north edge, where 269 pins share 64 um:
+and every one of these edges has free tracks. The tightest area lies at lane
+0's ``tone_in`` pins under the north edge, where 269 pins share 64 um:
 
 .. code-block:: text
 

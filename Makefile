@@ -26,7 +26,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: help lane-synth lane-floorplan lane-scan-swap lane-pdn lane-global-place \
         lane-scan-stitch lane-detail-place lane-place lane-views lane-check-floorplan lane-equiv \
-        lane-cts lane-global-route lane-detail-route lane-fill lane-route lane-final lane-routed-views lane-script FORCE
+        lane-cts lane-global-route lane-detail-route lane-fill lane-route lane-final lane-routed-views lane-equiv-final lane-script FORCE
 .DEFAULT_GOAL := help
 
 help:
@@ -49,6 +49,7 @@ help:
 	@echo "  lane-routed-views   abstract LEF and Liberty of the routed lane, for the top"
 	@echo "  lane-check-floorplan floorplan and scan check after global placement"
 	@echo "  lane-equiv          equivalence of the stitched netlist with the RTL"
+	@echo "  lane-equiv-final    equivalence of the routed and filled netlist with the RTL"
 	@echo "  signoff             every level to GDS, the sign-off command on each and the project's own checks"
 	@echo "Settings: THREADS=$(THREADS), LANE_SDC=$(LANE_SDC), LANE_RTL_LIST=$(LANE_RTL_LIST)"
 	@if [ -f flow/tracker/tracker.mk ]; then $(MAKE) --no-print-directory tracker-help; fi
@@ -260,6 +261,17 @@ signoff:
 	$(MAKE) --no-print-directory lane-final lane-routed-views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory tracker-final TRACKER_LANE_VIEWS=$(LANE)/views_routed THREADS=$(THREADS)
 	THREADS=$(THREADS) bash scripts/signoff.sh
+
+# Equivalence of the routed and filled netlist with the RTL
+# Repair after the tree and after routing rebuilds cones, so the final netlist is proved on its own.
+lane-equiv-final: $(LANE)/10_fill.odb $(LANE_NETLIST)
+	@mkdir -p $(LANE)/equiv_final $(LANE)/logs
+	LANE_NETLIST_STAGE=10_fill LANE_NETLIST_OUT=$(LANE)/equiv_final/netlist.v LANE_COMPARED_OUT=$(LANE)/equiv_final/compared.v \
+	  LANE_UNCOMPARED_PORTS='scan_out*' $(PNR) $(FLOW_LANE)/netlist.tcl 2>&1 | tee $(LANE)/logs/netlist_final.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(EQUIV_CHECK) top=$(LANE_TOP) files=$(LANE_RTL_LIST) netlist=$(LANE)/equiv_final/compared.v hints=$(LANE)/synth/hints \
+	  "libs=$(CELL_LIB_SLOW) $(MACRO_LIB_SLOW)" clock=clk hold=scan_en=0 remove=scan_out \
+	  out=$(LANE)/equiv_final/run threads=$(THREADS) wall=1800 2>&1 | tee $(LANE)/logs/equiv_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # Run one script in the router on the checkpoints in LANE, as the flow checks' tests do
 lane-script:

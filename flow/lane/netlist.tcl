@@ -1,8 +1,9 @@
-# Lane netlist after scan stitching
+# Lane netlist of a layout stage
 
 source [file dirname [info script]]/stage.tcl
+set stage [expr {[info exists ::env(LANE_NETLIST_STAGE)] ? $::env(LANE_NETLIST_STAGE) : "5_scan_stitch"}]
 read_physical
-read_db $build/5_scan_stitch.odb
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 set out $::env(LANE_NETLIST_OUT)
 file mkdir [file dirname $out]

@@ -14,8 +14,8 @@ requires every control output to be 0 or 1 in each cycle after the release.
 You can repeat the runs with ``make scan-shift-lane``, ``make
 scan-shift-tracker``, ``make four-state-lane`` and ``make
 four-state-tracker``. ``NETSIM_LANE_NETLIST`` and ``NETSIM_TRACKER_NETLIST``
-select the netlists, and the final ones are the default. Until the routed
-tracker exists, give ``NETSIM_TRACKER_NETLIST=build/netsim/tracker_placed/tracker.v``,
+select the netlists, and the final ones are the default. For the placed
+tracker, give ``NETSIM_TRACKER_NETLIST=build/netsim/tracker_placed/tracker.v``,
 which the include writes from the placed tracker's database. Logs are
 written to ``build/netsim``.
 
@@ -29,11 +29,14 @@ Lane, routed and filled     10,123 scan flops, 893 clock       3ebb9e5eb177a516
                             gates, 5 SRAMs, clock tree
 Tracker, placed             4,572 scan flops in the strip,     47e82688393cf279
                             four ``lane`` instances, no
-                            clock tree yet
+                            clock tree
+Tracker, routed and filled  the same flops, 896 clock tree     ebb3745887dbbb61
+                            buffers at the top
 ==========================  =================================  ==================
 
 The flat tracker links the lane netlist above into its four instances, so it
-holds 45,064 scan flops.
+holds 45,064 scan flops. The placed and the routed tracker have the same
+chains.
 
 Chains
 ------
@@ -56,15 +59,17 @@ Chain  Lane (flops)    Tracker (flops)  Tracker route (strip, lanes)
 Results
 -------
 
-=======  ===========  ====================================================  =======
-Level    Check        Result                                                Time
-=======  ===========  ====================================================  =======
-lane     scan shift   pass, 4 chains, measured length equal to the traced   8 s
-                      one, 256 or 257 bits compared on each
-tracker  scan shift   pass, 8 chains, 256 to 259 bits compared on each      12 s
-lane     four-state   pass, 1,000 cycles, no control output unknown         2 s
-tracker  four-state   pass, 2,500 cycles, no control output unknown         3 s
-=======  ===========  ====================================================  =======
+===============  ===========  ================================================  =======
+Netlist          Check        Result                                            Time
+===============  ===========  ================================================  =======
+lane             scan shift   pass, 4 chains, measured length equal to the      6 s
+                              traced one, 256 or 257 bits compared on each
+tracker, placed  scan shift   pass, 8 chains, 256 to 259 bits compared on each  11 s
+tracker, routed  scan shift   pass, 8 chains, 256 to 259 bits compared on each  16 s
+lane             four-state   pass, 1,000 cycles, no control output unknown     2 s
+tracker, placed  four-state   pass, 2,500 cycles, no control output unknown     3 s
+tracker, routed  four-state   pass, 2,500 cycles, no control output unknown     3 s
+===============  ===========  ================================================  =======
 
 The control outputs are the lane's ``cmd_ready``, ``res_valid``,
 ``sts_ready``, ``sts_commit`` and ``sts_reject``, and the tracker's
@@ -98,8 +103,8 @@ between the reset and the shift.
 
 The generated cell models delay every flop output by 0.1 ns, because in a
 zero-delay run a flop behind a deeper clock tree could sample its
-neighbour's new value. The same four runs with that delay at 0
-(``FLOP_DELAY_NS=0``) gave the same results.
+neighbour's new value. Every netlist gave the same results with that delay
+at 0 (``FLOP_DELAY_NS=0``).
 
 Bad inputs
 ----------
@@ -122,7 +127,6 @@ tied high                                             1,000 cycles
 Not checked
 -----------
 
-The routed tracker was not run, since it does not exist yet, so the top's
-clock tree is not yet in the scan shift. Capture cycles (``scan_en`` low
-between shifts) are not part of the scan shift check. The checks were not run
-in Verilator.
+Capture cycles (``scan_en`` low between shifts) are not part of the scan
+shift check. The checks were not run in Verilator, and the bad inputs edit
+the lane netlist alone.

@@ -15,6 +15,7 @@ Lane, 2.7 mm outline        a5e9de7  detailed place    +0.186     0.000       no
 Lane, 3:1 outline           c178d41  detailed place    +0.380     0.000       not run    n/a       n/a    1,968 x 1,675 um                runs/lane_placement.rst
 Lane, routed                561cd79  detailed route    +0.449     0.000       +0.101     0         0      1,968 x 1,675 um                runs/lane_route.rst
 Lane, first sign-off        5a1360e  sign-off, fail    +0.554     0.000       +0.097     n/a       0      1,968 x 1,675 um                runs/lane_signoff.rst
+Lane, second sign-off       1b93270  sign-off, fail    +0.554     0.000       +0.097     n/a       0      1,968 x 1,675 um                runs/lane_signoff.rst
 Tracker, first placement    b1cad11  detailed place    -1.563     -365.689    +0.050     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
 Tracker, strip fixes        77aebfc  detailed place    -0.259     -62.068     +0.233     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
 Tracker, tone nets kept     ed25174  detailed route    -0.722     -313.639    +0.029     835       0      2,258 x 6,774 um                runs/tracker_route.rst
@@ -22,9 +23,9 @@ Tracker, strip gap cleared  295ccab  fill, GDS         -0.751     -345.368    +0
 Tracker, ports buffered     f5466d6  fill, GDS         -0.698     -288.184    +0.086     973       0      2,258 x 6,774 um                runs/tracker_route.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
-The lane has reached its first whole sign-off, with a clean layout and timing
-met in both modes at every corner. It fails on the names of the scan hop
-buffers and on the bench's start from all ones (runs/lane_signoff.rst). The
+The lane's second whole sign-off fails only on the RTL comparison, whose
+reader numbers ascending unpacked arrays apart from synthesis, and stays open
+on its size (runs/lane_signoff.rst). The
 routed tracker misses only the layout constraints' budgets at the lanes'
 ``tone_in`` pins (0.698 ns), and meets both corners against the lane views
 alone (runs/tracker_route.rst).

@@ -164,6 +164,7 @@ if {$level eq "lane"} {
   set x0 [expr {[$core xMax] - round($corridor_width * $dbu)}]
   set ry0 [expr {[$core yMin] + round($tone_region_bottom * $dbu)}]
   set ry1 [expr {$ry0 + round($tone_region_height * $dbu)}]
+  set iy0 [expr {[$core yMax] - round($tone_input_height * $dbu)}]
   set halo [expr {round($macro_halo * $dbu)}]
   set kept {}
   foreach blockage [$block getBlockages] {
@@ -174,7 +175,7 @@ if {$level eq "lane"} {
     return 0
   }
   if {$stage eq "global"} {
-    if {$ry1 < [$core yMax] && ![blocked $x0 $ry1 [$core xMax] [$core yMax]]} { lappend strays "no blockage over the corridor north of the tone register" }
+    if {$ry1 < $iy0 && ![blocked $x0 $ry1 [$core xMax] $iy0]} { lappend strays "no blockage over the corridor between the tone register and the input rows" }
     if {$ry0 > [$core yMin] && ![blocked $x0 [$core yMin] [$core xMax] $ry0]} { lappend strays "no blockage over the corridor south of the tone register" }
     foreach macro $macros {
       set m [$macro getBBox]
@@ -185,7 +186,8 @@ if {$level eq "lane"} {
   }
   foreach inst [expr {$stage eq "global" ? {} : $cells}] {
     set box [$inst getBBox]
-    if {[overlaps $box $x0 [$core yMin] [$core xMax] [$core yMax]] && ![inside $box $x0 $ry0 [$core xMax] $ry1]} {
+    if {[overlaps $box $x0 [$core yMin] [$core xMax] [$core yMax]] && ![inside $box $x0 $ry0 [$core xMax] $ry1]
+        && ![inside $box $x0 $iy0 [$core xMax] [$core yMax]]} {
       lappend strays "[$inst getName] in the corridor"
       continue
     }
@@ -197,7 +199,7 @@ if {$level eq "lane"} {
       }
     }
   }
-  set where [expr {$stage eq "global" ? "blockages over the corridor outside the tone register region and the macro halos" : "corridor outside the tone register region, macro halos"}]
+  set where [expr {$stage eq "global" ? "blockages over the corridor outside its two regions and the macro halos" : "corridor outside the tone register and input rows, macro halos"}]
 } else {
   set strip_x1 [expr {[$core xMin] + round($strip_width * $dbu)}]
   foreach inst $cells {

@@ -11,6 +11,20 @@ report_corners 7_cts_ideal
 # Buffer the ports
 buffer_ports
 
+# Keep the tone input buffers in the rows at their pins
+set input_group [lindex [[$block findRegion tone_input] getGroups] 0]
+set grouped 0
+foreach bterm [$block getBTerms] {
+  if {![string match tone_in* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    $input_group addInst $buffer
+    incr grouped
+  }
+}
+puts "cts: $grouped tone input buffers kept at their pins"
+
 # Move the buffers of pins at a placement blockage beside their nearest load
 # The tone input pins stand at the corridor's blocked end, where the legalizer would throw their buffers out west.
 set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]

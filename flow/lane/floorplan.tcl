@@ -205,7 +205,8 @@ foreach placement $placements {
 # Keep the corridor for the tone register
 set corridor_x0 [expr {$core_x1 - $corridor_width}]
 set region_y1 [expr {$core_y0 + $tone_region_bottom + $tone_region_height}]
-blockage $corridor_x0 $region_y1 $core_x1 $core_y1
+set input_y0 [expr {$core_y1 - $tone_input_height}]
+blockage $corridor_x0 $region_y1 $core_x1 $input_y0
 if {$tone_region_bottom > 0} { blockage $corridor_x0 $core_y0 $core_x1 [expr {$core_y0 + $tone_region_bottom}] }
 
 set tone_instances [module_instances tone_stage]
@@ -220,6 +221,14 @@ odb::dbBox_create $region [expr {round($corridor_x0 * $dbu)}] [expr {round(($cor
 set group [odb::dbGroup_create $region tone_register]
 foreach inst $tone_cells { $group addInst $inst }
 puts "floorplan: [llength $tone_cells] cells of $tone_name in the region tone_register"
+
+# Keep rows for the tone input buffers at the pins
+# The region takes the port buffers that the clock tree stage adds.
+set input_region [odb::dbRegion_create $block tone_input]
+$input_region setRegionType INCLUSIVE
+odb::dbBox_create $input_region [expr {round($corridor_x0 * $dbu)}] [expr {round($input_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+odb::dbGroup_create $input_region tone_input
 
 # Place the tone pins at the same x in the corridor
 # Each x carries two pins, one on each vertical layer, to fit 269 bits into the corridor.

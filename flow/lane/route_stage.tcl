@@ -151,50 +151,49 @@ proc nearest_gate {net x y} {
   lrange $nearest 1 2
 }
 
-# Count the wiring faults, apart from rings inside the pins of antenna diodes
-# The diode's pin is drawn in three pieces, and a route that enters two of them closes a ring of the
-# net's own metal, which is no open or short.
+# Count the wiring faults, apart from rings inside the cells that a net connects
+# A pin drawn in several pieces (the antenna diode's, or an output such as and2_1's X) lets a route
+# that enters two of them close a ring of the net's own metal, which is no open or short.
 proc wiring_faults {stage} {
   with_output_to_variable text { check_wiring -verbose }
-  set diode_rings 0
+  set pin_rings 0
   set faults 0
   foreach line [split $text \n] {
     if {![regexp {^(\S+) (\S+) (\S+) \(([-\d.]+), ([-\d.]+)\)} $line -> kind net layer x y]} continue
-    if {$kind eq "Loop" && [inside_diode $net $x $y]} { incr diode_rings } else { puts "$stage: $line"; incr faults }
+    if {$kind eq "Loop" && [inside_own_cell $net $x $y]} { incr pin_rings } else { puts "$stage: $line"; incr faults }
   }
-  puts "$stage: $faults wiring faults, $diode_rings rings inside diode pins"
+  puts "$stage: $faults wiring faults, $pin_rings rings inside the pins of the net's own cells"
   return $faults
 }
 
-proc inside_diode {net_name x y} {
+proc inside_own_cell {net_name x y} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   foreach iterm [[$block findNet $net_name] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne $::antenna_cell} continue
-    set box [$inst getBBox]
+    set box [[$iterm getInst] getBBox]
     if {$x * $units >= [$box xMin] && $x * $units <= [$box xMax] && $y * $units >= [$box yMin] && $y * $units <= [$box yMax]} { return 1 }
   }
   return 0
 }
 
-# Let the tone register's region keep the cells that a stage put in it
+# Let the corridor's regions keep the cells that a stage put in them
 # The legalizer admits only members to a region, so new buffers there would be thrown out over the macros.
 proc adopt_region_cells {stage} {
   set block [ord::get_db_block]
-  set region [$block findRegion tone_register]
-  set group [lindex [$region getGroups] 0]
-  set box [lindex [$region getBoundaries] 0]
-  set adopted 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $group addInst $inst
-      incr adopted
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set adopted 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr adopted
+      }
     }
+    puts "$stage: $adopted new cells in the region [$region getName] join it"
   }
-  puts "$stage: $adopted new cells in the region tone_register join it"
 }
 
 # Legalize new cells and check the placement

@@ -48,6 +48,9 @@ set north_margin 6.0
 set spare_between_pairs 0.0
 set tone_region_height 260.0
 set tone_region_bottom 0.0
+# Rows at the corridor's north end for the tone input buffers, so that a tone pin loads its
+# driver with one buffer and not with the corridor wire
+set tone_input_height 68.04
 set tone_pin_pitch 0.48
 set signal_layers Metal1-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -27,6 +27,7 @@ Netlist                     Contents                           sha256 (first 16)
 ==========================  =================================  ==================
 Lane, routed and filled     10,123 scan flops, 893 clock       3ebb9e5eb177a516
                             gates, 5 SRAMs, clock tree
+Lane, rebuilt               the same flops and chains          e9788d0e8980d541
 Tracker, placed             4,572 scan flops in the strip,     47e82688393cf279
                             four ``lane`` instances, no
                             clock tree
@@ -36,7 +37,8 @@ Tracker, routed and filled  the same flops, 896 clock tree     ebb3745887dbbb61
 
 The flat tracker links the lane netlist above into its four instances, so it
 holds 45,064 scan flops. The placed and the routed tracker have the same
-chains.
+chains. The rebuilt lane gave the same figures in every check and bad input
+below, alone and linked into the routed tracker.
 
 Chains
 ------

@@ -62,7 +62,7 @@ tracker_def=${TRACKER_DEF:-build/tracker/detail_place.def}
 rm -f "$work"/*_good.log
 
 expect_fail lane "$lane_def" orientation flip 'u_factor_store.g_bank[0].u_bank.u_macro'
-expect_fail lane "$lane_def" keep-outs move _ -60 -60
+expect_fail lane "$lane_def" keep-outs move _ -60 -400
 stage=global expect_fail lane "$lane_global_def" keep-outs unblock 0 0
 expect_fail tracker "$tracker_def" orientation flip u_lane2
 expect_fail tracker "$tracker_def" keep-outs move u_distributor.u_slice0. 20 200

@@ -84,7 +84,7 @@ set clock_max_skew 0.15
 # Largest gap between the strip registers' mean arrival and the lane registers' mean arrival.
 set lane_balance_limit 0.1
 set insertion_limit 5.1
-# The lane's view gives its mean insertion, and its latest register stands 0.15 ns later at the slow corner.
+# The lane's view gives its mean insertion, and its latest register stands up to 0.15 ns later at the slow corner.
 set lane_late_allowance 0.2
 set hold_margin 0.1
 set tree_setup_margin 0.0

@@ -21,11 +21,13 @@ Tracker, strip fixes        77aebfc  detailed place    -0.259     -62.068     +0
 Tracker, tone nets kept     ed25174  detailed route    -0.722     -313.639    +0.029     835       0      2,258 x 6,774 um                runs/tracker_route.rst
 Tracker, strip gap cleared  295ccab  fill, GDS         -0.751     -345.368    +0.057     3,242     0      2,258 x 6,774 um                runs/tracker_route.rst
 Tracker, ports buffered     f5466d6  fill, GDS         -0.698     -288.184    +0.086     973       0      2,258 x 6,774 um                runs/tracker_route.rst
+Tracker, rebuilt lane       df08f97  fill, GDS         -0.256     -229.218    -0.015     947       0      2,258 x 6,774 um                runs/tracker_route.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane's second whole sign-off fails only on the RTL comparison, whose
 reader numbers ascending unpacked arrays apart from synthesis, and stays open
 on its size (runs/lane_signoff.rst). The
-routed tracker misses only the layout constraints' budgets at the lanes'
-``tone_in`` pins (0.698 ns), and meets both corners against the lane views
-alone (runs/tracker_route.rst).
+routed tracker misses the layout constraints' budgets at the lanes'
+``tone_in`` pins (0.256 ns) and hold at 39 ``tone_out`` ports at the fast
+corner (0.015 ns), both by the derates on the reference clock path, and meets
+setup at both corners against the lane views alone (runs/tracker_route.rst).

@@ -105,12 +105,27 @@ module inverse_sqrt #(
     end
 
     if (stage < INVERSE_SQRT_LATENCY - 1) begin : carry_g
+      // Carry only the bits that can be set: after n root bits the root is below 2^n and the
+      // remainder, at most twice the root, below 2^(n+1).
+      localparam int DONE = FIRST + STEPS;
+
+      logic [DONE-1:0] root_bits;
+      logic [DONE:0]   remainder_bits;
+      logic [15-DONE:0] unused_root_bits;
+      logic [16-DONE:0] unused_remainder_bits;
+
+      assign unused_root_bits = step_root[STEPS][15:DONE];
+      assign unused_remainder_bits = step_remainder[STEPS][17:DONE+1];
+
       always_ff @(posedge clk) begin
         limit[stage + 1] <= limit[stage];
         radicand[stage + 1] <= radicand[stage];
-        remainder[stage + 1] <= step_remainder[STEPS];
-        root[stage + 1] <= step_root[STEPS];
+        remainder_bits <= step_remainder[STEPS][DONE:0];
+        root_bits <= step_root[STEPS][DONE-1:0];
       end
+
+      assign remainder[stage + 1] = {(17 - DONE)'(0), remainder_bits};
+      assign root[stage + 1] = {(16 - DONE)'(0), root_bits};
     end else begin : result_g
       logic [17:0] unused_final_remainder;
 

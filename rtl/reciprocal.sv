@@ -85,8 +85,25 @@ module reciprocal #(
     end
 
     always_ff @(posedge clk) begin
-      partial[stage + 1] <= step_partial[STEPS];
       tag[stage + 1] <= tag[stage];
+    end
+
+    // Register only the quotient bits found so far, since the lower ones are still zero
+    localparam int DONE = FIRST + STEPS;
+
+    logic [DONE-1:0] quotient_bits;
+
+    always_ff @(posedge clk) begin
+      quotient_bits <= step_partial[STEPS][QUOTIENT_BITS-1 -: DONE];
+    end
+
+    if (DONE < QUOTIENT_BITS) begin : open_g
+      logic [QUOTIENT_BITS-DONE-1:0] unused_partial;
+
+      assign unused_partial = step_partial[STEPS][QUOTIENT_BITS-DONE-1:0];
+      assign partial[stage + 1] = {quotient_bits, (QUOTIENT_BITS - DONE)'(0)};
+    end else begin : full_g
+      assign partial[stage + 1] = quotient_bits;
     end
 
     // Divisor and remainder are not needed after the last stage

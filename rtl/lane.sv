@@ -69,6 +69,8 @@ module lane #(
   // pivot unit
   logic [1:0]          alpha_context;
   logic signed [27:0]  alpha;
+  logic [1:0]          scale_alpha_context;
+  logic signed [27:0]  scale_alpha;
   logic                check_valid;
   logic [1:0]          check_context;
   logic [2:0]          check_column;
@@ -253,6 +255,8 @@ module lane #(
     .x_q(x_q),
     .alpha_context(alpha_context),
     .alpha(alpha),
+    .scale_alpha_context(scale_alpha_context),
+    .scale_alpha(scale_alpha),
     .check_valid(check_valid),
     .check_context(check_context),
     .check_column(check_column),
@@ -329,6 +333,8 @@ module lane #(
     .diagonal(diagonal),
     .alpha_context(alpha_context),
     .alpha(alpha),
+    .scale_alpha_context(scale_alpha_context),
+    .scale_alpha(scale_alpha),
     .check_valid(check_valid),
     .check_context(check_context),
     .check_column(check_column),

@@ -37,6 +37,8 @@ module lane_command (
   // pivot unit
   input  logic [1:0]          alpha_context,
   output logic signed [27:0]  alpha,
+  input  logic [1:0]          scale_alpha_context,
+  output logic signed [27:0]  scale_alpha,
   input  logic                check_valid,
   input  logic [1:0]          check_context,
   input  logic [2:0]          check_column,
@@ -640,6 +642,7 @@ module lane_command (
   assign issue_group = group[slot_context];
   assign write_group = group[write_context];
   assign alpha = context_alpha[alpha_context];
+  assign scale_alpha = context_alpha[scale_alpha_context];
   assign beta_i = context_beta_i[beta_context][beta_column[0]];
   assign beta_q = context_beta_q[beta_context][beta_column[0]];
 

@@ -13,6 +13,8 @@ module pivot_unit (
 
   output logic [1:0]         alpha_context,
   input  logic signed [27:0] alpha,
+  output logic [1:0]         scale_alpha_context,
+  input  logic signed [27:0] scale_alpha,
 
   output logic               check_valid,
   output logic [1:0]         check_context,
@@ -60,13 +62,29 @@ module pivot_unit (
     end
   endfunction
 
+  // Hold the pivot of each context
+  // A context issues its next pivot 16 cycles after the last at the earliest, so its pivot and old
+  // diagonal wait here for T+4 and T+15 instead of moving down the pipeline.
+  logic signed [19:0] held_real [4];
+  logic signed [19:0] held_imag [4];
+  logic [23:0]        held_diagonal [4];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (issue_valid && issue_context == 2'(c)) begin
+        held_real[c] <= pivot_i;
+        held_imag[c] <= pivot_q;
+        held_diagonal[c] <= diagonal;
+      end
+    end
+  end
+
   // Issue register (T+1)
   logic               input_valid;
   logic [1:0]         input_context;
   logic [2:0]         input_column;
   logic signed [19:0] input_real;
   logic signed [19:0] input_imag;
-  logic [23:0]        input_diagonal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,7 +99,6 @@ module pivot_unit (
     input_column <= issue_column;
     input_real <= pivot_i;
     input_imag <= pivot_q;
-    input_diagonal <= diagonal;
   end
 
   // Partial squares (T+1)
@@ -111,9 +128,6 @@ module pivot_unit (
   logic               square_valid;
   logic [1:0]         square_context;
   logic [2:0]         square_column;
-  logic signed [19:0] square_pivot_real;
-  logic signed [19:0] square_pivot_imag;
-  logic [23:0]        square_diagonal;
   logic [19:0]        real_upper_square;
   logic signed [20:0] real_cross;
   logic [19:0]        real_lower_square;
@@ -138,9 +152,6 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     square_context <= input_context;
     square_column <= input_column;
-    square_pivot_real <= input_real;
-    square_pivot_imag <= input_imag;
-    square_diagonal <= input_diagonal;
     real_upper_square <= real_upper_square_full;
     real_cross <= real_cross_full;
     real_lower_square <= real_lower_square_full[19:0];
@@ -165,9 +176,6 @@ module pivot_unit (
   logic               magnitude_valid;
   logic [1:0]         magnitude_context;
   logic [2:0]         magnitude_column;
-  logic signed [19:0] magnitude_pivot_real;
-  logic signed [19:0] magnitude_pivot_imag;
-  logic [23:0]        magnitude_diagonal;
   logic [27:0]        magnitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,9 +189,6 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     magnitude_context <= square_context;
     magnitude_column <= square_column;
-    magnitude_pivot_real <= square_pivot_real;
-    magnitude_pivot_imag <= square_pivot_imag;
-    magnitude_diagonal <= square_diagonal;
     magnitude <= square_sum[39:12];
   end
 
@@ -203,10 +208,6 @@ module pivot_unit (
   logic               product_valid;
   logic [1:0]         product_context;
   logic [2:0]         product_column;
-  logic signed [19:0] product_pivot_real;
-  logic signed [19:0] product_pivot_imag;
-  logic [23:0]        product_diagonal;
-  logic signed [27:0] product_alpha;
   logic signed [41:0] alpha_product_low;
   logic signed [41:0] alpha_product_high;
 
@@ -221,10 +222,6 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     product_context <= magnitude_context;
     product_column <= magnitude_column;
-    product_pivot_real <= magnitude_pivot_real;
-    product_pivot_imag <= magnitude_pivot_imag;
-    product_diagonal <= magnitude_diagonal;
-    product_alpha <= alpha;
     alpha_product_low <= alpha_product_low_next;
     alpha_product_high <= alpha_product_high_next;
   end
@@ -239,10 +236,7 @@ module pivot_unit (
   logic               term_valid;
   logic [1:0]         term_context;
   logic [2:0]         term_column;
-  logic signed [19:0] term_pivot_real;
-  logic signed [19:0] term_pivot_imag;
   logic [23:0]        term_diagonal;
-  logic signed [27:0] term_alpha;
   logic signed [33:0] term;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -256,10 +250,7 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     term_context <= product_context;
     term_column <= product_column;
-    term_pivot_real <= product_pivot_real;
-    term_pivot_imag <= product_pivot_imag;
-    term_diagonal <= product_diagonal;
-    term_alpha <= product_alpha;
+    term_diagonal <= held_diagonal[product_context];
     term <= alpha_product[55:22];
   end
 
@@ -277,11 +268,7 @@ module pivot_unit (
   logic               check_reject_register;
   logic [1:0]         check_context_register;
   logic [2:0]         check_column_register;
-  logic signed [19:0] check_pivot_real;
-  logic signed [19:0] check_pivot_imag;
-  logic [23:0]        check_old_diagonal;
   logic [23:0]        check_new_diagonal;
-  logic signed [27:0] check_alpha;
 
   // The clear enters here while the lane is idle and takes the pivot path from normalisation on.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -298,11 +285,7 @@ module pivot_unit (
     check_reject_register <= new_reject;
     check_context_register <= term_context;
     check_column_register <= term_column;
-    check_pivot_real <= term_pivot_real;
-    check_pivot_imag <= term_pivot_imag;
-    check_old_diagonal <= term_diagonal;
     check_new_diagonal <= clear_request ? clear_diagonal : new_diagonal;
-    check_alpha <= term_alpha;
   end
 
   assign check_valid = check_valid_register;
@@ -332,10 +315,6 @@ module pivot_unit (
   logic               normal_clear;
   logic [1:0]         normal_context;
   logic [2:0]         normal_column;
-  logic signed [19:0] normal_pivot_real;
-  logic signed [19:0] normal_pivot_imag;
-  logic [23:0]        normal_diagonal;
-  logic signed [27:0] normal_alpha;
   logic [23:0]        normal_mantissa;
   logic [4:0]         normal_shift;
   logic               normal_small;
@@ -353,25 +332,21 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     normal_context <= check_context_register;
     normal_column <= check_column_register;
-    normal_pivot_real <= check_pivot_real;
-    normal_pivot_imag <= check_pivot_imag;
-    normal_diagonal <= check_old_diagonal;
-    normal_alpha <= check_alpha;
     normal_mantissa <= normal_mantissa_next;
     normal_shift <= leading_zeros;
     normal_small <= small_next;
   end
 
   // Reciprocal (T+7 to T+13)
-  localparam int PIVOT_TAG_WIDTH = 1 + 2 + 3 + 5 + 1 + 28 + 20 + 20 + 24;
+  localparam int PIVOT_TAG_WIDTH = 1 + 2 + 3 + 5 + 1;
 
   logic [PIVOT_TAG_WIDTH-1:0] reciprocal_start_tag;
   logic [PIVOT_TAG_WIDTH-1:0] reciprocal_done_tag;
+  logic [PIVOT_TAG_WIDTH-1:0] reciprocal_last_tag;
   logic                       reciprocal_valid;
   logic [24:0]                reciprocal_quotient;
 
-  assign reciprocal_start_tag = {normal_clear, normal_context, normal_column, normal_shift, normal_small,
-                                 normal_alpha, normal_pivot_real, normal_pivot_imag, normal_diagonal};
+  assign reciprocal_start_tag = {normal_clear, normal_context, normal_column, normal_shift, normal_small};
 
   reciprocal #(
     .TAG_WIDTH (PIVOT_TAG_WIDTH)
@@ -383,7 +358,8 @@ module pivot_unit (
     .start_tag   (reciprocal_start_tag),
     .done_valid  (reciprocal_valid),
     .quotient    (reciprocal_quotient),
-    .done_tag    (reciprocal_done_tag)
+    .done_tag    (reciprocal_done_tag),
+    .last_tag    (reciprocal_last_tag)
   );
 
   logic               quotient_clear;
@@ -392,12 +368,18 @@ module pivot_unit (
   logic [4:0]         quotient_shift;
   logic               quotient_small;
   logic signed [27:0] quotient_alpha;
-  logic signed [19:0] quotient_pivot_real;
-  logic signed [19:0] quotient_pivot_imag;
-  logic [23:0]        quotient_diagonal;
+  logic [9:0]         unused_last_tag;
 
-  assign {quotient_clear, quotient_context, quotient_column, quotient_shift, quotient_small,
-          quotient_alpha, quotient_pivot_real, quotient_pivot_imag, quotient_diagonal} = reciprocal_done_tag;
+  assign {quotient_clear, quotient_context, quotient_column, quotient_shift, quotient_small} = reciprocal_done_tag;
+
+  // Read alpha again from the context in the last reciprocal stage
+  // The context's alpha holds from T+3 until this pivot's own next alpha at T+18.
+  assign scale_alpha_context = reciprocal_last_tag[10:9];
+  assign unused_last_tag = {reciprocal_last_tag[11], reciprocal_last_tag[8:0]};
+
+  always_ff @(posedge clk) begin
+    quotient_alpha <= scale_alpha;
+  end
 
   // Gain (T+14 on)
   logic [5:0] gain_start_tag;
@@ -429,26 +411,48 @@ module pivot_unit (
   assign clear_done = gain_done & gain_clear;
   assign clear_gain = gain_value;
 
+  // Shared multipliers (T+14 and T+16)
+  // Pivots issue at least four cycles apart, so w = alpha q at T+14 and w d at T+16 never meet
+  // and take the same two multipliers, their product registers and their sum.
+  logic               weight_valid;
+  logic signed [27:0] weight;
+  logic [23:0]        weight_diagonal;
+  logic signed [27:0] shared_multiplicand;
+  logic signed [13:0] shared_low_factor;
+  logic signed [12:0] shared_high_factor;
+  logic signed [41:0] shared_low_next;
+  logic signed [40:0] shared_high_next;
+  logic signed [41:0] shared_low;
+  logic signed [40:0] shared_high;
+  logic signed [53:0] shared_sum;
+
+  always_comb begin
+    if (weight_valid) begin
+      shared_multiplicand = weight;
+      shared_low_factor = signed'({1'b0, weight_diagonal[12:0]});
+      shared_high_factor = signed'({2'b00, weight_diagonal[23:13]});
+    end else begin
+      shared_multiplicand = quotient_alpha;
+      shared_low_factor = signed'({1'b0, reciprocal_quotient[12:0]});
+      shared_high_factor = signed'({1'b0, reciprocal_quotient[24:13]});
+    end
+  end
+
+  assign shared_low_next = shared_multiplicand * shared_low_factor;
+  assign shared_high_next = shared_multiplicand * shared_high_factor;
+
+  always_ff @(posedge clk) begin
+    shared_low <= shared_low_next;
+    shared_high <= shared_high_next;
+  end
+
+  assign shared_sum = {shared_high, 13'd0} + {{12{shared_low[41]}}, shared_low};
+
   // Scaled alpha, first half (T+14)
-  logic signed [13:0] quotient_low;
-  logic signed [12:0] quotient_high;
-  logic signed [41:0] scale_product_low_next;
-  logic signed [40:0] scale_product_high_next;
-
-  assign quotient_low = signed'({1'b0, reciprocal_quotient[12:0]});
-  assign quotient_high = signed'({1'b0, reciprocal_quotient[24:13]});
-  assign scale_product_low_next = quotient_alpha * quotient_low;
-  assign scale_product_high_next = quotient_alpha * quotient_high;
-
   logic               scale_valid;
   logic [1:0]         scale_context;
   logic [2:0]         scale_column;
   logic [4:0]         scale_shift;
-  logic signed [19:0] scale_pivot_real;
-  logic signed [19:0] scale_pivot_imag;
-  logic [23:0]        scale_diagonal;
-  logic signed [41:0] scale_product_low;
-  logic signed [40:0] scale_product_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,24 +466,17 @@ module pivot_unit (
     scale_context <= quotient_context;
     scale_column <= quotient_column;
     scale_shift <= quotient_shift;
-    scale_pivot_real <= quotient_pivot_real;
-    scale_pivot_imag <= quotient_pivot_imag;
-    scale_diagonal <= quotient_diagonal;
-    scale_product_low <= scale_product_low_next;
-    scale_product_high <= scale_product_high_next;
   end
 
   // Scaled alpha, second half (T+15)
-  logic signed [53:0] scale_product;
   logic [5:0]         scale_distance;
   logic signed [53:0] scale_shifted;
   logic signed [27:0] weight_next;
   logic               scale_overflow_high;
   logic               scale_overflow_low;
 
-  assign scale_product = {scale_product_high, 13'd0} + {{12{scale_product_low[41]}}, scale_product_low};
   assign scale_distance = 6'd29 - {1'b0, scale_shift};
-  assign scale_shifted = scale_product >>> scale_distance;
+  assign scale_shifted = shared_sum >>> scale_distance;
   assign scale_overflow_high = ~scale_shifted[53] & (|scale_shifted[52:27]);
   assign scale_overflow_low = scale_shifted[53] & ~(&scale_shifted[52:27]);
 
@@ -493,13 +490,10 @@ module pivot_unit (
     end
   end
 
-  logic               weight_valid;
   logic [1:0]         weight_context;
   logic [2:0]         weight_column;
   logic signed [19:0] weight_pivot_real;
   logic signed [19:0] weight_pivot_imag;
-  logic [23:0]        weight_diagonal;
-  logic signed [27:0] weight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -512,9 +506,9 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     weight_context <= scale_context;
     weight_column <= scale_column;
-    weight_pivot_real <= scale_pivot_real;
-    weight_pivot_imag <= scale_pivot_imag;
-    weight_diagonal <= scale_diagonal;
+    weight_pivot_real <= held_real[scale_context];
+    weight_pivot_imag <= held_imag[scale_context];
+    weight_diagonal <= held_diagonal[scale_context];
     weight <= weight_next;
   end
 
@@ -523,29 +517,21 @@ module pivot_unit (
   logic signed [10:0] real_low;
   logic signed [9:0]  imag_high;
   logic signed [10:0] imag_low;
-  logic signed [12:0] diagonal_high;
-  logic signed [12:0] diagonal_low;
 
   assign real_high = weight_pivot_real[19:10];
   assign real_low = signed'({1'b0, weight_pivot_real[9:0]});
   assign imag_high = weight_pivot_imag[19:10];
   assign imag_low = signed'({1'b0, weight_pivot_imag[9:0]});
-  assign diagonal_high = signed'({1'b0, weight_diagonal[23:12]});
-  assign diagonal_low = signed'({1'b0, weight_diagonal[11:0]});
 
   logic signed [37:0] real_product_high_next;
   logic signed [38:0] real_product_low_next;
   logic signed [37:0] imag_product_high_next;
   logic signed [38:0] imag_product_low_next;
-  logic signed [40:0] diagonal_product_high_next;
-  logic signed [40:0] diagonal_product_low_next;
 
   assign real_product_high_next = weight * real_high;
   assign real_product_low_next = weight * real_low;
   assign imag_product_high_next = weight * imag_high;
   assign imag_product_low_next = weight * imag_low;
-  assign diagonal_product_high_next = weight * diagonal_high;
-  assign diagonal_product_low_next = weight * diagonal_low;
 
   logic               beta_valid;
   logic [1:0]         beta_context;
@@ -554,8 +540,6 @@ module pivot_unit (
   logic signed [38:0] real_product_low;
   logic signed [37:0] imag_product_high;
   logic signed [38:0] imag_product_low;
-  logic signed [40:0] diagonal_product_high;
-  logic signed [40:0] diagonal_product_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -572,26 +556,20 @@ module pivot_unit (
     real_product_low <= real_product_low_next;
     imag_product_high <= imag_product_high_next;
     imag_product_low <= imag_product_low_next;
-    diagonal_product_high <= diagonal_product_high_next;
-    diagonal_product_low <= diagonal_product_low_next;
   end
 
   // Beta and next alpha, second half (T+17)
   logic signed [47:0] real_product;
   logic signed [47:0] imag_product;
   logic signed [47:0] imag_negated;
-  logic signed [52:0] diagonal_product;
   logic [19:0]        unused_real_product;
   logic [19:0]        unused_imag_product;
-  logic [17:0]        unused_diagonal_product;
 
   assign real_product = {real_product_high, 10'd0} + {{9{real_product_low[38]}}, real_product_low};
   assign imag_product = {imag_product_high, 10'd0} + {{9{imag_product_low[38]}}, imag_product_low};
   assign imag_negated = -imag_product;
-  assign diagonal_product = {diagonal_product_high, 12'd0} + {{12{diagonal_product_low[40]}}, diagonal_product_low};
   assign unused_real_product = real_product[19:0];
   assign unused_imag_product = imag_negated[19:0];
-  assign unused_diagonal_product = diagonal_product[17:0];
 
   logic               update_valid_register;
   logic [1:0]         update_context_register;
@@ -613,7 +591,7 @@ module pivot_unit (
     update_column_register <= beta_column;
     beta_real_register <= saturate_20(real_product[47:20]);
     beta_imag_register <= saturate_20(imag_negated[47:20]);
-    next_alpha_register <= saturate_28(diagonal_product[52:18]);
+    next_alpha_register <= saturate_28(shared_sum[52:18]);
   end
 
   assign update_valid = update_valid_register;
@@ -626,6 +604,17 @@ module pivot_unit (
   // A clear must never meet a pivot at the rejection stage
   /* verilator lint_off SYNCASYNCNET */
   clear_while_idle : assert property (@(posedge clk) disable iff (!rst_n) !(clear_request && term_valid));
+
+  // Pivots four cycles apart at least, a context's pivots sixteen
+  pivot_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+                                   issue_valid |-> !input_valid && !square_valid && !magnitude_valid);
+  shared_free : assert property (@(posedge clk) disable iff (!rst_n) !(weight_valid && reciprocal_valid && !quotient_clear));
+  context_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+                                     issue_valid |-> !(product_valid && product_context == issue_context)
+                                                     && !(term_valid && term_context == issue_context)
+                                                     && !(check_valid_register && check_context_register == issue_context)
+                                                     && !(normal_valid && normal_context == issue_context)
+                                                     && !(scale_valid && scale_context == issue_context));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -10,7 +10,8 @@ module reciprocal #(
   input  logic [TAG_WIDTH-1:0] start_tag,
   output logic                 done_valid,
   output logic [24:0]          quotient,
-  output logic [TAG_WIDTH-1:0] done_tag
+  output logic [TAG_WIDTH-1:0] done_tag,
+  output logic [TAG_WIDTH-1:0] last_tag
 );
 
   localparam int RECIPROCAL_LATENCY = 7;
@@ -118,5 +119,7 @@ module reciprocal #(
   assign done_valid = valid[RECIPROCAL_LATENCY];
   assign quotient = partial[RECIPROCAL_LATENCY];
   assign done_tag = tag[RECIPROCAL_LATENCY];
+  // The tag in the last stage, one cycle ahead of done_tag
+  assign last_tag = tag[RECIPROCAL_LATENCY - 1];
 
 endmodule

@@ -8,6 +8,9 @@ module tb_pivot_unit;
   localparam int UPDATE_DELAY = 18;
   localparam int GAIN_DELAY = 20;
   localparam int ALPHA_DELAY = 3;
+  localparam int SCALE_ALPHA_DELAY = 13;
+  localparam int PIVOT_SPACING = 4;
+  localparam int CONTEXT_SPACING = 16;
   localparam int HISTORY = 64;
   localparam int RANDOM_COUNT = 6000;
 
@@ -21,6 +24,8 @@ module tb_pivot_unit;
   logic [23:0]        diagonal;
   logic [1:0]         alpha_context;
   logic signed [27:0] alpha;
+  logic [1:0]         scale_alpha_context;
+  logic signed [27:0] scale_alpha;
   logic               check_valid;
   logic [1:0]         check_context;
   logic [2:0]         check_column;
@@ -167,10 +172,27 @@ module tb_pivot_unit;
     end
   endtask
 
-  // Present alpha for the pivot issued three cycles ago
+  // Present alpha for the pivots issued three and thirteen cycles ago
   always_comb begin
     alpha = history[(cycle_count - ALPHA_DELAY + HISTORY) % HISTORY].alpha;
+    scale_alpha = history[(cycle_count - SCALE_ALPHA_DELAY + HISTORY) % HISTORY].alpha;
   end
+
+  // Issue as the slot table does: pivots four cycles apart, a context's pivots sixteen
+  int last_issue;
+  int last_context_issue [0:3];
+
+  function automatic bit issue_allowed(input int index);
+    if (index - last_issue < PIVOT_SPACING) begin
+      return 1'b0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (index - last_context_issue[c] >= CONTEXT_SPACING) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Compare the outputs of this cycle
   task automatic check_outputs();
@@ -178,13 +200,19 @@ module tb_pivot_unit;
     expected_t at_update;
     expected_t at_gain;
     expected_t at_alpha;
+    expected_t at_scale;
     at_alpha = history[(cycle_count - ALPHA_DELAY + HISTORY) % HISTORY];
+    at_scale = history[(cycle_count - SCALE_ALPHA_DELAY + HISTORY) % HISTORY];
     at_check = history[(cycle_count - CHECK_DELAY + HISTORY) % HISTORY];
     at_update = history[(cycle_count - UPDATE_DELAY + HISTORY) % HISTORY];
     at_gain = history[(cycle_count - GAIN_DELAY + HISTORY) % HISTORY];
 
     if (at_alpha.valid && alpha_context !== at_alpha.context_index) begin
       report_error($sformatf("alpha_context %0d, expected %0d", alpha_context, at_alpha.context_index));
+    end
+
+    if (at_scale.valid && !at_scale.reject && scale_alpha_context !== at_scale.context_index) begin
+      report_error($sformatf("scale_alpha_context %0d, expected %0d", scale_alpha_context, at_scale.context_index));
     end
 
     if (check_valid !== at_check.valid) begin
@@ -263,12 +291,24 @@ module tb_pivot_unit;
   task automatic step(input logic valid, input logic signed [19:0] pivot_real, input logic signed [19:0] pivot_imag,
                       input logic [23:0] old_diagonal, input logic signed [27:0] alpha_value);
     expected_t entry;
+    if (valid) begin
+      while (!issue_allowed(cycle_count + 1)) begin
+        step(1'b0, 20'sd0, 20'sd0, 24'd0, 28'sd0);
+      end
+    end
     @(negedge clk);
     cycle_count++;
     check_outputs();
     entry = reference_pivot(pivot_real, pivot_imag, old_diagonal, alpha_value);
     entry.valid = valid;
     entry.context_index = 2'($urandom);
+    if (valid) begin
+      while (cycle_count - last_context_issue[entry.context_index] < CONTEXT_SPACING) begin
+        entry.context_index = 2'($urandom);
+      end
+      last_issue = cycle_count;
+      last_context_issue[entry.context_index] = cycle_count;
+    end
     entry.column = 3'($urandom);
     history[cycle_count % HISTORY] = entry;
     if (valid) begin
@@ -364,6 +404,10 @@ module tb_pivot_unit;
       corner_hits[index] = 0;
     end
     cycle_count = 0;
+    last_issue = -CONTEXT_SPACING;
+    for (int c = 0; c < 4; c++) begin
+      last_context_issue[c] = -CONTEXT_SPACING;
+    end
     for (int index = 0; index < HISTORY; index++) begin
       history[index].valid = 1'b0;
       history[index].alpha = 28'sd0;
@@ -404,7 +448,7 @@ module tb_pivot_unit;
       idle(repeat_index % 3);
     end
 
-    // Random pivots in mixed ranges, every other cycle on average
+    // Random pivots in mixed ranges, as often as the spacing allows on average
     $display("pivot_unit: %0d random pivots", RANDOM_COUNT);
     for (int count = 0; count < RANDOM_COUNT; count++) begin
       case ($urandom % 5)

@@ -518,6 +518,28 @@ module lane_command (
   assign result_hold = result_busy || commit_recent != 2'd0;
   assign commit_blocked = result_hold;
 
+  // Share the write data of the context registers
+  // A load meets a write of another context only on x rows 4, 6 and 7 (entries at slots 30 to 34 of
+  // the round) and on diagonal 2 (pivot at slot 32). The others take one multiplexer for all four
+  // contexts; these keep one in each.
+  localparam logic [7:0] X_ROWS_APART = 8'b1101_0000;
+  localparam logic [7:0] DIAGONALS_APART = 8'b0000_0100;
+
+  logic                  load_any;
+  logic signed [19:0]    x_write_real [8];
+  logic signed [19:0]    x_write_imag [8];
+  logic [23:0]           d_write [8];
+
+  assign load_any = load != 4'd0;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      x_write_real[n] = load_any ? {{2{staged_x_i[n][15]}}, staged_x_i[n], 2'b00} : xnew_i;
+      x_write_imag[n] = load_any ? {{2{staged_x_q[n][15]}}, staged_x_q[n], 2'b00} : xnew_q;
+      d_write[n] = load_any ? prefetch_diagonal[24 * n +: 24] : check_diagonal;
+    end
+  end
+
   // Context datapath registers
   for (genvar c = 0; c < 4; c++) begin : g_context
     logic signed [19:0] x_real [8];
@@ -544,12 +566,17 @@ module lane_command (
 
     always_ff @(posedge x_clock) begin
       for (int n = 0; n < 8; n++) begin
-        if (load[c]) begin
-          x_real[n] <= {{2{staged_x_i[n][15]}}, staged_x_i[n], 2'b00};
-          x_imag[n] <= {{2{staged_x_q[n][15]}}, staged_x_q[n], 2'b00};
-        end else if (xnew_here && xnew_row == 3'(n)) begin
-          x_real[n] <= xnew_i;
-          x_imag[n] <= xnew_q;
+        if (X_ROWS_APART[n]) begin
+          if (load[c]) begin
+            x_real[n] <= {{2{staged_x_i[n][15]}}, staged_x_i[n], 2'b00};
+            x_imag[n] <= {{2{staged_x_q[n][15]}}, staged_x_q[n], 2'b00};
+          end else if (xnew_here && xnew_row == 3'(n)) begin
+            x_real[n] <= xnew_i;
+            x_imag[n] <= xnew_q;
+          end
+        end else if (load[c] || (xnew_here && xnew_row == 3'(n))) begin
+          x_real[n] <= x_write_real[n];
+          x_imag[n] <= x_write_imag[n];
         end
       end
     end
@@ -562,10 +589,14 @@ module lane_command (
       end
 
       for (int n = 0; n < 8; n++) begin
-        if (load[c]) begin
-          d[n] <= prefetch_diagonal[24 * n +: 24];
-        end else if (check_valid && !check_reject && check_context == c && check_column == 3'(n)) begin
-          d[n] <= check_diagonal;
+        if (DIAGONALS_APART[n]) begin
+          if (load[c]) begin
+            d[n] <= prefetch_diagonal[24 * n +: 24];
+          end else if (check_valid && !check_reject && check_context == c && check_column == 3'(n)) begin
+            d[n] <= check_diagonal;
+          end
+        end else if (load[c] || (check_valid && !check_reject && check_context == c && check_column == 3'(n))) begin
+          d[n] <= d_write[n];
         end
       end
 
@@ -664,5 +695,7 @@ module lane_command (
   assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> stage == STAGE_EMPTY);
   assert property (@(posedge clk) disable iff (!rst_n) reject_state inside {REJECT_START, REJECT_SETTLE, REJECT_WAIT, REJECT_EVENT} |-> stalled && !slot_pivot && !slot_entry);
   assert property (@(posedge clk) disable iff (!rst_n) commit_valid |-> !(check_valid && check_reject && lifetime_end[check_context]));
+  assert property (@(posedge clk) disable iff (!rst_n) load_any && xnew_valid |-> X_ROWS_APART[xnew_row]);
+  assert property (@(posedge clk) disable iff (!rst_n) load_any && check_valid && !check_reject |-> DIAGONALS_APART[check_column]);
 
 endmodule

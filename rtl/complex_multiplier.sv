@@ -7,31 +7,37 @@ module complex_multiplier #(
   input  logic                              clk,
   input  logic signed [A_WIDTH-1:0]         a_i,
   input  logic signed [A_WIDTH-1:0]         a_q,
+  input  logic signed [A_WIDTH:0]           a_sum,
   input  logic signed [B_WIDTH-1:0]         b_i,
   input  logic signed [B_WIDTH-1:0]         b_q,
   output logic signed [A_WIDTH+B_WIDTH:0]   product_i,
   output logic signed [A_WIDTH+B_WIDTH:0]   product_q
 );
 
-  localparam int PART_WIDTH = A_WIDTH + B_WIDTH;
+  localparam int PART_WIDTH = A_WIDTH + B_WIDTH + 1;
 
-  // Partial products
-  logic signed [PART_WIDTH-1:0] real_real;
-  logic signed [PART_WIDTH-1:0] imag_imag;
-  logic signed [PART_WIDTH-1:0] real_imag;
-  logic signed [PART_WIDTH-1:0] imag_real;
+  // Three partial products
+  // The caller gives a_i + a_q, so that a sum on a stored or registered operand stays off this path.
+  // product_i = b_i (a_i + a_q) - a_q (b_i + b_q), product_q = b_i (a_i + a_q) + a_i (b_q - b_i).
+  logic signed [B_WIDTH:0]      b_sum;
+  logic signed [B_WIDTH:0]      b_difference;
+  logic signed [PART_WIDTH-1:0] common;
+  logic signed [PART_WIDTH-1:0] real_part;
+  logic signed [PART_WIDTH-1:0] imag_part;
+
+  assign b_sum = {b_i[B_WIDTH-1], b_i} + {b_q[B_WIDTH-1], b_q};
+  assign b_difference = {b_q[B_WIDTH-1], b_q} - {b_i[B_WIDTH-1], b_i};
 
   always_ff @(posedge clk) begin
-    real_real <= a_i * b_i;
-    imag_imag <= a_q * b_q;
-    real_imag <= a_i * b_q;
-    imag_real <= a_q * b_i;
+    common <= b_i * a_sum;
+    real_part <= a_q * b_sum;
+    imag_part <= a_i * b_difference;
   end
 
-  // Sum and difference
+  // Difference and sum
   always_ff @(posedge clk) begin
-    product_i <= {real_real[PART_WIDTH-1], real_real} - {imag_imag[PART_WIDTH-1], imag_imag};
-    product_q <= {real_imag[PART_WIDTH-1], real_imag} + {imag_real[PART_WIDTH-1], imag_real};
+    product_i <= common - real_part;
+    product_q <= common + imag_part;
   end
 
 endmodule

@@ -29,6 +29,7 @@ module entry_unit #(
   output logic [2:0]         beta_column,
   input  logic signed [19:0] beta_i,
   input  logic signed [19:0] beta_q,
+  input  logic signed [20:0] beta_sum,
 
   output logic               write_valid,
   output logic [1:0]         write_context,
@@ -115,6 +116,9 @@ module entry_unit #(
   // First product p L (T+3 and T+4)
   logic signed [36:0] first_real;
   logic signed [36:0] first_imag;
+  logic signed [20:0] pivot_sum;
+
+  assign pivot_sum = {pivot_real[3][19], pivot_real[3]} + {pivot_imag[3][19], pivot_imag[3]};
 
   complex_multiplier #(
     .A_WIDTH (20),
@@ -123,6 +127,7 @@ module entry_unit #(
     .clk       (clk),
     .a_i       (pivot_real[3]),
     .a_q       (pivot_imag[3]),
+    .a_sum     (pivot_sum),
     .b_i       (old_i),
     .b_q       (old_q),
     .product_i (first_real),
@@ -181,6 +186,7 @@ module entry_unit #(
     .clk       (clk),
     .a_i       (beta_i),
     .a_q       (beta_q),
+    .a_sum     (beta_sum),
     .b_i       (x_held_real[9]),
     .b_q       (x_held_imag[9]),
     .product_i (second_real),

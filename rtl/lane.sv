@@ -101,6 +101,7 @@ module lane #(
   logic [2:0]          beta_column;
   logic signed [19:0]  entry_beta_i;
   logic signed [19:0]  entry_beta_q;
+  logic signed [20:0]  entry_beta_sum;
   logic signed [15:0]  old_i;
   logic signed [15:0]  old_q;
   logic                write_valid;
@@ -285,6 +286,7 @@ module lane #(
     .beta_column(beta_column),
     .beta_i(entry_beta_i),
     .beta_q(entry_beta_q),
+    .beta_sum(entry_beta_sum),
     .write_context(write_context),
     .write_group(write_group),
     .mask_clear(mask_clear),
@@ -381,6 +383,7 @@ module lane #(
     .beta_column(beta_column),
     .beta_i(entry_beta_i),
     .beta_q(entry_beta_q),
+    .beta_sum(entry_beta_sum),
     .write_valid(write_valid),
     .write_context(write_context),
     .write_entry(write_entry),

@@ -69,6 +69,7 @@ module lane_command (
   input  logic [2:0]          beta_column,
   output logic signed [19:0]  beta_i,
   output logic signed [19:0]  beta_q,
+  output logic signed [20:0]  beta_sum,
   input  logic [1:0]          write_context,
   output logic [5:0]          write_group,
 
@@ -204,6 +205,8 @@ module lane_command (
   logic signed [27:0]    context_alpha [4];
   logic signed [19:0]    context_beta_i [4][2];
   logic signed [19:0]    context_beta_q [4][2];
+  logic signed [20:0]    context_beta_sum [4][2];
+  logic signed [20:0]    update_beta_sum;
   logic [127:0]          context_gains [4];
   logic [191:0]          context_diagonals [4];
 
@@ -540,6 +543,9 @@ module lane_command (
     end
   end
 
+  // Keep beta_I + beta_Q with beta, for the second product of the entry unit
+  assign update_beta_sum = {update_beta_i[19], update_beta_i} + {update_beta_q[19], update_beta_q};
+
   // Context datapath registers
   for (genvar c = 0; c < 4; c++) begin : g_context
     logic signed [19:0] x_real [8];
@@ -548,6 +554,7 @@ module lane_command (
     logic [23:0]        d [8];
     logic signed [19:0] beta_real [2];
     logic signed [19:0] beta_imag [2];
+    logic signed [20:0] beta_total [2];
     logic [15:0]        gain_value [8];
     logic               x_enable;
     logic               x_clock;
@@ -604,6 +611,7 @@ module lane_command (
         if (update_valid && update_context == c && update_column[0] == 1'(p)) begin
           beta_real[p] <= update_beta_i;
           beta_imag[p] <= update_beta_q;
+          beta_total[p] <= update_beta_sum;
         end
       end
 
@@ -639,6 +647,8 @@ module lane_command (
     assign context_beta_i[c][1] = beta_real[1];
     assign context_beta_q[c][0] = beta_imag[0];
     assign context_beta_q[c][1] = beta_imag[1];
+    assign context_beta_sum[c][0] = beta_total[0];
+    assign context_beta_sum[c][1] = beta_total[1];
 
     for (genvar n = 0; n < 8; n++) begin : g_column
       assign context_gains[c][16 * n +: 16] = gain_value[n];
@@ -676,6 +686,7 @@ module lane_command (
   assign scale_alpha = context_alpha[scale_alpha_context];
   assign beta_i = context_beta_i[beta_context][beta_column[0]];
   assign beta_q = context_beta_q[beta_context][beta_column[0]];
+  assign beta_sum = context_beta_sum[beta_context][beta_column[0]];
 
   assign commit_valid = commit != 4'd0;
   assign commit_write = commit_valid;

@@ -25,11 +25,18 @@ module tb_complex_multiplier;
   logic signed [19:0] wide_b_q;
   logic signed [40:0] wide_product_i;
   logic signed [40:0] wide_product_q;
+  logic signed [20:0] narrow_a_sum;
+  logic signed [20:0] wide_a_sum;
+
+  // The caller forms a_i + a_q
+  assign narrow_a_sum = 21'(narrow_a_i) + 21'(narrow_a_q);
+  assign wide_a_sum = 21'(wide_a_i) + 21'(wide_a_q);
 
   complex_multiplier u_narrow (
     .clk       (clk),
     .a_i       (narrow_a_i),
     .a_q       (narrow_a_q),
+    .a_sum     (narrow_a_sum),
     .b_i       (narrow_b_i),
     .b_q       (narrow_b_q),
     .product_i (narrow_product_i),
@@ -43,6 +50,7 @@ module tb_complex_multiplier;
     .clk       (clk),
     .a_i       (wide_a_i),
     .a_q       (wide_a_q),
+    .a_sum     (wide_a_sum),
     .b_i       (wide_b_i),
     .b_q       (wide_b_q),
     .product_i (wide_product_i),

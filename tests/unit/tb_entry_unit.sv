@@ -33,6 +33,7 @@ module tb_entry_unit;
   logic [2:0]         beta_column;
   logic signed [19:0] beta_i;
   logic signed [19:0] beta_q;
+  logic signed [20:0] beta_sum;
   logic               write_valid;
   logic [1:0]         write_context;
   logic [4:0]         write_entry;
@@ -121,6 +122,7 @@ module tb_entry_unit;
     old_q = history[(cycle_count - OLD_DELAY + HISTORY) % HISTORY].old_imag;
     beta_i = history[(cycle_count - BETA_DELAY + HISTORY) % HISTORY].beta_real;
     beta_q = history[(cycle_count - BETA_DELAY + HISTORY) % HISTORY].beta_imag;
+    beta_sum = 21'(beta_i) + 21'(beta_q);
   end
 
   task automatic check_outputs();

@@ -513,33 +513,17 @@ module pivot_unit (
   end
 
   // Beta and next alpha, first half (T+16)
-  logic signed [9:0]  real_high;
-  logic signed [10:0] real_low;
-  logic signed [9:0]  imag_high;
-  logic signed [10:0] imag_low;
+  logic signed [47:0] real_product_next;
+  logic signed [47:0] imag_product_next;
 
-  assign real_high = weight_pivot_real[19:10];
-  assign real_low = signed'({1'b0, weight_pivot_real[9:0]});
-  assign imag_high = weight_pivot_imag[19:10];
-  assign imag_low = signed'({1'b0, weight_pivot_imag[9:0]});
-
-  logic signed [37:0] real_product_high_next;
-  logic signed [38:0] real_product_low_next;
-  logic signed [37:0] imag_product_high_next;
-  logic signed [38:0] imag_product_low_next;
-
-  assign real_product_high_next = weight * real_high;
-  assign real_product_low_next = weight * real_low;
-  assign imag_product_high_next = weight * imag_high;
-  assign imag_product_low_next = weight * imag_low;
+  assign real_product_next = weight * weight_pivot_real;
+  assign imag_product_next = weight * weight_pivot_imag;
 
   logic               beta_valid;
   logic [1:0]         beta_context;
   logic [2:0]         beta_column;
-  logic signed [37:0] real_product_high;
-  logic signed [38:0] real_product_low;
-  logic signed [37:0] imag_product_high;
-  logic signed [38:0] imag_product_low;
+  logic signed [47:0] real_product;
+  logic signed [47:0] imag_product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -552,21 +536,15 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     beta_context <= weight_context;
     beta_column <= weight_column;
-    real_product_high <= real_product_high_next;
-    real_product_low <= real_product_low_next;
-    imag_product_high <= imag_product_high_next;
-    imag_product_low <= imag_product_low_next;
+    real_product <= real_product_next;
+    imag_product <= imag_product_next;
   end
 
   // Beta and next alpha, second half (T+17)
-  logic signed [47:0] real_product;
-  logic signed [47:0] imag_product;
   logic signed [47:0] imag_negated;
   logic [19:0]        unused_real_product;
   logic [19:0]        unused_imag_product;
 
-  assign real_product = {real_product_high, 10'd0} + {{9{real_product_low[38]}}, real_product_low};
-  assign imag_product = {imag_product_high, 10'd0} + {{9{imag_product_low[38]}}, imag_product_low};
   assign imag_negated = -imag_product;
   assign unused_real_product = real_product[19:0];
   assign unused_imag_product = imag_negated[19:0];

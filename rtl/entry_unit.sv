@@ -13,6 +13,8 @@ module entry_unit #(
   input  logic [4:0]         issue_entry,
   input  logic signed [19:0] pivot_i,
   input  logic signed [19:0] pivot_q,
+  output logic [1:0]         x_read_context,
+  output logic [2:0]         x_read_row,
   input  logic signed [19:0] x_i,
   input  logic signed [19:0] x_q,
 
@@ -79,25 +81,30 @@ module entry_unit #(
     end
   end
 
-  // Pivot and x until the first product
+  // Pivot until the first product
   logic signed [19:0] pivot_real [1:3];
   logic signed [19:0] pivot_imag [1:3];
-  logic signed [19:0] x_real     [1:5];
-  logic signed [19:0] x_imag     [1:5];
 
   always_ff @(posedge clk) begin
     pivot_real[1] <= pivot_i;
     pivot_imag[1] <= pivot_q;
-    x_real[1] <= x_i;
-    x_imag[1] <= x_q;
     for (int stage = 2; stage <= 3; stage++) begin
       pivot_real[stage] <= pivot_real[stage - 1];
       pivot_imag[stage] <= pivot_imag[stage - 1];
     end
-    for (int stage = 2; stage <= 5; stage++) begin
-      x_real[stage] <= x_real[stage - 1];
-      x_imag[stage] <= x_imag[stage - 1];
-    end
+  end
+
+  // Read x_i at T+4 for the new x
+  // Only this entry writes x_i between its issue and T+5, so the context still holds the value of T.
+  logic signed [19:0] x_real;
+  logic signed [19:0] x_imag;
+
+  assign x_read_context = slot_context[4];
+  assign x_read_row = slot_row[4];
+
+  always_ff @(posedge clk) begin
+    x_real <= x_i;
+    x_imag <= x_q;
   end
 
   // Old entry until the write
@@ -148,8 +155,8 @@ module entry_unit #(
   assign first_rounded_imag = first_imag + 37'sd8192;
   assign unused_first_real = first_rounded_real[13:0];
   assign unused_first_imag = first_rounded_imag[13:0];
-  assign x_difference_real = {{4{x_real[5][19]}}, x_real[5]} - {first_rounded_real[36], first_rounded_real[36:14]};
-  assign x_difference_imag = {{4{x_imag[5][19]}}, x_imag[5]} - {first_rounded_imag[36], first_rounded_imag[36:14]};
+  assign x_difference_real = {{4{x_real[19]}}, x_real} - {first_rounded_real[36], first_rounded_real[36:14]};
+  assign x_difference_imag = {{4{x_imag[19]}}, x_imag} - {first_rounded_imag[36], first_rounded_imag[36:14]};
   assign x_new_real = saturate_20(x_difference_real);
   assign x_new_imag = saturate_20(x_difference_imag);
 

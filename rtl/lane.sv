@@ -50,7 +50,6 @@ module lane #(
   logic [1:0]   slot_context;
   logic [3:0]   slot_context_select;
   logic [2:0]   slot_row;
-  logic [7:0]   slot_row_select;
   logic [2:0]   slot_column;
   logic [7:0]   slot_column_select;
   logic [4:0]   slot_entry_index;
@@ -97,6 +96,8 @@ module lane #(
   logic [2:0]          xnew_row;
   logic signed [19:0]  xnew_i;
   logic signed [19:0]  xnew_q;
+  logic [1:0]          x_read_context;
+  logic [2:0]          x_read_row;
   logic [1:0]          beta_context;
   logic [2:0]          beta_column;
   logic signed [19:0]  entry_beta_i;
@@ -218,7 +219,6 @@ module lane #(
     .slot_context(slot_context),
     .slot_context_select(slot_context_select),
     .slot_row(slot_row),
-    .slot_row_select(slot_row_select),
     .slot_column(slot_column),
     .slot_column_select(slot_column_select),
     .slot_entry_index(slot_entry_index),
@@ -240,7 +240,6 @@ module lane #(
     .slot_entry(slot_entry),
     .slot_context(slot_context),
     .slot_context_select(slot_context_select),
-    .slot_row_select(slot_row_select),
     .slot_column_select(slot_column_select),
     .stalled(stalled),
     .round_stalled(round_stalled),
@@ -282,6 +281,8 @@ module lane #(
     .xnew_row(xnew_row),
     .xnew_i(xnew_i),
     .xnew_q(xnew_q),
+    .x_read_context(x_read_context),
+    .x_read_row(x_read_row),
     .beta_context(beta_context),
     .beta_column(beta_column),
     .beta_i(entry_beta_i),
@@ -379,6 +380,8 @@ module lane #(
     .xnew_row(xnew_row),
     .xnew_i(xnew_i),
     .xnew_q(xnew_q),
+    .x_read_context(x_read_context),
+    .x_read_row(x_read_row),
     .beta_context(beta_context),
     .beta_column(beta_column),
     .beta_i(entry_beta_i),

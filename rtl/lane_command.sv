@@ -17,7 +17,6 @@ module lane_command (
   input  logic                slot_entry,
   input  logic [1:0]          slot_context,
   input  logic [3:0]          slot_context_select,
-  input  logic [7:0]          slot_row_select,
   input  logic [7:0]          slot_column_select,
   input  logic                stalled,
   input  logic                round_stalled,
@@ -65,6 +64,8 @@ module lane_command (
   input  logic [2:0]          xnew_row,
   input  logic signed [19:0]  xnew_i,
   input  logic signed [19:0]  xnew_q,
+  input  logic [1:0]          x_read_context,
+  input  logic [2:0]          x_read_row,
   input  logic [1:0]          beta_context,
   input  logic [2:0]          beta_column,
   output logic signed [19:0]  beta_i,
@@ -635,7 +636,7 @@ module lane_command (
           part_pivot_q[c] = part_pivot_q[c] | x_imag[n];
           part_diagonal[c] = part_diagonal[c] | d[n];
         end
-        if (slot_context_select[c] && slot_row_select[n]) begin
+        if (x_read_context == 2'(c) && x_read_row == 3'(n)) begin
           part_x_i[c] = part_x_i[c] | x_real[n];
           part_x_q[c] = part_x_q[c] | x_imag[n];
         end

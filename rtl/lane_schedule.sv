@@ -13,7 +13,6 @@ module lane_schedule (
   output logic [1:0] slot_context,
   output logic [3:0] slot_context_select,
   output logic [2:0] slot_row,
-  output logic [7:0] slot_row_select,
   output logic [2:0] slot_column,
   output logic [7:0] slot_column_select,
   output logic [4:0] slot_entry_index,
@@ -308,7 +307,6 @@ module lane_schedule (
       slot_context <= 2'd0;
       slot_context_select <= 4'd0;
       slot_row <= 3'd0;
-      slot_row_select <= 8'd0;
       slot_column <= 3'd0;
       slot_column_select <= 8'd0;
       slot_entry_index <= 5'd0;
@@ -322,7 +320,6 @@ module lane_schedule (
       slot_context <= next_context;
       slot_context_select <= 4'd1 << next_context;
       slot_row <= table_row;
-      slot_row_select <= 8'd1 << table_row;
       slot_column <= table_column;
       slot_column_select <= 8'd1 << table_column;
       slot_entry_index <= table_entry;

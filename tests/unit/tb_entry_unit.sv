@@ -5,6 +5,7 @@
 module tb_entry_unit;
 
   localparam int OLD_DELAY = 3;
+  localparam int X_DELAY = 4;
   localparam int XNEW_DELAY = 5;
   localparam int BETA_DELAY = 9;
   localparam int WRITE_DELAY = 11;
@@ -20,6 +21,8 @@ module tb_entry_unit;
   logic [4:0]         issue_entry;
   logic signed [19:0] pivot_i;
   logic signed [19:0] pivot_q;
+  logic [1:0]         x_read_context;
+  logic [2:0]         x_read_row;
   logic signed [19:0] x_i;
   logic signed [19:0] x_q;
   logic signed [15:0] old_i;
@@ -67,6 +70,8 @@ module tb_entry_unit;
     logic [2:0]         row;
     logic [2:0]         column;
     logic [4:0]         entry;
+    logic signed [19:0] x_real;
+    logic signed [19:0] x_imag;
     logic signed [15:0] old_real;
     logic signed [15:0] old_imag;
     logic signed [19:0] beta_real;
@@ -116,8 +121,10 @@ module tb_entry_unit;
     end
   endtask
 
-  // Old entry three cycles after issue, beta nine cycles after
+  // x four cycles after issue, old entry three cycles after, beta nine cycles after
   always_comb begin
+    x_i = history[(cycle_count - X_DELAY + HISTORY) % HISTORY].x_real;
+    x_q = history[(cycle_count - X_DELAY + HISTORY) % HISTORY].x_imag;
     old_i = history[(cycle_count - OLD_DELAY + HISTORY) % HISTORY].old_real;
     old_q = history[(cycle_count - OLD_DELAY + HISTORY) % HISTORY].old_imag;
     beta_i = history[(cycle_count - BETA_DELAY + HISTORY) % HISTORY].beta_real;
@@ -126,9 +133,11 @@ module tb_entry_unit;
   end
 
   task automatic check_outputs();
+    expected_t at_x;
     expected_t at_xnew;
     expected_t at_beta;
     expected_t at_write;
+    at_x = history[(cycle_count - X_DELAY + HISTORY) % HISTORY];
     at_xnew = history[(cycle_count - XNEW_DELAY + HISTORY) % HISTORY];
     at_beta = history[(cycle_count - BETA_DELAY + HISTORY) % HISTORY];
     at_write = history[(cycle_count - WRITE_DELAY + HISTORY) % HISTORY];
@@ -143,6 +152,11 @@ module tb_entry_unit;
                                xnew_i, xnew_q, at_xnew.context_index, at_xnew.row, at_xnew.x_new_real,
                                at_xnew.x_new_imag));
       end
+    end
+
+    if (at_x.valid && (x_read_context !== at_x.context_index || x_read_row !== at_x.row)) begin
+      report_error($sformatf("x read %0d %0d, expected %0d %0d", x_read_context, x_read_row,
+                             at_x.context_index, at_x.row));
     end
 
     if (at_beta.valid && (beta_context !== at_beta.context_index || beta_column !== at_beta.column)) begin
@@ -175,6 +189,8 @@ module tb_entry_unit;
     check_outputs();
     entry = reference_entry(pivot_real, pivot_imag, x_real, x_imag, old_real, old_imag, beta_real, beta_imag);
     entry.valid = valid;
+    entry.x_real = x_real;
+    entry.x_imag = x_imag;
     entry.context_index = 2'($urandom);
     entry.row = 3'($urandom);
     entry.column = 3'($urandom);
@@ -193,8 +209,6 @@ module tb_entry_unit;
     issue_entry = entry.entry;
     pivot_i = pivot_real;
     pivot_q = pivot_imag;
-    x_i = x_real;
-    x_q = x_imag;
   endtask
 
   function automatic logic signed [19:0] random_value(input int bits);
@@ -214,6 +228,8 @@ module tb_entry_unit;
     cycle_count = 0;
     for (int index = 0; index < HISTORY; index++) begin
       history[index].valid = 1'b0;
+      history[index].x_real = 20'sd0;
+      history[index].x_imag = 20'sd0;
       history[index].old_real = 16'sd0;
       history[index].old_imag = 16'sd0;
       history[index].beta_real = 20'sd0;
@@ -227,8 +243,6 @@ module tb_entry_unit;
     issue_entry = 5'd0;
     pivot_i = 20'sd0;
     pivot_q = 20'sd0;
-    x_i = 20'sd0;
-    x_q = 20'sd0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     extremes[0] = 20'sh80000;

@@ -192,24 +192,21 @@ module pivot_unit (
     magnitude <= square_sum[39:12];
   end
 
-  // Alpha times magnitude, first half (T+3)
+  // Alpha times magnitude (T+3)
   assign alpha_context = magnitude_context;
 
-  logic signed [14:0] magnitude_low;
-  logic signed [14:0] magnitude_high;
-  logic signed [41:0] alpha_product_low_next;
-  logic signed [41:0] alpha_product_high_next;
+  logic signed [56:0] alpha_product_next;
+  logic [21:0]        unused_alpha_product;
+  logic               unused_alpha_sign;
 
-  assign magnitude_low = signed'({1'b0, magnitude[13:0]});
-  assign magnitude_high = signed'({1'b0, magnitude[27:14]});
-  assign alpha_product_low_next = alpha * magnitude_low;
-  assign alpha_product_high_next = alpha * magnitude_high;
+  assign alpha_product_next = alpha * signed'({1'b0, magnitude});
+  assign unused_alpha_product = alpha_product_next[21:0];
+  assign unused_alpha_sign = alpha_product_next[56];
 
   logic               product_valid;
   logic [1:0]         product_context;
   logic [2:0]         product_column;
-  logic signed [41:0] alpha_product_low;
-  logic signed [41:0] alpha_product_high;
+  logic signed [33:0] alpha_product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,17 +219,10 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     product_context <= magnitude_context;
     product_column <= magnitude_column;
-    alpha_product_low <= alpha_product_low_next;
-    alpha_product_high <= alpha_product_high_next;
+    alpha_product <= alpha_product_next[55:22];
   end
 
-  // Alpha times magnitude, second half (T+4)
-  logic signed [55:0] alpha_product;
-  logic [21:0]        unused_alpha_product;
-
-  assign alpha_product = {alpha_product_high, 14'd0} + {{14{alpha_product_low[41]}}, alpha_product_low};
-  assign unused_alpha_product = alpha_product[21:0];
-
+  // Term (T+4)
   logic               term_valid;
   logic [1:0]         term_context;
   logic [2:0]         term_column;
@@ -251,7 +241,7 @@ module pivot_unit (
     term_context <= product_context;
     term_column <= product_column;
     term_diagonal <= held_diagonal[product_context];
-    term <= alpha_product[55:22];
+    term <= alpha_product;
   end
 
   // New diagonal and rejection (T+5)

@@ -101,45 +101,23 @@ module pivot_unit (
     input_imag <= pivot_q;
   end
 
-  // Partial squares (T+1)
-  // Each square is split into halves of 10 bits, so that the multipliers and the sum share two stages.
-  logic signed [9:0]  real_upper;
-  logic signed [10:0] real_lower;
-  logic signed [9:0]  imag_upper;
-  logic signed [10:0] imag_lower;
-  logic signed [19:0] real_upper_square_full;
-  logic signed [20:0] real_cross_full;
-  logic signed [21:0] real_lower_square_full;
-  logic signed [19:0] imag_upper_square_full;
-  logic signed [20:0] imag_cross_full;
-  logic signed [21:0] imag_lower_square_full;
+  // Squares (T+1)
+  logic signed [39:0] real_square_full;
+  logic signed [39:0] imag_square_full;
+  logic               unused_real_square;
+  logic               unused_imag_square;
 
-  assign real_upper = input_real[19:10];
-  assign real_lower = signed'({1'b0, input_real[9:0]});
-  assign imag_upper = input_imag[19:10];
-  assign imag_lower = signed'({1'b0, input_imag[9:0]});
-  assign real_upper_square_full = real_upper * real_upper;
-  assign real_cross_full = real_upper * real_lower;
-  assign real_lower_square_full = real_lower * real_lower;
-  assign imag_upper_square_full = imag_upper * imag_upper;
-  assign imag_cross_full = imag_upper * imag_lower;
-  assign imag_lower_square_full = imag_lower * imag_lower;
+  // A square of 20 bits is below 2^39, so its sign bit is clear
+  assign real_square_full = input_real * input_real;
+  assign imag_square_full = input_imag * input_imag;
+  assign unused_real_square = real_square_full[39];
+  assign unused_imag_square = imag_square_full[39];
 
   logic               square_valid;
   logic [1:0]         square_context;
   logic [2:0]         square_column;
-  logic [19:0]        real_upper_square;
-  logic signed [20:0] real_cross;
-  logic [19:0]        real_lower_square;
-  logic [19:0]        imag_upper_square;
-  logic signed [20:0] imag_cross;
-  logic [19:0]        imag_lower_square;
-  logic [1:0]         unused_real_lower_square;
-  logic [1:0]         unused_imag_lower_square;
-
-  // Squares of the lower halves are below 2^20, so their top bits are clear
-  assign unused_real_lower_square = real_lower_square_full[21:20];
-  assign unused_imag_lower_square = imag_lower_square_full[21:20];
+  logic [38:0]        real_square;
+  logic [38:0]        imag_square;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,25 +130,15 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     square_context <= input_context;
     square_column <= input_column;
-    real_upper_square <= real_upper_square_full;
-    real_cross <= real_cross_full;
-    real_lower_square <= real_lower_square_full[19:0];
-    imag_upper_square <= imag_upper_square_full;
-    imag_cross <= imag_cross_full;
-    imag_lower_square <= imag_lower_square_full[19:0];
+    real_square <= real_square_full[38:0];
+    imag_square <= imag_square_full[38:0];
   end
 
   // Magnitude (T+2)
-  // The sum of both squares is at most 2^39, so 41 bits hold every partial sum.
-  logic signed [40:0] square_sum;
-  logic               unused_square_sign;
+  logic [39:0]        square_sum;
   logic [11:0]        unused_square_sum;
 
-  assign square_sum = signed'({1'b0, real_upper_square, 20'd0}) + signed'({{9{real_cross[20]}}, real_cross, 11'd0})
-                      + signed'({21'd0, real_lower_square})
-                      + signed'({1'b0, imag_upper_square, 20'd0}) + signed'({{9{imag_cross[20]}}, imag_cross, 11'd0})
-                      + signed'({21'd0, imag_lower_square});
-  assign unused_square_sign = square_sum[40];
+  assign square_sum = {1'b0, real_square} + {1'b0, imag_square};
   assign unused_square_sum = square_sum[11:0];
 
   logic               magnitude_valid;

@@ -28,13 +28,18 @@ module reciprocal #(
 
   // stage inputs, index 0 is the unit input
   logic                 valid     [0:RECIPROCAL_LATENCY];
-  logic [23:0]          divisor   [0:RECIPROCAL_LATENCY-1];
+  logic [22:0]          divisor   [0:RECIPROCAL_LATENCY-1];
   logic [23:0]          remainder [0:RECIPROCAL_LATENCY-1];
   logic [24:0]          partial   [0:RECIPROCAL_LATENCY];
   logic [TAG_WIDTH-1:0] tag       [0:RECIPROCAL_LATENCY];
 
   assign valid[0] = start_valid;
-  assign divisor[0] = mantissa;
+  // The mantissa is normalised, so bit 23 of the divisor is one and is not carried. A zero mantissa,
+  // from a clear to a zero diagonal, is taken as 2^23, and its gain saturates all the same.
+  logic unused_mantissa;
+
+  assign unused_mantissa = mantissa[23];
+  assign divisor[0] = mantissa[22:0];
   // The first stage starts from a constant
   assign remainder[0] = 24'd0;
   assign partial[0] = 25'd0;
@@ -69,7 +74,7 @@ module reciprocal #(
 
       // Subtract and select
       // The remainder stays below the divisor, so bit 24 of the difference is never needed.
-      assign {borrow, unused_difference, difference} = {1'b0, shifted} - {2'b00, divisor[stage]};
+      assign {borrow, unused_difference, difference} = {1'b0, shifted} - {3'b001, divisor[stage]};
       assign quotient_bit = ~borrow;
       assign step_remainder[step + 1] = quotient_bit ? difference : shifted[23:0];
       assign bit_mask = {24'd0, quotient_bit} << BIT;

@@ -160,7 +160,8 @@ A lane works on four groups at once, one in each context c (0 to 3). Each
 context holds the group's local index k, x_0 to x_7, alpha, d_0 to d_7 (which
 the pivots overwrite with d'), two beta registers (selected by the parity of
 the column), the eight gains, a 28-bit written mask and the state (idle,
-active, rejected).
+active, rejected). Each beta register also holds beta_I + beta_Q (21 bits),
+which the entry unit's second product takes as an operand.
 
 Slot table
 ~~~~~~~~~~
@@ -239,6 +240,7 @@ Cycle    Pivot slot of column j
 T        x_j and d_j are read from the context
 T+3      alpha is read from the context
 T+6      the rejection flag and d'_j reach the context
+T+13     alpha is read from the context again, for w
 T+18     beta and the next alpha reach the context
 T+29     the gain reaches the context (at the latest)
 =======  ==================================================================
@@ -246,10 +248,11 @@ T+29     the gain reaches the context (at the latest)
 =======  ==================================================================
 Cycle    Entry slot of entry e in bank b = e mod 4
 =======  ==================================================================
-T        x_i and p = x_j are read from the context; bank b's read address
+T        p = x_j is read from the context; bank b's read address
          register is loaded
 T+1      bank b samples the read address
 T+2      the read data is captured in the flop at bank b's pins
+T+4      x_i is read from the context
 T+5      the new x_i reaches the context
 T+9      beta of column j is read from the context
 T+11     the new L_ij and the old L_ij are loaded into the write registers
@@ -266,7 +269,7 @@ the 8.5 ns period).
 =============  ==============================================
 Cycles         Step
 =============  ==============================================
-T+1 to T+2     two squares of 20 bits, split in 10-bit halves
+T+1 to T+2     two squares of 20 bits, then their sum
 T+3 to T+4     alpha times magnitude, 28 by 28 bits
 T+5            new diagonal, rejection test, saturation
 T+6            leading zeros and normalisation
@@ -274,6 +277,11 @@ T+7 to T+13    reciprocal, 25 quotient bits (4, 4, 4, 4, 3, 3, 3)
 T+14 to T+15   w = alpha times q, shifted
 T+16 to T+17   beta and the next alpha
 =============  ==============================================
+
+Pivots issue at least four cycles apart, and the pivots of one context at least
+16 cycles apart. The pivot unit relies on both. It keeps the pivot and the old
+diagonal of each context from issue until T+15 instead of carrying them down
+the pipeline, and one multiplier forms alpha q at T+14 and w d_j at T+16.
 
 Synthesis of the pivot unit alone at the slow corner met 8.5 ns with 0.13 ns
 to spare and 7.5 ns with 0.05 ns, with the reciprocal's 4-bit stages as its

@@ -105,8 +105,8 @@ module inverse_sqrt #(
     end
 
     if (stage < INVERSE_SQRT_LATENCY - 1) begin : carry_g
-      // Carry only the bits that can be set: after n root bits the root is below 2^n and the
-      // remainder, at most twice the root, below 2^(n+1).
+      // Carry only the bits that can be set. After n root bits the root is below 2^n, and the
+      // remainder, at most twice the root, is below 2^(n+1).
       localparam int DONE = FIRST + STEPS;
 
       logic [DONE-1:0] root_bits;

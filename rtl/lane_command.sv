@@ -524,8 +524,8 @@ module lane_command (
 
   // Share the write data of the context registers
   // A load meets a write of another context only on x rows 4, 6 and 7 (entries at slots 30 to 34 of
-  // the round) and on diagonal 2 (pivot at slot 32). The others take one multiplexer for all four
-  // contexts; these keep one in each.
+  // the round) and on diagonal 2 (pivot at slot 32). These keep a multiplexer in each context, and the
+  // others take one for all four.
   localparam logic [7:0] X_ROWS_APART = 8'b1101_0000;
   localparam logic [7:0] DIAGONALS_APART = 8'b0000_0100;
 

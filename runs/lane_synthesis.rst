@@ -190,3 +190,21 @@ testbench. Each was also compared with the RTL of commit 1b93270 by a monitor
 on the ports of the four lanes, in all 12 runs of the testbench with assertions
 on, and the traces were equal in every cycle. That monitor is not part of the
 repository.
+
+The sign-off's size check now passes with 50,737 logic cells against 54,000,
+so its open row is gone. Its design, bench, coverage and mutant checks pass on
+the final RTL.
+
+=========================  ======================================
+Check                      Result
+=========================  ======================================
+size                       50,737 logic cells (at most 54,000)
+bench                      15 of 15, sweep of 2,304 cycles
+coverage                   99.44% of lines, 98.27% of branches
+mutants                    27 of 30 caught (at least 26)
+control mutants            19 of 20 caught (at least 14)
+=========================  ======================================
+
+The whole sign-off was not repeated, so routing, timing after routing,
+equivalence and the gate-level runs are unchecked on this netlist, and the
+outline still comes from the netlist of commit c178d41.

@@ -50,7 +50,6 @@ module lane #(
   logic [1:0]   slot_context;
   logic [3:0]   slot_context_select;
   logic [2:0]   slot_row;
-  logic [7:0]   slot_row_select;
   logic [2:0]   slot_column;
   logic [7:0]   slot_column_select;
   logic [4:0]   slot_entry_index;
@@ -69,6 +68,8 @@ module lane #(
   // pivot unit
   logic [1:0]          alpha_context;
   logic signed [27:0]  alpha;
+  logic [1:0]          scale_alpha_context;
+  logic signed [27:0]  scale_alpha;
   logic                check_valid;
   logic [1:0]          check_context;
   logic [2:0]          check_column;
@@ -95,10 +96,13 @@ module lane #(
   logic [2:0]          xnew_row;
   logic signed [19:0]  xnew_i;
   logic signed [19:0]  xnew_q;
+  logic [1:0]          x_read_context;
+  logic [2:0]          x_read_row;
   logic [1:0]          beta_context;
   logic [2:0]          beta_column;
   logic signed [19:0]  entry_beta_i;
   logic signed [19:0]  entry_beta_q;
+  logic signed [20:0]  entry_beta_sum;
   logic signed [15:0]  old_i;
   logic signed [15:0]  old_q;
   logic                write_valid;
@@ -215,7 +219,6 @@ module lane #(
     .slot_context(slot_context),
     .slot_context_select(slot_context_select),
     .slot_row(slot_row),
-    .slot_row_select(slot_row_select),
     .slot_column(slot_column),
     .slot_column_select(slot_column_select),
     .slot_entry_index(slot_entry_index),
@@ -237,7 +240,6 @@ module lane #(
     .slot_entry(slot_entry),
     .slot_context(slot_context),
     .slot_context_select(slot_context_select),
-    .slot_row_select(slot_row_select),
     .slot_column_select(slot_column_select),
     .stalled(stalled),
     .round_stalled(round_stalled),
@@ -253,6 +255,8 @@ module lane #(
     .x_q(x_q),
     .alpha_context(alpha_context),
     .alpha(alpha),
+    .scale_alpha_context(scale_alpha_context),
+    .scale_alpha(scale_alpha),
     .check_valid(check_valid),
     .check_context(check_context),
     .check_column(check_column),
@@ -277,10 +281,13 @@ module lane #(
     .xnew_row(xnew_row),
     .xnew_i(xnew_i),
     .xnew_q(xnew_q),
+    .x_read_context(x_read_context),
+    .x_read_row(x_read_row),
     .beta_context(beta_context),
     .beta_column(beta_column),
     .beta_i(entry_beta_i),
     .beta_q(entry_beta_q),
+    .beta_sum(entry_beta_sum),
     .write_context(write_context),
     .write_group(write_group),
     .mask_clear(mask_clear),
@@ -329,6 +336,8 @@ module lane #(
     .diagonal(diagonal),
     .alpha_context(alpha_context),
     .alpha(alpha),
+    .scale_alpha_context(scale_alpha_context),
+    .scale_alpha(scale_alpha),
     .check_valid(check_valid),
     .check_context(check_context),
     .check_column(check_column),
@@ -371,10 +380,13 @@ module lane #(
     .xnew_row(xnew_row),
     .xnew_i(xnew_i),
     .xnew_q(xnew_q),
+    .x_read_context(x_read_context),
+    .x_read_row(x_read_row),
     .beta_context(beta_context),
     .beta_column(beta_column),
     .beta_i(entry_beta_i),
     .beta_q(entry_beta_q),
+    .beta_sum(entry_beta_sum),
     .write_valid(write_valid),
     .write_context(write_context),
     .write_entry(write_entry),

@@ -17,7 +17,6 @@ module lane_command (
   input  logic                slot_entry,
   input  logic [1:0]          slot_context,
   input  logic [3:0]          slot_context_select,
-  input  logic [7:0]          slot_row_select,
   input  logic [7:0]          slot_column_select,
   input  logic                stalled,
   input  logic                round_stalled,
@@ -37,6 +36,8 @@ module lane_command (
   // pivot unit
   input  logic [1:0]          alpha_context,
   output logic signed [27:0]  alpha,
+  input  logic [1:0]          scale_alpha_context,
+  output logic signed [27:0]  scale_alpha,
   input  logic                check_valid,
   input  logic [1:0]          check_context,
   input  logic [2:0]          check_column,
@@ -63,10 +64,13 @@ module lane_command (
   input  logic [2:0]          xnew_row,
   input  logic signed [19:0]  xnew_i,
   input  logic signed [19:0]  xnew_q,
+  input  logic [1:0]          x_read_context,
+  input  logic [2:0]          x_read_row,
   input  logic [1:0]          beta_context,
   input  logic [2:0]          beta_column,
   output logic signed [19:0]  beta_i,
   output logic signed [19:0]  beta_q,
+  output logic signed [20:0]  beta_sum,
   input  logic [1:0]          write_context,
   output logic [5:0]          write_group,
 
@@ -202,6 +206,8 @@ module lane_command (
   logic signed [27:0]    context_alpha [4];
   logic signed [19:0]    context_beta_i [4][2];
   logic signed [19:0]    context_beta_q [4][2];
+  logic signed [20:0]    context_beta_sum [4][2];
+  logic signed [20:0]    update_beta_sum;
   logic [127:0]          context_gains [4];
   logic [191:0]          context_diagonals [4];
 
@@ -516,6 +522,31 @@ module lane_command (
   assign result_hold = result_busy || commit_recent != 2'd0;
   assign commit_blocked = result_hold;
 
+  // Share the write data of the context registers
+  // A load meets a write of another context only on x rows 4, 6 and 7 (entries at slots 30 to 34 of
+  // the round) and on diagonal 2 (pivot at slot 32). These keep a multiplexer in each context, and the
+  // others take one for all four.
+  localparam logic [7:0] X_ROWS_APART = 8'b1101_0000;
+  localparam logic [7:0] DIAGONALS_APART = 8'b0000_0100;
+
+  logic                  load_any;
+  logic signed [19:0]    x_write_real [8];
+  logic signed [19:0]    x_write_imag [8];
+  logic [23:0]           d_write [8];
+
+  assign load_any = load != 4'd0;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      x_write_real[n] = load_any ? {{2{staged_x_i[n][15]}}, staged_x_i[n], 2'b00} : xnew_i;
+      x_write_imag[n] = load_any ? {{2{staged_x_q[n][15]}}, staged_x_q[n], 2'b00} : xnew_q;
+      d_write[n] = load_any ? prefetch_diagonal[24 * n +: 24] : check_diagonal;
+    end
+  end
+
+  // Keep beta_I + beta_Q with beta, for the second product of the entry unit
+  assign update_beta_sum = {update_beta_i[19], update_beta_i} + {update_beta_q[19], update_beta_q};
+
   // Context datapath registers
   for (genvar c = 0; c < 4; c++) begin : g_context
     logic signed [19:0] x_real [8];
@@ -524,6 +555,7 @@ module lane_command (
     logic [23:0]        d [8];
     logic signed [19:0] beta_real [2];
     logic signed [19:0] beta_imag [2];
+    logic signed [20:0] beta_total [2];
     logic [15:0]        gain_value [8];
     logic               x_enable;
     logic               x_clock;
@@ -542,12 +574,17 @@ module lane_command (
 
     always_ff @(posedge x_clock) begin
       for (int n = 0; n < 8; n++) begin
-        if (load[c]) begin
-          x_real[n] <= {{2{staged_x_i[n][15]}}, staged_x_i[n], 2'b00};
-          x_imag[n] <= {{2{staged_x_q[n][15]}}, staged_x_q[n], 2'b00};
-        end else if (xnew_here && xnew_row == 3'(n)) begin
-          x_real[n] <= xnew_i;
-          x_imag[n] <= xnew_q;
+        if (X_ROWS_APART[n]) begin
+          if (load[c]) begin
+            x_real[n] <= {{2{staged_x_i[n][15]}}, staged_x_i[n], 2'b00};
+            x_imag[n] <= {{2{staged_x_q[n][15]}}, staged_x_q[n], 2'b00};
+          end else if (xnew_here && xnew_row == 3'(n)) begin
+            x_real[n] <= xnew_i;
+            x_imag[n] <= xnew_q;
+          end
+        end else if (load[c] || (xnew_here && xnew_row == 3'(n))) begin
+          x_real[n] <= x_write_real[n];
+          x_imag[n] <= x_write_imag[n];
         end
       end
     end
@@ -560,10 +597,14 @@ module lane_command (
       end
 
       for (int n = 0; n < 8; n++) begin
-        if (load[c]) begin
-          d[n] <= prefetch_diagonal[24 * n +: 24];
-        end else if (check_valid && !check_reject && check_context == c && check_column == 3'(n)) begin
-          d[n] <= check_diagonal;
+        if (DIAGONALS_APART[n]) begin
+          if (load[c]) begin
+            d[n] <= prefetch_diagonal[24 * n +: 24];
+          end else if (check_valid && !check_reject && check_context == c && check_column == 3'(n)) begin
+            d[n] <= check_diagonal;
+          end
+        end else if (load[c] || (check_valid && !check_reject && check_context == c && check_column == 3'(n))) begin
+          d[n] <= d_write[n];
         end
       end
 
@@ -571,6 +612,7 @@ module lane_command (
         if (update_valid && update_context == c && update_column[0] == 1'(p)) begin
           beta_real[p] <= update_beta_i;
           beta_imag[p] <= update_beta_q;
+          beta_total[p] <= update_beta_sum;
         end
       end
 
@@ -594,7 +636,7 @@ module lane_command (
           part_pivot_q[c] = part_pivot_q[c] | x_imag[n];
           part_diagonal[c] = part_diagonal[c] | d[n];
         end
-        if (slot_context_select[c] && slot_row_select[n]) begin
+        if (x_read_context == 2'(c) && x_read_row == 3'(n)) begin
           part_x_i[c] = part_x_i[c] | x_real[n];
           part_x_q[c] = part_x_q[c] | x_imag[n];
         end
@@ -606,6 +648,8 @@ module lane_command (
     assign context_beta_i[c][1] = beta_real[1];
     assign context_beta_q[c][0] = beta_imag[0];
     assign context_beta_q[c][1] = beta_imag[1];
+    assign context_beta_sum[c][0] = beta_total[0];
+    assign context_beta_sum[c][1] = beta_total[1];
 
     for (genvar n = 0; n < 8; n++) begin : g_column
       assign context_gains[c][16 * n +: 16] = gain_value[n];
@@ -640,8 +684,10 @@ module lane_command (
   assign issue_group = group[slot_context];
   assign write_group = group[write_context];
   assign alpha = context_alpha[alpha_context];
+  assign scale_alpha = context_alpha[scale_alpha_context];
   assign beta_i = context_beta_i[beta_context][beta_column[0]];
   assign beta_q = context_beta_q[beta_context][beta_column[0]];
+  assign beta_sum = context_beta_sum[beta_context][beta_column[0]];
 
   assign commit_valid = commit != 4'd0;
   assign commit_write = commit_valid;
@@ -661,5 +707,7 @@ module lane_command (
   assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> stage == STAGE_EMPTY);
   assert property (@(posedge clk) disable iff (!rst_n) reject_state inside {REJECT_START, REJECT_SETTLE, REJECT_WAIT, REJECT_EVENT} |-> stalled && !slot_pivot && !slot_entry);
   assert property (@(posedge clk) disable iff (!rst_n) commit_valid |-> !(check_valid && check_reject && lifetime_end[check_context]));
+  assert property (@(posedge clk) disable iff (!rst_n) load_any && xnew_valid |-> X_ROWS_APART[xnew_row]);
+  assert property (@(posedge clk) disable iff (!rst_n) load_any && check_valid && !check_reject |-> DIAGONALS_APART[check_column]);
 
 endmodule

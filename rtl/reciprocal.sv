@@ -10,7 +10,8 @@ module reciprocal #(
   input  logic [TAG_WIDTH-1:0] start_tag,
   output logic                 done_valid,
   output logic [24:0]          quotient,
-  output logic [TAG_WIDTH-1:0] done_tag
+  output logic [TAG_WIDTH-1:0] done_tag,
+  output logic [TAG_WIDTH-1:0] last_tag
 );
 
   localparam int RECIPROCAL_LATENCY = 7;
@@ -27,13 +28,18 @@ module reciprocal #(
 
   // stage inputs, index 0 is the unit input
   logic                 valid     [0:RECIPROCAL_LATENCY];
-  logic [23:0]          divisor   [0:RECIPROCAL_LATENCY-1];
+  logic [22:0]          divisor   [0:RECIPROCAL_LATENCY-1];
   logic [23:0]          remainder [0:RECIPROCAL_LATENCY-1];
   logic [24:0]          partial   [0:RECIPROCAL_LATENCY];
   logic [TAG_WIDTH-1:0] tag       [0:RECIPROCAL_LATENCY];
 
   assign valid[0] = start_valid;
-  assign divisor[0] = mantissa;
+  // The mantissa is normalised, so bit 23 of the divisor is one and is not carried. A zero mantissa,
+  // from a clear to a zero diagonal, is taken as 2^23, and its gain saturates all the same.
+  logic unused_mantissa;
+
+  assign unused_mantissa = mantissa[23];
+  assign divisor[0] = mantissa[22:0];
   // The first stage starts from a constant
   assign remainder[0] = 24'd0;
   assign partial[0] = 25'd0;
@@ -68,7 +74,7 @@ module reciprocal #(
 
       // Subtract and select
       // The remainder stays below the divisor, so bit 24 of the difference is never needed.
-      assign {borrow, unused_difference, difference} = {1'b0, shifted} - {2'b00, divisor[stage]};
+      assign {borrow, unused_difference, difference} = {1'b0, shifted} - {3'b001, divisor[stage]};
       assign quotient_bit = ~borrow;
       assign step_remainder[step + 1] = quotient_bit ? difference : shifted[23:0];
       assign bit_mask = {24'd0, quotient_bit} << BIT;
@@ -85,8 +91,25 @@ module reciprocal #(
     end
 
     always_ff @(posedge clk) begin
-      partial[stage + 1] <= step_partial[STEPS];
       tag[stage + 1] <= tag[stage];
+    end
+
+    // Register only the quotient bits found so far, since the lower ones are still zero
+    localparam int DONE = FIRST + STEPS;
+
+    logic [DONE-1:0] quotient_bits;
+
+    always_ff @(posedge clk) begin
+      quotient_bits <= step_partial[STEPS][QUOTIENT_BITS-1 -: DONE];
+    end
+
+    if (DONE < QUOTIENT_BITS) begin : open_g
+      logic [QUOTIENT_BITS-DONE-1:0] unused_partial;
+
+      assign unused_partial = step_partial[STEPS][QUOTIENT_BITS-DONE-1:0];
+      assign partial[stage + 1] = {quotient_bits, (QUOTIENT_BITS - DONE)'(0)};
+    end else begin : full_g
+      assign partial[stage + 1] = quotient_bits;
     end
 
     // Divisor and remainder are not needed after the last stage
@@ -101,5 +124,7 @@ module reciprocal #(
   assign done_valid = valid[RECIPROCAL_LATENCY];
   assign quotient = partial[RECIPROCAL_LATENCY];
   assign done_tag = tag[RECIPROCAL_LATENCY];
+  // The tag in the last stage, one cycle ahead of done_tag
+  assign last_tag = tag[RECIPROCAL_LATENCY - 1];
 
 endmodule

@@ -35,8 +35,9 @@ set target_utilization 0.52
 # Height over width of the tracker die, whose stack sizes come from the tracker's own settings
 set outline_aspect 3.0
 set tracker_settings [file join [file dirname [info script]] .. tracker settings.tcl]
-# Clock tree, hold and repair cells on top of the scan netlist (15 to 20% seen on this kit).
-set repair_allowance 0.18
+# Clock tree, hold and repair cells on top of the scan netlist: the first routed lane added 8.3%
+# to an outline sized with 18%, and the allowance keeps 1.7 points for the denser core.
+set repair_allowance 0.10
 set least_logic_width 120.0
 set corridor_width 120.0
 set macro_halo 6.0

@@ -135,12 +135,41 @@ was 2,716.80 x 1,202.04 um and gave a tracker die 1.63 times as tall as wide.
 Should the netlist change, the same derivation gives the new outline, and you
 only need to rerun the flow.
 
+Confirmed on the routed lane
+----------------------------
+
+The first routed lane (commit 1b93270, 60,357 cells) covered 1,236,784 um2 of
+standard cells after fill, fill excluded, against 1,142,159 um2 for the scan
+netlist. The tree, hold and repair cells therefore added 8.3%, and the routed
+lane stood at 47.7% instead of 52%. The allowance is now 10%, which keeps 1.7
+points for the denser core. The outline was derived again from the reduced
+netlist of commit 63a7edc (52,278 cells, 8,772 flops), and the lane was routed
+on it.
+
+======================================  ============  ============
+Figure                                  First         Confirmed
+======================================  ============  ============
+Scan netlist cell area                  1,142,159     992,098 um2
+Allowance                               18%           10%
+Core                                    1,958.88 x    1,793.28 x
+                                        1,666.98 um   1,546.02 um
+Die                                     1,968.48 x    1,802.88 x
+                                        1,674.54 um   1,553.58 um
+Tracker die                             2,257.92 x    2,092.32 x
+                                        6,773.76 um   6,289.92 um
+Tracker height over width               3.000         3.006
+Routed utilization, fill excluded       47.7%         51.2%
+Routed setup, slow corner               +0.449 ns     +0.288 ns
+Routed hold, fast corner                +0.101 ns     +0.101 ns
+======================================  ============  ============
+
+The routed figures come from the flow's own extraction after detailed routing,
+and the utilization from ``make lane-check-final`` on the final DEF (62,068
+cells, 1,075,402 um2). This outline is the one that RTL freeze fixes.
+
 Not checked
 -----------
 
-The 52% holds only once the lane is routed, which this flow does not reach
-yet. Check the allowance against the routed standard-cell area, and adjust
-``repair_allowance`` in the Floorplan section of ``flow/lane/settings.tcl``.
-The tracker's floorplan stage, run on the lane views of this run, sizes the
-same die of 2,257.92 x 6,773.76 um. Its floorplan check, which bounds the
-aspect, runs only once the tracker is placed with these views.
+The allowance was confirmed on one routed lane only. Should a later change
+add more repair, the routed utilization can pass 52%, which the final layout
+check then reports.

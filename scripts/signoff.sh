@@ -55,6 +55,12 @@ step "tracker four-state reset" make --no-print-directory four-state-tracker THR
 step "lane final layout targets" make --no-print-directory lane-check-final THREADS="$threads"
 step "tracker final layout targets" make --no-print-directory tracker-check-final THREADS="$threads"
 
+# Show that each of those checks fails on a bad input
+step "flat timing fails on bad inputs" bash tests/flat_timing/run.sh
+step "scan shift fails on bad inputs" make --no-print-directory scan-shift-bad-input THREADS="$threads"
+step "four-state reset fails on bad inputs" make --no-print-directory four-state-bad-input THREADS="$threads"
+step "final layout check fails on bad inputs" bash tests/check_final/run.sh
+
 echo
 for name in "${failures[@]}"; do
   echo "missed: $name"

@@ -22,12 +22,13 @@ Tracker, tone nets kept     ed25174  detailed route    -0.722     -313.639    +0
 Tracker, strip gap cleared  295ccab  fill, GDS         -0.751     -345.368    +0.057     3,242     0      2,258 x 6,774 um                runs/tracker_route.rst
 Tracker, ports buffered     f5466d6  fill, GDS         -0.698     -288.184    +0.086     973       0      2,258 x 6,774 um                runs/tracker_route.rst
 Tracker, rebuilt lane       df08f97  fill, GDS         -0.256     -229.218    -0.015     947       0      2,258 x 6,774 um                runs/tracker_route.rst
+Tracker, resized lane       d9332a1  fill, GDS         -0.232     -216.476    +0.008     5,747     0      2,092 x 6,290 um                runs/tracker_route.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane's second whole sign-off fails only on the RTL comparison, whose
 reader numbers ascending unpacked arrays apart from synthesis, and stays open
 on its size (runs/lane_signoff.rst). The
-routed tracker misses the layout constraints' budgets at the lanes'
-``tone_in`` pins (0.256 ns) and hold at 39 ``tone_out`` ports at the fast
-corner (0.015 ns), both by the derates on the reference clock path, and meets
-setup at both corners against the lane views alone (runs/tracker_route.rst).
+routed tracker on the resized lane misses only the layout constraints'
+budgets at the lanes' ``tone_in`` pins (0.232 ns), by the derates on the
+reference clock path, and meets setup and hold at both corners against the
+lane views alone (runs/tracker_route.rst).

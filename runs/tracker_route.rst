@@ -246,6 +246,37 @@ Strip's mean arrival, slow (ns)            2.679 (tree)      2.481             2
 Cells left in the strip gap                3,220 or more     3,220 or more     0                 0                 0
 =========================================  ================  ================  ================  ================  ================
 
+The resized lane
+----------------
+
+The lane was then hardened again with a smaller outline (1,802.88 x
+1,553.58 um), and the same flow (commit d9332a1, whose flow files are those of
+df08f97) took the tracker to a GDS on its new views and layout. The die is
+2,092.32 x 6,289.92 um (3.006 to 1), and the final layout check passes all ten
+items.
+
+=============================================  =====================  =====================
+Figure after detailed routing                  Slow                   Fast
+=============================================  =====================  =====================
+Setup, layout constraints (ns)                 -0.232                 -0.054
+TNS, layout constraints (ns)                   -216.476               -44.039
+Setup, views alone (ns)                        +0.774                 +2.657
+Hold (ns)                                      +0.104                 +0.008
+Strip insertion, min mean max (ns)             2.470, 2.618, 2.695    1.091, 1.146, 1.175
+Lane pins, min mean max (ns)                   1.185, 1.232, 1.270    0.523, 0.544, 0.558
+Gap of the strip to the lane registers (ns)    -0.048                 -0.033
+Latest flop of the flat tracker (ns)           2.85                   1.24
+=============================================  =====================  =====================
+
+Again the only misses are the 1,076 ``tone_in`` pins against the layout
+constraints' budgets, and the hold at ``tone_out`` now passes. The shorter
+strip is fuller: global routing leaves 5,747 tracks over the lowered capacity
+on 4,206 gcell edges after repair (5,889 on the first route), every one of
+them with free tracks, and detailed routing went from 12,791 violations to
+none. The strip holds 22,394 cells after placement and 25,553 after routing
+(797 clock buffers, 288 port buffers, 209 hold cells, 1,796 diodes), with
+97,432 fill cells.
+
 Constraints to change
 ---------------------
 
@@ -265,9 +296,9 @@ Not checked
 
 Only the func mode was timed, so the shift mode at 20 ns is not checked. The
 538 tone ports have no port buffer, and no row lies within their reach. No
-sign-off run, LVS or antenna deck was run on the merged GDS. A KLayout DRC of
-the merged GDS of the fourth run (without the extra rules and density) had
-found no violation in the 28 rule groups that it finished, among them Activ,
-GatPoly, Cont, Metal1 and Metal2, when the lane was rebuilt and the run was
-stopped. Flat timing across the levels was not run. Only placement seed 1 was
+sign-off run, LVS or antenna deck was run on the merged GDS. A KLayout DRC
+of the merged GDS (without the extra rules and density) found no violation in
+the 31 rule groups that it finished, Activ, Cont, GatPoly, Metal1 to Metal5,
+Via1 and the top metals among them, but Via2 to Via4 had not run when the GDS
+was written again for the resized lane, so the DRC counts as not run. Flat timing across the levels was not run. Only placement seed 1 was
 run.

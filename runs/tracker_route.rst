@@ -300,5 +300,5 @@ sign-off run, LVS or antenna deck was run on the merged GDS. A KLayout DRC
 of the merged GDS (without the extra rules and density) found no violation in
 the 31 rule groups that it finished, Activ, Cont, GatPoly, Metal1 to Metal5,
 Via1 and the top metals among them, but Via2 to Via4 had not run when the GDS
-was written again for the resized lane, so the DRC counts as not run. Flat timing across the levels was not run. Only placement seed 1 was
-run.
+was written again for the resized lane, so the DRC counts as not run. Flat
+timing across the levels was not run. Only placement seed 1 was run.

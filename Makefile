@@ -284,10 +284,13 @@ ci:
 	bash scripts/ci.sh
 
 # Small copies of the layout pictures for the documents, written from the build's pictures
-doc-images: $(LANE)/reports/lane_placed.png
+doc-images: $(LANE)/reports/lane_placed.png $(LANE)/reports/lane_routed.png
 	@mkdir -p doc/images
 	convert $(LANE)/reports/lane_placed.png -resize 480x -colors 64 doc/images/lane_placed.png
+	convert $(LANE)/reports/lane_routed.png -resize 480x -colors 64 doc/images/lane_routed.png
 	if [ -f build/tracker/reports/tracker_placed.png ]; then \
 	  convert build/tracker/reports/tracker_placed.png -resize 300x -colors 64 doc/images/tracker_placed.png; fi
+	if [ -f build/tracker/reports/tracker_routed.png ]; then \
+	  convert build/tracker/reports/tracker_routed.png -resize 160x -colors 64 doc/images/tracker_routed.png; fi
 
 FORCE:

@@ -16,6 +16,7 @@ Lane, 3:1 outline           c178d41  detailed place    +0.380     0.000       no
 Lane, routed                561cd79  detailed route    +0.449     0.000       +0.101     0         0      1,968 x 1,675 um                runs/lane_route.rst
 Lane, first sign-off        5a1360e  sign-off, fail    +0.554     0.000       +0.097     n/a       0      1,968 x 1,675 um                runs/lane_signoff.rst
 Lane, second sign-off       1b93270  sign-off, fail    +0.554     0.000       +0.097     n/a       0      1,968 x 1,675 um                runs/lane_signoff.rst
+Lane, signed off            63a7edc  sign-off, pass    +0.410     0.000       +0.098     n/a       0      1,803 x 1,554 um                runs/lane_signoff.rst
 Tracker, first placement    b1cad11  detailed place    -1.563     -365.689    +0.050     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
 Tracker, strip fixes        77aebfc  detailed place    -0.259     -62.068     +0.233     n/a       n/a    2,258 x 6,774 um                runs/tracker_placement.rst
 Tracker, tone nets kept     ed25174  detailed route    -0.722     -313.639    +0.029     835       0      2,258 x 6,774 um                runs/tracker_route.rst
@@ -25,9 +26,8 @@ Tracker, rebuilt lane       df08f97  fill, GDS         -0.256     -229.218    -0
 Tracker, resized lane       d9332a1  fill, GDS         -0.232     -216.476    +0.008     5,747     0      2,092 x 6,290 um                runs/tracker_route.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
-The lane's second whole sign-off fails only on the RTL comparison, whose
-reader numbers ascending unpacked arrays apart from synthesis, and stays open
-on its size (runs/lane_signoff.rst). The
+The lane is signed off by its third whole run, on the reduced RTL and the
+outline sized from the first routed lane (runs/lane_signoff.rst). The
 routed tracker on the resized lane misses only the layout constraints'
 budgets at the lanes' ``tone_in`` pins (0.232 ns), by the derates on the
 reference clock path, and meets setup and hold at both corners against the

@@ -1,12 +1,54 @@
 Lane sign-off
 =============
 
-The routed and filled lane has been through two whole sign-off runs. Each run
+The routed and filled lane has been through three whole sign-off runs, and the
+third signs it off. Each run
 reads the final DEF, netlist and merged GDS that ``make lane-final`` writes
 from the fill database (``build/lane/final``). You can repeat a run with::
 
     make lane-final
     signoff run signoff/lane.toml -j 8 --record
+
+Third run, signed off
+---------------------
+
+The third run read the lane of commit 63a7edc: the reduced RTL (50,737 logic
+cells, runs/lane_synthesis.rst), the tone input buffers at the corridor's
+north end, and the outline sized again from the routed lane
+(runs/lane_outline.rst). It took 36 minutes 43 seconds on 8 threads, and wrote
+the lane's new figures to runs/signoff.csv::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The RTL comparison passes with the registers of the ascending arrays under
+``[[retimed]]`` (8,312 of 8,767 next states proved, the rest by 64 random runs
+of 20,000 cycles with no difference), and the size check passes at 50,737
+logic cells against 54,000. The excerpt is in ``runs/excerpts/lane_signoff_3.txt``.
+
+=====================================  ==============  ==============
+Figure                                 Second run      Third run
+=====================================  ==============  ==============
+Logic cells at synthesis               58,574          50,737
+Registers                              10,123          8,772
+Die                                    1,968.48 x      1,802.88 x
+                                       1,674.54 um     1,553.58 um
+Setup slack, func, slow corner         +0.554 ns       +0.410 ns
+Setup slack, shift, slow corner        +2.204 ns       +3.668 ns
+Hold slack, fast corner                +0.097 ns       +0.098 ns
+Hold slack, slow corner                +0.290 ns       +0.274 ns
+Clock insertion (mean), slow corner    1.468 ns        1.470 ns
+Clock skew                             0.229 ns        0.162 ns
+Port register skew, slow corner        0.103 ns        0.063 ns
+Clock pin slew, typical corner         79.5 ps         76.0 ps
+Power, workload, typical corner        80.56 mW        67.43 mW
+Static IR drop, VDD                    0.11%           0.43%
+Wire length                            4.23 m          3.74 m
+Mutants caught, all and control        26/30, 18/20    27/30, 19/20
+Coverage, lines and branches           99.4%, 98.2%    99.4%, 98.3%
+=====================================  ==============  ==============
+
+The IR drop rose with the denser core, and its worst point is at the tone input
+buffers in the corridor's north rows, against the lane's share of 2.0%.
 
 Second run
 ----------

@@ -10,8 +10,8 @@ TRACKER_NETLIST := $(TRACKER)/synth/$(TRACKER_TOP).v
 TRACKER_RTL_FILES := rtl/tracker.sv rtl/reset_sync.sv rtl/skid_buffer.sv rtl/ingress_parser.sv \
                      rtl/config_regs.sv rtl/lane_distributor.sv rtl/egress_merge.sv rtl/clock_gate.sv
 
-# Take the placed lane's views, or the scratch abstract until they exist
-TRACKER_LANE_VIEWS ?= $(if $(wildcard build/lane/views/lane.lef),build/lane/views,build/scratch_top)
+# Take the routed lane's views, else the placed lane's, else the scratch abstract
+TRACKER_LANE_VIEWS ?= $(firstword $(foreach views,build/lane/views_routed build/lane/views,$(if $(wildcard $(views)/lane.lef),$(views))) build/scratch_top)
 TRACKER_LANE_FILES = $(TRACKER_LANE_VIEWS)/lane.lef $(foreach corner,slow typ fast,$(TRACKER_LANE_VIEWS)/lane_$(corner).lib)
 
 export TRACKER_BUILD := $(TRACKER)

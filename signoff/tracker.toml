@@ -36,6 +36,14 @@ name = "shift"
 sdc = ["flow/constraints/tracker_shift.sdc"]
 
 # Reset
+# The lanes take rst_n at their own pins and release their registers through their own reset
+# synchronisers, which the lane's sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n"]
+reason = "each lane releases its registers through its own two-stage reset synchroniser, checked by the lane's sign-off"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

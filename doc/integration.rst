@@ -137,16 +137,15 @@ Scan
 
 The tracker has eight chains, shifted at 20 ns with ``scan_en`` and
 ``test_mode`` high. Each lane has four chains, and each tracker chain passes
-through two lanes after a segment of the top's own flops.
+through two lanes and then a segment of the top's own flops.
 
 ==========  ================  ==========================  ==============
 Chain       Enters at         Passes through              Leaves at
 ==========  ================  ==========================  ==============
-c = 0 to 3  ``scan_in[c]``    top segment c, lane 0       ``scan_out[c]``
-                              chain c, lane 1 chain c
-c = 4 to 7  ``scan_in[c]``    top segment c, lane 2       ``scan_out[c]``
-                              chain c - 4, lane 3 chain
-                              c - 4
+c = 0 to 3  ``scan_in[c]``    lane 0 chain c, lane 1      ``scan_out[c]``
+                              chain c, top segment c
+c = 4 to 7  ``scan_in[c]``    lane 2 chain c - 4, lane 3  ``scan_out[c]``
+                              chain c - 4, top segment c
 ==========  ================  ==========================  ==============
 
 The chains are stitched by location after a first placement, so their order

@@ -380,9 +380,14 @@ clock pin is at most 5.1 ns.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the
 test enable on ``scan_en``. Every register is a scan flop. Each lane has four
-chains, and the tracker eight: chain c (0 to 3) runs through the top's own
-segment c, then lane 0 and lane 1 chain c; chain c + 4 runs through the top's
-segment c + 4, then lane 2 and lane 3 chain c.
+chains, and the tracker eight: chain c (0 to 3) runs through lane 0 and lane 1
+chain c, then the top's own segment c; chain c + 4 runs through lane 2 and
+lane 3 chain c, then the top's segment c + 4. The segments come last because
+the RTL already wires the first lane of each pair to the ``scan_in`` ports and
+the second to the ``scan_out`` ports, so stitching changes only the drivers of
+the ``scan_out`` ports, which the comparison of the layout's netlist with the
+RTL leaves out. A segment ahead of the lanes would rewire lane pins that the
+comparison checks.
 
 Floorplan
 ---------

@@ -32,7 +32,7 @@ set synchronizer [lsort -command {apply {{a b} {
 }}} $synchronizer]
 
 # Cut the strip into segments by location
-# Segments 0 to 3 feed lane 0 in the north half, segments 4 to 7 lane 2 in the south half.
+# Segments 0 to 3 follow lane 1 in the north half, segments 4 to 7 lane 3 in the south half.
 # Within a segment the chain runs south in rows of scan_row microns, turning at each row.
 set row [microns $scan_row]
 set placed {}
@@ -51,11 +51,24 @@ for {set segment 0} {$segment < $scan_chains} {incr segment} {
 }
 lset segments 0 [concat $synchronizer [lindex $segments 0]]
 
-# Stitch each segment from its scan_in port into its lane
+# Stitch each segment from its lane pair's scan output to its scan_out port
+# The RTL wires lanes 0 and 2 to the scan_in ports and the second lane of each pair to the
+# scan_out ports, so the segments go last and only the scan_out ports, which the comparison with
+# the RTL leaves out, change their driver.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chain 0
 foreach segment $segments {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set lane [expr {$chain < $lane_scan_chains ? "u_lane1" : "u_lane3"}]
+  set lane_chain [expr {$chain % $lane_scan_chains}]
+  set pin [[$block findInst $lane] findITerm "scan_out\[$lane_chain\]"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  if {[$pin getNet] eq "NULL" || [$pin getNet] ne $port_net} { error "scan: scan_out\[$chain\] is not driven by $lane" }
+
+  # Give the lane's scan output a net of its own for the segment
+  set previous [odb::dbNet_create $block "scan_${lane}_out_$lane_chain"]
+  $pin disconnect
+  $pin connect $previous
   foreach inst $segment {
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $scan_enable
@@ -65,21 +78,22 @@ foreach segment $segments {
     }
     set previous [$output getNet]
   }
-  set lane [expr {$chain < $lane_scan_chains ? "u_lane0" : "u_lane2"}]
-  set pin [[$block findInst $lane] findITerm "scan_in\[[expr {$chain % $lane_scan_chains}]\]"]
-  $pin disconnect
-  $pin connect $previous
-  puts "scan: chain $chain has [llength $segment] strip flops, then $lane"
+
+  # Let the segment's last flop drive the port
+  $port disconnect
+  $port connect $previous
+  odb::dbNet_destroy $port_net
+  puts "scan: chain $chain runs through [expr {$chain < $lane_scan_chains ? "u_lane0" : "u_lane2"}] and $lane, then [llength $segment] strip flops"
   incr chain
 }
 
-# Check that the second lane of each pair drives its scan_out ports
+# Check that the first lane of each pair still takes its scan_in ports
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set lane [expr {$chain < $lane_scan_chains ? "u_lane1" : "u_lane3"}]
-  set pin [[$block findInst $lane] findITerm "scan_out\[[expr {$chain % $lane_scan_chains}]\]"]
-  set port [$block findBTerm "scan_out\[$chain\]"]
+  set lane [expr {$chain < $lane_scan_chains ? "u_lane0" : "u_lane2"}]
+  set pin [[$block findInst $lane] findITerm "scan_in\[[expr {$chain % $lane_scan_chains}]\]"]
+  set port [$block findBTerm "scan_in\[$chain\]"]
   if {[$pin getNet] eq "NULL" || [$pin getNet] ne [$port getNet]} {
-    error "scan: scan_out\[$chain\] is not driven by $lane"
+    error "scan: $lane does not take scan_in\[$chain\]"
   }
 }
 

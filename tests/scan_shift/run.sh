@@ -30,7 +30,7 @@ for ((chain = 0; chain < chains; chain++)); do
   else
     lane_chain=$((chain % 4))
     first=$((chain / 4 * 2))
-    routes+=(--route "$chain=tracker,u_lane$first:scan_in[$lane_chain],u_lane$((first + 1)):scan_in[$lane_chain]")
+    routes+=(--route "$chain=u_lane$first:scan_in[$lane_chain],u_lane$((first + 1)):scan_in[$lane_chain],tracker")
   fi
 done
 

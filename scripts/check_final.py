@@ -916,7 +916,11 @@ def lef_files(design_level):
     files = [os.path.join(platform, "sg13g2_tech.lef"), os.path.join(platform, "sg13g2_stdcell.lef")]
     blocks = {}
     if design_level == "tracker":
-        views = os.environ.get("TRACKER_LANE_VIEWS", os.path.join(ROOT, "build", "lane", "views"))
+        # Take the routed lane's views, else the placed lane's, as the tracker's layout does
+        views = os.environ.get("TRACKER_LANE_VIEWS", "")
+        if not views:
+            routed = os.path.join(ROOT, "build", "lane", "views_routed")
+            views = routed if os.path.isfile(os.path.join(routed, "lane.lef")) else os.path.join(ROOT, "build", "lane", "views")
         blocks["lane"] = os.path.join(views, "lane.lef")
     sram = os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
     return files, blocks, sram

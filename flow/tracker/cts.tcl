@@ -37,6 +37,11 @@ report_corners cts_tree
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew and load again
+# Timing repair can hand a buffer's loads to another buffer of the same net, so one scan enable
+# buffer in the south came to drive lane 0's egress slice, 3.8 mm away, at a slew of 5.8 ns.
+repair_design
 legalize cts
 
 # Check the balance of the two levels and the insertion limit

@@ -77,6 +77,7 @@ report_corners global_route_first
 # Repair what the routes cost, then route the changes
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 global_route -start_incremental
 legalize global_route
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt

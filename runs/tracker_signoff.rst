@@ -1,0 +1,98 @@
+Tracker sign-off
+================
+
+The routed and filled tracker went through its first whole sign-off run on the
+lane that signs off (runs/lane_signoff.rst, third run). The layout is the one
+that ``make tracker-route tracker-final`` builds on the routed lane's views
+(runs/tracker_route.rst), with the lanes merged into the flat GDS as four
+instances of the lane's own layout. You can repeat a run with::
+
+    make tracker-final
+    signoff run signoff/tracker.toml -j 10 --record
+
+First run
+---------
+
+The first run read the tracker of commit d9332a1 and its configuration of
+commit 7b96e35. It took 22 minutes 46 seconds on 10 threads, nearly all of it in
+DRC, which runs beside the other checks, and wrote the tracker's figures to
+runs/signoff.csv. The excerpt is in
+``runs/excerpts/tracker_signoff.txt``::
+
+    SIGNOFF FAIL tracker (not signed off): 26 passed; failed: equiv, rtl, crossings, electrical; not applicable: frozen, rebuilt, faults, record
+
+DRC and LVS pass on the flat GDS, and so do the routing, the antennas, the
+grid, timing in both modes at all three corners, the clocks, the gate-level
+runs, power and IR drop. The check of the levels finds the lane's own run
+PASS on the same GDS and RTL.
+
+=====================================  ==================
+Figure                                 Sign-off
+=====================================  ==================
+Setup slack, func, slow corner         +0.622 ns
+Setup slack, shift, slow corner        +1.150 ns
+Hold slack, fast corner                +0.108 ns
+Hold slack, slow corner                +0.319 ns
+Clock insertion of the strip (mean)    2.663 ns
+Port register skew, slow corner        0.098 ns
+Clock pin slew, typical corner         63.4 ps
+Power, workload, typical corner        311.15 mW, of which
+                                       269.71 mW in the lanes
+Static IR drop, VDD and VSS            0.17%, 0.12%
+Logic cells of the top at synthesis    17,331
+Cells of all levels                    220,279
+Wire length of the top                 3.39 m
+Mutants caught, all and control        29/30, 17/20
+Coverage, lines and branches           99.5%, 98.7%
+=====================================  ==================
+
+The timing that sign-off reads here takes each lane from its Liberty view, so
+it leaves out the paths inside the lanes; the flat run (runs/flat_timing.rst)
+covers them. The IR drop is that of the top's grid, against its share of 1.0%.
+
+Misses
+~~~~~~
+
+**Reset into the lanes (crossings).** ``rst_n`` goes straight to the four
+lane pins, and the check found no synchroniser behind them, since it sees a
+lane as a block::
+
+    fail reset/rst_n: rst_n reaches u_lane0.rst_n, which is no flip-flop, ...
+
+Each lane releases its registers through its own two-stage synchroniser,
+which the lane's own run checks. The configuration now names those pins with
+that reason, and the crossings check alone on the same layout then passes
+all 5 items.
+
+**Lane scan inputs (equiv, rtl).** Both comparisons found 8 of 1,728 macro
+inputs that differ, the scan inputs of lanes 0 and 2::
+
+    fail macros: 8 of 1728 macro inputs differ from the RTL: u_lane2/scan_in[0], ..., u_lane0/scan_in[0] and 3 more
+
+The RTL wires them to the ``scan_in`` ports, and scan stitching put the top's
+own segment of each chain ahead of the lanes. The configuration can declare
+rewired ports but not rewired lane pins. Each chain now runs through its two
+lanes first and the top's segment last, so only the ``scan_out`` ports change
+their driver (the specification, section Clock, reset and test).
+
+**Tone port buffers (electrical).** The 538 tone ports meet the lanes' tone
+pins with no buffer of the top between::
+
+    fail port_buffers: 538 ports meet logic with no buffer or pad between: tone_in[0], tone_in[100], ...
+
+The ports stand directly over lane 0's ``tone_in`` pins and under lane 3's
+``tone_out`` pins, and the lane buffers each of them 8 um inside its edge, but
+the check sees the lane as a block. The top has no row there. Rows for port
+buffers above lane 0 and below lane 3 were tried on a copy of the layout
+(seven rows, then fifteen). With seven, global routing overflowed at the tone
+pins (653% of capacity). With fifteen it routed at first, but the port buffer
+left lane 0's ``tone_in`` 0.741 ns short of the lane budget of 3.9 ns in the
+layout constraints, since the port itself takes 3.8 ns outside, and the
+repair that followed stopped global routing. This stays open in
+signoff/pending until the tone budgets are revised from the flat run.
+
+Second run
+----------
+
+The second run reads the tracker rebuilt with the new chain order (commit
+87177d2), with the crossing named. Its result is given below once it is in.

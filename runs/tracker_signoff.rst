@@ -94,5 +94,44 @@ signoff/pending until the tone budgets are revised from the flat run.
 Second run
 ----------
 
-The second run reads the tracker rebuilt with the new chain order (commit
-87177d2), with the crossing named. Its result is given below once it is in.
+The second run read the tracker rebuilt with the new chain order (commit
+87177d2) and the crossing named. It took 20 minutes 25 seconds on 10 threads
+and wrote the figures to runs/signoff.csv. The excerpt is in
+``runs/excerpts/tracker_signoff_2.txt``::
+
+    SIGNOFF FAIL tracker (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+Equivalence with the synthesized netlist, the comparison with the RTL and the
+crossings now pass. The electrical check failed on the tone port buffers,
+which stay pending, and on a new slew miss of the scan enable::
+
+    fail slew/func/slow_1p08V_125C: 99 pins over; worst u_egress.u_slice0.out_data[94]$_DFFE_PP_/SCE 5.791 ns (at most 2.507), ...
+
+After detailed placement one ``sg13g2_buf_1`` of the scan enable tree stood
+beside lane 3's egress slice and drove eight of its flops. The timing repair
+after the clock tree handed that buffer eight flops of lane 0's egress slice
+instead, 3.8 mm to the north, without moving it, and the router's own checks
+did not report the slew. The clock tree and global routing stages now repair
+slew and load again after each timing repair. On the rebuilt tracker the
+farthest load of a small scan enable buffer lies 1.1 mm away instead of 3.9
+mm, and the electrical and slack checks alone (``--only electrical,slack``,
+71 seconds) pass every item but the pending port buffers, with setup slack
++0.092 ns and hold +0.120 ns.
+
+=====================================  ==============  ==============
+Figure                                 First run       Second run
+=====================================  ==============  ==============
+Setup slack, func, slow corner         +0.622 ns       +0.179 ns
+Setup slack, shift, slow corner        +1.150 ns       +0.330 ns
+Hold slack, fast corner                +0.108 ns       +0.083 ns
+Clock insertion of the strip (mean)    2.663 ns        2.600 ns
+Port register skew, slow corner        0.098 ns        0.049 ns
+Power, workload, typical corner        311.15 mW       311.22 mW
+Static IR drop, VDD                    0.17%           0.17%
+Wire length of the top                 3.39 m          3.68 m
+=====================================  ==============  ==============
+
+The worst setup path of the second run, and of the check after the repair,
+is the one-period bound of ``rst_n``, which ends at a diode that the lane
+boundary put on that net (``lane_diode_431/A``). That bound counts from the
+mean clock arrival, as the flat run shows (runs/flat_timing.rst).

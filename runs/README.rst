@@ -24,11 +24,14 @@ Tracker, strip gap cleared  295ccab  fill, GDS         -0.751     -345.368    +0
 Tracker, ports buffered     f5466d6  fill, GDS         -0.698     -288.184    +0.086     973       0      2,258 x 6,774 um                runs/tracker_route.rst
 Tracker, rebuilt lane       df08f97  fill, GDS         -0.256     -229.218    -0.015     947       0      2,258 x 6,774 um                runs/tracker_route.rst
 Tracker, resized lane       d9332a1  fill, GDS         -0.232     -216.476    +0.008     5,747     0      2,092 x 6,290 um                runs/tracker_route.rst
+Tracker, first sign-off     d9332a1  sign-off, fail    +0.622     0.000       +0.108     n/a       0      2,092 x 6,290 um                runs/tracker_signoff.rst
+Tracker, chains reordered   87177d2  sign-off, fail    +0.179     0.000       +0.083     n/a       0      2,092 x 6,290 um                runs/tracker_signoff.rst
+Flat, both levels           d9332a1  flat timing       -0.074     -0.147      +0.042     n/a       n/a    2,092 x 6,290 um                runs/flat_timing.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third whole run, on the reduced RTL and the
 outline sized from the first routed lane (runs/lane_signoff.rst). The
-routed tracker on the resized lane misses only the layout constraints'
-budgets at the lanes' ``tone_in`` pins (0.232 ns), by the derates on the
-reference clock path, and meets setup and hold at both corners against the
-lane views alone (runs/tracker_route.rst).
+tracker's second whole run fails only on the electrical check: the tone
+ports' buffers, which stay pending, and a scan enable slew that the flow now
+repairs (runs/tracker_signoff.rst). The first flat run across both levels is
+the input of the lane budget revision (runs/flat_timing.rst).

@@ -4,7 +4,8 @@ Flat timing
 The first flat run times the routed tracker with its four lanes as netlists,
 each lane with its own extracted parasitics, across both levels. It read the
 final netlists and SPEF files of the lane's sign-off run (runs/lane_signoff.rst,
-third run) and of the tracker's whole sign-off run (runs/tracker_signoff.rst),
+third run) and of the tracker's first whole sign-off run, on its layout of
+commit d9332a1 (runs/tracker_signoff.rst),
 with the tracker's constraints of each mode as sign-off reads them, clocks
 propagated, one corner a session. You can repeat it with::
 

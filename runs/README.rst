@@ -27,11 +27,14 @@ Tracker, resized lane       d9332a1  fill, GDS         -0.232     -216.476    +0
 Tracker, first sign-off     d9332a1  sign-off, fail    +0.622     0.000       +0.108     n/a       0      2,092 x 6,290 um                runs/tracker_signoff.rst
 Tracker, chains reordered   87177d2  sign-off, fail    +0.179     0.000       +0.083     n/a       0      2,092 x 6,290 um                runs/tracker_signoff.rst
 Flat, both levels           d9332a1  flat timing       -0.074     -0.147      +0.042     n/a       n/a    2,092 x 6,290 um                runs/flat_timing.rst
+make signoff, lane          63a7edc  sign-off, pass    +0.410     0.000       +0.098     n/a       0      1,803 x 1,554 um                runs/lane_signoff.rst
+make signoff, tracker       54e27d1  sign-off, open    +0.092     0.000       +0.120     n/a       0      2,092 x 6,290 um                runs/tracker_signoff.rst
+make signoff, flat          54e27d1  flat timing       -0.403     -1.788      +0.041     n/a       n/a    2,092 x 6,290 um                runs/flat_timing.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
-The lane is signed off by its third whole run, on the reduced RTL and the
-outline sized from the first routed lane (runs/lane_signoff.rst). The
-tracker's second whole run fails only on the electrical check: the tone
-ports' buffers, which stay pending, and a scan enable slew that the flow now
-repairs (runs/tracker_signoff.rst). The first flat run across both levels is
-the input of the lane budget revision (runs/flat_timing.rst).
+The lane is signed off by its third and fourth whole runs, on the reduced RTL
+and the outline sized from the first routed lane (runs/lane_signoff.rst). The
+tracker's third run, within ``make signoff``, ends SIGNOFF OPEN: every check
+passes but the tone ports' buffers, which stay pending
+(runs/tracker_signoff.rst). The flat runs across both levels are the input of
+the lane budget revision (runs/flat_timing.rst).

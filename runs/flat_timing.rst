@@ -17,8 +17,41 @@ the summary in ``build/flat/flat_timing.rpt``, and a short excerpt in
 ``runs/excerpts/flat_timing.txt``. This is the run from which the lane budget
 table is to be revised once. The budgets were not changed here.
 
-Result
-------
+Second run, on the final layout
+-------------------------------
+
+``make signoff`` ran the same check again on the outputs of its own whole
+sign-off runs: the lane of commit 63a7edc and the tracker with its chains
+reordered and the scan enable slew repaired (commit 54e27d1). It took 33
+seconds. The excerpt is in ``runs/excerpts/flat_timing_2.txt``::
+
+    flat_timing: FAIL, 4 sessions, 31 failed checks (1 slack, 30 budget)
+
+=================================  ==================  ==================
+Figure                             First run           Second run
+=================================  ==================  ==================
+Worst setup slack, func, slow      -0.074 ns (rst_n)   -0.403 ns (rst_n)
+Worst hold slack, func, fast       +0.042 ns           +0.041 ns
+Clock insertion, max, slow         2.905 ns            2.851 ns
+Clock insertion, max, fast         1.279 ns            1.280 ns
+Lane bits over budget, slow        281 of 3,388        281 of 3,388
+Lane bits over budget, fast        498 of 3,388        550 of 3,388
+Lane 0 ``tone_in``, latest, slow   3.966 ns            3.984 ns
+Lane 3 ``tone_out``, earliest,     -0.002 ns           -0.037 ns
+fast
+``rst_n``, latest, slow            4.950 to 5.492 ns   4.761 to 5.914 ns
+=================================  ==================  ==================
+
+With the top's segments now at the end of each chain, ``scan_in`` of lanes 0
+and 2 comes straight from the tracker's ``scan_in`` ports, whose 50% outside
+delay leaves nothing for the strip (5.596 ns at lane 0 against 4.25), and
+lanes 1 and 3 drive the segments beside them instead of the ports, so their
+``scan_out`` is within budget. The ``rst_n`` bound got worse with the repaired
+reset tree and is the only path that misses its clock. The tables below are
+those of the first run.
+
+First run
+---------
 
 ::
 

@@ -1,13 +1,25 @@
 Lane sign-off
 =============
 
-The routed and filled lane has been through three whole sign-off runs, and the
-third signs it off. Each run
+The routed and filled lane has been through four whole sign-off runs, and the
+last two sign it off. Each run
 reads the final DEF, netlist and merged GDS that ``make lane-final`` writes
 from the fill database (``build/lane/final``). You can repeat a run with::
 
     make lane-final
     signoff run signoff/lane.toml -j 8 --record
+
+Fourth run, within make signoff
+-------------------------------
+
+``make signoff`` found every stage of the lane unchanged and ran the sign-off
+command on the same layout, with the figures of the third run in
+runs/signoff.csv. It took 34 minutes 8 seconds on 8 threads::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The record check now compares the run with runs/signoff.csv and passes all 16
+figures. The whole command's summary is in ``runs/excerpts/make_signoff.txt``.
 
 Third run, signed off
 ---------------------

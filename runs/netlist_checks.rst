@@ -19,6 +19,31 @@ tracker, give ``NETSIM_TRACKER_NETLIST=build/netsim/tracker_placed/tracker.v``,
 which the include writes from the placed tracker's database. Logs are
 written to ``build/netsim``.
 
+Final netlists
+--------------
+
+``make signoff`` ran all four checks again on the final netlists: the reduced
+lane (8,772 scan flops) and the tracker whose chains now run through their two
+lanes first and the top's segment last (commit 54e27d1). All four pass, and so
+do both bad-input tests (runs/excerpts/make_signoff.txt).
+
+=====  ==============  ===============  ============================================
+Chain  Lane (flops)    Tracker (flops)  Tracker route
+=====  ==============  ===============  ============================================
+0      2,193           4,959            lanes 0 and 1 at chain 0, then 573 strip
+1      2,193           4,957            lanes 0 and 1 at chain 1, then 571 strip
+2      2,193           4,957            lanes 0 and 1 at chain 2, then 571 strip
+3      2,193           4,958            lanes 0 and 1 at chain 3, then 572 strip
+4                      4,957            lanes 2 and 3 at chain 0, then 571 strip
+5                      4,957            lanes 2 and 3 at chain 1, then 571 strip
+6                      4,957            lanes 2 and 3 at chain 2, then 571 strip
+7                      4,958            lanes 2 and 3 at chain 3, then 572 strip
+=====  ==============  ===============  ============================================
+
+After reset the tracker's ``in_ready`` first rises in cycle 2,065 of the
+four-state run, once every lane has cleared, and stays known in every cycle.
+The sections below are those of the first netlists.
+
 Netlists
 --------
 

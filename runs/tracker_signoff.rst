@@ -1,7 +1,7 @@
 Tracker sign-off
 ================
 
-The routed and filled tracker went through its first whole sign-off run on the
+The routed and filled tracker went through three whole sign-off runs on the
 lane that signs off (runs/lane_signoff.rst, third run). The layout is the one
 that ``make tracker-route tracker-final`` builds on the routed lane's views
 (runs/tracker_route.rst), with the lanes merged into the flat GDS as four
@@ -90,6 +90,21 @@ left lane 0's ``tone_in`` 0.741 ns short of the lane budget of 3.9 ns in the
 layout constraints, since the port itself takes 3.8 ns outside, and the
 repair that followed stopped global routing. This stays open in
 signoff/pending until the tone budgets are revised from the flat run.
+
+Third run, within make signoff
+------------------------------
+
+``make signoff`` ran the third whole run on the tracker of commit 54e27d1,
+with the slew repair, after the lane's own run in the same command had
+passed. It took 19 minutes 44 seconds on 8 threads, and its figures lay within
+2% of runs/signoff.csv. The excerpt is in
+``runs/excerpts/tracker_signoff_3.txt``::
+
+    SIGNOFF OPEN tracker (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+
+Every check passes but the tone port buffers, which signoff/pending lists.
+Setup slack is +0.092 ns at the slow corner, on the ``rst_n`` bound to a lane
+pin diode, and hold slack +0.120 ns. DRC and LVS of the flat GDS pass again.
 
 Second run
 ----------

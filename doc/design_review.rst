@@ -35,8 +35,9 @@ added the cases R2-1 to R2-5.
      - Register in the south of the corridor, budgets against the mean clock
        arrival, tone input and output budgets adding up to 8.35 ns (3.9 in,
        4.45 out).
-     - Flat timing over both levels with extracted parasitics, tone paths of
-       every instance at both corners (not run yet)
+     - Flat timing over both levels with extracted parasitics
+       (runs/flat_timing.rst): the inner crossings arrive at 1.3 ns of 3.9,
+       lane 0's ``tone_in`` misses by 0.084 ns and is to be rebudgeted
    * - DR-3
      - high
      - Rejection restored whole columns. A downdate rejected at column 1 with
@@ -52,7 +53,8 @@ added the cases R2-1 to R2-5.
        about 4,500 flops takes 52% to 61%, and 64% with tree and repair cells.
      - Outline sized from the netlist mapped to scan flops plus an allowance,
        utilization defined on the routed lane and confirmed there.
-     - Floorplan check on the placed lane; outline derivation in runs/
+     - Floorplan check on the placed lane; final layout check on the routed
+       lane (51.2%); runs/lane_outline.rst
    * - DR-5
      - high
      - The strip could not route the lane links: separate command and result
@@ -60,7 +62,9 @@ added the cases R2-1 to R2-5.
        the centre.
      - One command bus and one result bus in each half of the strip, a valid
        and a ready for each lane, and a strip of about 250 um.
-     - Tracker global route with no overflow (not run yet)
+     - Tracker routing (runs/tracker_route.rst): no edge over its full
+       capacity, 5,747 tracks over the capacity that the layer adjustments
+       lower, and a clean detailed route
    * - DR-6
      - medium
      - Two banks side by side fix the lane width at 1,460 um or more, so the die
@@ -123,7 +127,9 @@ added the cases R2-1 to R2-5.
      - The claim is removed. Matching clock latency at neighbouring tone
        registers is a stated condition of the tone ports, with the insertion
        delay at each corner in the integration notes.
-     - Integration notes; flat timing of the tone paths (not run yet)
+     - Integration notes with the flat insertion (2.851 ns at most); flat
+       timing of the tone paths (runs/flat_timing.rst), where lane 3's
+       ``tone_out`` misses its 0.0 ns minimum by 37 ps at the fast corner
 
 The bank port rule at one entry a cycle, the undo log capacity (28 of 64 words
 a bank), the 36-slot table with a 16-cycle pivot loop for four groups, the SRAM

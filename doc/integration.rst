@@ -103,15 +103,15 @@ clock to the four lanes' clock pins, and take the tone ports' timing against
 the insertion delay below. Insertion from ``clk`` to any flop or SRAM clock pin
 must stay at or below 5.1 ns.
 
-The flat run with extracted parasitics (runs/flat_timing.rst) gives the
+The last flat run with extracted parasitics (runs/flat_timing.rst) gives the
 insertion from ``clk`` to every register and SRAM clock pin. The tone
 registers are among the lane registers counted here.
 
 ======  ==============================  ====================================
 Corner  Strip registers, min/mean/max   Lane registers, min/mean/max
 ======  ==============================  ====================================
-slow    2.374 / 2.662 / 2.905 ns        2.319 / 2.534 to 2.639 / 2.903 ns
-fast    1.009 / 1.136 / 1.260 ns        0.996 / 1.091 to 1.150 / 1.279 ns
+slow    2.387 / 2.618 / 2.851 ns        2.268 / 2.482 to 2.576 / 2.837 ns
+fast    1.023 / 1.127 / 1.228 ns        0.992 / 1.088 to 1.151 / 1.280 ns
 ======  ==============================  ====================================
 
 The lane means are given for the four instances apart. The typical corner was

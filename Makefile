@@ -5,7 +5,7 @@ ifneq ($(wildcard flow/tracker/tracker.mk),)
 include flow/tracker/tracker.mk
 endif
 # The project's own checks of netlists, timing and layout
--include tests/netlist_checks.mk scripts/flat_timing.mk scripts/checks.mk
+-include tests/netlist_checks.mk scripts/flat_timing.mk scripts/checks.mk scripts/handoff.mk
 
 SHELL := /bin/bash
 PYTHON ?= python3

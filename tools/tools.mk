@@ -8,6 +8,8 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1 | head -1)
 
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
+# Router commands that the layout stages call through procedures of their own
+export PNR_HOOKS := $(CURDIR)/tools/route_hooks.tcl
 
 # Pictures need the open tool, since the router draws none
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit

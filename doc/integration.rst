@@ -1,135 +1,305 @@
 Tracker integration notes
 =========================
 
-The tracker is placed on the chip as one block. Inside it, four copies of the
+The tracker is placed on the chip as one hard block. Four instances of the
 hardened lane partition (``u_lane0`` in the north to ``u_lane3`` in the south)
-are stacked in one column with 20 um channels, and the top's own logic fills a
-strip about 250 um wide along their west side. All functional ports except the
-tone stream leave at the middle of the west edge. ``tone_in`` enters on the
-north edge directly above lane 0's tone pins, and ``tone_out`` leaves on the
-south edge directly below lane 3's. This note gives you what you need to place
-and time the block in the chip.
+are stacked in one column, and the top's own logic fills a strip 250 um wide
+along their west side. One clock ``clk`` drives every register and SRAM, and
+one supply (``VDD``, ``VSS``) feeds both levels. The views that you need are
+gathered by ``make handoff`` (README, section Hand-off views).
+
+Every figure below names the run that made it. The runs are described in
+section What was run. A figure marked *estimate* rests on the lane's abstract
+and timing views instead of its netlist.
+
+Outline and pins
+----------------
+
+The outlines and pins are those of the layouts that the last ``make signoff``
+run checked, the lane of commit 63a7edc and the tracker of commit 54e27d1, as
+their final DEF gives them.
+
+==========================  ===============================================
+Item                        Value
+==========================  ===============================================
+Tracker die                 2,092.32 x 6,289.92 um
+Lane die                    1,802.88 x 1,553.58 um
+Lane origins (all R0)       x = 279.84 um, y = 4,728.78 um (``u_lane0``),
+                            3,155.34, 1,581.90 and 8.46 um (``u_lane3``)
+Channels between lanes      19.86 um
+Strip                       250 um wide along the west edge, 20 um from the
+                            lanes
+==========================  ===============================================
+
+Pins of ``tracker``:
+
+=====================================  =====  ==========================  ==========================================
+Ports                                  Edge   Layer                       Place
+=====================================  =====  ==========================  ==========================================
+``clk``, ``rst_n``, ``scan_en``,       west   Metal3                      y = 2,965.44 to 3,324.48 um, the middle
+``test_mode``, ``scan_in``,                                               360 um of the edge
+``scan_out``, ``in_*``, ``coef_*``
+``tone_in``                            north  Metal2 (even bits) and      x = 1,985.76 to 2,050.02 um, two bits at
+                                              Metal4 (odd bits)           each x, directly above lane 0's tone pins
+``tone_out``                           south  as ``tone_in``              the same x, directly below lane 3's
+``VDD``, ``VSS``                       all    TopMetal2                   stripes across the whole die (section
+                                                                          Power)
+=====================================  =====  ==========================  ==========================================
+
+Pins of ``lane``, as its abstract (``lane.lef``) gives them:
+
+=====================================  =====  ==========================  ==========================================
+Ports                                  Edge   Layer                       Place
+=====================================  =====  ==========================  ==========================================
+``clk``, ``rst_n``, scan, ``cmd_*``,   west   Metal3                      y = 2.10 to 1,550.22 um
+``res_*``, ``cfg_*``, ``sts_*``
+``tone_in``                            north  Metal2 (even bits) and      x = 1,705.92 to 1,770.24 um, every
+                                              Metal4 (odd bits)           0.48 um, in the corridor along the east
+                                                                          edge
+``tone_out``                           south  as ``tone_in``              the same x
+``VDD``, ``VSS``                       all    TopMetal1                   north-south stripes (section Power)
+=====================================  =====  ==========================  ==========================================
+
+The lane's abstract blocks Metal1 to TopMetal1 over its whole outline, and the
+strip routes its signals on Metal1 to Metal5 under its own TopMetal1 grid.
+TopMetal2 carries the block's supply stripes over the whole die. You must
+therefore route none of the chip's signals across the tracker.
 
 Clock and modes
 ---------------
 
-One clock ``clk`` drives every register and SRAM in both modes. The tracker's
-constraint set has one file for each mode, and the lane has its own pair.
+The tracker's constraints have one file for each mode
+(``tracker_func.sdc``, ``tracker_shift.sdc``), and so do the lane's
+(``lane_func.sdc``, ``lane_shift.sdc``), which read the lane budget table
+``lane_budgets.tcl``.
 
-=========  ========  ===============  ===============  ========================
-Mode       Period    ``scan_en``      ``test_mode``    Port delays
-=========  ========  ===============  ===============  ========================
-func       8.5 ns    0                0                budgets below
-shift      20 ns     1                1                50% of the period
-=========  ========  ===============  ===============  ========================
+=========  ========  ================  ================
+Mode       Period    ``scan_en``       ``test_mode``
+=========  ========  ================  ================
+func       8.5 ns    0                 0
+shift      20 ns     1                 1
+=========  ========  ================  ================
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes, with
-5% derates early and late on cells and nets. Every port delay counts from the
-mean clock arrival at the registers, so clock insertion cancels at the block
-boundary. Every input is driven by ``sg13g2_buf_4`` and every output loaded
-with 20 fF.
+5% derates early and late on cells and nets. Every input is driven by
+``sg13g2_buf_4`` and every output is loaded with 20 fF.
 
-Tracker port budgets
---------------------
-
-The outside delay is the time that your logic may use on its side of the
-port, counted from the mean clock arrival.
-
-================================================  ==========  =============  ========
-Ports                                             Direction   Outside (ns)   Minimum
-================================================  ==========  =============  ========
-``in_valid``, ``in_last``, ``in_data``            input       4.25           0.0
-``in_ready``                                      output      4.25           0.0
-``coef_valid``, ``coef_addr``, ``coef_data``      output      3.0            0.0
-``tone_in``                                       input       3.8            0.0
-``tone_out``                                      output      3.4            0.0
-``scan_in``, ``scan_en``, ``test_mode``           input       4.25           0.0
-``scan_out``                                      output      4.25           0.0
-``rst_n``                                         input       4.25           0.0
-================================================  ==========  =============  ========
-
-``rst_n`` is also bounded to one period from the pin to every reset
-synchroniser, in both modes.
-
-Lane budgets
+Port budgets
 ------------
 
-The lane is constrained by one budget table, shared by the four instances and
-read by both lane constraint files and by the tracker's layout constraints
-(flow/constraints/lane_budgets.tcl). The top side of every lane pin is held to
-the same table during the tracker's layout, so that the strip and the lanes
-meet at the boundary. The lane keeps the period less the setup uncertainty less
-its budget for its own side.
+A port budget is the time that your side of the port may take. For an input
+it is the latest (and earliest) arrival at the pin, and for an output the
+longest (and shortest) path outside it. Every budget counts from the mean
+clock arrival at the registers of the level that owns the port, through the
+sign-off helper's ``at_mean_arrival``, so the clock insertion cancels at the
+boundary as long as the conditions at the end of this section hold.
 
-=======================  =========================================  =========  ============  ==================================================
-Interface                Ports                                      Direction  Outside (ns)  Reason
-=======================  =========================================  =========  ============  ==================================================
-command                  ``cmd_valid``, ``cmd_last``, ``cmd_data``  input      4.0           The distributor's register slice stands 20 um west
-                                                                                             of the lane.
-command                  ``cmd_ready``                              output     4.0           Read by the same slice.
-result                   ``res_valid``, ``res_addr``,               output     4.0           The egress register slice stands 20 um west of
-                         ``res_data``                                                        the lane.
-result                   ``res_ready``                              input      4.0           Driven by the egress slice.
-configuration            ``cfg_initial_diagonal``                   input      4.0           Static, from a register in the strip.
-status                   ``sts_ready``, ``sts_commit``,             output     4.0           Registered in the strip.
-                         ``sts_reject``
-tone                     ``tone_in``                                input      3.9           The corridor wire of about 2 ns lies inside the
-                                                                                             lane, on the input side of the tone register.
-tone                     ``tone_out``                               output     4.45          Short wire. With the input budget it covers the
-                                                                                             period less the setup uncertainty plus a channel.
-scan and test            ``scan_in``, ``scan_en``, ``test_mode``    input      50%           Shift timing at the top's scan ports.
-scan                     ``scan_out``                               output     50%           Shift timing at the top's scan ports.
-reset                    ``rst_n``                                  input      50%           Asynchronous, and bounded by one period as well.
-=======================  =========================================  =========  ============  ==================================================
+Tracker ports
+~~~~~~~~~~~~~
 
-Every minimum is 0.0 ns. In shift mode every lane port is at 50% of 20 ns.
+These are the chip's budgets, set by the specification (doc/plan.rst) in
+``tracker_func.sdc`` and ``tracker_shift.sdc``.
 
-Tone stream
------------
+================================================  ====  ================  ================
+Ports                                             Dir   func (ns)         shift (ns)
+                                                        latest, earliest  latest, earliest
+================================================  ====  ================  ================
+``in_valid``, ``in_last``, ``in_data``            in    4.25, 0.0         10.0, 0.0
+``in_ready``                                      out   4.25, 0.0         10.0, 0.0
+``coef_valid``, ``coef_addr``, ``coef_data``      out   3.0, 0.0          10.0, 0.0
+``tone_in``                                       in    3.8, 0.0          10.0, 0.0
+``tone_out``                                      out   3.4, 0.0          10.0, 0.0
+``scan_in``, ``scan_en``, ``test_mode``           in    4.25, 0.0         10.0, 0.0
+``scan_out``                                      out   4.25, 0.0         10.0, 0.0
+``rst_n``                                         in    4.25, 0.0         10.0, 0.0
+================================================  ====  ================  ================
 
-The stream passes one register in each lane, so ``tone_out`` is ``tone_in``
-four cycles later. Between two lanes the path runs from one lane's tone
-register across a 20 um channel into the next lane's corridor, and the tone
-budgets of 3.9 ns and 4.45 ns add up to 8.35 ns, which covers the period less
-the setup uncertainty plus about 0.1 ns of channel.
+``rst_n`` is also bounded by a maximum delay from the pin to every reset
+synchroniser (section Reset). With these budgets, the flat check of the
+revised lane table met setup with +0.107 ns at the slow corner and hold with
++0.041 ns at the fast corner (revised-table check).
 
-These budgets hold only if the clock reaches a lane's tone register and its
-neighbour's at the same time, within the skew that sign-off allows at port
-registers (2% of the period or 300 ps of the mean, 3% or 500 ps next to
-macros). Against an ideal clock at the ``clk`` pin they fail: with 3.9 ns of
-insertion, a ``tone_in`` change right after the pin's edge reaches lane 0's
-register before that register's own edge. You must therefore balance the
-clock to the four lanes' clock pins, and take the tone ports' timing against
-the insertion delay below. Insertion from ``clk`` to any flop or SRAM clock pin
-must stay at or below 5.1 ns.
+Lane ports
+~~~~~~~~~~
 
-The last flat run with extracted parasitics (runs/flat_timing.rst) gives the
-insertion from ``clk`` to every register and SRAM clock pin. The tone
-registers are among the lane registers counted here.
+The four lanes share one budget table, ``flow/constraints/lane_budgets.tcl``.
+The figures below are those of its present form, revised once from the
+second flat run. The command, result, configuration and status entries are
+those that the specification set, and the flat runs found them met.
 
-======  ==============================  ====================================
-Corner  Strip registers, min/mean/max   Lane registers, min/mean/max
-======  ==============================  ====================================
-slow    2.387 / 2.618 / 2.851 ns        2.268 / 2.482 to 2.576 / 2.837 ns
-fast    1.023 / 1.127 / 1.228 ns        0.992 / 1.088 to 1.151 / 1.280 ns
-======  ==============================  ====================================
+=============  =========================================  ===  ================  ================
+Interface      Ports                                      Dir  func (ns)         shift (ns)
+                                                               latest, earliest  latest, earliest
+=============  =========================================  ===  ================  ================
+command        ``cmd_valid``, ``cmd_last``, ``cmd_data``  in   4.0, 0.0          10.0, 0.0
+command        ``cmd_ready``                              out  4.0, 0.0          10.0, 0.0
+result         ``res_valid``, ``res_addr``, ``res_data``  out  4.0, 0.0          10.0, 0.0
+result         ``res_ready``                              in   4.0, 0.0          10.0, 0.0
+configuration  ``cfg_initial_diagonal``                   in   4.0, 0.0          10.0, 0.0
+status         ``sts_ready``, ``sts_commit``,             out  4.0, 0.0          10.0, 0.0
+               ``sts_reject``
+tone           ``tone_in``                                in   4.5, -0.2         11.0, -0.2
+tone           ``tone_out``                               out  4.1, 0.0          11.0, 0.0
+scan and test  ``scan_in``, ``scan_en``, ``test_mode``    in   6.25, -0.2        12.5, -0.2
+scan           ``scan_out``                               out  3.75, 0.0         10.0, 0.0
+reset          ``rst_n``                                  in   6.5, 0.0          12.5, 0.0
+=============  =========================================  ===  ================  ================
 
-The lane means are given for the four instances apart. The typical corner was
-not run flat.
+The lane keeps the period less the setup uncertainty less the latest budget
+for its own side of a pin. ``scan_en`` and ``test_mode`` are held constant in
+both modes, so their entry constrains nothing.
+
+The revised entries were set from the arrivals that the second flat run
+measured at the lane pins, in ns from the mean clock arrival at the lane that
+owns the pin. The earlier values are those of the specification.
+
+=====================  ===========  ===========  ================================================
+Ports, mode            Before       Revised      Measured (second flat run)
+=====================  ===========  ===========  ================================================
+``tone_in``, func      3.9, 0.0     4.5, -0.2    lane 0 latest 3.984 (slow), earliest -0.124
+                                                 (slow), inner lanes 1.233 at most
+``tone_out``, func     4.45, 0.0    4.1, 0.0     lane 3 longest 3.497 (fast) and 3.399 (slow),
+                                                 shortest -0.037 (fast)
+``scan_in``, func      4.25, 0.0    6.25, -0.2   lane 0 latest 5.596, lane 2 5.184 (slow),
+                                                 earliest -0.013 (lane 2, fast)
+``scan_out``, func     4.25, 0.0    3.75, 0.0    3.272 at most (lane 0, slow)
+``rst_n``, func        4.25, 0.0    6.5, 0.0     4.761 to 5.914 (slow)
+``tone_in``, shift     10.0, 0.0    11.0, -0.2   lane 0 latest 10.184
+``tone_out``, shift    10.0, 0.0    11.0, 0.0    lane 3 longest 10.097
+``scan_in``, shift     10.0, 0.0    12.5, -0.2   lane 0 latest 11.346
+``rst_n``, shift       10.0, 0.0    12.5, 0.0    11.664 at most
+=====================  ===========  ===========  ================================================
+
+Lane 0's ``tone_in`` and lane 3's ``tone_out`` meet the tracker's tone ports
+through the top's port buffers, so each takes the port's budget plus about
+0.2 ns for the buffer and its wires. Lanes 0 and 2 take ``scan_in`` straight
+from the tracker's scan ports, 2.4 mm across the strip, and every lane takes
+``rst_n`` through the top's reset buffers. The derivation is recorded with the
+revised-table check.
+
+Between two lanes a tone word runs from one lane's tone register across a
+channel into the next lane's corridor. One lane's output budget is then the
+next lane's input path, so the two latest budgets must add up to at least the
+period less the setup uncertainty plus the channel (8.25 ns plus about
+0.1 ns, by the specification). The revised pair gives 4.5 + 4.1 = 8.6 ns in func mode, and 22.0 ns
+against 19.85 ns in shift mode. For hold, the output's earliest budget of
+0.0 ns lies 0.2 ns after the input's earliest of -0.2 ns. The lane is to meet
+the earlier arrival with hold cells on its tone and scan inputs, which its
+next layout adds.
+
+The revised table was checked on the same layouts (revised-table check).
+Every lane port bit is inside its budget at the slow corner, and one miss is
+left in each mode, where lane 3's ``tone_out`` leaves 0.037 ns before the
+0.0 ns minimum at the fast corner. The tracker's constraints hold the tone port
+buffers 0.15 ns beyond that minimum for the next layout, which has not been
+run yet.
+
+Conditions of the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane budgets count from each lane's own mean clock arrival, and the
+tracker's from the strip's. They hold only while those means match. At an
+inner tone crossing, setup allows the receiving lane to be clocked up to about
+0.25 ns before the sending lane (the 8.6 ns of the pair against 8.35 ns), and
+hold allows it to be clocked up to about 0.2 ns after (the gap between the
+two earliest budgets). Within a lane, the tone registers are port registers,
+which the lane's sign-off holds to its port register skew. Against an ideal
+clock at the ``clk`` pin the tone budgets fail, because ``tone_in`` reaches
+lane 0's tone register before that register's own edge.
+
+======================================  ======================  ==============================
+Figure                                  Value                   Run
+======================================  ======================  ==============================
+Lane means, slow                        2.482 to 2.576 ns       second flat run
+Neighbouring lane means, slow           0.079 ns apart at most  second flat run
+Neighbouring lane means, fast           0.056 ns apart at most  second flat run
+Strip mean against each lane's, slow    0.136 ns at most        second flat run
+Port register skew in a lane, slow      0.063 ns                lane sign-off
+Port register skew in a lane, fast      0.027 ns                lane sign-off
+======================================  ======================  ==============================
+
+Take the tracker's port timing against the insertion delay from ``clk`` to the
+registers. It must stay at or below 5.1 ns at every flop and SRAM clock pin
+(the specification).
+
+=======  ==============================  ======================================  ==============================
+Corner   Strip, min / mean / max (ns)    Lanes, min / means / max (ns)           Run
+=======  ==============================  ======================================  ==============================
+slow     2.387 / 2.618 / 2.851           2.268 / 2.482 to 2.576 / 2.837          second flat run
+typical  mean 1.665 (estimate)           not run                                 tracker sign-off
+fast     1.023 / 1.127 / 1.228           0.992 / 1.088 to 1.151 / 1.280          second flat run
+=======  ==============================  ======================================  ==============================
+
+A lane alone, from its own ``clk`` pin, has a mean insertion of 1.470 ns at
+the slow corner, 0.928 ns at the typical one and 0.620 ns at the fast one
+(lane sign-off), which its timing views carry.
+
+Power
+-----
+
+Both levels have one supply, ``VDD`` and ``VSS``, at 1.2 V (1.08 V at the slow
+corner and 1.32 V at the fast one).
+
+=========  ===========================================================================
+Level      Grid
+=========  ===========================================================================
+lane       Metal1 rails (0.44 um) along the rows, Metal5 straps (1.6 um, every
+           52.92 um), Metal5 straps (2.0 um, every 24 um) across the SRAMs' Metal4
+           supply pins, and TopMetal1 stripes (2.2 um, north to south) as the lane's
+           supply pins, 24 of each net, each net every 75.6 um with ``VDD`` and
+           ``VSS`` 37.8 um apart
+tracker    Metal1 rails in the strip, TopMetal1 stripes over the strip (2.2 um, every
+           75.6 um), and TopMetal2 stripes (2.2 um, east to west) over the whole die,
+           83 of each net, each net every 75.6 um, joined by vias to every TopMetal1
+           stripe of the lanes and of the strip
+=========  ===========================================================================
+
+Widths and pitches are those of the layout settings, and the stripe counts
+those of the final layouts. The TopMetal2 stripes are the block's supply pins.
+They run the whole width of the die and end at its east and west edges, where
+you connect the chip's grid to them. All 192 TopMetal1 stripes of the four
+lanes are joined to them (the final layout check of ``make signoff``).
+
+The static IR drop may take at most 3% of the supply on each rail, counted
+from the block's pins, and it is shared as 2.0% inside a lane and 1.0% in the
+top's grid. The drop of your grid up to the TopMetal2 stripes is outside this
+share.
+
+=========  =====  ==========================  ================================
+Level      Share  Measured, VDD and VSS       Run
+=========  =====  ==========================  ================================
+lane       2.0%   0.43% and 0.42%             lane sign-off
+tracker    1.0%   0.18% and 0.12% (estimate)  tracker sign-off
+=========  =====  ==========================  ================================
+
+Each level was fed at its own supply pins, with the workload's power at the
+typical corner. That is 67.4 mW in one lane (lane sign-off) and 311.3 mW in
+the whole tracker (tracker sign-off, an estimate with the lanes' power taken
+from their views).
 
 Reset
 -----
 
-``rst_n`` is active low and asserted asynchronously. It goes straight to the
-four lanes' ``rst_n`` pins and to the top's own synchroniser. Each partition
-releases its registers through a two-stage ``reset_sync``, so the partitions
-can leave reset one cycle apart. The constraints bound ``rst_n`` to one period
-from the pin to every synchroniser and leave removal untimed. You must hold
-``rst_n`` low for at least 4 cycles of ``clk``. ``in_ready`` stays low until
-all four lanes have finished the clear after reset, about 2,100 cycles after
-release.
+``rst_n`` is active low and asserted asynchronously. It goes to the top's
+reset synchroniser and to the four lanes' ``rst_n`` pins, and each partition
+releases its registers through its own two-stage ``reset_sync``. The
+partitions can therefore leave reset in different cycles, which is allowed,
+because ``in_ready`` stays low until all four lanes have finished the clear
+after reset (about 2,100 cycles after release, by the specification).
 
-During scan shift, ``test_mode`` is 1 and bypasses every synchroniser, so
+You must hold ``rst_n`` low for at least 4 cycles of ``clk``. The testbench's
+``reset_min`` and ``reset_mid`` cases use exactly 4 cycles and pass in both
+sign-off runs, on the RTL and on the synthesized netlists.
+
+The constraints bound ``rst_n`` from the pin to every synchroniser to two
+periods in func mode, which keeps the assertion within half of the minimum
+reset and the partitions' releases within three cycles of each other, and to
+one period in shift mode. Removal is not timed. The bound counts from the
+port's input delay and ignores the clock latency at the synchroniser. It
+passes in the revised-table check, with ``rst_n`` reaching the lane pins
+between 4.761 and 5.914 ns (second flat run).
+
+During scan shift ``test_mode`` is 1 and bypasses every synchroniser, so
 ``rst_n`` drives the registers' reset pins directly and must be held high.
 
 Scan
@@ -137,32 +307,76 @@ Scan
 
 The tracker has eight chains, shifted at 20 ns with ``scan_en`` and
 ``test_mode`` high. Each lane has four chains, and each tracker chain passes
-through two lanes and then a segment of the top's own flops.
+through two lanes and then a segment of the top's own flops, so the RTL's
+wiring of the lanes' scan pins stays as it is. The chains were stitched by
+location after a first placement, so the order of flops inside a segment
+follows the layout. The top's two reset synchroniser stages stand together at
+the head of segment 0.
 
-==========  ================  ==========================  ==============
-Chain       Enters at         Passes through              Leaves at
-==========  ================  ==========================  ==============
-c = 0 to 3  ``scan_in[c]``    lane 0 chain c, lane 1      ``scan_out[c]``
-                              chain c, top segment c
-c = 4 to 7  ``scan_in[c]``    lane 2 chain c - 4, lane 3  ``scan_out[c]``
-                              chain c - 4, top segment c
-==========  ================  ==========================  ==============
+==========  ==============  =====================================  ===============  ======
+Chain       Enters at       Passes through, flops                  Leaves at        Flops
+==========  ==============  =====================================  ===============  ======
+0           ``scan_in[0]``  lane 0 chain 0 (2,193), lane 1 chain   ``scan_out[0]``  4,959
+                            0 (2,193), top segment 0 (573)
+1           ``scan_in[1]``  lane 0 and lane 1 chain 1, top         ``scan_out[1]``  4,957
+                            segment 1 (571)
+2           ``scan_in[2]``  lane 0 and lane 1 chain 2, top         ``scan_out[2]``  4,957
+                            segment 2 (571)
+3           ``scan_in[3]``  lane 0 and lane 1 chain 3, top         ``scan_out[3]``  4,958
+                            segment 3 (572)
+4           ``scan_in[4]``  lane 2 and lane 3 chain 0, top         ``scan_out[4]``  4,957
+                            segment 4 (571)
+5           ``scan_in[5]``  lane 2 and lane 3 chain 1, top         ``scan_out[5]``  4,957
+                            segment 5 (571)
+6           ``scan_in[6]``  lane 2 and lane 3 chain 2, top         ``scan_out[6]``  4,957
+                            segment 6 (571)
+7           ``scan_in[7]``  lane 2 and lane 3 chain 3, top         ``scan_out[7]``  4,958
+                            segment 7 (572)
+==========  ==============  =====================================  ===============  ======
 
-The chains are stitched by location after a first placement, so their order
-inside a segment follows the layout, not the RTL. The top's reset
-synchroniser stages sit together at the head of segment 0.
+Every lane chain holds 2,193 flops, from ``scan_in[c]`` to ``scan_out[c]`` of
+the lane, and the block holds 39,660 scan flops in all (8,772 in each lane and
+4,572 in the top), none of them left off a chain. Loading every chain takes
+4,959 shift cycles. The figures were traced in the final netlists by the scan
+shift check of ``make signoff``, which then shifted patterns through every
+chain in simulation and passed at both levels, and the stitching logs of the
+same layouts give the same counts. You can list each chain's flops in order
+with ``tests/netlist_checks/scan_chains.py --report``.
 
-Power
------
+Clock gates take their test enable from ``scan_en``, so every register is
+clocked during shift.
 
-The block has one supply, ``VDD`` and ``VSS``. The lanes bring their supply
-out as TopMetal1 stripes. At the top, TopMetal1 stripes cover the strip, and
-TopMetal2 straps run across the whole die, joined to the lanes' TopMetal1 pins
-and to the strip's grid. You connect the block from the chip's grid on
-TopMetal2. The static IR drop is shared as 2.0% of the supply inside a lane
-and 1.0% at the top, so the chip grid must keep its own drop to the block's
-TopMetal2 pins within the chip's share.
+What was run
+------------
 
-Signals route on Metal1 to Metal5 at both levels. The lanes block all five
-layers for the top's signals, so nothing of the chip may route across a lane
-below TopMetal1.
+========================  ===========================================  ==============================================  ===========================
+Run                       What it read                                 Result                                          Record
+========================  ===========================================  ==============================================  ===========================
+lane sign-off             the lane of commit 63a7edc, fourth whole     SIGNOFF PASS, 29 checks                         runs/lane_signoff.rst
+                          run, within ``make signoff``
+tracker sign-off          the tracker of commit 54e27d1 on the         SIGNOFF OPEN, 30 checks pass, the tone port     runs/tracker_signoff.rst
+                          routed lane's views, third whole run,        buffers stay open, DRC and LVS of the flat GDS
+                          within ``make signoff``                      pass
+second flat run           both final netlists with their SPEF, the     31 misses against the table before revision,    runs/flat_timing.rst
+                          budget table before revision, within         setup -0.403 ns on the ``rst_n`` bound
+                          ``make signoff``
+revised-table check       the same inputs, with the revised table and  2 misses (lane 3 ``tone_out`` at the fast       runs/budget_revision.rst
+                          the two-period ``rst_n`` bound               corner), setup +0.107 ns, hold +0.041 ns
+scan shift and            the final netlists, within ``make signoff``  pass, 4 and 8 chains                            README, section Own checks
+four-state checks
+========================  ===========================================  ==============================================  ===========================
+
+These were not run:
+
+* The revised table on layouts built with it. The lane and the tracker are
+  being rebuilt with rows for the tone port buffers, so the outlines, pins and
+  insertion figures above will change with them.
+* Flat timing at the typical corner, and crosstalk in any flat run.
+* The density rules. The SRAMs are black boxes in DRC and LVS, which check
+  them at their pins only.
+* Test pattern generation and fault coverage. The chains were only shifted.
+* The IR drop of both levels together, or with your grid. Each level was
+  analysed alone from its own supply pins.
+
+At the fast corner the cells are timed at -40 C and the SRAMs with the kit's
+only fast model, at -55 C.

@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: the die that 52% routed utilization gives the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 2790000

@@ -75,3 +75,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 2304
+
+# Outline at RTL freeze: four lanes, three channels, the strip, and rows for the tone port buffers
+[[goal]]
+figure = "die_area_um2"
+max = 13300000

@@ -127,25 +127,38 @@ if {$missing} { error "$missing inputs missing" }
 dict for {name file} $flat_inputs { tab $result input $name [file normalize $file] }
 
 # Read the lane budgets
-# Every entry is interface, direction, ports, outside delay and reason; every minimum is 0.0 ns.
+# Every entry is interface, direction, ports, the latest and earliest outside delay in func mode, the
+# same in shift mode, and the reason. The latest may be a percentage of the period.
 namespace eval ::budget_table [list source [dict get $flat_inputs budgets]]
 if {![info exists ::budget_table::lane_budgets]} { error "[dict get $flat_inputs budgets] sets no lane_budgets" }
 set budgets {}
 set entry 0
+set latest_pattern {^([0-9]*\.?[0-9]+)(%?)$}
+set earliest_pattern {^-?[0-9]*\.?[0-9]+$}
 foreach line [split [string trim $::budget_table::lane_budgets] \n] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
   incr entry
-  if {[catch {llength $line} words] || $words != 5} {
+  if {[catch {llength $line} words] || $words != 8} {
     problem unparsed "budget entry $entry: $line"
     continue
   }
-  lassign $line interface direction ports delay reason
-  if {$direction ni {input output} || ![regexp {^([0-9]*\.?[0-9]+)(%?)$} $delay -> number percent]} {
+  lassign $line interface direction ports func_latest func_earliest shift_latest shift_earliest reason
+  if {$mode eq "func"} {
+    set latest $func_latest
+    set earliest $func_earliest
+  } else {
+    set latest $shift_latest
+    set earliest $shift_earliest
+  }
+  if {$direction ni {input output} || ![regexp $latest_pattern $latest -> number percent] ||
+      ![regexp $earliest_pattern $earliest] || ![regexp $latest_pattern $func_latest] ||
+      ![regexp $latest_pattern $shift_latest] || ![regexp $earliest_pattern $func_earliest] ||
+      ![regexp $earliest_pattern $shift_earliest]} {
     problem unparsed "budget entry $entry: $line"
     continue
   }
-  lappend budgets [list $interface $direction $ports $number $percent]
+  lappend budgets [list $interface $direction $ports $number $percent $earliest]
 }
 if {![llength $budgets]} { error "no budget entries read" }
 puts "flat_timing: [llength $budgets] budget entries"
@@ -328,16 +341,14 @@ proc least {values} {
   tcl::mathfunc::min {*}$finite
 }
 
-# Find the budget of a lane port
+# Find the budget of a lane port: interface, direction, latest and earliest outside delay
 proc budget_of {port} {
   foreach budget $::budgets {
-    lassign $budget interface direction ports number percent
+    lassign $budget interface direction ports number percent earliest
     foreach pattern $ports {
       if {[string match $pattern $port]} {
         dict incr ::matched $pattern
-        # Every lane port is half a period away in shift mode, as in the lane's shift constraints.
-        if {$::mode eq "shift"} { return [list $interface $direction [expr {$::period / 2.0}]] }
-        return [list $interface $direction [expr {$percent eq "%" ? $::period * $number / 100.0 : $number}]]
+        return [list $interface $direction [expr {$percent eq "%" ? $::period * $number / 100.0 : $number}] $earliest]
       }
     }
   }
@@ -350,7 +361,7 @@ proc budget_of {port} {
 # receives it, as the tone budgets assume. The timer's figures at a hierarchical pin are those of one leaf pin
 # on its net, so they are not used.
 set table [open $out/ports.tsv w]
-tab $table instance port bus direction interface budget_ns setup_slack_ns hold_slack_ns late_ns early_ns status
+tab $table instance port bus direction interface budget_ns budget_min_ns setup_slack_ns hold_slack_ns late_ns early_ns status
 set matched [dict create]
 set unbudgeted [dict create]
 set totals [dict create checked 0 over 0 untimed 0 constant 0]
@@ -363,7 +374,7 @@ foreach lane $lanes {
     set direction [get_property $object direction]
     set budget [budget_of $port]
     if {![llength $budget]} { dict lappend unbudgeted $lane $port; continue }
-    lassign $budget interface expected limit
+    lassign $budget interface expected limit minimum
     if {$expected ne $direction} { problem budget "$port is an $direction, and its budget is for an $expected"; continue }
     dict incr totals checked
     set inside [get_nets -quiet $pin]
@@ -395,23 +406,23 @@ foreach lane $lanes {
     } elseif {!$timed} {
       set status untimed
       dict incr totals untimed
-    } elseif {([finite $late] && $late > $limit + 1e-6) || ([finite $early] && $early < -1e-6)} {
+    } elseif {([finite $late] && $late > $limit + 1e-6) || ([finite $early] && $early < $minimum - 1e-6)} {
       set status over
       dict incr totals over
     } else {
       set status met
     }
-    tab $table $lane $port $bus $direction $interface [ns $limit] [ns $setup] [ns $hold] [ns $late] [ns $early] $status
+    tab $table $lane $port $bus $direction $interface [ns $limit] [ns $minimum] [ns $setup] [ns $hold] [ns $late] [ns $early] $status
 
     # Keep the worst bit of each bus
     set key [list $lane $bus]
-    if {![info exists bus_worst($key)]} { set bus_worst($key) [list $direction $interface $limit INF INF -INF INF 0 0] }
-    lassign $bus_worst($key) - - - least_setup least_hold latest earliest bits bad
+    if {![info exists bus_worst($key)]} { set bus_worst($key) [list $direction $interface $limit $minimum INF INF -INF INF 0 0] }
+    lassign $bus_worst($key) - - - - least_setup least_hold latest earliest bits bad
     if {[finite $setup]} { set least_setup [expr {min($least_setup, $setup)}] }
     if {[finite $hold]} { set least_hold [expr {min($least_hold, $hold)}] }
     if {[finite $late]} { set latest [expr {max($latest, $late)}] }
     if {[finite $early]} { set earliest [expr {min($earliest, $early)}] }
-    set bus_worst($key) [list $direction $interface $limit $least_setup $least_hold $latest $earliest [incr bits] \
+    set bus_worst($key) [list $direction $interface $limit $minimum $least_setup $least_hold $latest $earliest [incr bits] \
       [expr {$bad + ($status eq "over")}]]
   }
 }
@@ -427,9 +438,9 @@ foreach budget $budgets {
 
 # Write the bus summary
 foreach key [lsort -dictionary [array names bus_worst]] {
-  lassign $bus_worst($key) direction interface limit least_setup least_hold latest earliest bits bad
-  tab $result bus {*}$key $direction $interface [ns $limit] [ns $latest] [ns $earliest] [ns $least_setup] [ns $least_hold] $bits $bad
-  if {$bad} { problem budget "[join $key /]: $bad of $bits bits outside the $direction budget of 0.000 to [ns $limit] ns (latest [ns $latest], earliest [ns $earliest])" }
+  lassign $bus_worst($key) direction interface limit minimum least_setup least_hold latest earliest bits bad
+  tab $result bus {*}$key $direction $interface [ns $limit] [ns $minimum] [ns $latest] [ns $earliest] [ns $least_setup] [ns $least_hold] $bits $bad
+  if {$bad} { problem budget "[join $key /]: $bad of $bits bits outside the $direction budget of [ns $minimum] to [ns $limit] ns (latest [ns $latest], earliest [ns $earliest])" }
 }
 dict for {name count} $totals { tab $result figure lane_bits_$name $count }
 puts "flat_timing: [dict get $totals checked] lane port bits, [dict get $totals over] over budget, [dict get $totals untimed] untimed, [dict get $totals constant] constant"

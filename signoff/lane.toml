@@ -23,7 +23,7 @@ sdc = ["flow/constraints/lane_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/lane_shift.sdc"]
 
-# Lane port budgets, shared by the four instances
+# Lane port budgets, shared by the four instances (flow/constraints/lane_budgets.tcl)
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -32,12 +32,12 @@ load_ff = 20
 [[timing.port]]
 name = ["tone_in*"]
 modes = ["func"]
-input_ns = [0.0, 3.9]
+input_ns = [-0.2, 4.5]
 
 [[timing.port]]
 name = ["tone_out*"]
 modes = ["func"]
-output_ns = [0.0, 4.45]
+output_ns = [0.0, 4.1]
 
 [[timing.port]]
 name = ["cmd_valid", "cmd_last", "cmd_data*", "res_ready", "cfg_*"]
@@ -50,9 +50,39 @@ modes = ["func"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["scan_*"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [-0.2, 6.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["tone_in*"]
+modes = ["shift"]
+input_ns = [-0.2, 11.0]
+
+[[timing.port]]
+name = ["tone_out*"]
+modes = ["shift"]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [-0.2, 12.5]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 12.5]
 
 [[timing.port]]
 name = ["*"]

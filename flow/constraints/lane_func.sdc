@@ -30,17 +30,18 @@ set_case_analysis 0 [get_ports test_mode]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 source [file join [file dirname [info script]] lane_budgets.tcl]
-foreach {interface direction ports delay reason} $lane_budgets {
-    if {[string match *% $delay]} {
-        set delay [expr {$period * [string trimright $delay %] / 100.0}]
+foreach {interface direction ports latest earliest shift_latest shift_earliest reason} $lane_budgets {
+    if {[string match *% $latest]} {
+        set latest [expr {$period * [string trimright $latest %] / 100.0}]
     }
-    set_${direction}_delay {*}$outside -min 0.0 [get_ports $ports]
-    set_${direction}_delay {*}$outside -max $delay [get_ports $ports]
+    set_${direction}_delay {*}$outside -min $earliest [get_ports $ports]
+    set_${direction}_delay {*}$outside -max $latest [get_ports $ports]
 }
 
 # Bound the reset
-# rst_n asserts asynchronously and is released through the reset synchroniser, so it is bounded to
-# one period to reach every synchroniser within the same cycle.
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+# rst_n asserts asynchronously and is released through the reset synchroniser, and the partitions
+# may leave reset in different cycles. The bound of two periods keeps the assertion within half of
+# the 4-cycle minimum reset at every synchroniser and the partitions' releases within three cycles.
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 # Removal is not timed on rst_n, because the synchroniser absorbs where its release lands.
 set_false_path -hold -from [get_ports rst_n]

@@ -30,11 +30,12 @@ set_case_analysis 1 [get_ports test_mode]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 source [file join [file dirname [info script]] lane_budgets.tcl]
-# Every port is half a period away in shift mode, so only the table's port lists are used.
-foreach {interface direction ports delay reason} $lane_budgets {
-    set delay [expr {$period / 2.0}]
-    set_${direction}_delay {*}$outside -min 0.0 [get_ports $ports]
-    set_${direction}_delay {*}$outside -max $delay [get_ports $ports]
+foreach {interface direction ports func_latest func_earliest latest earliest reason} $lane_budgets {
+    if {[string match *% $latest]} {
+        set latest [expr {$period * [string trimright $latest %] / 100.0}]
+    }
+    set_${direction}_delay {*}$outside -min $earliest [get_ports $ports]
+    set_${direction}_delay {*}$outside -max $latest [get_ports $ports]
 }
 
 # Bound the reset

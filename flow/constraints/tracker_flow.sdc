@@ -10,13 +10,20 @@ source [file join [file dirname [info script]] tracker_func.sdc]
 # which is why this file serves the layout flow only. Hold at the lane pins is left to the views.
 source [file join [file dirname [info script]] lane_budgets.tcl]
 set setup_uncertainty 0.25
-foreach {interface direction ports delay reason} $lane_budgets {
-    if {$interface in {scan reset}} continue
+foreach {interface direction ports latest earliest shift_latest shift_earliest reason} $lane_budgets {
+    if {$interface eq "reset"} continue
+    # Skip the scan enable and test mode, which are held constant in func mode
+    set ports [lsearch -all -inline -not -regexp $ports {^(scan_en|test_mode)$}]
     set pins [get_pins [lmap port $ports { string cat u_lane*/ $port }]]
-    set inside [expr {$period - $setup_uncertainty - $delay}]
+    set inside [expr {$period - $setup_uncertainty - $latest}]
     if {$direction eq "input"} {
         set_output_delay {*}$outside -max $inside $pins
     } else {
         set_input_delay {*}$outside -max $inside $pins
     }
 }
+
+# Hold the tone outputs with margin
+# Lane 3's tone_out budget counts from lane 3's own mean arrival, which lies up to 0.07 ns after the
+# tracker's at the fast corner, so the port buffers are held 0.15 ns beyond the port's minimum.
+set_output_delay {*}$outside -min -0.15 [get_ports tone_out*]

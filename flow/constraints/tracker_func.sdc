@@ -53,8 +53,9 @@ set_output_delay {*}$outside -max [expr {$period / 2.0}] [get_ports scan_out*]
 # Bound the reset
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$outside -max [expr {$period / 2.0}] [get_ports rst_n]
-# rst_n asserts asynchronously and is released through a reset synchroniser in each partition, so
-# it is bounded to one period to reach every synchroniser within the same cycle.
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+# rst_n asserts asynchronously and is released through a reset synchroniser in each partition, and
+# the partitions may leave reset in different cycles. The bound of two periods keeps the assertion
+# within half of the 4-cycle minimum reset at every synchroniser and the releases within three cycles.
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 # Removal is not timed on rst_n, because the synchronisers absorb where its release lands.
 set_false_path -hold -from [get_ports rst_n]

@@ -66,7 +66,7 @@ LANE_NETLIST := $(LANE)/synth/$(LANE_TOP).v
 SDC_DIR := /opt/signoff
 LANE_SDC_FILES := $(LANE_SDC) $(wildcard flow/constraints/lane_budgets.tcl $(SDC_DIR)/sdc.tcl)
 FLOW_LANE := flow/lane
-LANE_COMMON := $(FLOW_LANE)/stage.tcl
+LANE_COMMON := $(FLOW_LANE)/stage.tcl $(PNR_HOOKS)
 LANE_RTL_EXCLUDE := rtl/tracker.sv rtl/ingress_parser.sv rtl/config_regs.sv rtl/lane_distributor.sv \
                     rtl/egress_merge.sv
 

@@ -155,7 +155,7 @@ proc nearest_gate {net x y} {
 # A pin drawn in several pieces (the antenna diode's, or an output such as and2_1's X) lets a route
 # that enters two of them close a ring of the net's own metal, which is no open or short.
 proc wiring_faults {stage} {
-  with_output_to_variable text { check_wiring -verbose }
+  set text [wiring_report]
   set pin_rings 0
   set faults 0
   foreach line [split $text \n] {

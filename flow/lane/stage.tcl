@@ -1,6 +1,7 @@
 # Lane stage procedures
 
 source [file dirname [info script]]/settings.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $::env(THREADS)
 
 proc read_views {{corner slow}} {

@@ -14,10 +14,10 @@ extract_parasitics -for_timing -ext_model_file $extract_rules
 report_corners detail_route_first
 
 # Repair on extracted wires
-repair_routed_timing -setup_margin $tree_setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $extract_rules]
+repair_on_routed_wires $tree_setup_margin $hold_margin [list -ext_model_file $extract_rules]
 
 # Open the rings of wire that the repair's reroutes left, then check the wires
-finish_route
+open_wire_rings
 set markers [llength [regexp -all -inline -line {^violation type} [read [set file [open $reports/detail_route_drc.rpt]]]]]
 close $file
 set faults [wiring_faults detail_route]

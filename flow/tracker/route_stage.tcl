@@ -215,7 +215,7 @@ proc legalize {stage} {
 # Pins of diodes and some gates are drawn in pieces, and a route that enters two of them closes a ring
 # of the net's own metal, which is no open or short.
 proc wiring_faults {stage} {
-  with_output_to_variable text { check_wiring -verbose }
+  set text [wiring_report]
   set pin_rings 0
   set faults 0
   foreach line [split $text \n] {

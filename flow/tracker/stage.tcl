@@ -1,6 +1,7 @@
 # Tracker stage helpers
 
 source [file dirname [info script]]/settings.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $::env(THREADS)
 
 proc read_physical {} {

@@ -3,7 +3,7 @@
 TRACKER := build/tracker
 TRACKER_TOP := tracker
 FLOW_TRACKER := flow/tracker
-TRACKER_COMMON := $(FLOW_TRACKER)/settings.tcl $(FLOW_TRACKER)/stage.tcl
+TRACKER_COMMON := $(FLOW_TRACKER)/settings.tcl $(FLOW_TRACKER)/stage.tcl $(PNR_HOOKS)
 TRACKER_SDC ?= flow/constraints/tracker_flow.sdc
 TRACKER_SDC_FILES := $(TRACKER_SDC) flow/constraints/tracker_func.sdc flow/constraints/lane_budgets.tcl
 TRACKER_NETLIST := $(TRACKER)/synth/$(TRACKER_TOP).v

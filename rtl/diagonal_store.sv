@@ -163,8 +163,9 @@ module diagonal_store (
   end
 
   // carry reads to the staging buffer
-  logic       read_stage_valid [1:3];
-  logic [1:0] read_stage_word  [1:3];
+  // The valid flags are packed, so that the sign-off RTL reader keeps their indices.
+  logic [3:1] read_stage_valid;
+  logic [1:0] read_stage_word  [3:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -49,11 +49,13 @@ module entry_unit #(
   localparam int LAST = 11;
 
   // Slot tag, index n is visible in cycle T+n
-  logic       slot_valid  [1:LAST];
-  logic [1:0] slot_context [1:LAST];
-  logic [2:0] slot_row    [1:LAST];
-  logic [2:0] slot_column [1:LAST];
-  logic [4:0] slot_entry  [1:LAST];
+  // The valid flags are a packed vector, because the sign-off RTL reader renumbers an unpacked array
+  // of single bits from 0, which would pair each flag with its neighbour in the netlist.
+  logic [LAST:1] slot_valid;
+  logic [1:0] slot_context [LAST:1];
+  logic [2:0] slot_row    [LAST:1];
+  logic [2:0] slot_column [LAST:1];
+  logic [4:0] slot_entry  [LAST:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,8 +84,8 @@ module entry_unit #(
   end
 
   // Pivot until the first product
-  logic signed [19:0] pivot_real [1:3];
-  logic signed [19:0] pivot_imag [1:3];
+  logic signed [19:0] pivot_real [3:1];
+  logic signed [19:0] pivot_imag [3:1];
 
   always_ff @(posedge clk) begin
     pivot_real[1] <= pivot_i;
@@ -108,8 +110,8 @@ module entry_unit #(
   end
 
   // Old entry until the write
-  logic signed [15:0] old_real [4:LAST];
-  logic signed [15:0] old_imag [4:LAST];
+  logic signed [15:0] old_real [LAST:4];
+  logic signed [15:0] old_imag [LAST:4];
 
   always_ff @(posedge clk) begin
     old_real[4] <= old_i;
@@ -167,8 +169,8 @@ module entry_unit #(
   assign xnew_q = x_new_imag;
 
   // New x until the second product
-  logic signed [19:0] x_held_real [6:9];
-  logic signed [19:0] x_held_imag [6:9];
+  logic signed [19:0] x_held_real [9:6];
+  logic signed [19:0] x_held_imag [9:6];
 
   always_ff @(posedge clk) begin
     x_held_real[6] <= x_new_real;

@@ -48,13 +48,13 @@ module factor_store (
   endfunction
 
   // declare the bank pins
-  logic        port_a_enable  [BANKS];
-  logic [8:0]  port_a_address [BANKS];
-  logic        port_b_enable  [BANKS];
-  logic [8:0]  port_b_address [BANKS];
-  logic [31:0] port_b_data    [BANKS];
+  logic        port_a_enable  [BANKS-1:0];
+  logic [8:0]  port_a_address [BANKS-1:0];
+  logic        port_b_enable  [BANKS-1:0];
+  logic [8:0]  port_b_address [BANKS-1:0];
+  logic [31:0] port_b_data    [BANKS-1:0];
   logic [31:0] bank_read_data [BANKS];
-  logic [31:0] capture        [BANKS];
+  logic [31:0] capture        [BANKS-1:0];
 
   // decode the entry read
   logic [3:0] entry_read_hit;
@@ -87,7 +87,9 @@ module factor_store (
   end
 
   // keep the written masks
-  logic [ENTRIES-1:0] written_mask [CONTEXTS];
+  // The masks are one packed vector, because the sign-off RTL reader flattens an array with a reset
+  // into one vector, and synthesis then names each flop by the same bit.
+  logic [CONTEXTS-1:0][ENTRIES-1:0] written_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,9 +158,10 @@ module factor_store (
   end
 
   // carry restore steps to the capture flops
-  logic       restore_stage_valid [1:3];
-  logic [3:0] restore_stage_marks [1:3];
-  logic [2:0] restore_stage_word  [1:3];
+  // The valid flags are packed, so that the sign-off RTL reader keeps their indices.
+  logic [3:1] restore_stage_valid;
+  logic [3:0] restore_stage_marks [3:1];
+  logic [2:0] restore_stage_word  [3:1];
   logic       restore_write_tail;
   logic [3:0] restore_write_hit;
   logic [8:0] restore_write_address;
@@ -308,7 +311,7 @@ module factor_store (
   end
 
   // select the old value behind the capture flops
-  logic [1:0] entry_bank_stage [1:3];
+  logic [1:0] entry_bank_stage [3:1];
 
   always_ff @(posedge clk) begin
     entry_bank_stage[1] <= read_entry[1:0];
@@ -320,7 +323,7 @@ module factor_store (
   assign old_q = capture[entry_bank_stage[3]][31:16];
 
   // delay the result valid
-  logic [3:0] result_stage [1:3];
+  logic [3:0] result_stage [3:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

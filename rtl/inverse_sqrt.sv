@@ -41,12 +41,12 @@ module inverse_sqrt #(
   assign force_limit = small_diagonal | radicand_wide[32];
 
   // stage inputs, index 0 is the unit input
-  logic                 valid     [0:INVERSE_SQRT_LATENCY];
-  logic                 limit     [0:INVERSE_SQRT_LATENCY-1];
-  logic [31:0]          radicand  [0:INVERSE_SQRT_LATENCY-1];
-  logic [17:0]          remainder [0:INVERSE_SQRT_LATENCY-1];
-  logic [15:0]          root      [0:INVERSE_SQRT_LATENCY-1];
-  logic [TAG_WIDTH-1:0] tag       [0:INVERSE_SQRT_LATENCY];
+  logic                 valid     [INVERSE_SQRT_LATENCY:0];
+  logic                 limit     [INVERSE_SQRT_LATENCY-1:0];
+  logic [31:0]          radicand  [INVERSE_SQRT_LATENCY-1:0];
+  logic [17:0]          remainder [INVERSE_SQRT_LATENCY-1:0];
+  logic [15:0]          root      [INVERSE_SQRT_LATENCY-1:0];
+  logic [TAG_WIDTH-1:0] tag       [INVERSE_SQRT_LATENCY:0];
   logic [15:0]          gain_register;
 
   assign valid[0] = start_valid;

@@ -161,8 +161,8 @@ module lane_command (
   logic                  staged_downdate;
   logic                  staged_all;
   logic [23:0]           staged_diagonal;
-  logic signed [15:0]    staged_x_i [8];
-  logic signed [15:0]    staged_x_q [8];
+  logic signed [15:0]    staged_x_i [7:0];
+  logic signed [15:0]    staged_x_q [7:0];
   logic                  staging_clock;
   logic                  reset_clear;
   logic [23:0]           clear_value;
@@ -170,10 +170,10 @@ module lane_command (
   logic [5:0]            clear_group_value;
 
   // context control
-  logic [1:0]            state [4];
+  logic [1:0]            state [3:0];
   logic [1:0]            state_next [4];
-  logic [5:0]            group [4];
-  logic [2:0]            reject_column [4];
+  logic [5:0]            group [3:0];
+  logic [2:0]            reject_column [3:0];
   logic [3:0]            load;
   logic [3:0]            commit;
   logic [3:0]            rejected_next;
@@ -549,14 +549,14 @@ module lane_command (
 
   // Context datapath registers
   for (genvar c = 0; c < 4; c++) begin : g_context
-    logic signed [19:0] x_real [8];
-    logic signed [19:0] x_imag [8];
+    logic signed [19:0] x_real [7:0];
+    logic signed [19:0] x_imag [7:0];
     logic signed [27:0] alpha_value;
-    logic [23:0]        d [8];
-    logic signed [19:0] beta_real [2];
-    logic signed [19:0] beta_imag [2];
-    logic signed [20:0] beta_total [2];
-    logic [15:0]        gain_value [8];
+    logic [23:0]        d [7:0];
+    logic signed [19:0] beta_real [1:0];
+    logic signed [19:0] beta_imag [1:0];
+    logic signed [20:0] beta_total [1:0];
+    logic [15:0]        gain_value [7:0];
     logic               x_enable;
     logic               x_clock;
     logic               xnew_here;

@@ -65,9 +65,9 @@ module pivot_unit (
   // Hold the pivot of each context
   // A context issues its next pivot 16 cycles after the last at the earliest, so its pivot and old
   // diagonal wait here for T+4 and T+15 instead of moving down the pipeline.
-  logic signed [19:0] held_real [4];
-  logic signed [19:0] held_imag [4];
-  logic [23:0]        held_diagonal [4];
+  logic signed [19:0] held_real [3:0];
+  logic signed [19:0] held_imag [3:0];
+  logic [23:0]        held_diagonal [3:0];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin

@@ -27,11 +27,11 @@ module reciprocal #(
   endfunction
 
   // stage inputs, index 0 is the unit input
-  logic                 valid     [0:RECIPROCAL_LATENCY];
-  logic [22:0]          divisor   [0:RECIPROCAL_LATENCY-1];
-  logic [23:0]          remainder [0:RECIPROCAL_LATENCY-1];
-  logic [24:0]          partial   [0:RECIPROCAL_LATENCY];
-  logic [TAG_WIDTH-1:0] tag       [0:RECIPROCAL_LATENCY];
+  logic                 valid     [RECIPROCAL_LATENCY:0];
+  logic [22:0]          divisor   [RECIPROCAL_LATENCY-1:0];
+  logic [23:0]          remainder [RECIPROCAL_LATENCY-1:0];
+  logic [24:0]          partial   [RECIPROCAL_LATENCY:0];
+  logic [TAG_WIDTH-1:0] tag       [RECIPROCAL_LATENCY:0];
 
   assign valid[0] = start_valid;
   // The mantissa is normalised, so bit 23 of the divisor is one and is not carried. A zero mantissa,

@@ -50,12 +50,12 @@ module result_unit (
   assign busy = group_active;
 
   // read each bank on its own
-  logic [2:0] requested [BANKS];
-  logic [2:0] reserved  [BANKS];
-  logic [8:0] read_address [BANKS];
-  logic [2:0] write_pointer [BANKS];
+  logic [2:0] requested [BANKS-1:0];
+  logic [2:0] reserved  [BANKS-1:0];
+  logic [8:0] read_address [BANKS-1:0];
+  logic [2:0] write_pointer [BANKS-1:0];
   logic [2:0] read_pointer;
-  logic [31:0] buffer [BANKS][DEPTH];
+  logic [31:0] buffer [BANKS-1:0][DEPTH-1:0];
   logic [3:0] buffer_filled;
   logic       buffer_pop;
 

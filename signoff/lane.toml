@@ -113,15 +113,3 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 mode = "func"
 workload = "test=workload"
-
-# Registers of ascending unpacked arrays
-# The RTL reader numbers an unpacked array's elements from the right, counting from 0, while
-# synthesis names each register by its declared index, so these registers pair with the wrong
-# element in the RTL comparison. The routed netlist is proved equal to the RTL, with every
-# register free, by the equivalence check of make lane-equiv-final.
-[[retimed]]
-registers = ["u_entry_unit.slot_valid*", "u_pivot_unit.u_reciprocal.valid*", "u_pivot_unit.u_inverse_sqrt.valid*",
-             "u_pivot_unit.u_inverse_sqrt.limit*", "u_pivot_unit.u_inverse_sqrt.gain_register*", "u_pivot_unit.scale_valid*",
-             "u_factor_store.port_b_*", "u_factor_store.written_mask*", "u_factor_store.restore_marks*",
-             "u_lane_command.g_context*", "u_lane_command.cleared_gain*", "u_lane_command.stage*"]
-reason = "element numbering of ascending unpacked arrays differs between the RTL reader and synthesis; the routed netlist is proved equal to the RTL by make lane-equiv-final"

@@ -4,10 +4,11 @@
 set -u
 cd "$(dirname "$0")/.." || exit 1
 
-build=build/bench
+build=${BUILD:-build/bench}
+rtl=${RTL:-rtl}
 seed=${SEED:-1}
 period=${PERIOD_NS:-8.5}
-tests="workload reject complex same_group registers reset_mid reset_min malformed egress tone vectors initialize"
+tests=${TESTS:-"workload reject complex same_group registers reset_mid reset_min malformed egress tone vectors initialize"}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build/logs"
 
@@ -19,7 +20,7 @@ mkdir -p "$build/logs"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  ls rtl/*.sv
+  ls "$rtl"/*.sv
   echo tb/tracker_tb.sv
 } > "$build/files.f"
 

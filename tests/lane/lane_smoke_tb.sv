@@ -7,6 +7,7 @@ module lane_smoke_tb;
   localparam real PERIOD = 8.5;
   localparam int TIMEOUT = 20000;
   localparam logic [23:0] ONE = 24'h100000;
+  localparam int CLEAR_BEATS = 512;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -89,6 +90,26 @@ module lane_smoke_tb;
   // Apply a little backpressure on the result port
   always @(posedge clk) begin
     res_ready <= ($urandom_range(0, 7) != 0);
+  end
+
+  // Hold both ready outputs low until the last beat of the clear is accepted
+  int clear_beats = 0;
+  int clear_end = 0;
+  bit ready_early = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clear_beats <= 0;
+    end else if (res_valid && res_ready && clear_beats < CLEAR_BEATS) begin
+      clear_beats <= clear_beats + 1;
+      clear_end <= cycle;
+    end
+    if ((sts_ready || cmd_ready) && clear_beats < CLEAR_BEATS && !ready_early) begin
+      $error("%s high in cycle %0d with %0d beats of the clear not yet accepted",
+             sts_ready ? "sts_ready" : "cmd_ready", cycle, CLEAR_BEATS - clear_beats);
+      errors++;
+      ready_early = 1'b1;
+    end
   end
 
   function automatic longint saturate(input longint value, input int bits);
@@ -265,34 +286,18 @@ module lane_smoke_tb;
     end
   endtask
 
-  int update_i [8] = '{1500, -2300, 4100, 800, -3600, 2900, -1200, 5200};
-  int update_q [8] = '{-700, 3100, 1900, -4400, 600, -2500, 3800, -900};
-  int downdate_i [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
-  int downdate_q [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
-  int zero [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
-  int saved_l_i [28];
-  int saved_l_q [28];
-  int saved_d [8];
-  int saved_gain [8];
-  int group;
-  int k;
-  int start;
-  bit ready_seen_early;
-
-  initial begin
+  // Reset the lane and check the clear that follows
+  task automatic reset_and_clear(input int length);
+    bit ready_seen_early;
+    int start;
     for (int a = 0; a < 1024; a++) begin
       beat_count[a] = 0;
     end
-    group = 8'd37;
-    k = group >> 2;
-
-    // Reset and clear
-    $display("lane smoke: reset");
-    #1;
     rst_n = 1'b0;
-    wait_cycles(6);
+    wait_cycles(length);
     @(negedge clk);
     rst_n = 1'b1;
+    start = beats;
     ready_seen_early = 1'b0;
     while (!sts_ready) begin
       @(posedge clk);
@@ -300,13 +305,14 @@ module lane_smoke_tb;
         ready_seen_early = 1'b1;
       end
     end
-    $display("lane smoke: sts_ready after %0d cycles, %0d beats", cycle, beats);
+    $display("lane smoke: sts_ready after %0d cycles, last beat of the clear accepted in cycle %0d, %0d beats",
+             cycle, clear_end, beats - start);
     if (ready_seen_early) begin
       $error("cmd_ready rose before sts_ready");
       errors++;
     end
-    if (beats != 512) begin
-      $error("clear after reset sent %0d beats, expected 512", beats);
+    if (beats - start != CLEAR_BEATS) begin
+      $error("clear after reset sent %0d beats, expected %0d", beats - start, CLEAR_BEATS);
       errors++;
     end
     for (int n = 0; n < 28; n++) begin
@@ -320,6 +326,29 @@ module lane_smoke_tb;
     for (int g = 0; g < 64; g++) begin
       check_group(g, 1, "clear");
     end
+  endtask
+
+  int update_i [8] = '{1500, -2300, 4100, 800, -3600, 2900, -1200, 5200};
+  int update_q [8] = '{-700, 3100, 1900, -4400, 600, -2500, 3800, -900};
+  int downdate_i [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int downdate_q [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int zero [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int saved_l_i [28];
+  int saved_l_q [28];
+  int saved_d [8];
+  int saved_gain [8];
+  int group;
+  int k;
+  int start;
+
+  initial begin
+    group = 8'd37;
+    k = group >> 2;
+
+    // Reset and clear
+    $display("lane smoke: reset");
+    #1;
+    reset_and_clear(6);
 
     // One update
     $display("lane smoke: update of group %0d", group);
@@ -397,6 +426,33 @@ module lane_smoke_tb;
         errors++;
       end
     end
+
+    // Reset while a correction is in flight
+    $display("lane smoke: reset during an update of group %0d", group);
+    send_correction(group, 1'b0, update_i, update_q);
+    wait_cycles(40);
+    if (commits != 2) begin
+      $error("the update committed before the reset");
+      errors++;
+    end
+    @(negedge clk);
+    reset_and_clear(4);
+    wait_cycles(200);
+    if (commits != 2) begin
+      $error("the update in flight at the reset committed");
+      errors++;
+    end
+
+    // Update the cleared group
+    $display("lane smoke: update of group %0d after the reset", group);
+    model_correction(update_i, update_q, 1'b0);
+    start = beats;
+    send_correction(group, 1'b0, update_i, update_q);
+    while (commits < 3 || beats < start + 8) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    check_group(k, 2, "update after reset");
 
     if (errors == 0) begin
       $display("lane smoke: PASS (%0d cycles, %0d beats, %0d commits, %0d rejections)", cycle, beats, commits, rejects);

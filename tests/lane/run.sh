@@ -5,7 +5,8 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build="$root/build/lane_ctl/smoke"
+build="${BUILD:-$root/build/lane_ctl/smoke}"
+rtl="${RTL:-$root/rtl}"
 seed="${SEED:-1}"
 kit="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 tb=lane_smoke_tb
@@ -35,8 +36,8 @@ sources="sram_2p_512x32 sram_1p_256x48 reciprocal inverse_sqrt complex_multiplie
          pivot_unit entry_unit factor_store diagonal_store result_unit
          clock_gate reset_sync tone_stage lane_schedule lane_command lane"
 for unit in $sources; do
-  if [ ! -f "$root/rtl/$unit.sv" ]; then
-    echo "run.sh: rtl/$unit.sv not found"
+  if [ ! -f "$rtl/$unit.sv" ]; then
+    echo "run.sh: $rtl/$unit.sv not found"
     exit 1
   fi
 done
@@ -52,7 +53,7 @@ done
   done
   echo "$root/tb/models/sg13g2_slgcp_1.v"
   for unit in $sources; do
-    echo "$root/rtl/$unit.sv"
+    echo "$rtl/$unit.sv"
   done
   echo "$here/$tb.sv"
 } > "$list"

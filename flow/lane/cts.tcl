@@ -11,8 +11,9 @@ report_corners 7_cts_ideal
 # Buffer the ports
 buffer_ports
 
-# Keep the tone input buffers in the rows at their pins
+# Keep the tone input buffers in the rows at their pins, sized for the corridor wire
 set input_group [lindex [[$block findRegion tone_input] getGroups] 0]
+set input_master [[ord::get_db] findMaster $tone_input_buffer]
 set grouped 0
 foreach bterm [$block getBTerms] {
   if {![string match tone_in* [$bterm getName]]} continue
@@ -20,10 +21,11 @@ foreach bterm [$block getBTerms] {
     set buffer [$iterm getInst]
     if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
     $input_group addInst $buffer
+    $buffer swapMaster $input_master
     incr grouped
   }
 }
-puts "cts: $grouped tone input buffers kept at their pins"
+puts "cts: $grouped tone input buffers kept at their pins, as $tone_input_buffer"
 
 # Move the buffers of pins at a placement blockage beside their nearest load
 # The tone input pins stand at the corridor's blocked end, where the legalizer would throw their buffers out west.

@@ -61,7 +61,7 @@ puts "floorplan: banks [lmap bank $banks { $bank getName }], diagonal [$diagonal
 set file [open $tracker_settings]
 set text [read $file]
 close $file
-foreach name {core_margin_x core_margin_y strip_width strip_gap lane_channel site_width row_height lanes} {
+foreach name {core_margin_x core_margin_y strip_width strip_gap lane_channel site_width row_height tone_port_rows lanes} {
   if {![regexp -line "^set $name (.+)$" $text -> value]} { error "floorplan: $name missing from $tracker_settings" }
   set tracker($name) [lindex $value 0]
 }
@@ -75,7 +75,8 @@ set lane_count [llength $tracker(lanes)]
 set routed_area [expr {$cell_area * (1.0 + $repair_allowance)}]
 set needed_area [expr {$routed_area / $target_utilization + $macro_area}]
 set extra_width [expr {2 * $core_margin_x + $tracker(strip_width) + $tracker(strip_gap) + 2 * $tracker(core_margin_x)}]
-set extra_height [expr {$lane_count * 2 * $core_margin_y + ($lane_count - 1) * $tracker(lane_channel) + 2 * $tracker(core_margin_y)}]
+set port_band [expr {$tracker(tone_port_rows) * $tracker(row_height)}]
+set extra_height [expr {$lane_count * 2 * $core_margin_y + ($lane_count - 1) * $tracker(lane_channel) + 2 * $port_band + 2 * $tracker(core_margin_y)}]
 set linear [expr {$outline_aspect * $extra_width - $extra_height}]
 set solved_width [expr {(-$linear + sqrt($linear * $linear + 4 * $outline_aspect * $lane_count * $needed_area)) / (2 * $outline_aspect)}]
 set solved_height [expr {$needed_area / $solved_width}]
@@ -94,7 +95,7 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 # Size the tracker die as its floorplan does
 set tracker_core_width [expr {ceil(($tracker(strip_width) + $tracker(strip_gap) + $die_width) / $tracker(site_width) - 1e-6) * $tracker(site_width)}]
-set tracker_core_height [expr {ceil(($lane_count * $die_height + ($lane_count - 1) * $tracker(lane_channel)) / $tracker(row_height) - 1e-6) * $tracker(row_height)}]
+set tracker_core_height [expr {ceil(($lane_count * $die_height + ($lane_count - 1) * $tracker(lane_channel)) / $tracker(row_height) - 1e-6) * $tracker(row_height) + 2 * $port_band}]
 set tracker_width [expr {$tracker_core_width + 2 * $tracker(core_margin_x)}]
 set tracker_height [expr {$tracker_core_height + 2 * $tracker(core_margin_y)}]
 

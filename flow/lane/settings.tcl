@@ -35,9 +35,9 @@ set target_utilization 0.52
 # Height over width of the tracker die, whose stack sizes come from the tracker's own settings
 set outline_aspect 3.0
 set tracker_settings [file join [file dirname [info script]] .. tracker settings.tcl]
-# Clock tree, hold and repair cells on top of the scan netlist: the first routed lane added 8.3%
-# to an outline sized with 18%, and the allowance keeps 1.7 points for the denser core.
-set repair_allowance 0.10
+# Clock tree, hold and repair cells on top of the scan netlist: the signed-off lane added 8.3%,
+# and the tone inputs' earliest budget of -0.2 ns adds hold cells on 269 pins.
+set repair_allowance 0.085
 set least_logic_width 120.0
 set corridor_width 120.0
 set macro_halo 6.0
@@ -101,6 +101,9 @@ set clock_max_skew 0.15
 # A gated clock of this many registers or fewer can be left without a tree, and gets one buffer.
 set small_clock_sinks 10
 set small_clock_buffer sg13g2_buf_2
+# Each tone input buffer drives the corridor wire, about 1.45 mm and 340 fF at the slow corner with
+# maximum RC, past the 300 fF limit of the smallest buffer.
+set tone_input_buffer sg13g2_buf_4
 # The SRAM inputs need about 1 ns of hold at the slow corner, and a margin under 0.1 ns left misses.
 set hold_margin 0.1
 set setup_margin 0.0
@@ -114,3 +117,7 @@ set antenna_ratio_margin 30
 # Decap cells break rule M1.b, so the rows get fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 3600
+set antenna_rounds 3
+# The sign-off extraction at the slow corner with maximum RC finds the capture-to-product paths about
+# 0.07 ns later than the router's own, so the repair on routed wires keeps 0.1 ns in hand.
+set routed_setup_margin 0.1

@@ -16,11 +16,14 @@ set lane_west [[[$block findInst [lindex $lanes 0]] getBBox] xMin]
 set core [$block getCoreArea]
 odb::dbBlockage_create $block $strip_east [$core yMin] $lane_west [$core yMax]
 
-# Buffer the west ports
-# Sign-off asks for a buffer at every port that switches. The tone nets are kept as laid, so their
-# ports get none.
+# Buffer the ports
+# Sign-off asks for a buffer at every port that switches. The tone ports' nets are released for
+# their buffers, which stand in the rows above lane 0 and below lane 3, and the nets at the lane
+# pins are kept again after.
+unset_dont_touch [get_nets -of_objects [get_ports tone_*]]
 buffer_ports
 legalize cts
+keep_tone_wires
 
 # Build the tree to the lane clock pins and the strip's registers
 # The lanes' views give their own insertion, which the tree builder takes off each lane's branch.

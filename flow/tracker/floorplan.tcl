@@ -18,7 +18,8 @@ set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set lane_x [expr {$core_margin_x + $strip_width + $strip_gap}]
 set stack_height [expr {4 * $lane_height + 3 * $lane_channel}]
 set core_width [expr {ceil(($strip_width + $strip_gap + $lane_width) / $site_width) * $site_width}]
-set core_height [expr {ceil($stack_height / $row_height) * $row_height}]
+set port_band [expr {$tone_port_rows * $row_height}]
+set core_height [expr {ceil($stack_height / $row_height) * $row_height + 2 * $port_band}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts "floorplan: lane $lane_width x $lane_height um, die $die_width x $die_height um"
@@ -27,8 +28,8 @@ initialize_floorplan -site $site \
   -core_area "$core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]"
 source $platform/make_tracks.tcl
 
-# Stack the lanes north to south
-set top [expr {$core_margin_y + $core_height}]
+# Stack the lanes north to south, below the rows of the tone input ports
+set top [expr {$core_margin_y + $core_height - $port_band}]
 foreach lane $lanes {
   set top [expr {$top - $lane_height}]
   place_macro -macro_name $lane -location "$lane_x $top" -orientation $lane_orientation

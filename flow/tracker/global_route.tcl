@@ -9,10 +9,12 @@ set block [ord::get_db_block]
 proc row_place {x y reach} {
   set width [[[ord::get_db] findMaster $::antenna_cell] getWidth]
   set strip_east [microns [expr {$::core_margin_x + $::strip_width}]]
+  set lane_west [[[[ord::get_db_block] findInst [lindex $::lanes 0]] getBBox] xMin]
   set nearest ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    set place_x [expr {min(max($x, [$box xMin]), min([$box xMax], $strip_east) - $width)}]
+    set place_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    if {$place_x > $strip_east - $width && $place_x < $lane_west} { set place_x [expr {$strip_east - $width}] }
     set place_y [$box yMin]
     set distance [expr {abs($place_x - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$distance <= $reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {
@@ -27,14 +29,18 @@ proc add_diode {net place} {
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::antenna_cell] lane_diode_$::diodes]
   $diode setLocation {*}$place
   $diode setPlacementStatus PLACED
+  # Lift a kept tone net's hold for the diode alone
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   incr ::diodes
 }
 
 # Put a diode beside every lane input pin and beside every gate that a lane output drives
 # An abstract of the placed lane carries no antenna areas, so the router cannot count the gates
 # behind its pins. Pins in the channels between lanes have no row within reach, and the lane's own
-# diode at the gate behind the pin covers those.
+# diode at the gate behind the pin covers those. Lane 0's tone inputs take theirs in the rows above.
 set diodes 0
 set unreached 0
 set reach [microns $diode_reach]

@@ -44,6 +44,9 @@ set fence_density 0.5
 set west_pin_span 360.0
 set west_pin_layers {Metal3}
 set tone_pin_length 1.0
+# Rows above lane 0 and below lane 3 hold the tone ports' buffers. The rows within the lanes' halo
+# are cut, so fifteen rows leave twelve.
+set tone_port_rows 15
 set signal_layers Metal1-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
@@ -55,8 +58,11 @@ set strip_stripe_pitch 75.6
 set strip_stripe_offset 13.6
 set die_stripe_layer TopMetal2
 set die_stripe_width 2.2
-set die_stripe_pitch 75.6
-set die_stripe_offset 13.6
+# Cross each row of port buffers, at the north and the south edge, with a strap of either supply.
+# The bands are 56.7 um tall and their centres 6,225.66 um apart, which 83 pitches of 75.0 um
+# fit. At 75.6 um one band missed a strap of one supply, and the grid builder added a short one.
+set die_stripe_pitch 75.0
+set die_stripe_offset 10.0
 set lane_supply_layer TopMetal1
 
 # Scan
@@ -74,6 +80,12 @@ set place_seed 1
 set max_displacement 60
 set setup_margin 0.0
 set repair_passes 20
+# The strip's reset reaches about 4,400 flops along the 6.3 mm strip. Repair alone buffers it as one
+# chain through its sinks, 6 ns long, which misses the shift mode's reset bound. A spine of strong
+# buffers, one for each band of this height, feeds a buffer in each band instead.
+set reset_band_height 400.0
+set reset_spine_buffer sg13g2_buf_16
+set reset_band_buffer sg13g2_buf_8
 
 # Clock tree
 set repair_corners {slow fast}

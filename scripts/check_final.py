@@ -7,6 +7,7 @@ import time
 
 SIGNAL_TOP = "Metal5"
 LANE_UTILIZATION = 52
+LANE_UTILIZATION_TOLERANCE = 0.5
 LANE_CHANNEL_MAX = 30.0
 STRIP_GAP = 20.0
 OUTLINE_RATIO = 3.0
@@ -697,13 +698,15 @@ def check_lane(report, lef, design):
             counted += 1
     macro_area = sum(area(clip(box, core)) for _, box in macros if clip(box, core))
     free = area(core) - macro_area
-    # Compare in whole database units, at or below the bound, because the outline was rounded up to keep
-    # the routed lane at or below its target and a rounded percentage could hide a miss of a few um2.
-    ok = not unplaced and free > 0 and 100 * cells <= LANE_UTILIZATION * free
+    # Compare in whole database units, so that a rounded percentage cannot hide a miss of a few um2.
+    low = round(10 * (LANE_UTILIZATION - LANE_UTILIZATION_TOLERANCE))
+    high = round(10 * (LANE_UTILIZATION + LANE_UTILIZATION_TOLERANCE))
+    ok = not unplaced and free > 0 and low * free <= 1000 * cells <= high * free
     report.result("utilization", ok,
                   f"{100 * cells / free:.2f}% = {counted:,} cells {cells / units ** 2:,.0f} um2 / (core "
                   f"{um(core[2] - core[0], units):.2f} x {um(core[3] - core[1], units):.2f} um less "
-                  f"{len(macros)} macros {macro_area / units ** 2:,.0f} um2), bound {LANE_UTILIZATION}%; "
+                  f"{len(macros)} macros {macro_area / units ** 2:,.0f} um2), target {LANE_UTILIZATION}% within "
+                  f"{LANE_UTILIZATION_TOLERANCE} points; "
                   f"{left_out:,} fill and decap cells {spacers / units ** 2:,.0f} um2 left out "
                   f"({', '.join(sorted(spacer_names)) or 'none'})"
                   + (f"; {len(unplaced)} cells not placed, first {unplaced[0]}" if unplaced else ""))
@@ -789,13 +792,19 @@ def check_tracker(report, lef, design):
                   f"bound 0 to {LANE_CHANNEL_MAX:.0f} um")
 
     # Strip gap
+    # Only cells beside the lane stack count. The rows above lane 0 and below lane 3 hold the tone
+    # ports' buffers, across the whole width of the die.
     lane_west = min((box[0] for _, _, box in lanes), default=die[2])
+    stack_south = min((box[1] for _, _, box in lanes), default=die[1])
+    stack_north = max((box[3] for _, _, box in lanes), default=die[3])
     strip_east = None
     for name, component in design.components.items():
         master = lef.macros[component["master"]]
         if master["class"].startswith("BLOCK") or master["class"] == "CORE SPACER" or component["at"] is None:
             continue
         box = placed_box(component, master["size"])
+        if box[3] <= stack_south or box[1] >= stack_north:
+            continue
         if strip_east is None or box[2] > strip_east[0]:
             strip_east = (box[2], name)
     site = min((row["site_width"] for row in design.rows), default=0)
@@ -828,7 +837,8 @@ def check_tracker(report, lef, design):
                 continue
             if layer == TRACKER_STRIP_LAYER:
                 stripes += 1
-                if box[2] > lane_west or any(overlaps(box, lane) for lane in lane_boxes):
+                beside_stack = box[3] > stack_south and box[1] < stack_north
+                if (box[2] > lane_west and beside_stack) or any(overlaps(box, lane) for lane in lane_boxes):
                     faults.append(f"{net.name} {layer} stripe at x {um(box[0], units):.2f} um beyond the strip")
             elif lef.order(layer) is None or lef.order(layer) > lef.order(TRACKER_DIE_LAYER):
                 faults.append(f"{net.name} on {layer}")
@@ -850,7 +860,7 @@ def check_tracker(report, lef, design):
     report.result("supply layers", not faults,
                   f"{' and '.join(net.name for net in supplies)}, special wire um by layer: "
                   f"{layer_table(lengths, units)}; vias: {vias}; {TRACKER_STRIP_LAYER} west of "
-                  f"{um(lane_west, units):.2f} um; {len(faults)} faults" + (f", first {faults[0]}" if faults else ""))
+                  f"{um(lane_west, units):.2f} um beside the lanes, or in the port rows; {len(faults)} faults" + (f", first {faults[0]}" if faults else ""))
 
     # Straps over the die
     faults = []

@@ -262,13 +262,20 @@ def edit_die(lines, units, args):
 def edit_stripe_x(lines, units, args):
     start, end = section_range(lines, "SPECIALNETS")
     x = round(args.x * units)
+    # Move the longest stripe, which runs beside the lanes
+    longest = None
     for index in range(start + 1, end):
         match = SPECIAL_WIRE.match(lines[index].rstrip("\n"))
         if match and match.group(2) == args.layer and int(match.group(3)) > 0 and match.group(5) == match.group(8):
-            head, layer, width, middle, _, y0, between, _, y1, tail = match.groups()
-            lines[index] = f"{head}{layer} {width}{middle}{x} {y0}{between}{x} {y1}{tail}\n"
-            return f"{args.layer} stripe at line {index + 1} moved to x {args.x} um"
-    raise EditError(f"no vertical stripe on {args.layer}")
+            length = abs(int(match.group(9)) - int(match.group(6)))
+            if longest is None or length > longest[0]:
+                longest = (length, index, match)
+    if longest is None:
+        raise EditError(f"no vertical stripe on {args.layer}")
+    _, index, match = longest
+    head, layer, width, middle, _, y0, between, _, y1, tail = match.groups()
+    lines[index] = f"{head}{layer} {width}{middle}{x} {y0}{between}{x} {y1}{tail}\n"
+    return f"{args.layer} stripe at line {index + 1} moved to x {args.x} um"
 
 
 def edit_shorten(lines, units, args):

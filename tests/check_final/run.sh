@@ -119,6 +119,8 @@ expect_unreadable() {
 # Lane items
 # About 8,000 fill cells of 14.5 um2 each lift the routed lane above 52%.
 expect_fail lane "$lane_def" utilization master sg13g2_fill_8 sg13g2_a21o_2 8000
+# The target holds both ways: 3,000 logic cells of about 11 um2 turned to fill take it below 51.5%.
+expect_fail lane "$lane_def" utilization master sg13g2_a22oi_1 sg13g2_fill_2 3000
 # Decap cells are left out like fill, so decap in place of fill leaves the logic area as it was.
 expect_pass lane "$lane_def" utilization master sg13g2_fill_8 sg13g2_decap_8
 expect_fail lane "$lane_def" "signal layers" wire-layer Metal4 TopMetal1
@@ -140,6 +142,9 @@ strip_def=$work/tracker_strip_base.def
 if edit "$tracker_def" "$strip_def" pull 259.6; then
   cell=$(awk '/^COMPONENTS/ { inside = 1; next } inside && $1 == "-" && $3 ~ /^sg13g2_/ && $3 !~ /fill|decap/ { print $2; exit }' "$strip_def")
   expect_fail tracker "$strip_def" "strip gap" place "${cell//\\/}" 268 3000
+  # A cell in the port rows above lane 0 stands east of the strip by design.
+  north=$(awk '/^DIEAREA/ { print $8 / 1000 - 30; exit }' "$strip_def")
+  expect_pass tracker "$strip_def" "strip gap" place "${cell//\\/}" 1000 "$north"
 else
   failed=$((failed + 1))
 fi

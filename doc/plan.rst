@@ -227,6 +227,16 @@ then stalls.
 A group therefore takes 36 slots, a lane finishes one every 36 cycles, and
 the tracker one every 9. A sweep of the 256 groups takes 2,304 cycles.
 
+``MULTIPLIERS`` is 2, which gives the entry unit one entry a cycle. The first
+estimate of a lane was 18,000 cells. The lane as synthesized has 50,228 logic
+cells, buffers and ties aside (the sign-off size check on the RTL of
+runs/rtl_numbering.rst), and that measured size replaces the estimate as the
+planned size. One multiplier would remove about 6,000 cells and leave
+the lane about 2.5 times the first estimate, while each entry would take two
+cycles, a group 64 and a sweep 4,096 cycles instead of 2,304. Three need dual
+issue, which the slot table above does not give. The parameter therefore stays
+at 2.
+
 Pipeline
 ~~~~~~~~
 
@@ -368,6 +378,16 @@ the cleared groups. Its ready status rises when the last of them is accepted.
 The tracker holds ``in_ready`` low until all four lanes are ready, about 2,100
 cycles after release, so no register write or packet can land during a clear.
 
+Each partition releases through its own synchronizer, so the strip and the
+four lanes can leave reset in different cycles. No port shows this, because
+``in_ready`` waits for every lane's clear. The reset therefore needs two
+things only: the assertion must reach every synchronizer well within the
+minimum reset of 4 cycles, and the release must reach them close enough
+together that the order of release stays bounded. The constraints bound the
+path from ``rst_n`` to every synchronizer to two periods in func mode at both
+levels (half the minimum reset, and releases within three cycles of each
+other).
+
 Clocking and test
 -----------------
 
@@ -430,20 +450,20 @@ opens as a logic region above the diagonal memory, beside the corridor.
 ===========================================  ================================
 Figure                                       Value
 ===========================================  ================================
-Cells of the lane netlist                    60,357 (10,123 flops)
-Cell area as scan netlist                    1,142,159 um2
-Allowance for tree, hold and repair          18%
+Cells of the lane netlist                    51,812 (8,772 flops)
+Cell area as scan netlist                    986,631 um2
+Allowance for tree, hold and repair          8.5%
 Macro area (four banks, diagonal memory)     673,450 um2
-Lane core                                    1,958.88 x 1,666.98 um
-Lane die                                     1,968.48 x 1,674.54 um
-Tracker die                                  2,257.92 x 6,773.76 um
+Lane core                                    1,798.08 x 1,519.56 um
+Lane die                                     1,807.68 x 1,527.12 um
+Rows for tone port buffers                   15 (56.7 um) at the tracker's
+                                             north and south edges
+Tracker die                                  2,097.12 x 6,297.48 um
 Channels between lanes                       20 um (at most 30 um)
 ===========================================  ================================
 
-The figures come from the run of commit c178d41, and runs/lane_outline.rst
-gives the derivation in full. The lane has about three times the cells that
-were first estimated (runs/lane_synthesis.rst), which is why it is wider and
-taller than a lane sized for 18,000 cells.
+The figures come from the floorplan of commit 39993bb. The routed lane of that
+commit holds 52.15% (runs/reimplementation.rst).
 
 Power and layers
 ----------------

@@ -30,6 +30,9 @@ Flat, both levels           d9332a1  flat timing       -0.074     -0.147      +0
 make signoff, lane          63a7edc  sign-off, pass    +0.410     0.000       +0.098     n/a       0      1,803 x 1,554 um                runs/lane_signoff.rst
 make signoff, tracker       54e27d1  sign-off, open    +0.092     0.000       +0.120     n/a       0      2,092 x 6,290 um                runs/tracker_signoff.rst
 make signoff, flat          54e27d1  flat timing       -0.403     -1.788      +0.041     n/a       n/a    2,092 x 6,290 um                runs/flat_timing.rst
+Lane RTL numbering          dc4167a  sign-off rtl      n/a        n/a         n/a        n/a       n/a    50,228 logic cells              runs/rtl_numbering.rst
+Lane, port rows, rebuilt    39993bb  fill, GDS         +0.139     0.000       +0.101     0         0      1,808 x 1,527 um                runs/reimplementation.rst
+Tracker, port rows, spine   2306496  fill, GDS         +0.004     0.000       -0.115     0         0      2,097 x 6,297 um                runs/reimplementation.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL
@@ -38,3 +41,9 @@ tracker's third run, within ``make signoff``, ends SIGNOFF OPEN: every check
 passes but the tone ports' buffers, which stay pending
 (runs/tracker_signoff.rst). The flat runs across both levels are the input of
 the lane budget revision (runs/flat_timing.rst).
+
+Both levels were then built again on the revised budget table, with rows for
+the tone port buffers at the tracker's north and south edges
+(runs/reimplementation.rst). Those layouts have had no whole sign-off run; the
+checks that were run on them and what they left open are in that record and in
+signoff/pending.

@@ -40,6 +40,7 @@ Run                                    Commit          Setup      Hold       DRC
 Lane, port rows, first build           (working copy)  +0.165     +0.101     0      0
 Lane, tone inputs on sg13g2_buf_4      (working copy)  +0.048     +0.101     0      0
 Lane, 0.1 ns kept on routed repair     39993bb         +0.139     +0.101     0      0
+Lane, tone input buffers kept          (this record)   +0.252     +0.103     0      0
 Tracker, port rows                     (working copy)  +0.005     +0.024     0      0
 Tracker, reset spine                   2306496         +0.004     -0.115     0      0
 =====================================  ==============  =========  =========  =====  ==========
@@ -59,7 +60,10 @@ the south of the corridor, and the smallest buffer had been used. The tone
 input buffers are now made ``sg13g2_buf_4`` at the clock tree stage. On the
 lane of commit 39993bb the same check still finds 42 of them over the limit
 (worst 345.7 fF), because a later repair took them back to the smallest buffer.
-They are to be kept from resizing; this item stays pending. The same layout gave setup +0.095 ns
+They are now kept from resizing (commit of this record): the lane then routes
+with setup +0.252 ns and hold +0.103 ns in the router's extraction, holds
+52.38%, and the sign-off command's slack and electrical checks pass on it
+(setup +0.300 ns, hold +0.091 ns), so the capacitance item is closed. The same layout gave setup +0.095 ns
 at sign-off against +0.165 ns in the router's extraction, on the
 capture-to-product paths of the entry unit, so the repair on routed wires now
 keeps 0.1 ns in hand.
@@ -94,8 +98,9 @@ layouts of both commits:
 =========  ====================================================================
 Level      Result
 =========  ====================================================================
-lane       slack pass (39 of 39), antenna pass, electrical fail (capacitance
-           of 42 tone input buffers)
+lane       on 39993bb: slack pass (39 of 39), antenna pass, electrical fail
+           (capacitance of 42 tone input buffers); with the buffers kept:
+           slack pass, electrical pass (every item)
 tracker    electrical: every item passes, the pending row of the port buffers
            is removed; slack fail (recovery in shift mode, -0.669 ns)
 =========  ====================================================================

@@ -12,6 +12,7 @@ report_corners 7_cts_ideal
 buffer_ports
 
 # Keep the tone input buffers in the rows at their pins, sized for the corridor wire
+# Later repair would take them back to the smallest buffer, so they are kept from it.
 set input_group [lindex [[$block findRegion tone_input] getGroups] 0]
 set input_master [[ord::get_db] findMaster $tone_input_buffer]
 set grouped 0
@@ -22,6 +23,7 @@ foreach bterm [$block getBTerms] {
     if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
     $input_group addInst $buffer
     $buffer swapMaster $input_master
+    $buffer setDoNotTouch 1
     incr grouped
   }
 }

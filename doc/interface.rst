@@ -80,6 +80,13 @@ reset and the clear after reset. The lane uses bits 7:2 of a command's group as
 its local index k and ignores bits 1:0. ``res_addr`` is {0, k[5:0], word[2:0]}
 for a result beat and {1, k[5:0], column[2:0]} for a rejection event.
 
+After a reset the lane sends the 512 result beats of its clear (eight for each
+of its 64 groups). ``sts_ready`` stays low until the last of them is accepted,
+that is, until the cycle in which ``res_valid`` and ``res_ready`` are both high
+for the 512th time. It is high from the third cycle after that one until the
+next reset. A verifier can count the accepted beats at ``res_`` and check
+``sts_ready`` in every cycle.
+
 Ingress packets
 ---------------
 
@@ -200,4 +207,34 @@ Register read and event in one cycle       Round-robin at the centre merge; the
                                            order is free.
 Rejection and commit count events with a   The write clears the counter and the
 write of that counter                      event is lost.
+Two rejections in one lane found in the    The lane restores the two groups one
+same round                                 after the other, in either order, so
+                                           their event words can leave in either
+                                           order. The order depends on the phase
+                                           of the lane's slot table, which is not
+                                           fixed after a reset.
 =========================================  ======================================
+
+Cycles that are not fixed
+-------------------------
+
+Some cycles are left free by design. A verifier must accept any of them and
+must not tie a port event to a particular one.
+
+The strip and each of the four lanes release reset through their own two-stage
+synchroniser, so they can leave reset in different cycles after ``rst_n``
+rises. The release paths are constrained so that the five partitions leave
+reset within three cycles of each other, but the cycle in which any one of
+them leaves reset is not specified. No port shows the difference, because
+``in_ready`` stays low until every lane has finished its clear. The rise of
+``in_ready`` is bounded only by the clear words still due, as described for
+the ingress above.
+
+After a rejection the lane lets the round finish, waits for its pipelines to
+drain (13 cycles), copies the written entries back from the undo log and then
+sends the event beat. The length of the restore is not specified, and neither
+is the cycle in which the event leaves or in which the lane issues again. No
+upper bound is given, so the drain cannot be timed at the ports either. You
+can rely only on the order: the event comes after the restore, and a later
+correction of the group applies to the restored factor. An initialize likewise
+starts its clear at an unspecified cycle once the lane is idle.

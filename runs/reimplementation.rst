@@ -101,10 +101,23 @@ Level      Result
 lane       on 39993bb: slack pass (39 of 39), antenna pass, electrical fail
            (capacitance of 42 tone input buffers); with the buffers kept:
            slack pass, electrical pass (every item)
-tracker    electrical: every item passes, the pending row of the port buffers
-           is removed; slack fail (recovery in shift mode, -0.669 ns)
+tracker    on 2306496: electrical, every item passes, and the pending row of
+           the port buffers is removed; slack fail (recovery in shift mode,
+           -0.669 ns). Rebuilt on the lane with its tone input buffers kept:
+           electrical pass (19 of 19); slack fail, recovery in shift mode
+           -2.087 ns (``rst_n`` to ``u_distributor.u_slice3.in_ready``, 17 of
+           198 endpoints)
 =========  ====================================================================
 
 The tracker's flow still misses hold at the fast corner by up to 0.115 ns at
 ``tone_out``, against a layout constraint that keeps 0.15 ns more than the
 specification; the sign-off slack check finds hold at +0.099 ns.
+
+The worst recovery path of the last tracker does not pass through the spine.
+It runs from the ``rst_n`` pin through a chain of about 10 buffers to the
+bypass multiplexer, and from there through a chain of about 30 buffers on a
+second reset net of the strip, which the spine script does not take because it
+picks only the net with the most reset pins. The next attempt is to build
+every reset net of the strip behind the multiplexer as a spine, and to place the
+synchroniser and its multiplexer beside the ``rst_n`` pin. The picture in
+doc/images/tracker_routed.png is of this last tracker.

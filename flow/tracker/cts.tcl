@@ -38,7 +38,7 @@ report_clock_tree cts
 report_corners cts_tree
 
 # Repair setup, then hold at both corners
-repair_timing -setup -setup_margin $tree_setup_margin
+repair_setup $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Repair slew and load again

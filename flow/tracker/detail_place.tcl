@@ -23,86 +23,105 @@ proc adopt_repair_cells {} {
   }
 }
 
-# Find the strip's reset, the net with the most flop reset pins
-set block [ord::get_db_block]
-set reset_net ""
-set reset_pins 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 1000} continue
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr count }
-  }
-  if {$count > $reset_pins} {
-    set reset_net $net
-    set reset_pins $count
-  }
-}
-if {$reset_net eq ""} { error "detail_place: no net drives flop reset pins" }
-
-# Build the strip's reset as a spine with one buffer for each band
-# The spine runs up the middle of the strip from the reset's driver, one buffer a band, and each
+# Build a net that reaches flops along the whole strip as a spine with one buffer for each band
+# The spine runs up the middle of the strip from the net's driver, one buffer a band, and each
 # spine buffer also drives the buffer of its band. The spine is kept from repair, which would
 # otherwise buffer it again as a chain through every band.
-set band_height [microns $reset_band_height]
-array unset band_sinks
-foreach iterm [$reset_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-  lappend band_sinks([expr {$y / $band_height}]) [list $iterm $x $y]
-}
-set bands [lsort -integer [array names band_sinks]]
-set first_band [lindex $bands 0]
-set last_band [lindex $bands end]
-set driver [[$reset_net getFirstOutput] getInst]
-set driver_band [expr {min(max([lindex [$driver getLocation] 1] / $band_height, $first_band), $last_band)}]
-set spine_x [microns [expr {$core_margin_x + $strip_width / 2.0}]]
-set spine_master [[ord::get_db] findMaster $reset_spine_buffer]
-set band_master [[ord::get_db] findMaster $reset_band_buffer]
-
-# Place a spine buffer in every band and a band buffer where the band has sinks
-for {set band $first_band} {$band <= $last_band} {incr band} {
-  set spine($band) [odb::dbInst_create $block $spine_master reset_spine_$band]
-  $spine($band) setLocation $spine_x [expr {$band * $band_height + $band_height / 2}]
-  $spine($band) setPlacementStatus PLACED
-  set spine_net($band) [odb::dbNet_create $block reset_spine_${band}_net]
-  [$spine($band) findITerm X] connect $spine_net($band)
-  if {![info exists band_sinks($band)]} continue
-  set sinks $band_sinks($band)
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    incr sum_x [lindex $sink 1]
-    incr sum_y [lindex $sink 2]
+proc build_spine {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set band_height [microns $::reset_band_height]
+  array set band_sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend band_sinks([expr {$y / $band_height}]) [list $iterm $x $y]
   }
-  set buffer [odb::dbInst_create $block $band_master reset_band_$band]
-  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  set band_net [odb::dbNet_create $block reset_band_${band}_net]
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $band_net
+  set bands [lsort -integer [array names band_sinks]]
+  set first_band [lindex $bands 0]
+  set last_band [lindex $bands end]
+  set driver [[$net getFirstOutput] getInst]
+  set driver_band [expr {min(max([lindex [$driver getLocation] 1] / $band_height, $first_band), $last_band)}]
+  set spine_x [microns [expr {$::core_margin_x + $::strip_width / 2.0}]]
+  set spine_master [[ord::get_db] findMaster $::reset_spine_buffer]
+  set band_master [[ord::get_db] findMaster $::reset_band_buffer]
+
+  # Place a spine buffer in every band and a band buffer where the band has sinks
+  for {set band $first_band} {$band <= $last_band} {incr band} {
+    set spine($band) [odb::dbInst_create $block $spine_master ${name}_spine_$band]
+    $spine($band) setLocation $spine_x [expr {$band * $band_height + $band_height / 2}]
+    $spine($band) setPlacementStatus PLACED
+    set spine_net($band) [odb::dbNet_create $block ${name}_spine_${band}_net]
+    [$spine($band) findITerm X] connect $spine_net($band)
+    if {![info exists band_sinks($band)]} continue
+    set sinks $band_sinks($band)
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set buffer [odb::dbInst_create $block $band_master ${name}_band_$band]
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set band_net [odb::dbNet_create $block ${name}_band_${band}_net]
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $band_net
+    }
+    [$buffer findITerm A] connect $spine_net($band)
+    [$buffer findITerm X] connect $band_net
   }
-  [$buffer findITerm A] connect $spine_net($band)
-  [$buffer findITerm X] connect $band_net
+
+  # Chain the spine north and south from the driver's band
+  [$spine($driver_band) findITerm A] connect $net
+  for {set band [expr {$driver_band + 1}]} {$band <= $last_band} {incr band} {
+    [$spine($band) findITerm A] connect $spine_net([expr {$band - 1}])
+  }
+  for {set band [expr {$driver_band - 1}]} {$band >= $first_band} {incr band -1} {
+    [$spine($band) findITerm A] connect $spine_net([expr {$band + 1}])
+  }
+  $net setDoNotTouch 1
+  for {set band $first_band} {$band <= $last_band} {incr band} {
+    $spine_net($band) setDoNotTouch 1
+  }
+  puts "detail_place: $name now drives a spine of [expr {$last_band - $first_band + 1}] buffers from band\
+    $driver_band and [llength $bands] band buffers"
 }
 
-# Chain the spine north and south from the driver's band
-[$spine($driver_band) findITerm A] connect $reset_net
-for {set band [expr {$driver_band + 1}]} {$band <= $last_band} {incr band} {
-  [$spine($band) findITerm A] connect $spine_net([expr {$band - 1}])
+# Find the strip's reset behind the test bypass on rst_n
+set block [ord::get_db_block]
+set bypass ""
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [string match $synchronizer_pattern [$inst getName]]} continue
+  set bypass $inst
 }
-for {set band [expr {$driver_band - 1}]} {$band >= $first_band} {incr band -1} {
-  [$spine($band) findITerm A] connect $spine_net([expr {$band + 1}])
+if {$bypass eq ""} { error "detail_place: no reset bypass on rst_n" }
+set reset_net [[$bypass getFirstOutput] getNet]
+set reset_pins [llength [lsearch -all [lmap iterm [$reset_net getITerms] {[$iterm getMTerm] getName}] RESET_B]]
+puts "detail_place: strip reset [$reset_net getName] from [$bypass getName] reaches $reset_pins reset pins"
+$bypass swapMaster [[ord::get_db] findMaster $reset_bypass_cell]
+
+# Find the tie that holds the reset pins of the flops without a reset
+set tie_net ""
+set tie_pins 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match $tie_high_cell [[[$driver getInst] getMaster] getName]]} continue
+  set count [llength [lsearch -all [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}] RESET_B]]
+  if {$count > $tie_pins} {
+    set tie_net $net
+    set tie_pins $count
+  }
 }
-$reset_net setDoNotTouch 1
-for {set band $first_band} {$band <= $last_band} {incr band} {
-  $spine_net($band) setDoNotTouch 1
-}
-puts "detail_place: [$reset_net getName] drives $reset_pins reset pins, now through a spine of\
-  [expr {$last_band - $first_band + 1}] buffers from band $driver_band and [llength $bands] band buffers"
+if {$tie_net eq ""} { error "detail_place: no tie drives flop reset pins" }
+puts "detail_place: tie [$tie_net getName] holds $tie_pins reset pins"
+
+build_spine $reset_net
+build_spine $tie_net
 
 # Buffer long and heavily loaded nets
 # The scan enable reaches every strip flop, so it gets its tree here, and the reset its trunk and bands.

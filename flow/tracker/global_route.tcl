@@ -81,7 +81,7 @@ report_clock_tree global_route_first
 report_corners global_route_first
 
 # Repair what the routes cost, then route the changes
-repair_timing -setup -setup_margin $tree_setup_margin
+repair_setup $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 global_route -start_incremental

@@ -46,6 +46,18 @@ proc corner_slacks {} {
   return $found
 }
 
+# Repair setup only where a corner misses the margin
+# Asked to repair a design that meets it, the repair still resized and rebuffered every path of the
+# strip (1,596 buffers out and 1,319 in at +0.016 ns), which added 9% of wire and hundreds of hold misses.
+proc repair_setup {margin} {
+  set worst [tcl::mathfunc::min {*}[lmap {corner figures} [corner_slacks] {dict get $figures setup}]]
+  if {$worst >= $margin} {
+    puts [format "stage: setup slack %+.3f ns meets the margin of %.3f ns at every corner, no setup repair" $worst $margin]
+    return
+  }
+  repair_timing -setup -setup_margin $margin
+}
+
 # Report setup and hold at each corner, with the worst paths to a file
 proc report_corners {name} {
   set file $::reports/${name}_timing.rpt

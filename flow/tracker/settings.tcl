@@ -75,17 +75,22 @@ set scan_row 20.0
 # Global placement
 set place_density 0.85
 set place_seed 1
+set reset_cell_inset 20.0
+set reset_cell_step 12.0
 
 # Detailed placement
 set max_displacement 60
 set setup_margin 0.0
 set repair_passes 20
-# The strip's reset reaches about 4,400 flops along the 6.3 mm strip. Repair alone buffers it as one
-# chain through its sinks, 6 ns long, which misses the shift mode's reset bound. A spine of strong
-# buffers, one for each band of this height, feeds a buffer in each band instead.
+# The strip's reset reaches about 200 flops and the tie of the flops without a reset about 4,400,
+# both along the whole 6.3 mm strip. Repair alone buffers such a net as one chain through its
+# sinks, 7 ns long, which misses the shift mode's reset bound of one period from rst_n. A spine of
+# strong buffers, one for each band of this height, feeds a buffer in each band instead.
 set reset_band_height 400.0
 set reset_spine_buffer sg13g2_buf_16
 set reset_band_buffer sg13g2_buf_8
+set reset_bypass_cell sg13g2_mux2_2
+set tie_high_cell sg13g2_tiehi
 
 # Clock tree
 set repair_corners {slow fast}
@@ -113,3 +118,4 @@ set diode_reach 30.0
 # Decap cells break rule M1.b, so the rows get fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 3600
+set antenna_rounds 3

@@ -25,13 +25,15 @@ proc adopt_repair_cells {} {
 
 # Build a net that reaches flops along the whole strip as a spine with one buffer for each band
 # The spine runs up the middle of the strip from the net's driver, one buffer a band, and each
-# spine buffer also drives the buffer of its band. The spine is kept from repair, which would
-# otherwise buffer it again as a chain through every band.
-proc build_spine {net} {
+# spine buffer also drives the buffer of its band. The spine's nets and cells are kept from repair,
+# which would otherwise buffer it again as a chain through every band, and size its buffers down to
+# the smallest where the layout constraints see no path (rst_n to the lane pins, 5.1 ns to lane 0).
+proc build_spine {net {keep_root 1}} {
   set block [ord::get_db_block]
   set name [$net getName]
   set band_height [microns $::reset_band_height]
   array set band_sinks {}
+  set band_buffers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
@@ -41,8 +43,14 @@ proc build_spine {net} {
   set bands [lsort -integer [array names band_sinks]]
   set first_band [lindex $bands 0]
   set last_band [lindex $bands end]
-  set driver [[$net getFirstOutput] getInst]
-  set driver_band [expr {min(max([lindex [$driver getLocation] 1] / $band_height, $first_band), $last_band)}]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set driver_y [lindex [[$driver getInst] getLocation] 1]
+  }
+  set driver_band [expr {min(max($driver_y / $band_height, $first_band), $last_band)}]
   set spine_x [microns [expr {$::core_margin_x + $::strip_width / 2.0}]]
   set spine_master [[ord::get_db] findMaster $::reset_spine_buffer]
   set band_master [[ord::get_db] findMaster $::reset_band_buffer]
@@ -65,6 +73,7 @@ proc build_spine {net} {
     set buffer [odb::dbInst_create $block $band_master ${name}_band_$band]
     $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
     $buffer setPlacementStatus PLACED
+    lappend band_buffers $buffer
     set band_net [odb::dbNet_create $block ${name}_band_${band}_net]
     foreach sink $sinks {
       set iterm [lindex $sink 0]
@@ -83,10 +92,12 @@ proc build_spine {net} {
   for {set band [expr {$driver_band - 1}]} {$band >= $first_band} {incr band -1} {
     [$spine($band) findITerm A] connect $spine_net([expr {$band + 1}])
   }
-  $net setDoNotTouch 1
+  if {$keep_root} { $net setDoNotTouch 1 }
   for {set band $first_band} {$band <= $last_band} {incr band} {
     $spine_net($band) setDoNotTouch 1
+    if {$keep_root || $band != $driver_band} { $spine($band) setDoNotTouch 1 }
   }
+  foreach buffer $band_buffers { $buffer setDoNotTouch 1 }
   puts "detail_place: $name now drives a spine of [expr {$last_band - $first_band + 1}] buffers from band\
     $driver_band and [llength $bands] band buffers"
 }
@@ -122,6 +133,12 @@ puts "detail_place: tie [$tie_net getName] holds $tie_pins reset pins"
 
 build_spine $reset_net
 build_spine $tie_net
+
+# Build rst_n from its pin to the lanes and the synchroniser as a spine too
+# The lanes' budget leaves the top about 2.2 ns from the pin to each lane's rst_n pin, which a chain
+# of small buffers along the strip missed by 0.8 ns at lane 0. The pin's own net and the first spine
+# buffer are left free, so that the tree stage can put the port buffer between them.
+build_spine [[$block findBTerm rst_n] getNet] 0
 
 # Buffer long and heavily loaded nets
 # The scan enable reaches every strip flop, so it gets its tree here, and the reset its trunk and bands.

@@ -15,20 +15,21 @@ and timing views instead of its netlist.
 Outline and pins
 ----------------
 
-The outlines and pins are those of the layouts that the last ``make signoff``
-run checked, the lane of commit 63a7edc and the tracker of commit 54e27d1, as
-their final DEF gives them.
+The outlines and pins are those of the final layouts, the lane of commit
+6a1121d and the tracker of commit 2b6dc88, as their final DEF and the lane's
+abstract give them.
 
 ==========================  ===============================================
 Item                        Value
 ==========================  ===============================================
-Tracker die                 2,092.32 x 6,289.92 um
-Lane die                    1,802.88 x 1,553.58 um
-Lane origins (all R0)       x = 279.84 um, y = 4,728.78 um (``u_lane0``),
-                            3,155.34, 1,581.90 and 8.46 um (``u_lane3``)
-Channels between lanes      19.86 um
+Tracker die                 2,097.12 x 6,297.48 um
+Lane die                    1,807.68 x 1,527.12 um
+Lane origins (all R0)       x = 279.66 um, y = 4,706.22 um (``u_lane0``),
+                            3,159.18, 1,612.14 and 65.10 um (``u_lane3``)
+Channels between lanes      19.92 um
 Strip                       250 um wide along the west edge, 20 um from the
                             lanes
+Tone port buffer rows       15 rows (56.7 um) above lane 0 and below lane 3
 ==========================  ===============================================
 
 Pins of ``tracker``:
@@ -36,10 +37,11 @@ Pins of ``tracker``:
 =====================================  =====  ==========================  ==========================================
 Ports                                  Edge   Layer                       Place
 =====================================  =====  ==========================  ==========================================
-``clk``, ``rst_n``, ``scan_en``,       west   Metal3                      y = 2,965.44 to 3,324.48 um, the middle
-``test_mode``, ``scan_in``,                                               360 um of the edge
+``clk``, ``rst_n``, ``scan_en``,       west   Metal3                      y = 2,969.28 to 3,328.32 um, the middle
+``test_mode``, ``scan_in``,                                               360 um of the edge, ``rst_n`` at
+                                                                          3,149.76 um
 ``scan_out``, ``in_*``, ``coef_*``
-``tone_in``                            north  Metal2 (even bits) and      x = 1,985.76 to 2,050.02 um, two bits at
+``tone_in``                            north  Metal2 (even bits) and      x = 1,990.38 to 2,054.64 um, two bits at
                                               Metal4 (odd bits)           each x, directly above lane 0's tone pins
 ``tone_out``                           south  as ``tone_in``              the same x, directly below lane 3's
 ``VDD``, ``VSS``                       all    TopMetal2                   stripes across the whole die (section
@@ -51,9 +53,9 @@ Pins of ``lane``, as its abstract (``lane.lef``) gives them:
 =====================================  =====  ==========================  ==========================================
 Ports                                  Edge   Layer                       Place
 =====================================  =====  ==========================  ==========================================
-``clk``, ``rst_n``, scan, ``cmd_*``,   west   Metal3                      y = 2.10 to 1,550.22 um
+``clk``, ``rst_n``, scan, ``cmd_*``,   west   Metal3                      y = 2.00 to 1,523.44 um
 ``res_*``, ``cfg_*``, ``sts_*``
-``tone_in``                            north  Metal2 (even bits) and      x = 1,705.92 to 1,770.24 um, every
+``tone_in``                            north  Metal2 (even bits) and      x = 1,710.62 to 1,775.14 um, every
                                               Metal4 (odd bits)           0.48 um, in the corridor along the east
                                                                           edge
 ``tone_out``                           south  as ``tone_in``              the same x
@@ -115,9 +117,9 @@ Ports                                             Dir   func (ns)         shift 
 ================================================  ====  ================  ================
 
 ``rst_n`` is also bounded by a maximum delay from the pin to every reset
-synchroniser (section Reset). With these budgets, the flat check of the
-revised lane table met setup with +0.107 ns at the slow corner and hold with
-+0.041 ns at the fast corner (revised-table check).
+synchroniser (section Reset). With these budgets, the final flat run met
+setup with +0.096 ns at the slow corner and hold with +0.005 ns at the fast
+corner in func mode (final flat run).
 
 Lane ports
 ~~~~~~~~~~
@@ -183,16 +185,16 @@ next lane's input path, so the two latest budgets must add up to at least the
 period less the setup uncertainty plus the channel (8.25 ns plus about
 0.1 ns, by the specification). The revised pair gives 4.5 + 4.1 = 8.6 ns in func mode, and 22.0 ns
 against 19.85 ns in shift mode. For hold, the output's earliest budget of
-0.0 ns lies 0.2 ns after the input's earliest of -0.2 ns. The lane is to meet
-the earlier arrival with hold cells on its tone and scan inputs, which its
-next layout adds.
+0.0 ns lies 0.2 ns after the input's earliest of -0.2 ns, and the lane
+meets the earlier arrival on its own side of its tone and scan inputs.
 
-The revised table was checked on the same layouts (revised-table check).
-Every lane port bit is inside its budget at the slow corner, and one miss is
-left in each mode, where lane 3's ``tone_out`` leaves 0.037 ns before the
-0.0 ns minimum at the fast corner. The tracker's constraints hold the tone port
-buffers 0.15 ns beyond that minimum for the next layout, which has not been
-run yet.
+Both levels were then built again on the revised table, and the final flat run
+on them finds every lane port bit of every instance inside its budget at both
+corners in both modes (runs/flat_timing.rst, final run). The closest are lane
+0's ``tone_in`` (4.298 ns against 4.5), lane 0's ``rst_n`` (6.160 ns against
+6.5) and lane 3's ``tone_out`` (3.959 ns against 4.1, and 0.096 ns against the
+0.0 ns minimum at the fast corner). The tracker's layout constraints hold the
+tone port buffers 0.15 ns beyond that minimum.
 
 Conditions of the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,12 +212,13 @@ lane 0's tone register before that register's own edge.
 ======================================  ======================  ==============================
 Figure                                  Value                   Run
 ======================================  ======================  ==============================
-Lane means, slow                        2.482 to 2.576 ns       second flat run
-Neighbouring lane means, slow           0.079 ns apart at most  second flat run
-Neighbouring lane means, fast           0.056 ns apart at most  second flat run
-Strip mean against each lane's, slow    0.136 ns at most        second flat run
-Port register skew in a lane, slow      0.063 ns                lane sign-off
-Port register skew in a lane, fast      0.027 ns                lane sign-off
+Lane means, slow                        2.475 to 2.505 ns       final flat run
+Neighbouring lane means, slow           0.016 ns apart at most  final flat run
+Neighbouring lane means, fast           0.016 ns apart at most  final flat run
+Strip mean against each lane's, slow    0.057 ns at most        final flat run
+Strip mean against each lane's, fast    0.045 ns at most        final flat run
+Port register skew in a lane, slow      0.085 ns                lane sign-off
+Port register skew in a lane, fast      0.044 ns                lane sign-off
 ======================================  ======================  ==============================
 
 Take the tracker's port timing against the insertion delay from ``clk`` to the
@@ -225,13 +228,13 @@ registers. It must stay at or below 5.1 ns at every flop and SRAM clock pin
 =======  ==============================  ======================================  ==============================
 Corner   Strip, min / mean / max (ns)    Lanes, min / means / max (ns)           Run
 =======  ==============================  ======================================  ==============================
-slow     2.387 / 2.618 / 2.851           2.268 / 2.482 to 2.576 / 2.837          second flat run
-typical  mean 1.665 (estimate)           not run                                 tracker sign-off
-fast     1.023 / 1.127 / 1.228           0.992 / 1.088 to 1.151 / 1.280          second flat run
+slow     2.256 / 2.532 / 2.752           2.241 / 2.475 to 2.505 / 2.782          final flat run
+typical  mean 1.626 (estimate)           not run                                 tracker sign-off
+fast     1.000 / 1.113 / 1.218           1.006 / 1.131 to 1.158 / 1.284          final flat run
 =======  ==============================  ======================================  ==============================
 
-A lane alone, from its own ``clk`` pin, has a mean insertion of 1.470 ns at
-the slow corner, 0.928 ns at the typical one and 0.620 ns at the fast one
+A lane alone, from its own ``clk`` pin, has a mean insertion of 1.608 ns at
+the slow corner, 1.018 ns at the typical one and 0.684 ns at the fast one
 (lane sign-off), which its timing views carry.
 
 Power
@@ -250,7 +253,7 @@ lane       Metal1 rails (0.44 um) along the rows, Metal5 straps (1.6 um, every
            ``VSS`` 37.8 um apart
 tracker    Metal1 rails in the strip, TopMetal1 stripes over the strip (2.2 um, every
            75.6 um), and TopMetal2 stripes (2.2 um, east to west) over the whole die,
-           83 of each net, each net every 75.6 um, joined by vias to every TopMetal1
+           84 of each net, each net every 75.0 um, joined by vias to every TopMetal1
            stripe of the lanes and of the strip
 =========  ===========================================================================
 
@@ -268,12 +271,12 @@ share.
 =========  =====  ==========================  ================================
 Level      Share  Measured, VDD and VSS       Run
 =========  =====  ==========================  ================================
-lane       2.0%   0.43% and 0.42%             lane sign-off
-tracker    1.0%   0.18% and 0.12% (estimate)  tracker sign-off
+lane       2.0%   0.34% and 0.75%             lane sign-off
+tracker    1.0%   0.18% and 0.14% (estimate)  tracker sign-off
 =========  =====  ==========================  ================================
 
 Each level was fed at its own supply pins, with the workload's power at the
-typical corner. That is 67.4 mW in one lane (lane sign-off) and 311.3 mW in
+typical corner. That is 67.8 mW in one lane (lane sign-off) and 314.1 mW in
 the whole tracker (tracker sign-off, an estimate with the lanes' power taken
 from their views).
 
@@ -296,8 +299,14 @@ periods in func mode, which keeps the assertion within half of the minimum
 reset and the partitions' releases within three cycles of each other, and to
 one period in shift mode. Removal is not timed. The bound counts from the
 port's input delay and ignores the clock latency at the synchroniser. It
-passes in the revised-table check, with ``rst_n`` reaching the lane pins
-between 4.761 and 5.914 ns (second flat run).
+passes in the final flat run, with ``rst_n`` reaching the lane pins between
+5.115 and 6.160 ns against the lanes' budget of 6.5 ns.
+
+Inside the strip, ``rst_n`` runs from its pin as a spine of strong buffers up
+and down the strip's middle, one for each band of 400 um, to the four lane
+pins and to the top's synchroniser, which stands beside the pin. The
+synchroniser's output, after its test bypass, reaches the strip's 196 reset
+flops through a spine of the same kind.
 
 During scan shift ``test_mode`` is 1 and bypasses every synchroniser, so
 ``rst_n`` drives the registers' reset pins directly and must be held high.
@@ -352,25 +361,26 @@ What was run
 ========================  ===========================================  ==============================================  ===========================
 Run                       What it read                                 Result                                          Record
 ========================  ===========================================  ==============================================  ===========================
-lane sign-off             the lane of commit 63a7edc, fourth whole     SIGNOFF PASS, 29 checks                         runs/lane_signoff.rst
-                          run, within ``make signoff``
-tracker sign-off          the tracker of commit 54e27d1 on the         SIGNOFF OPEN, 30 checks pass, the tone port     runs/tracker_signoff.rst
-                          routed lane's views, third whole run,        buffers stay open, DRC and LVS of the flat GDS
-                          within ``make signoff``                      pass
-second flat run           both final netlists with their SPEF, the     31 misses against the table before revision,    runs/flat_timing.rst
-                          budget table before revision, within         setup -0.403 ns on the ``rst_n`` bound
-                          ``make signoff``
+lane sign-off             the lane of commit 6a1121d, fifth whole run  SIGNOFF PASS, 29 checks                         runs/lane_signoff.rst
+tracker sign-off          the tracker of commit 2b6dc88 on the         SIGNOFF PASS, 30 checks, DRC and LVS of the     runs/tracker_signoff.rst
+                          routed lane's views, fourth whole run        flat GDS among them
+final flat run            both final netlists with their SPEF and the  pass in both modes at both corners, 0 of 3,388  runs/flat_timing.rst
+                          revised budget table                         lane port bits over, setup +0.096 ns, hold
+                                                                       +0.005 ns
+second flat run           the layouts of commits 63a7edc and 54e27d1,  31 misses, setup -0.403 ns on the ``rst_n``     runs/flat_timing.rst
+                          the budget table before revision             bound
 revised-table check       the same inputs, with the revised table and  2 misses (lane 3 ``tone_out`` at the fast       runs/budget_revision.rst
                           the two-period ``rst_n`` bound               corner), setup +0.107 ns, hold +0.041 ns
 scan shift and            the final netlists, within ``make signoff``  pass, 4 and 8 chains                            README, section Own checks
 four-state checks
 ========================  ===========================================  ==============================================  ===========================
 
+The second flat run and the revised-table check read the layouts that came
+before the re-implementation, and are the input of the one revision of the
+budget table.
+
 These were not run:
 
-* The revised table on layouts built with it. The lane and the tracker are
-  being rebuilt with rows for the tone port buffers, so the outlines, pins and
-  insertion figures above will change with them.
 * Flat timing at the typical corner, and crosstalk in any flat run.
 * The density rules. The SRAMs are black boxes in DRC and LVS, which check
   them at their pins only.

@@ -33,6 +33,11 @@ make signoff, flat          54e27d1  flat timing       -0.403     -1.788      +0
 Lane RTL numbering          dc4167a  sign-off rtl      n/a        n/a         n/a        n/a       n/a    50,228 logic cells              runs/rtl_numbering.rst
 Lane, port rows, rebuilt    39993bb  fill, GDS         +0.139     0.000       +0.101     0         0      1,808 x 1,527 um                runs/reimplementation.rst
 Tracker, port rows, spine   2306496  fill, GDS         +0.004     0.000       -0.115     0         0      2,097 x 6,297 um                runs/reimplementation.rst
+Tracker, reset spine        9d9384d  fill, GDS         +0.023     0.000       -0.111     5,682     0      2,097 x 6,297 um                runs/reimplementation.rst
+Tracker, rst_n spine        2b6dc88  fill, GDS         +0.019     0.000       +0.022     5,530     0      2,097 x 6,297 um                runs/reimplementation.rst
+Lane, fifth sign-off        9d9384d  sign-off, pass    +0.300     0.000       +0.091     n/a       0      1,808 x 1,527 um                runs/lane_signoff.rst
+Tracker, fourth sign-off    2b6dc88  sign-off, pass    +0.826     0.000       +0.139     n/a       0      2,097 x 6,297 um                runs/tracker_signoff.rst
+Flat, final                 2b6dc88  flat timing, pass +0.096     0.000       +0.005     n/a       n/a    2,097 x 6,297 um                runs/flat_timing.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL
@@ -44,6 +49,8 @@ the lane budget revision (runs/flat_timing.rst).
 
 Both levels were then built again on the revised budget table, with rows for
 the tone port buffers at the tracker's north and south edges
-(runs/reimplementation.rst). Those layouts have had no whole sign-off run; the
-checks that were run on them and what they left open are in that record and in
-signoff/pending.
+(runs/reimplementation.rst). On those layouts the lane's fifth and the
+tracker's fourth whole runs end SIGNOFF PASS, and the final flat run passes
+with every lane port of every instance within its budget. The flow's hold
+figures of the tracker are against the layout constraints, which keep 0.15 ns
+more than the specification at the ``tone_out`` ports.

@@ -1,13 +1,44 @@
 Lane sign-off
 =============
 
-The routed and filled lane has been through four whole sign-off runs, and the
-last two sign it off. Each run
+The routed and filled lane has been through five whole sign-off runs. The
+third and fourth signed off the first outline, and the fifth signs off the
+re-implemented lane. Each run
 reads the final DEF, netlist and merged GDS that ``make lane-final`` writes
 from the fill database (``build/lane/final``). You can repeat a run with::
 
     make lane-final
     signoff run signoff/lane.toml -j 8 --record
+
+Fifth run, on the re-implemented lane
+-------------------------------------
+
+The fifth run read the lane built on the revised budget table with rows for
+the tracker's tone port buffers (runs/reimplementation.rst): the RTL with
+descending array ranges and no ``[[retimed]]`` entry (runs/rtl_numbering.rst),
+the outline of 1,807.68 x 1,527.12 um and the tone input buffers kept at
+``sg13g2_buf_4``. Its layout files are those of commit 6a1121d, and the run
+was made at commit 9d9384d, which changed only the tracker. It took 48 minutes
+on 6 threads, beside a tracker build, and wrote the lane's figures to
+runs/signoff.csv::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ==============  ==============
+Figure                                 Third run       Fifth run
+=====================================  ==============  ==============
+Setup slack, func, slow corner         +0.410 ns       +0.300 ns
+Hold slack                             +0.098 ns       +0.091 ns
+Die area                               2,800,920 um2   2,760,540 um2
+Cell area                              1,075,400 um2   1,078,400 um2
+Synthesized cells                      52,273          51,807
+Wire length                            3.74 m          3.86 m
+Power, workload, typical corner        67.4 mW         67.8 mW
+=====================================  ==============  ==============
+
+The RTL comparison now proves the registers of every array by name, and the
+goals check (die area against 2,790,000 um2) passes. The excerpt is in
+``runs/excerpts/lane_signoff_4.txt``.
 
 Fourth run, within make signoff
 -------------------------------

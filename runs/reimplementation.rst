@@ -87,37 +87,100 @@ The top straps moved from a 75.6 um to a 75.0 um pitch. At 75.6 um one port row
 was crossed by a strap of one supply only, and the grid builder added a short
 strap of the other, which the final layout check rejects.
 
-What was not run
-----------------
+The strip's reset
+-----------------
 
-No whole sign-off run was made on these layouts, and the flat timing across
-both levels was not run on them, so the final flat record of the budget job is
-still to come. The sign-off command was run with ``--only`` on the final
-layouts of both commits:
+The spine of the runs above was built on the wrong net. It took the net with
+the most reset pins, and that was the tie that holds ``RESET_B`` high on the
+4,374 strip flops without a reset, not the reset. The reset behind the
+bypass multiplexer (``test_mode`` selects ``rst_n`` in place of the
+synchroniser's second stage) reaches 196 flops, and repair had buffered it as
+a chain of about 30 buffers from a multiplexer that global placement had put
+1 mm north of the ``rst_n`` pin, at the end of the pin's own chain towards lane
+0. The sign-off report of shift mode:
+
+.. code-block:: text
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_distributor.u_slice3.in_ready$_DFF_PP0_
+        2   18.3660    0.0994    0.2626   14.7443 ^ _16766_/X (sg13g2_mux2_2)
+        3   45.1883    0.1565    0.2213   21.8366 ^ load_slew7469/X (sg13g2_buf_2)
+                                       -2.0874   slack (VIOLATED)
+
+The detailed placement stage now finds the reset as the output of the one
+standard cell on the ``rst_n`` net that is not a synchroniser stage, and builds
+the spine on it, and on the tie as before. Global placement holds the two
+synchroniser stages and the multiplexer at the ``rst_n`` pin and releases them
+to legalisation after. At placement the path in shift mode runs from the pin
+through the multiplexer, six spine buffers and one band buffer in 2.8 ns.
+
+The first route of this change failed in detailed routing with 7 markers and
+319 antenna violations, most on Metal4 along the strip, after a global route
+with 13,441 tracks of overflow against 5,302 on the same flow without the
+change. The cause was upstream. At the tree stage the setup repair was asked
+for a margin of 0.0 ns on a layout that had +0.016 ns. It still resized and
+rebuffered the strip (1,596 buffers removed, 1,319 inserted, 500 cells
+resized), which lengthened the placed wire by 9% and left 545 hold misses to
+the hold repair. On the old layout, with +0.034 ns, the same repair took all
+of its changes back. Setup repair at the tree and at global route now runs
+only where a corner misses its margin. Detailed routing also repairs antennas
+and routes again, up to three rounds, while markers or antenna violations
+remain, as the lane's does.
+
+The flat run on this tracker (runs/flat_timing.rst) then found ``rst_n`` at
+lane 0's pin 0.758 ns after the lanes' budget of 6.5 ns in func mode, and
+recovery inside lane 0 1.036 ns short in shift mode, through a chain of small
+buffers from the pin along the strip. ``rst_n`` itself is now built as a spine
+from the pin to the four lane pins and the synchroniser. In the next try repair
+sized that spine down to ``sg13g2_buf_1`` (lane 0 at 9.379 ns), because the
+layout constraints time no path from ``rst_n`` to a lane pin, so the cells of
+every spine are now kept from resizing, all but the first buffer of the
+``rst_n`` spine, which takes the port buffer in front of it. The lane pins then
+see ``rst_n`` at 5.115 to 6.160 ns and the flat run passes.
+
+======================================  ================  ================  ================  ================
+Figure                                  Reset chain       Repair churn      Reset spine       rst_n spine
+======================================  ================  ================  ================  ================
+Commit                                  74bf0da           (working copy)    9d9384d           2b6dc88
+Global routing overflow (tracks)        5,302             13,441            5,682             5,530
+Placed wire after the tree (um)         2,982,194         3,247,231         3,017,415         3,006,013
+Detailed routing markers, antennas      0, 0              7, 319            0, 0              0, 0
+Setup, hold after routing (ns, flow)    +0.005, -0.115    not reached       +0.023, -0.111    +0.019, +0.022
+Recovery in shift mode (ns, sign-off)   -2.087            not reached       +3.609            +4.191
+Setup, hold (ns, sign-off)              not read          not reached       +0.472, +0.119    +0.826, +0.139
+Flat run, lane bits over budget         not run           not reached       1 (``rst_n``)     0
+Flat setup, func and shift (ns)         not run           not reached       +0.082, -1.036    +0.096, +0.668
+======================================  ================  ================  ================  ================
+
+The flow's hold figure is against the layout constraints, which keep 0.15 ns
+more than the specification at the ``tone_out`` ports. The 74bf0da column's
+overflow and wire come from a rebuild of that commit to global route in a
+separate folder. The sign-off figures are from ``signoff run --only
+slack,electrical`` on each routed tracker, on the lane of commit 6a1121d, where
+electrical passes 19 of 19 items. On 9d9384d slack passed 45 of 46 items: the
+one failure was the pending row of the recovery item, which had nothing left
+to fail under it and was removed. On 2b6dc88 slack passes 45 of 45.
+
+Checks run on these layouts
+---------------------------
+
+The sign-off command was run with ``--only`` on the final layouts of each
+commit while the layouts changed:
 
 =========  ====================================================================
 Level      Result
 =========  ====================================================================
 lane       on 39993bb: slack pass (39 of 39), antenna pass, electrical fail
-           (capacitance of 42 tone input buffers); with the buffers kept:
-           slack pass, electrical pass (every item)
+           (capacitance of 42 tone input buffers); with the buffers kept
+           (6a1121d): slack pass, electrical pass (every item)
 tracker    on 2306496: electrical, every item passes, and the pending row of
            the port buffers is removed; slack fail (recovery in shift mode,
-           -0.669 ns). Rebuilt on the lane with its tone input buffers kept:
-           electrical pass (19 of 19); slack fail, recovery in shift mode
-           -2.087 ns (``rst_n`` to ``u_distributor.u_slice3.in_ready``, 17 of
-           198 endpoints)
+           -0.669 ns). On 74bf0da: electrical pass (19 of 19); slack fail,
+           recovery in shift mode -2.087 ns. On 9d9384d and 2b6dc88:
+           electrical and slack pass (section The strip's reset)
 =========  ====================================================================
 
-The tracker's flow still misses hold at the fast corner by up to 0.115 ns at
-``tone_out``, against a layout constraint that keeps 0.15 ns more than the
-specification; the sign-off slack check finds hold at +0.099 ns.
-
-The worst recovery path of the last tracker does not pass through the spine.
-It runs from the ``rst_n`` pin through a chain of about 10 buffers to the
-bypass multiplexer, and from there through a chain of about 30 buffers on a
-second reset net of the strip, which the spine script does not take because it
-picks only the net with the most reset pins. The next attempt is to build
-every reset net of the strip behind the multiplexer as a spine, and to place the
-synchroniser and its multiplexer beside the ``rst_n`` pin. The picture in
-doc/images/tracker_routed.png is of this last tracker.
+The whole runs on the final layouts are recorded in runs/lane_signoff.rst
+(fifth run) and runs/tracker_signoff.rst, and the flat run in
+runs/flat_timing.rst (final run). The picture in doc/images/tracker_routed.png
+is of the tracker of commit 2b6dc88.

@@ -2,13 +2,48 @@ Tracker sign-off
 ================
 
 The routed and filled tracker went through three whole sign-off runs on the
-lane that signs off (runs/lane_signoff.rst, third run). The layout is the one
+first signed-off lane (runs/lane_signoff.rst, third run), and a fourth on the
+re-implemented lane (fifth run there). The layout is the one
 that ``make tracker-route tracker-final`` builds on the routed lane's views
 (runs/tracker_route.rst), with the lanes merged into the flat GDS as four
 instances of the lane's own layout. You can repeat a run with::
 
     make tracker-final
     signoff run signoff/tracker.toml -j 10 --record
+
+Fourth run, on the re-implemented layouts
+-----------------------------------------
+
+The fourth run read the tracker of commit 2b6dc88, built on the routed views of
+the lane of commit 6a1121d, with rows for the tone port buffers, the reset
+spines and the outline of 2,097.12 x 6,297.48 um (runs/reimplementation.rst).
+It ran on 8 threads, most of its time in DRC, and wrote the tracker's figures
+to runs/signoff.csv. The excerpt is in ``runs/excerpts/tracker_signoff_4.txt``::
+
+    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================================  ==================  ==================
+Figure                                 Third run           Fourth run
+=====================================  ==================  ==================
+Setup slack, func, slow corner         +0.092 ns           +0.826 ns
+Setup slack, shift, slow corner        +1.579 ns           +4.191 ns
+Hold slack, fast corner                +0.120 ns           +0.139 ns
+Clock insertion of the strip (mean)    not read            2.533 ns slow,
+                                                           1.115 ns fast
+Port register skew, slow corner        not read            0.136 ns
+Clock pin slew, typical corner         not read            64.6 ps
+Power, workload, typical corner        311.3 mW            314.1 mW, of which
+                                                           271.2 mW in the
+                                                           lanes (estimate)
+IR drop, VDD and VSS                   0.18%, 0.12%        0.18%, 0.14%
+DRC violations                         0                   0
+=====================================  ==================  ==================
+
+The electrical check passes all 19 items with no pending row, the tone port
+buffers among them, and shift-mode recovery, which failed at -2.087 ns on the
+tracker of commit 74bf0da, passes with +4.191 ns. The power of the lanes is
+taken from their timing views, so the tracker's power and IR drop are
+estimates.
 
 First run
 ---------

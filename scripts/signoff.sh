@@ -4,6 +4,12 @@
 set -u
 cd "$(dirname "$0")/.." || exit 1
 threads=${THREADS:-8}
+
+# Name the routed lane's views for every step
+# Make exports the path that it found when it started, which in an empty build folder is the
+# placeholder, because the views did not exist yet.
+export TRACKER_LANE_VIEWS=build/lane/views_routed
+
 logs=build/signoff_logs
 mkdir -p "$logs"
 passed=0

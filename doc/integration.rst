@@ -196,6 +196,31 @@ corners in both modes (runs/flat_timing.rst, final run). The closest are lane
 0.0 ns minimum at the fast corner). The tracker's layout constraints hold the
 tone port buffers 0.15 ns beyond that minimum.
 
+The budget job
+~~~~~~~~~~~~~~
+
+The one lane constraint set went through four steps, each with its record:
+
+=====  ===========================================  ===============================================
+Step   What was done                                Record
+=====  ===========================================  ===============================================
+1      Budgets first written from the plan's        doc/plan.rst, section Timing budgets
+       derivation (tone 3.9 in and 4.45 out, the
+       rest 50% of the period)
+2      Flat timing with extracted parasitics        runs/flat_timing.rst, first and second runs
+       across both levels, on the first layouts
+3      The one revision, old and new value of       runs/budget_revision.rst, and the table above
+       each entry, the ports that moved and why
+4      Final flat run on layouts built with the     runs/flat_timing.rst, final run, with the
+       revised table, every port group of every    latest arrival at the slow corner and the
+       instance in both modes                       earliest at the fast one for each group
+=====  ===========================================  ===============================================
+
+The lane's constraints of each mode, the tracker's layout constraints, the
+lane's timing views and the flat run all read the one table,
+``flow/constraints/lane_budgets.tcl``. In the final run no lane port of any
+instance is outside its budget.
+
 Conditions of the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

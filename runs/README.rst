@@ -38,6 +38,8 @@ Tracker, rst_n spine        2b6dc88  fill, GDS         +0.019     0.000       +0
 Lane, fifth sign-off        9d9384d  sign-off, pass    +0.300     0.000       +0.091     n/a       0      1,808 x 1,527 um                runs/lane_signoff.rst
 Tracker, fourth sign-off    2b6dc88  sign-off, pass    +0.826     0.000       +0.139     n/a       0      2,097 x 6,297 um                runs/tracker_signoff.rst
 Flat, final                 2b6dc88  flat timing, pass +0.096     0.000       +0.005     n/a       n/a    2,097 x 6,297 um                runs/flat_timing.rst
+make signoff, clean         9754303  2 of 13 failed    +0.300     0.000       +0.091     n/a       0      both levels                     runs/clean_signoff.rst
+make signoff, clean again   eceefb8  13 of 13 passed   +0.300     0.000       +0.091     n/a       0      both levels                     runs/clean_signoff.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL

@@ -1,0 +1,75 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` builds both levels from RTL to GDS, runs the sign-off command
+on each level, one whole run at a time, and then the project's own checks with
+their bad-input tests. These runs were made in a fresh clone of the repository,
+on 8 threads, with ``build`` a link to a folder outside the checkout.
+
+First run, empty build folder
+-----------------------------
+
+The first run read commit 9754303 with an empty build folder and took 106
+minutes 21 seconds. Every stage of both levels came out byte for byte equal to
+the working build (the final DEF and netlist of each level have the same
+sha256), and both sign-off runs passed with every figure within 2% of
+runs/signoff.csv. The excerpt is in ``runs/excerpts/make_signoff_2.txt``::
+
+    PASS  sign-off of the lane (3304 s)
+          SIGNOFF PASS lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  sign-off of the tracker (2359 s)
+          SIGNOFF PASS tracker: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  flat timing (67 s)
+    FAIL  tracker final layout targets (exit 2, 9 s, log build/signoff_logs/tracker_final_layout_targets.log)
+          check_final: FAIL read             no LEF at build/scratch_top/lane.lef
+    FAIL  final layout check fails on bad inputs (exit 1, 218 s, log build/signoff_logs/final_layout_check_fails_on_bad_inputs.log)
+    11 passed, 2 failed
+
+The two failures have one cause in the run's scripts, not in the layout. Make
+exports ``TRACKER_LANE_VIEWS``, the folder of the lane views that the tracker
+reads, and the outer make of ``make signoff`` had computed it when it started,
+before the lane views existed, so it named the placeholder folder. The steps
+that ``scripts/signoff.sh`` starts inherited that value, and the tracker's
+final layout check and its bad-input test could not read the lane abstract.
+The flow stages and the sign-off runs name the views themselves and were not
+affected. ``scripts/signoff.sh`` now sets the folder of the routed lane views
+for every step (commit eceefb8).
+
+The bad-input test of the final layout check passed 12 of its 22 cases in
+that run. Its cases for an unreadable input accept any read failure, so the
+tracker's cases passed there on the missing lane abstract instead of the
+broken input that each one plants. This weakness of the test is listed here
+and was not changed.
+
+The lock check reports not applicable in a clone outside the project's own
+folder, because the locked limits that it compares with lie beside the
+original checkout. It passes in continuous integration and in the working
+checkout.
+
+Second run, same checkout
+-------------------------
+
+The second run read commit eceefb8 in the same clone, with the build folder of
+the first run, so every stage was found unchanged and only the sign-off
+command and the project's checks ran again. It took 99 minutes 59 seconds. The excerpt is in
+``runs/excerpts/make_signoff_3.txt``::
+
+    PASS  sign-off of the lane (3406 s)
+          SIGNOFF PASS lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  sign-off of the tracker (1996 s)
+          SIGNOFF PASS tracker: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  flat timing (66 s)
+    PASS  lane scan shift (11 s)
+    PASS  tracker scan shift (21 s)
+    PASS  lane four-state reset (2 s)
+    PASS  tracker four-state reset (4 s)
+    PASS  lane final layout targets (19 s)
+    PASS  tracker final layout targets (12 s)
+    PASS  flat timing fails on bad inputs (65 s)
+    PASS  scan shift fails on bad inputs (26 s)
+    PASS  four-state reset fails on bad inputs (9 s)
+    PASS  final layout check fails on bad inputs (346 s)
+    13 passed, 0 failed
+
+Both levels end SIGNOFF PASS, and every project check and bad-input test passes,
+13 of 13 steps. The figures are those of the first run.

@@ -99,18 +99,19 @@ expect_pass() {
 }
 
 # Show that an input that cannot be read fails the check
+# The read item must fail for the cause that the edit made, not for any other.
 expect_unreadable() {
-  local level=$1 def=$2 what=$3
+  local level=$1 def=$2 what=$3 cause=$4
   local log=$work/${level}_read_${what// /_}.log
   echo "test: $level, $what"
   check "$level" "$def" "$log"
   local status=$?
-  if [ $status -ne 0 ] && grep -Eq "check_final: FAIL read " "$log"; then
+  if [ $status -ne 0 ] && grep -Eq "check_final: FAIL read " "$log" && grep -Fq "$cause" "$log"; then
     grep -E "check_final: FAIL read " "$log"
-    echo "test: pass, the check exits $status"
+    echo "test: pass, the check exits $status and names the cause ($cause)"
     passed=$((passed + 1))
   else
-    echo "test: FAIL, the check exits $status on $what"
+    echo "test: FAIL, the check exits $status on $what without the cause ($cause)"
     tail -3 "$log"
     failed=$((failed + 1))
   fi
@@ -159,10 +160,13 @@ else
 fi
 
 # Inputs that cannot be read
-expect_unreadable lane "$work/missing.def" "a missing DEF"
-for case in "truncate 2" "garble" "drop-section SPECIALNETS"; do
-  if edit "$tracker_def" "$work/tracker_read.def" $case; then
-    expect_unreadable tracker "$work/tracker_read.def" "$case"
+expect_unreadable lane "$work/missing.def" "a missing DEF" "no DEF at"
+for case in "truncate 2:no END DESIGN" "garble:unknown net option THICKNESS" \
+    "drop-section SPECIALNETS:missing sections: SPECIALNETS"; do
+  edit_case=${case%%:*}
+  cause=${case#*:}
+  if edit "$tracker_def" "$work/tracker_read.def" $edit_case; then
+    expect_unreadable tracker "$work/tracker_read.def" "$edit_case" "$cause"
   else
     failed=$((failed + 1))
   fi

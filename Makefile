@@ -260,7 +260,13 @@ lane-equiv: $(LANE)/5_scan_stitch.odb $(LANE_NETLIST)
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-routed-views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory tracker-final TRACKER_LANE_VIEWS=$(LANE)/views_routed THREADS=$(THREADS)
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	RELEASE=$(RELEASE) THREADS=$(THREADS) bash scripts/signoff.sh
+
+# A release is make signoff under the release bars, which fail on any open item, then the hand-off views
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=1 THREADS=$(THREADS)
+	$(MAKE) --no-print-directory handoff THREADS=$(THREADS)
 
 # Equivalence of the routed and filled netlist with the RTL
 # Repair after the tree and after routing rebuilds cones, so the final netlist is proved on its own.

@@ -35,13 +35,19 @@ step() {
   tail -n 3 "$log" | sed 's/^/      /'
 }
 
+# Apply the release bars when asked
+release=()
+if [ -n "${RELEASE:-}" ]; then
+  release=(--release)
+fi
+
 # Accept only a signed-off verdict from the command
 # OPEN (every miss pending) and FAIL both leave the level unsigned.
 whole_run() {
   local config=$1
   local output
   output=$(mktemp)
-  signoff run "$config" -j "$threads" | tee "$output"
+  signoff run "$config" -j "$threads" ${release[@]+"${release[@]}"} | tee "$output"
   local verdict
   verdict=$(tail -n 1 "$output")
   rm -f "$output"

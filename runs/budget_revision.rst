@@ -15,7 +15,7 @@ Revised entries
 ---------------
 
 ========================  =============  ==============  =============================  ==============================================
-Ports, mode               Old (max, min) New (max, min)  Measured (latest, earliest)    Reason
+Ports, mode               Old max, min   New max, min    Measured (latest, earliest)    Reason
 ========================  =============  ==============  =============================  ==============================================
 ``tone_in``, func         3.9, 0.0       4.5, -0.2       lane 0: 3.984, -0.124 (slow),  Lane 0 is fed from the port (3.8 ns) and needs
                                                          -0.063 (fast); inner lanes     a top port buffer and its wires, about 0.2 ns

@@ -212,7 +212,7 @@ Step   What was done                                Record
 3      The one revision, old and new value of       runs/budget_revision.rst, and the table above
        each entry, the ports that moved and why
 4      Final flat run on layouts built with the     runs/flat_timing.rst, final run, with the
-       revised table, every port group of every    latest arrival at the slow corner and the
+       revised table, every port group of every     latest arrival at the slow corner and the
        instance in both modes                       earliest at the fast one for each group
 =====  ===========================================  ===============================================
 
@@ -386,6 +386,9 @@ What was run
 ========================  ===========================================  ==============================================  ===========================
 Run                       What it read                                 Result                                          Record
 ========================  ===========================================  ==============================================  ===========================
+release run               commit 9fafaf1, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
+                          checkout with an empty build folder          bars, 13 of 13 project steps, 37 hand-off
+                                                                       views, layouts equal to those below
 lane sign-off             the lane of commit 6a1121d, fifth whole run  SIGNOFF PASS, 29 checks                         runs/lane_signoff.rst
 tracker sign-off          the tracker of commit 2b6dc88 on the         SIGNOFF PASS, 30 checks, DRC and LVS of the     runs/tracker_signoff.rst
                           routed lane's views, fourth whole run        flat GDS among them
@@ -409,6 +412,9 @@ These were not run:
 * Flat timing at the typical corner, and crosstalk in any flat run.
 * The density rules. The SRAMs are black boxes in DRC and LVS, which check
   them at their pins only.
+* The kit's extra DRC rules in the release run, which runs only the main
+  rules on a block of over 10,000 cells. The lane's fifth and the tracker's
+  fourth whole runs ran them on the same GDS files and passed.
 * Test pattern generation and fault coverage. The chains were only shifted.
 * The IR drop of both levels together, or with your grid. Each level was
   analysed alone from its own supply pins.

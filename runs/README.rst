@@ -37,9 +37,10 @@ Tracker, reset spine        9d9384d  fill, GDS         +0.023     0.000       -0
 Tracker, rst_n spine        2b6dc88  fill, GDS         +0.019     0.000       +0.022     5,530     0      2,097 x 6,297 um                runs/reimplementation.rst
 Lane, fifth sign-off        9d9384d  sign-off, pass    +0.300     0.000       +0.091     n/a       0      1,808 x 1,527 um                runs/lane_signoff.rst
 Tracker, fourth sign-off    2b6dc88  sign-off, pass    +0.826     0.000       +0.139     n/a       0      2,097 x 6,297 um                runs/tracker_signoff.rst
-Flat, final                 2b6dc88  flat timing, pass +0.096     0.000       +0.005     n/a       n/a    2,097 x 6,297 um                runs/flat_timing.rst
+Flat, final                 2b6dc88  flat, pass        +0.096     0.000       +0.005     n/a       n/a    2,097 x 6,297 um                runs/flat_timing.rst
 make signoff, clean         9754303  2 of 13 failed    +0.300     0.000       +0.091     n/a       0      both levels                     runs/clean_signoff.rst
 make signoff, clean again   eceefb8  13 of 13 passed   +0.300     0.000       +0.091     n/a       0      both levels                     runs/clean_signoff.rst
+make release, clean         9fafaf1  release passed    +0.300     0.000       +0.091     n/a       0      both levels                     runs/clean_signoff.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL
@@ -56,3 +57,8 @@ tracker's fourth whole runs end SIGNOFF PASS, and the final flat run passes
 with every lane port of every instance within its budget. The flow's hold
 figures of the tracker are against the layout constraints, which keep 0.15 ns
 more than the specification at the ``tone_out`` ports.
+
+Release 1.0 is commit 9fafaf1. ``make release`` there, in a clean checkout
+with an empty build folder, built layouts equal byte for byte to those of the
+lane's fifth and the tracker's fourth runs, and both levels end SIGNOFF PASS
+under the release bars (runs/clean_signoff.rst).

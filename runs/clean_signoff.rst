@@ -38,8 +38,10 @@ for every step (commit eceefb8).
 The bad-input test of the final layout check passed 12 of its 22 cases in
 that run. Its cases for an unreadable input accept any read failure, so the
 tracker's cases passed there on the missing lane abstract instead of the
-broken input that each one plants. This weakness of the test is listed here
-and was not changed.
+broken input that each one plants. Each of those cases now also needs the
+cause that it plants in the check's output (commit f185cd7). On the final
+layouts the test passes 22 of 22, and a copy with one cause named wrongly
+fails that case.
 
 The lock check reports not applicable in a clone outside the project's own
 folder, because the locked limits that it compares with lie beside the
@@ -73,3 +75,58 @@ command and the project's checks ran again. It took 99 minutes 59 seconds. The e
 
 Both levels end SIGNOFF PASS, and every project check and bad-input test passes,
 13 of 13 steps. The figures are those of the first run.
+
+Release run
+-----------
+
+``make release`` runs ``make signoff`` with ``--release`` on each whole
+sign-off run, so that any open item fails, and then ``make handoff``. It was
+run once at commit 9fafaf1, in a fresh clone beside the working checkout, where
+the lock check can read the locked limits, with an empty build folder and 8
+threads. It took 74 minutes 25 seconds: about 15 for both builds, 31 for the
+lane's sign-off run, 25 for the tracker's, 12 for the project's checks and
+their bad-input tests, and under one for the hand-off. The excerpt is in
+``runs/excerpts/make_release_1.txt``::
+
+    PASS  sign-off of the lane (1863 s)
+          SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  sign-off of the tracker (1475 s)
+          SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  flat timing (81 s)
+    ...
+    PASS  final layout check fails on bad inputs (402 s)
+    13 passed, 0 failed
+    handoff: PASS, 37 files and MANIFEST.txt in build/handoff (9 s)
+
+Both reports carry ``"release": true`` and the verdict PASS. The lock check
+passed at both levels (2 of 2 items), which the earlier clean runs could not
+run. The final DEF, netlist and GDS of both levels and the lane's abstract
+have the same sha256 as those of the working build, so the figures are those
+of the lane's fifth and the tracker's fourth whole runs, unchanged:
+
+==========================  ========================  ==============================
+Figure                      Lane                      Tracker
+==========================  ========================  ==============================
+Setup slack, slow corner    +0.300 ns                 +0.826 ns
+Hold slack                  +0.091 ns                 +0.139 ns
+Shift recovery, slow        +0.879 ns                 +4.191 ns
+Static IR drop, VDD, VSS    0.34%, 0.75% (of 2%)      0.18%, 0.14% (of 1%, estimate)
+Power, workload, typical    67.8 mW                   314.1 mW (estimate)
+==========================  ========================  ==============================
+
+The tracker's IR drop and power are estimates, with the lanes' power taken
+from their views. The flat timing passed in both modes at both corners, with
+setup +0.096 ns and hold +0.005 ns, 0 of 3,388 lane port bits over their
+budgets, and an insertion delay of at most 2.782 ns slow and 1.284 ns fast.
+
+Under ``--release`` the DRC of a block of over 10,000 cells runs the kit's
+main rules only (590 KLayout rules at each level), and the sign-off output
+says so in a note. The whole runs on the same GDS files, the lane's fifth and
+the tracker's fourth, also ran the extra rules (862 rules) and passed. The
+density rules ran in neither.
+
+The bad-input test of the final layout check passed 22 of 22 cases, with each
+unreadable-input case now matched to the cause that it plants. The hand-off
+collected 37 files (861.5 MB), found every layout and lane view equal by
+sha256 to the file that its sign-off run read, and noted no constraint file
+changed since those runs.

@@ -387,8 +387,8 @@ What was run
 Run                       What it read                                 Result                                          Record
 ========================  ===========================================  ==============================================  ===========================
 release run               commit 9fafaf1, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
-                          checkout with an empty build folder          bars, 13 of 13 project steps, 37 hand-off
-                                                                       views, layouts equal to those below
+                          checkout with an empty build folder          bars, 13 of 13 project steps, every hand-off
+                                                                       view, layouts equal to those below 
 lane sign-off             the lane of commit 6a1121d, fifth whole run  SIGNOFF PASS, 29 checks                         runs/lane_signoff.rst
 tracker sign-off          the tracker of commit 2b6dc88 on the         SIGNOFF PASS, 30 checks, DRC and LVS of the     runs/tracker_signoff.rst
                           routed lane's views, fourth whole run        flat GDS among them

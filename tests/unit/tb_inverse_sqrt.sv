@@ -7,6 +7,8 @@ module tb_inverse_sqrt;
   localparam int LATENCY = 6;
   localparam int TAG_WIDTH = 8;
   localparam int RANDOM_COUNT = 6000;
+  // The pivot unit starts a root at most once every four cycles
+  localparam int START_SPACING = 4;
 
   logic                 clk;
   logic                 rst_n;
@@ -49,7 +51,7 @@ module tb_inverse_sqrt;
   int                   checked;
 
   // Check this cycle's result, then drive the next input
-  task automatic step(input logic valid, input logic [24:0] value, input logic [4:0] zeros, input logic is_small);
+  task automatic cycle(input logic valid, input logic [24:0] value, input logic [4:0] zeros, input logic is_small);
     @(negedge clk);
     if (done_valid !== expected_valid[LATENCY]) begin
       errors++;
@@ -77,6 +79,16 @@ module tb_inverse_sqrt;
     expected_valid[1] = valid;
     expected_gain[1] = reference_gain(value, zeros, is_small);
     expected_tag[1] = start_tag;
+  endtask
+
+  // Drive one input, then leave the unit idle for the rest of the spacing
+  task automatic step(input logic valid, input logic [24:0] value, input logic [4:0] zeros, input logic is_small);
+    int spacing;
+    spacing = ($urandom % 2 == 0) ? START_SPACING : START_SPACING + int'($urandom % 4);
+    cycle(valid, value, zeros, is_small);
+    for (int count = 1; count < spacing; count++) begin
+      cycle(1'b0, 25'd0, 5'd0, 1'b0);
+    end
   endtask
 
   // Derive the inputs from a new diagonal, as the pivot unit does
@@ -142,7 +154,7 @@ module tb_inverse_sqrt;
       endcase
     end
     repeat (LATENCY + 2) begin
-      step(1'b0, 25'd0, 5'd0, 1'b0);
+      cycle(1'b0, 25'd0, 5'd0, 1'b0);
     end
 
     if (errors != 0 || checked == 0) begin

@@ -7,6 +7,8 @@ module tb_reciprocal;
   localparam int LATENCY = 7;
   localparam int TAG_WIDTH = 8;
   localparam int RANDOM_COUNT = 6000;
+  // The pivot unit starts a division at most once every four cycles
+  localparam int START_SPACING = 4;
 
   logic                 clk = 1'b0;
   logic                 rst_n = 1'b0;
@@ -36,7 +38,12 @@ module tb_reciprocal;
   function automatic logic [24:0] reference_quotient(input logic [23:0] divisor);
     longint unsigned dividend;
     dividend = 64'd1 << 47;
-    reference_quotient = 25'(dividend / {40'd0, divisor});
+    // Bit 23 is not carried, so a zero mantissa divides as 2^23
+    if (divisor == 24'd0) begin
+      reference_quotient = 25'h1000000;
+    end else begin
+      reference_quotient = 25'(dividend / {40'd0, divisor});
+    end
   endfunction
 
   // Expected outputs by cycle
@@ -76,6 +83,14 @@ module tb_reciprocal;
     expected_tag[1] = start_tag;
   endtask
 
+  // Start one division, then leave the unit idle for the rest of the spacing
+  task automatic start(input logic [23:0] value, input int spacing);
+    cycle(1'b1, value);
+    for (int count = 1; count < spacing; count++) begin
+      cycle(1'b0, 24'h800000);
+    end
+  endtask
+
   initial begin
     for (int stage = 0; stage <= LATENCY; stage++) begin
       expected_valid[stage] = 1'b0;
@@ -87,21 +102,22 @@ module tb_reciprocal;
 
     // Corner mantissas
     $display("reciprocal: corner cases");
-    cycle(1'b1, 24'h800000);
-    cycle(1'b1, 24'h800001);
-    cycle(1'b1, 24'hFFFFFF);
-    cycle(1'b1, 24'hFFFFFE);
-    cycle(1'b1, 24'hC00000);
-    cycle(1'b1, 24'hAAAAAA);
+    start(24'h800000, START_SPACING);
+    start(24'h800001, START_SPACING);
+    start(24'hFFFFFF, START_SPACING);
+    start(24'hFFFFFE, START_SPACING);
+    start(24'hC00000, START_SPACING);
+    start(24'hAAAAAA, START_SPACING);
+    start(24'h000000, START_SPACING);
     for (int bit_index = 0; bit_index < 23; bit_index++) begin
-      cycle(1'b1, 24'h800000 | (24'd1 << bit_index));
-      cycle(1'b1, 24'hFFFFFF & ~(24'd1 << bit_index));
+      start(24'h800000 | (24'd1 << bit_index), START_SPACING);
+      start(24'hFFFFFF & ~(24'd1 << bit_index), START_SPACING);
     end
 
-    // Random mantissas, about three quarters of the cycles valid
+    // Random mantissas, four to seven cycles apart, most at the least spacing
     $display("reciprocal: %0d random inputs", RANDOM_COUNT);
     for (int count = 0; count < RANDOM_COUNT; count++) begin
-      cycle(($urandom % 4) != 0, 24'h800000 | 24'($urandom));
+      start(24'h800000 | 24'($urandom), ($urandom % 2 == 0) ? START_SPACING : START_SPACING + int'($urandom % 4));
     end
 
     // Drain

@@ -124,7 +124,7 @@ endef
 $(eval $(call pnr_stage,1_floorplan,floorplan,$(LANE_NETLIST),$(SET_KIT) $(SET_FLOORPLAN) $(SET_STACK) $(SET_SCAN)))
 $(eval $(call pnr_stage,2_scan_swap,scan_swap,$(LANE)/1_floorplan.odb,$(SET_KIT) $(SET_SCAN)))
 $(eval $(call pnr_stage,3_pdn,pdn,$(LANE)/2_scan_swap.odb,$(SET_KIT) $(SET_FLOORPLAN) $(SET_GRID)))
-$(eval $(call pnr_stage,4_global_place,global_place,$(LANE)/3_pdn.odb,$(SET_KIT) $(SET_GLOBAL)))
+$(eval $(call pnr_stage,4_global_place,global_place,$(LANE)/3_pdn.odb,$(SET_KIT) $(SET_GLOBAL) --value seed=$(PLACE_SEED)))
 $(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(LANE)/4_global_place.odb,$(SET_KIT) $(SET_SCAN)))
 $(eval $(call pnr_stage,6_detail_place,detail_place,$(LANE)/5_scan_stitch.odb,$(SET_KIT) $(SET_DETAIL)))
 
@@ -134,6 +134,32 @@ lane-pdn: $(LANE)/3_pdn.odb
 lane-global-place: $(LANE)/4_global_place.odb
 lane-scan-stitch: $(LANE)/5_scan_stitch.odb
 lane-detail-place: $(LANE)/6_detail_place.odb
+
+# Seed check: the same grid placed with each seed, each in a folder of its own
+PLACE_SEED ?= 1
+export PLACE_SEED
+LANE_SEEDS ?= 1 2 3
+LANE_SEED_FOLDER = build/lane_seed
+
+.PHONY: lane-seed-check
+lane-seed-check: $(LANE)/3_pdn.odb
+	@for seed in $(LANE_SEEDS); do \
+	  folder=$(LANE_SEED_FOLDER)$$seed; mkdir -p $$folder/synth; \
+	  cp -p $(LANE)/synth/* $$folder/synth/ 2>/dev/null; \
+	  cp -p $(LANE)/rtl.f $(LANE)/synth.stamp $(LANE)/[123]_*.stamp $(LANE)/[123]_*.odb $(LANE)/[123]_*.def $$folder/; \
+	  echo "lane-seed-check: seed $$seed in $$folder"; \
+	  $(MAKE) --no-print-directory LANE=$$folder PLACE_SEED=$$seed $$folder/6_detail_place.odb > $$folder/make.log 2>&1 \
+	    || { echo "lane-seed-check: FAIL, seed $$seed stopped (log $$folder/make.log)"; exit 1; }; \
+	done
+	@for seed in $(LANE_SEEDS); do \
+	  folder=$(LANE_SEED_FOLDER)$$seed; \
+	  printf 'seed %s' $$seed; \
+	  for stage in 4_global_place 5_scan_stitch 6_detail_place; do \
+	    slack=$$(awk '/^worst slack/ {print $$NF; exit}' $$folder/reports/$${stage}_timing.rpt); \
+	    test -n "$$slack" || { echo; echo "lane-seed-check: FAIL, no worst slack in $$folder/reports/$${stage}_timing.rpt"; exit 1; }; \
+	    printf '  %s %s' $$stage $$slack; \
+	  done; echo; \
+	done
 
 # Stages after placement, timed at the slow and fast corners
 $(eval $(call pnr_stage,7_cts,cts,$(LANE)/6_detail_place.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_DETAIL) $(SET_TREE)))

@@ -86,7 +86,8 @@ set scan_hop_cell {sg13g2_buf_2 A X}
 
 # Global placement
 set place_density 0.85
-set place_seed 1
+# The seed check of make lane-seed-check places again with seeds 2 and 3.
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 
 # Detailed placement
 set max_displacement 60

@@ -16,3 +16,17 @@ tracker-check-final:
 	@mkdir -p $(FINAL_CHECK_LOGS)
 	LEVEL=tracker DEF=build/tracker/final/tracker.def $(PYTHON) scripts/check_final.py 2>&1 \
 	  | tee $(FINAL_CHECK_LOGS)/tracker_check_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# Port traces of the RTL against release 1.0, cycle by cycle
+# BASE and RTL given on the command line reach the script, as in make port-trace RTL=build/folded/rtl.
+.PHONY: port-trace port-trace-bad-input
+
+port-trace:
+	@mkdir -p $(FINAL_CHECK_LOGS)
+	bash tests/port_trace/run.sh 2>&1 | tee $(FINAL_CHECK_LOGS)/port_trace.log; test $${PIPESTATUS[0]} -eq 0
+
+# The comparison on flipped, cut and missing traces and on RTL with a planted change
+port-trace-bad-input:
+	@mkdir -p $(FINAL_CHECK_LOGS)
+	bash tests/port_trace/bad_input.sh 2>&1 | tee $(FINAL_CHECK_LOGS)/port_trace_bad_input.log; \
+	  test $${PIPESTATUS[0]} -eq 0

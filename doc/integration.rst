@@ -86,6 +86,43 @@ Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes, with
 5% derates early and late on cells and nets. Every input is driven by
 ``sg13g2_buf_4`` and every output is loaded with 20 fF.
 
+In your own timer, use the written constraints in the hand-off's
+``constraints/written`` folder, one file for each level and mode. The files in
+``constraints`` itself source the sign-off helper ``/opt/signoff/sdc.tcl``
+for their port budgets, and your timer will not have it. ``make handoff``
+reads each mode's SDC on the final netlist at the slow corner, with the clock
+tree built, and has the timer write it back. Every port delay then names its
+reference pin (the register clock pin nearest the mean clock arrival), and
+the files source nothing. Time them with on-chip variation and with recovery,
+removal and clock gating checks enabled, as the sign-off does.
+
+OpenSTA alone read each written file with the hand-off's netlists, SPEF and
+Liberty (the lane's views at the tracker level) and gave the sign-off's worst
+slacks to within 0.3 ps (written SDC check). ``make handoff`` fails at a
+difference over 5 ps. Each slack below is the worst over the slow, typical and
+fast corners, and the setup figure in shift mode is the recovery check on
+``rst_n`` at both levels.
+
+=========  =====  ===============================  ==============================
+Level      Mode   Worst setup, sign-off / OpenSTA  Worst hold, sign-off / OpenSTA
+=========  =====  ===============================  ==============================
+lane       func   0.300053 / 0.299945 ns           0.091454 / 0.091454 ns
+lane       shift  0.878565 / 0.878456 ns           0.091451 / 0.091451 ns
+tracker    func   0.826265 / 0.826265 ns           0.139296 / 0.139296 ns
+tracker    shift  4.190870 / 4.191095 ns           0.139293 / 0.139293 ns
+=========  =====  ===============================  ==============================
+
+The sign-off picks the reference pin at each corner on its own, while the
+written files keep the one of the slow corner. The typical corner therefore
+differs most, by up to 2.8 ps of setup slack in the lane.
+
+Note that the sign-off and this check read the Liberty of the cells and of the
+1P SRAM from the OpenROAD flow's IHP platform (``platforms/ihp-sg13g2/lib``,
+cell revision 0.1.3), and that of the 2P SRAM from the kit. The kit's own cell
+Liberty (revision 0.1.4) gives the lane 0.096 ns of setup slack in func mode
+at the slow corner, 204 ps less, and 0.070 ns of hold slack at the fast
+corner. Read the platform's files to compare your figures with the table.
+
 Port budgets
 ------------
 
@@ -401,6 +438,9 @@ revised-table check       the same inputs, with the revised table and  2 misses 
                           the two-period ``rst_n`` bound               corner), setup +0.107 ns, hold +0.041 ns
 scan shift and            the final netlists, within ``make signoff``  pass, 4 and 8 chains                            README, section Own checks
 four-state checks
+written SDC check         the release run's layouts, SPEF and lane     every worst slack of each mode and corner       ``constraints/written/check.rpt``
+                          views, with the SDC that ``make handoff``    within 2.8 ps of the sign-off, 12 sessions      of the hand-off
+                          writes, timed in OpenSTA alone
 ========================  ===========================================  ==============================================  ===========================
 
 The second flat run and the revised-table check read the layouts that came

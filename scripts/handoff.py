@@ -16,6 +16,7 @@ LIBERTY_CORNERS = (("slow", "slow"), ("typ", "typical"), ("fast", "fast"))
 FLAT_SESSIONS = ("func/slow", "func/fast", "shift/slow", "shift/fast")
 FLAT_FILES = ("ports.tsv", "setup.rpt", "hold.rpt")
 CONSTRAINTS = ("lane_func.sdc", "lane_shift.sdc", "lane_budgets.tcl", "tracker_func.sdc", "tracker_shift.sdc")
+WRITTEN = ("lane_func.sdc", "lane_shift.sdc", "tracker_func.sdc", "tracker_shift.sdc")
 
 
 class View:
@@ -60,6 +61,10 @@ def view_table(build, constraints):
     # Constraints
     for name in CONSTRAINTS:
         add(f"constraints {name}", f"constraints/{name}", f"{constraints}/{name}", "the checkout", from_repo=True)
+    for name in WRITTEN:
+        add(f"written constraints {name}", f"constraints/written/{name}", f"{build}/handoff_sdc/{name}", "make handoff-sdc")
+    add("check of the written constraints", "constraints/written/check.rpt", f"{build}/handoff_sdc/check.rpt",
+        "make handoff-sdc")
 
     # Flat timing
     add("flat timing summary", "timing/flat_timing.rpt", f"{build}/flat/flat_timing.rpt", "make flat-timing")
@@ -152,6 +157,31 @@ def file_sha256(path):
     return digest.hexdigest()
 
 
+def written_check(views):
+    """Problems of the OpenSTA check of the written constraints, against the views as copied"""
+    report = next(view for view in views if view.destination == "constraints/written/check.rpt")
+    read = {}
+    verdict = None
+    with open(report.source) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[0] == "input":
+                read[os.path.abspath(words[2])] = words[1]
+            elif words and words[0] == "verdict":
+                verdict = " ".join(words[1:])
+    if not verdict or not verdict.startswith("PASS"):
+        return [f"{report.name}: {report.source} has no PASS verdict, run make handoff"]
+    problems = []
+    for view in views:
+        source = os.path.abspath(view.source)
+        if view.destination.startswith("constraints/written/") and view is not report and source not in read:
+            problems.append(f"{view.name}: {view.source} was not timed by the check in {report.source}, run make handoff")
+        elif source in read and read[source] != view.sha256:
+            problems.append(f"{view.name}: {view.source} differs from the file that the check in {report.source} "
+                            f"timed, run make handoff")
+    return problems
+
+
 def write_note(path, sourced):
     lines = ["Constraints of both levels, one file a mode", "",
              "lane_func.sdc and lane_shift.sdc read lane_budgets.tcl from their own folder, so keep the",
@@ -169,6 +199,12 @@ def write_note(path, sourced):
                   "mean arrival, so that port delays count from the mean clock arrival at the registers.",
                   "Before the tree it returns -clock clk alone. Read the SDC files on a machine where that",
                   "helper is installed, or define at_mean_arrival the same way before you read them.", ""]
+    lines += ["The folder written/ holds the same constraints as the timer holds them after reading each",
+              "mode's SDC on the final netlist at the slow corner, with the clock tree built. Every port delay",
+              "there names its reference pin, so the files source nothing and need no helper. Time them with",
+              "propagated clocks (the files set them), on-chip variation, and recovery, removal and clock",
+              "gating checks on. check.rpt shows OpenSTA's worst setup and hold slack on these files, with",
+              "the netlists, SPEF and Liberty views of this hand-off, beside the sign-off's at each corner.", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
@@ -242,6 +278,13 @@ def main():
     if problems:
         shutil.rmtree(partial, ignore_errors=True)
         fail(problems)
+
+    # Check that the written constraints were timed as they are handed off
+    problems = written_check(views)
+    if problems:
+        shutil.rmtree(partial, ignore_errors=True)
+        fail(problems)
+    print("handoff: the written constraints passed their check in OpenSTA")
 
     # Note the constraints that differ from those of the sign-off runs
     signed = {}

@@ -154,7 +154,8 @@ Unannotated nets                   0                     0
 
 Every lane port of every instance is within its budget at both corners in both
 modes, and no path misses its clock. The worst hold path, +0.005 ns at the
-fast corner, is a removal check inside lane 3 from its own reset synchroniser.
+fast corner, is the output hold check of the tracker's ``coef_addr[9]``
+against its budget, not a path inside a lane (section Hold at the fast corner).
 Insertion stays under the 5.1 ns limit at every flop and SRAM clock pin.
 
 The tables below were written by ``scripts/flat_table.py`` from
@@ -282,6 +283,156 @@ a spine whose buffers repair then sized down to the smallest, because the
 layout constraints time no path from ``rst_n`` to a lane pin. With the spine's
 cells kept from resizing it arrives at 5.115 to 6.160 ns
 (runs/reimplementation.rst).
+
+Hold at the fast corner
+-----------------------
+
+The final run's +0.005 ns is the hold check of the tracker's output
+``coef_addr[9]``, launched by ``u_egress.coef_addr[9]$_DFFE_PP_`` and held to
+the 0.0 ns minimum of the coefficient budget. In the flat session
+``at_mean_arrival`` takes the mean over the registers of the tracker and all
+four lanes and gives every tracker port the reference pin
+``u_lane3/u_lane_command.g_context[1].beta_real[1][8]$_DFFE_PP_/CLK``, so the
+capture side of that check runs down lane 3's clock tree. The removal checks
+from the reset synchroniser head ``hold.rpt`` only because the asynchronous
+group is printed first, and they have +0.286 ns in all four lanes. The lane
+sign-off's +0.091 ns belongs to a third path, from
+``u_entry_unit.x_held_real[8][18]`` to ``x_held_real[9][18]``. The two figures
+of 0.005 and 0.091 ns therefore come from different checks. From
+``build/flat/func/fast/hold.rpt``::
+
+    Endpoint: coef_addr[9] (output port clocked by clk)
+    ...
+                       0.036    0.001    1.221 ^ u_lane3/u_lane_command.g_context[1].beta_real[1][8]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+                                0.050    1.271   clock uncertainty
+                               -0.009    1.262   clock reconvergence pessimism
+                                0.000    1.262   output external delay
+                                         1.262   data required time
+    ...
+                                         0.005   slack (MET)
+
+Both figures were repeated in sessions of 4 threads, started from the root of
+the checkout with the sign-off's files of the release build. The lane was read
+from ``layout/final.odb`` in OpenROAD, as sign-off reads it, and from
+``layout/final.v`` in the router's timer. The flat design was read as
+``scripts/flat_timing.tcl`` reads it, in the router's timer. The tracker was
+read from its ``final.odb`` with the lane's fast view in OpenROAD, and from
+its ``final.v`` in the router's timer. Each session sourced the mode's SDC
+with the sign-off's variables, propagated the clock, set on-chip variation and
+read the SPEF again after the SDC, and each ran ``report_checks -path_delay
+min -format full_clock_expanded`` on the endpoints below. Slack in ps:
+
+=============================  ========  ==============  =======  ===========  ================
+Session                        Timer     Cell Liberty    Removal  x_held_real  ``coef_addr[9]``
+=============================  ========  ==============  =======  ===========  ================
+Lane sign-off, ``sta.tsv``     OpenROAD  platform        308.1    91.5         -
+Lane                           OpenROAD  platform        308.1    91.5         -
+Lane, from ``final.v``         router    platform        308.7    91.4         -
+Lane                           OpenROAD  kit             285.4    69.9         -
+Flat                           router    kit             286.0    69.8         5.4
+Flat                           router    platform        308.7    91.4         71.2
+Flat                           router    kit, no ranges  308.7    91.4         71.2
+Tracker sign-off, ``sta.tsv``  OpenROAD  platform        -        -            177.3
+Tracker                        OpenROAD  platform        -        -            177.2
+Tracker, from ``final.v``      router    platform        -        -            72.4
+=============================  ========  ==============  =======  ===========  ================
+
+``platform`` is ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3,
+which sign-off reads. ``kit`` is ``$PDK_ROOT/ihp-sg13g2/libs.ref``, revision
+0.1.4, which the layout flow and the flat script read. ``kit, no ranges`` is a
+copy of the kit's file without its ``rise_capacitance_range`` and
+``fall_capacitance_range`` lines. Removal is the check at lane 3's
+``u_entry_unit.slot_valid[9]$_DFF_PN0_/RESET_B`` in the flat sessions.
+
+The removal path, side by side, in ps:
+
+===============================================  ============  ============  ===============
+Item                                             Lane          Flat, lane 3  Slack change
+                                                 sign-off
+===============================================  ============  ============  ===============
+Clock at the lane's ``clkbuf_0_clk/A``, early,   59.4, 65.7    499.4, 571.8  none, shared
+late
+Slew there, early                                92            80            none, shared
+Pessimism removed, up to the lane's              29.5          101.3         none, shared
+``clkbuf_2_0_0_clk``
+Launch branch from there to the synchroniser's   353.1         345.7         -7.4
+``CLK``, early
+Data path, ``CLK`` to ``RESET_B``, early         351.2         345.7         -5.5
+Capture branch to ``slot_valid[9]``, late        422.8         431.7         -8.9
+Hold uncertainty                                 50.0          50.0          0.0
+Library removal time                             -76.6         -76.3         -0.3
+Slack                                            308.1         286.0         -22.1
+===============================================  ============  ============  ===============
+
+Launch and capture share the lane's tree down to ``clkbuf_2_0_0_clk``, so
+common path pessimism removal takes out the top's tree, the lane's clock pin
+and everything that differs there. The lane sign-off drives ``clk`` from the
+SDC's ``sg13g2_buf_4`` (a 71 ps slew at the port, not an ideal edge), where
+the flat run has the top's ``clkbuf_leaf_0_clk``. An ideal edge or an 86 ps
+slew at the lane's clock port moved neither lane path by more than 0.1 ps. Both runs
+read the same lane SPEF (``fast_1p32V_m40C.spef``, the typical extraction at
+0.88 of its capacitance), the fast corner's cells, the same 5% early and late
+derates on cells and nets, 50 ps of hold uncertainty and propagated clocks.
+The synchroniser's output net has 2.2 fF of wire in both, and the
+``load_slew10102`` net that feeds ``RESET_B`` 31.6 fF.
+
+The 22 ps come from the cell Liberty alone. Revision 0.1.4 gives the input
+pins capacitance ranges (16.5 to 20.1 fF on ``sg13g2_buf_16``'s ``A``, where
+0.1.3 has 18.2 to 18.6), and with on-chip variation the timer loads early paths
+with the low end and late paths with the high end. The launch branch and the
+data path become faster and the capture branch slower. The delay tables of the
+two revisions agree to a fraction of a ps, and the kit's file without its
+ranges gives the platform's figures in the flat session. The lane's worst path
+loses 21.7 ps in the same way (91.5 to 69.8 ps).
+
+The gap between the lane sign-off's worst hold and the flat worst adds up as
+follows, in ps:
+
+=====================================================  =======  ======
+Step                                                   Slack    Change
+=====================================================  =======  ======
+Lane sign-off, ``x_held_real[8][18]`` to ``[9][18]``   91.5
+Same path in lane 3 of the flat run, kit Liberty       69.8     -21.7
+Flat worst, ``coef_addr[9]`` output hold               5.4      -64.4
+=====================================================  =======  ======
+
+The ``coef_addr[9]`` check itself has 177.2 ps in the tracker's sign-off.
+There OpenROAD takes the early arrival at the reference pin (1.059 ns at
+``u_parser.reg_wdata[6]$_DFFE_PP_/CLK``) and removes no pessimism, so the
+choice of reference register does not matter to it. The router's timer takes
+the late arrival (1.170 ns) less the pessimism that the reference shares with
+the launch flop, which depends on where their trees part. Its own pick is
+another register of the same arrival (within 0.1 ps), whose tree parts from
+the launch flop's below ``clkbuf_0_clk``. Slack in ps:
+
+=========================================================  =====  ======
+Session                                                    Slack  Change
+=========================================================  =====  ======
+Tracker sign-off, reference ``u_parser.reg_wdata[6]``      177.2
+Router's timer, the same reference                         150.1  -27.1
+Router's timer, reference                                  72.4   -77.7
+``u_egress.u_slice2.spare_data[73]``
+Flat, platform Liberty, reference in lane 1                71.2   -1.2
+Flat, kit Liberty, reference in lane 3                     5.4    -65.8
+=========================================================  =====  ======
+
+The few ps at the flat level are therefore no real margin. They belong to a
+budget check whose reference is the register nearest the mean arrival, and
+the figure moves by 105 ps with the timer's reading of that reference and the
+register it picks, and by 66 ps with the Liberty revision. No register or
+memory input of the flat design comes near it. The worst is 69.8 ps, at
+``x_held_real[9][18]`` of every lane, with the memories' ``B_DIN[22]`` close
+behind, and the removal checks keep 286 ps. Neither run is wrong about the
+lane, but the lane sign-off's 91 ps rests on a library without pin capacitance
+ranges, while the layout flow used the kit's. You should count about 70 ps for
+the lane's hold at the fast corner.
+
+Only the func mode at the fast corner was repeated. The shift mode's +0.005 ns
+is the same ``coef_addr[9]`` check in the release report, and the slow and
+typical corners and their Liberty files were not compared. Whether OpenROAD's
+early reading of a reference pin in a hold check is intended was not looked
+up in its source. Lanes 0 to 2 were compared only through the removal check of
+the release report.
 
 Not checked
 -----------

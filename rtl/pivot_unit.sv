@@ -64,7 +64,8 @@ module pivot_unit (
 
   // Hold the pivot of each context
   // A context issues its next pivot 16 cycles after the last at the earliest, so its pivot and old
-  // diagonal wait here for T+4 and T+15 instead of moving down the pipeline.
+  // diagonal wait here for T+1, T+2, T+4, T+15 and T+16 instead of moving down the pipeline. A pivot
+  // issued at T+16 is written at the end of that cycle, after the last read.
   logic signed [19:0] held_real [3:0];
   logic signed [19:0] held_imag [3:0];
   logic [23:0]        held_diagonal [3:0];
@@ -83,8 +84,6 @@ module pivot_unit (
   logic               input_valid;
   logic [1:0]         input_context;
   logic [2:0]         input_column;
-  logic signed [19:0] input_real;
-  logic signed [19:0] input_imag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,27 +96,43 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     input_context <= issue_context;
     input_column <= issue_column;
-    input_real <= pivot_i;
-    input_imag <= pivot_q;
   end
 
-  // Squares (T+1)
-  logic signed [39:0] real_square_full;
-  logic signed [39:0] imag_square_full;
-  logic               unused_real_square;
-  logic               unused_imag_square;
-
-  // A square of 20 bits is below 2^39, so its sign bit is clear
-  assign real_square_full = input_real * input_real;
-  assign imag_square_full = input_imag * input_imag;
-  assign unused_real_square = real_square_full[39];
-  assign unused_imag_square = imag_square_full[39];
-
+  // Front multiplier (T+1, T+2 and T+4)
+  // Pivots issue at least four cycles apart, so the real square at T+1, the imaginary square at T+2
+  // and alpha times the magnitude at T+4 never meet and take one multiplier.
   logic               square_valid;
   logic [1:0]         square_context;
-  logic [2:0]         square_column;
   logic [38:0]        real_square;
-  logic [38:0]        imag_square;
+  logic               product_valid;
+  logic [27:0]        magnitude;
+  logic signed [19:0] square_operand;
+  logic signed [27:0] front_multiplicand;
+  logic signed [28:0] front_factor;
+  logic [38:0]        front_addend;
+  logic signed [56:0] front_product;
+  logic               unused_front_product;
+
+  assign square_operand = square_valid ? held_imag[square_context] : held_real[input_context];
+
+  always_comb begin
+    if (product_valid) begin
+      front_multiplicand = alpha;
+      front_factor = signed'({1'b0, magnitude});
+    end else begin
+      front_multiplicand = {{8{square_operand[19]}}, square_operand};
+      front_factor = {{9{square_operand[19]}}, square_operand};
+    end
+  end
+
+  // Add the real square to the imaginary one in the product's own adder tree
+  assign front_addend = square_valid ? real_square : 39'd0;
+  assign front_product = front_multiplicand * front_factor + signed'({18'd0, front_addend});
+  assign unused_front_product = front_product[56];
+
+  // Real square (T+1)
+  // A square of 20 bits is below 2^39, so bit 39 of the product is clear.
+  logic [2:0]         square_column;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,21 +145,13 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     square_context <= input_context;
     square_column <= input_column;
-    real_square <= real_square_full[38:0];
-    imag_square <= imag_square_full[38:0];
+    real_square <= front_product[38:0];
   end
 
   // Magnitude (T+2)
-  logic [39:0]        square_sum;
-  logic [11:0]        unused_square_sum;
-
-  assign square_sum = {1'b0, real_square} + {1'b0, imag_square};
-  assign unused_square_sum = square_sum[11:0];
-
   logic               magnitude_valid;
   logic [1:0]         magnitude_context;
   logic [2:0]         magnitude_column;
-  logic [27:0]        magnitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,27 +161,18 @@ module pivot_unit (
     end
   end
 
+  // Hold the magnitude for the alpha product at T+4
   always_ff @(posedge clk) begin
     magnitude_context <= square_context;
     magnitude_column <= square_column;
-    magnitude <= square_sum[39:12];
+    if (square_valid) begin
+      magnitude <= front_product[39:12];
+    end
   end
 
-  // Alpha times magnitude (T+3)
-  assign alpha_context = magnitude_context;
-
-  logic signed [56:0] alpha_product_next;
-  logic [21:0]        unused_alpha_product;
-  logic               unused_alpha_sign;
-
-  assign alpha_product_next = alpha * signed'({1'b0, magnitude});
-  assign unused_alpha_product = alpha_product_next[21:0];
-  assign unused_alpha_sign = alpha_product_next[56];
-
-  logic               product_valid;
+  // Wait for the front multiplier (T+3)
   logic [1:0]         product_context;
   logic [2:0]         product_column;
-  logic signed [33:0] alpha_product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,10 +185,11 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     product_context <= magnitude_context;
     product_column <= magnitude_column;
-    alpha_product <= alpha_product_next[55:22];
   end
 
-  // Term (T+4)
+  // Alpha times magnitude (T+4)
+  assign alpha_context = product_context;
+
   logic               term_valid;
   logic [1:0]         term_context;
   logic [2:0]         term_column;
@@ -209,7 +208,7 @@ module pivot_unit (
     term_context <= product_context;
     term_column <= product_column;
     term_diagonal <= held_diagonal[product_context];
-    term <= alpha_product;
+    term <= front_product[55:22];
   end
 
   // New diagonal and rejection (T+5)
@@ -450,8 +449,18 @@ module pivot_unit (
 
   logic [1:0]         weight_context;
   logic [2:0]         weight_column;
-  logic signed [19:0] weight_pivot_real;
-  logic signed [19:0] weight_pivot_imag;
+  logic signed [20:0] beta_factor;
+  logic signed [20:0] beta_factor_next;
+
+  // Take the real part for T+16 and the negated imaginary part for T+17
+  // The negation is 21 bits wide, so that -(-2^19) fits and the product is exactly -(w q).
+  always_comb begin
+    if (weight_valid) begin
+      beta_factor_next = -{held_imag[weight_context][19], held_imag[weight_context]};
+    end else begin
+      beta_factor_next = {held_real[scale_context][19], held_real[scale_context]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -461,27 +470,34 @@ module pivot_unit (
     end
   end
 
+  // Hold the weight through T+17 for the second beta product
   always_ff @(posedge clk) begin
     weight_context <= scale_context;
     weight_column <= scale_column;
-    weight_pivot_real <= held_real[scale_context];
-    weight_pivot_imag <= held_imag[scale_context];
     weight_diagonal <= held_diagonal[scale_context];
-    weight <= weight_next;
+    beta_factor <= beta_factor_next;
+    if (scale_valid) begin
+      weight <= weight_next;
+    end
   end
 
+  // Beta multiplier (T+16 and T+17)
+  // Pivots issue at least four cycles apart, so w p at T+16 and w (-q) at T+17 take one multiplier.
+  logic signed [48:0] beta_product;
+  logic signed [27:0] beta_high;
+  logic [19:0]        unused_beta_low;
+  logic               unused_beta_sign;
+
+  assign beta_product = weight * beta_factor;
+  assign beta_high = beta_product[47:20];
+  assign unused_beta_low = beta_product[19:0];
+  assign unused_beta_sign = beta_product[48];
+
   // Beta and next alpha, first half (T+16)
-  logic signed [47:0] real_product_next;
-  logic signed [47:0] imag_product_next;
-
-  assign real_product_next = weight * weight_pivot_real;
-  assign imag_product_next = weight * weight_pivot_imag;
-
   logic               beta_valid;
   logic [1:0]         beta_context;
   logic [2:0]         beta_column;
-  logic signed [47:0] real_product;
-  logic signed [47:0] imag_product;
+  logic signed [27:0] real_product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -494,19 +510,10 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     beta_context <= weight_context;
     beta_column <= weight_column;
-    real_product <= real_product_next;
-    imag_product <= imag_product_next;
+    real_product <= beta_high;
   end
 
   // Beta and next alpha, second half (T+17)
-  logic signed [47:0] imag_negated;
-  logic [19:0]        unused_real_product;
-  logic [19:0]        unused_imag_product;
-
-  assign imag_negated = -imag_product;
-  assign unused_real_product = real_product[19:0];
-  assign unused_imag_product = imag_negated[19:0];
-
   logic               update_valid_register;
   logic [1:0]         update_context_register;
   logic [2:0]         update_column_register;
@@ -525,8 +532,8 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     update_context_register <= beta_context;
     update_column_register <= beta_column;
-    beta_real_register <= saturate_20(real_product[47:20]);
-    beta_imag_register <= saturate_20(imag_negated[47:20]);
+    beta_real_register <= saturate_20(real_product);
+    beta_imag_register <= saturate_20(beta_high);
     next_alpha_register <= saturate_28(shared_sum[52:18]);
   end
 
@@ -551,6 +558,10 @@ module pivot_unit (
                                                      && !(check_valid_register && check_context_register == issue_context)
                                                      && !(normal_valid && normal_context == issue_context)
                                                      && !(scale_valid && scale_context == issue_context));
+
+  // No update may land on the context between T+3 and the alpha read at T+4
+  alpha_steady : assert property (@(posedge clk) disable iff (!rst_n)
+                                  magnitude_valid |-> !(update_valid_register && update_context_register == magnitude_context));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

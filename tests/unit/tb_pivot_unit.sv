@@ -7,7 +7,7 @@ module tb_pivot_unit;
   localparam int CHECK_DELAY = 6;
   localparam int UPDATE_DELAY = 18;
   localparam int GAIN_DELAY = 20;
-  localparam int ALPHA_DELAY = 3;
+  localparam int ALPHA_DELAY = 4;
   localparam int SCALE_ALPHA_DELAY = 13;
   localparam int PIVOT_SPACING = 4;
   localparam int CONTEXT_SPACING = 16;
@@ -172,7 +172,7 @@ module tb_pivot_unit;
     end
   endtask
 
-  // Present alpha for the pivots issued three and thirteen cycles ago
+  // Present alpha for the pivots issued four and thirteen cycles ago
   always_comb begin
     alpha = history[(cycle_count - ALPHA_DELAY + HISTORY) % HISTORY].alpha;
     scale_alpha = history[(cycle_count - SCALE_ALPHA_DELAY + HISTORY) % HISTORY].alpha;

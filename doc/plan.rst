@@ -138,8 +138,10 @@ Unit                     Function
                          slot or an entry slot of one of the four contexts
 ``pivot_unit``           Magnitude, new diagonal, rejection test, reciprocal,
                          beta, next alpha and gain (the pivot loop)
-``reciprocal``           q = floor(2^47 / m), pipelined
-``inverse_sqrt``         The gain from q and z, pipelined, outside the loop
+``reciprocal``           q = floor(2^47 / m), one radix-4 engine that takes one
+                         division every four cycles
+``inverse_sqrt``         The gain from q and z, two stages and one shared loop
+                         block, outside the loop
 ``entry_unit``           The two complex multiply-accumulates of an entry slot
 ``complex_multiplier``   Pipelined complex multiplier
 ``factor_store``         Bank mapping, read-modify-write, undo log, written
@@ -248,7 +250,7 @@ gives in cycle T + n is read or registered at the end of that cycle.
 Cycle    Pivot slot of column j
 =======  ==================================================================
 T        x_j and d_j are read from the context
-T+3      alpha is read from the context
+T+4      alpha is read from the context
 T+6      the rejection flag and d'_j reach the context
 T+13     alpha is read from the context again, for w
 T+18     beta and the next alpha reach the context
@@ -270,8 +272,9 @@ T+12     bank b samples the new L_ij on port B, and bank (e + 2) mod 4
          samples the old L_ij into the undo log
 =======  ==================================================================
 
-The pivot loop runs from one pivot's alpha read (T+3) to the next alpha being
-written (T+18), 16 cycles with the next pivot's read. Its stages are budgeted
+The pivot loop runs from one pivot's issue (T) to the next alpha being
+written (T+18), which the same context's next pivot, 16 cycles later at the
+earliest, reads at its own T+4. Its stages are budgeted
 as below, each at most one stage of logic at the slow corner (about 7.3 ns once
 clock-to-output, setup, 0.25 ns of uncertainty and the 5% derate are taken off
 the 8.5 ns period).
@@ -279,19 +282,30 @@ the 8.5 ns period).
 =============  ==============================================
 Cycles         Step
 =============  ==============================================
-T+1 to T+2     two squares of 20 bits, then their sum
-T+3 to T+4     alpha times magnitude, 28 by 28 bits
+T+1 to T+2     square of the real part, then square of the imaginary
+               part added to it, on one multiplier
+T+3 to T+4     magnitude held, then alpha times magnitude on the same
+               multiplier, 28 by 29 bits
 T+5            new diagonal, rejection test, saturation
 T+6            leading zeros and normalisation
-T+7 to T+13    reciprocal, 25 quotient bits (4, 4, 4, 4, 3, 3, 3)
+T+7 to T+13    reciprocal: operands and 3m at T+7, three radix-4 digits
+               in each of T+8 to T+11, the quotient held to T+13
 T+14 to T+15   w = alpha times q, shifted
-T+16 to T+17   beta and the next alpha
+T+16 to T+17   beta (real part at T+16, imaginary part at T+17, on one
+               multiplier) and the next alpha
 =============  ==============================================
 
 Pivots issue at least four cycles apart, and the pivots of one context at least
 16 cycles apart. The pivot unit relies on both. It keeps the pivot and the old
-diagonal of each context from issue until T+15 instead of carrying them down
-the pipeline, and one multiplier forms alpha q at T+14 and w d_j at T+16.
+diagonal of each context from issue until T+16 instead of carrying them down
+the pipeline. Any operator that one pivot uses only within four consecutive
+cycles is built once and shared, because no other pivot reaches it in those
+cycles. One multiplier forms both squares and alpha times the magnitude (T+1,
+T+2 and T+4), one forms alpha q at T+14 and w d_j at T+16, and one forms the
+two parts of beta (T+16 and T+17). The reciprocal keeps one engine, free again
+four cycles after its start, and the inverse square root one loop block for
+its stages 2 to 5. Assertions in each unit stop a start that would find them
+busy.
 
 Synthesis of the pivot unit alone at the slow corner met 8.5 ns with 0.13 ns
 to spare and 7.5 ns with 0.05 ns, with the reciprocal's 4-bit stages as its

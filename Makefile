@@ -135,10 +135,13 @@ lane-global-place: $(LANE)/4_global_place.odb
 lane-scan-stitch: $(LANE)/5_scan_stitch.odb
 lane-detail-place: $(LANE)/6_detail_place.odb
 
-# Seed check: the same grid placed with each seed, each in a folder of its own
+# Seed check: the same grid placed with each seed and carried on to a later stage, each seed in a
+# folder of its own. The seeds run side by side on LANE_SEED_THREADS threads each.
 PLACE_SEED ?= 1
 export PLACE_SEED
 LANE_SEEDS ?= 1 2 3
+LANE_SEED_STAGE ?= 9_detail_route
+LANE_SEED_THREADS ?= 4
 LANE_SEED_FOLDER = build/lane_seed
 
 .PHONY: lane-seed-check
@@ -147,10 +150,12 @@ lane-seed-check: $(LANE)/3_pdn.odb
 	  folder=$(LANE_SEED_FOLDER)$$seed; mkdir -p $$folder/synth; \
 	  cp -p $(LANE)/synth/* $$folder/synth/ 2>/dev/null; \
 	  cp -p $(LANE)/rtl.f $(LANE)/synth.stamp $(LANE)/[123]_*.stamp $(LANE)/[123]_*.odb $(LANE)/[123]_*.def $$folder/; \
-	  echo "lane-seed-check: seed $$seed in $$folder"; \
-	  $(MAKE) --no-print-directory LANE=$$folder PLACE_SEED=$$seed $$folder/6_detail_place.odb > $$folder/make.log 2>&1 \
-	    || { echo "lane-seed-check: FAIL, seed $$seed stopped (log $$folder/make.log)"; exit 1; }; \
-	done
+	  echo "lane-seed-check: seed $$seed in $$folder, to $(LANE_SEED_STAGE)"; \
+	  $(MAKE) --no-print-directory LANE=$$folder PLACE_SEED=$$seed THREADS=$(LANE_SEED_THREADS) \
+	    $$folder/$(LANE_SEED_STAGE).odb > $$folder/make.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	test $$failed -eq 0 || { echo "lane-seed-check: FAIL, a seed stopped (logs $(LANE_SEED_FOLDER)*/make.log)"; exit 1; }
 	@for seed in $(LANE_SEEDS); do \
 	  folder=$(LANE_SEED_FOLDER)$$seed; \
 	  printf 'seed %s' $$seed; \
@@ -158,6 +163,13 @@ lane-seed-check: $(LANE)/3_pdn.odb
 	    slack=$$(awk '/^worst slack/ {print $$NF; exit}' $$folder/reports/$${stage}_timing.rpt); \
 	    test -n "$$slack" || { echo; echo "lane-seed-check: FAIL, no worst slack in $$folder/reports/$${stage}_timing.rpt"; exit 1; }; \
 	    printf '  %s %s' $$stage $$slack; \
+	  done; \
+	  for stage in 7_cts 8_global_route 9_detail_route; do \
+	    test -f $$folder/$$stage.odb || continue; \
+	    slack=$$(awk '/^slow: setup/ {print $$3; exit}' $$folder/reports/$${stage}_timing.rpt); \
+	    hold=$$(awk '/^fast: setup/ {print $$8; exit}' $$folder/reports/$${stage}_timing.rpt); \
+	    test -n "$$slack" && test -n "$$hold" || { echo; echo "lane-seed-check: FAIL, no slack in $$folder/reports/$${stage}_timing.rpt"; exit 1; }; \
+	    printf '  %s %s/%s' $$stage $$slack $$hold; \
 	  done; echo; \
 	done
 
@@ -286,7 +298,7 @@ lane-equiv: $(LANE)/5_scan_stitch.odb $(LANE_NETLIST)
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-routed-views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory tracker-final TRACKER_LANE_VIEWS=$(LANE)/views_routed THREADS=$(THREADS)
-	RELEASE=$(RELEASE) THREADS=$(THREADS) bash scripts/signoff.sh
+	RELEASE=$(RELEASE) RECORD=$(RECORD) THREADS=$(THREADS) bash scripts/signoff.sh
 
 # A release is make signoff under the release bars, which fail on any open item, then the hand-off views
 .PHONY: release

@@ -239,8 +239,10 @@ set pin_x0 [expr {$corridor_x0 + round(($corridor_width - ($columns - 1) * $tone
 for {set bit 0} {$bit < $tone_bits} {incr bit} {
   set x [expr {$pin_x0 + ($bit / 2) * $tone_pin_pitch}]
   set layer [lindex $tone_pin_layers [expr {$bit % 2}]]
-  place_pin -pin_name "tone_in\[$bit\]" -layer $layer -location [list $x $die_height] -force_to_die_boundary
-  place_pin -pin_name "tone_out\[$bit\]" -layer $layer -location [list $x 0] -force_to_die_boundary
+  place_pin -pin_name "tone_in\[$bit\]" -layer $layer -location [list $x $die_height] -force_to_die_boundary \
+    -pin_size [list $tone_pin_width $tone_pin_depth]
+  place_pin -pin_name "tone_out\[$bit\]" -layer $layer -location [list $x 0] -force_to_die_boundary \
+    -pin_size [list $tone_pin_width $tone_pin_depth]
 }
 
 # Place the other pins on the west edge

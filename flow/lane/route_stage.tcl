@@ -151,7 +151,7 @@ proc nearest_gate {net x y} {
   lrange $nearest 1 2
 }
 
-# Count the wiring faults, apart from rings inside the cells that a net connects
+# Count the wiring faults, apart from rings inside the cells or block pins that a net connects
 # A pin drawn in several pieces (the antenna diode's, or an output such as and2_1's X) lets a route
 # that enters two of them close a ring of the net's own metal, which is no open or short.
 proc wiring_faults {stage} {
@@ -162,15 +162,20 @@ proc wiring_faults {stage} {
     if {![regexp {^(\S+) (\S+) (\S+) \(([-\d.]+), ([-\d.]+)\)} $line -> kind net layer x y]} continue
     if {$kind eq "Loop" && [inside_own_cell $net $x $y]} { incr pin_rings } else { puts "$stage: $line"; incr faults }
   }
-  puts "$stage: $faults wiring faults, $pin_rings rings inside the pins of the net's own cells"
+  puts "$stage: $faults wiring faults, $pin_rings rings inside the net's own cell or block pins"
   return $faults
 }
 
 proc inside_own_cell {net_name x y} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    set box [[$iterm getInst] getBBox]
+  set net [$block findNet $net_name]
+  set boxes [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
+  # A ring closed through the metal of the net's own block pin is the same kind
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] { lappend boxes {*}[$pin getBoxes] }
+  }
+  foreach box $boxes {
     if {$x * $units >= [$box xMin] && $x * $units <= [$box xMax] && $y * $units >= [$box yMin] && $y * $units <= [$box yMax]} { return 1 }
   }
   return 0

@@ -53,6 +53,11 @@ set tone_region_bottom 0.0
 # driver with one buffer and not with the corridor wire
 set tone_input_height 68.04
 set tone_pin_pitch 0.48
+# Tone pins reach three Metal3 tracks into the die, where the smallest pin crossed one. With one,
+# detailed routing found too few ways into 269 pins of 0.48 um pitch at each edge and left
+# about 200 faults there.
+set tone_pin_width 0.2
+set tone_pin_depth 1.26
 set signal_layers Metal1-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_x_pitch 0.48

@@ -35,10 +35,13 @@ step() {
   tail -n 3 "$log" | sed 's/^/      /'
 }
 
-# Apply the release bars when asked
+# Apply the release bars when asked, or renew the recorded figures
 release=()
 if [ -n "${RELEASE:-}" ]; then
   release=(--release)
+fi
+if [ -n "${RECORD:-}" ]; then
+  release+=(--record)
 fi
 
 # Accept only a signed-off verdict from the command
@@ -66,12 +69,14 @@ step "lane four-state reset" make --no-print-directory four-state-lane THREADS="
 step "tracker four-state reset" make --no-print-directory four-state-tracker THREADS="$threads"
 step "lane final layout targets" make --no-print-directory lane-check-final THREADS="$threads"
 step "tracker final layout targets" make --no-print-directory tracker-check-final THREADS="$threads"
+step "lane and tracker ports equal to release 1.0" make --no-print-directory port-trace
 
 # Show that each of those checks fails on a bad input
 step "flat timing fails on bad inputs" bash tests/flat_timing/run.sh
 step "scan shift fails on bad inputs" make --no-print-directory scan-shift-bad-input THREADS="$threads"
 step "four-state reset fails on bad inputs" make --no-print-directory four-state-bad-input THREADS="$threads"
 step "final layout check fails on bad inputs" bash tests/check_final/run.sh
+step "port trace fails on bad inputs" make --no-print-directory port-trace-bad-input
 
 echo
 for name in "${failures[@]}"; do

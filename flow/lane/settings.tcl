@@ -35,9 +35,10 @@ set target_utilization 0.52
 # Height over width of the tracker die, whose stack sizes come from the tracker's own settings
 set outline_aspect 3.0
 set tracker_settings [file join [file dirname [info script]] .. tracker settings.tcl]
-# Clock tree, hold and repair cells on top of the scan netlist: the signed-off lane added 8.3%,
-# and the tone inputs' earliest budget of -0.2 ns adds hold cells on 269 pins.
-set repair_allowance 0.085
+# Clock tree, hold and repair cells on top of the scan netlist: the routed lane of the folded RTL
+# added 10.0% (8.3% before the area recovery), and the tone inputs' earliest budget of -0.2 ns adds
+# hold cells on 269 pins.
+set repair_allowance 0.10
 set least_logic_width 120.0
 set corridor_width 120.0
 set macro_halo 6.0

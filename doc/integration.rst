@@ -15,18 +15,17 @@ and timing views instead of its netlist.
 Outline and pins
 ----------------
 
-The outlines and pins are those of the final layouts, the lane of commit
-6a1121d and the tracker of commit 2b6dc88, as their final DEF and the lane's
-abstract give them.
+The outlines and pins are those of the final layouts of release 1.1, built
+at commit 27e8326, as their final DEF and the lane's abstract give them.
 
 ==========================  ===============================================
 Item                        Value
 ==========================  ===============================================
-Tracker die                 2,097.12 x 6,297.48 um
-Lane die                    1,807.68 x 1,527.12 um
-Lane origins (all R0)       x = 279.66 um, y = 4,706.22 um (``u_lane0``),
-                            3,159.18, 1,612.14 and 65.10 um (``u_lane3``)
-Channels between lanes      19.92 um
+Tracker die                 2,034.72 x 6,116.04 um
+Lane die                    1,745.28 x 1,481.76 um
+Lane origins (all R0)       x = 279.90 um, y = 4,570.38 um (``u_lane0``),
+                            3,068.46, 1,566.54 and 65.10 um (``u_lane3``)
+Channels between lanes      20.16, 20.16 and 19.68 um
 Strip                       250 um wide along the west edge, 20 um from the
                             lanes
 Tone port buffer rows       15 rows (56.7 um) above lane 0 and below lane 3
@@ -37,11 +36,11 @@ Pins of ``tracker``:
 =====================================  =====  ==========================  ==========================================
 Ports                                  Edge   Layer                       Place
 =====================================  =====  ==========================  ==========================================
-``clk``, ``rst_n``, ``scan_en``,       west   Metal3                      y = 2,969.28 to 3,328.32 um, the middle
+``clk``, ``rst_n``, ``scan_en``,       west   Metal3                      y = 2,878.08 to 3,237.12 um, the middle
 ``test_mode``, ``scan_in``,                                               360 um of the edge, ``rst_n`` at
-                                                                          3,149.76 um
+                                                                          3,057.60 um
 ``scan_out``, ``in_*``, ``coef_*``
-``tone_in``                            north  Metal2 (even bits) and      x = 1,990.38 to 2,054.64 um, two bits at
+``tone_in``                            north  Metal2 (even bits) and      x = 1,928.22 to 1,992.54 um, two bits at
                                               Metal4 (odd bits)           each x, directly above lane 0's tone pins
 ``tone_out``                           south  as ``tone_in``              the same x, directly below lane 3's
 ``VDD``, ``VSS``                       all    TopMetal2                   stripes across the whole die (section
@@ -53,11 +52,11 @@ Pins of ``lane``, as its abstract (``lane.lef``) gives them:
 =====================================  =====  ==========================  ==========================================
 Ports                                  Edge   Layer                       Place
 =====================================  =====  ==========================  ==========================================
-``clk``, ``rst_n``, scan, ``cmd_*``,   west   Metal3                      y = 2.00 to 1,523.44 um
+``clk``, ``rst_n``, scan, ``cmd_*``,   west   Metal3                      y = 2.10 to 1,115.94 um
 ``res_*``, ``cfg_*``, ``sts_*``
-``tone_in``                            north  Metal2 (even bits) and      x = 1,710.62 to 1,775.14 um, every
+``tone_in``                            north  Metal2 (even bits) and      x = 1,648.22 to 1,712.74 um, every
                                               Metal4 (odd bits)           0.48 um, in the corridor along the east
-                                                                          edge
+                                                                          edge, each 0.2 um wide and 1.26 um deep
 ``tone_out``                           south  as ``tone_in``              the same x
 ``VDD``, ``VSS``                       all    TopMetal1                   north-south stripes (section Power)
 =====================================  =====  ==========================  ==========================================

@@ -307,10 +307,12 @@ four cycles after its start, and the inverse square root one loop block for
 its stages 2 to 5. Assertions in each unit stop a start that would find them
 busy.
 
-Synthesis of the pivot unit alone at the slow corner met 8.5 ns with 0.13 ns
-to spare and 7.5 ns with 0.05 ns, with the reciprocal's 4-bit stages as its
-slowest paths. The placed lane confirms it (runs/lane_placement.rst), where the
-reciprocal's second stage is the worst path at +0.380 ns.
+Each cycle of the reciprocal is three radix-4 steps, where its stages had
+four radix-2 steps before the area recovery. A synthesis of only the
+reciprocal's paths met 8.5 ns with 0.308 ns to spare, against 0.105 ns for the
+pipelined unit. After placement the reciprocal no longer has one of the worst
+paths of the lane, which run from a bank's capture flop to the entry unit's
+first product (runs/lane_area.rst).
 
 Because every entry is written at the same stage, the two writes of a cycle
 belong to one entry and fall on two different banks. A bank therefore sees at
@@ -464,20 +466,21 @@ opens as a logic region above the diagonal memory, beside the corridor.
 ===========================================  ================================
 Figure                                       Value
 ===========================================  ================================
-Cells of the lane netlist                    51,812 (8,772 flops)
-Cell area as scan netlist                    986,631 um2
-Allowance for tree, hold and repair          8.5%
+Cells of the lane netlist                    45,003 (8,154 flops)
+Cell area as scan netlist                    891,017 um2
+Allowance for tree, hold and repair          10%
 Macro area (four banks, diagonal memory)     673,450 um2
-Lane core                                    1,798.08 x 1,519.56 um
-Lane die                                     1,807.68 x 1,527.12 um
+Lane core                                    1,735.68 x 1,474.20 um
+Lane die                                     1,745.28 x 1,481.76 um
 Rows for tone port buffers                   15 (56.7 um) at the tracker's
                                              north and south edges
-Tracker die                                  2,097.12 x 6,297.48 um
+Tracker die                                  2,034.72 x 6,116.04 um
 Channels between lanes                       20 um (at most 30 um)
 ===========================================  ================================
 
-The figures come from the floorplan of commit 39993bb. The routed lane of that
-commit holds 52.15% (runs/reimplementation.rst).
+The figures come from the floorplan of commit 27e8326, on the folded RTL of
+the area recovery. The routed lane of that commit holds 52.09%
+(runs/lane_area.rst).
 
 Power and layers
 ----------------

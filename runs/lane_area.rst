@@ -134,3 +134,81 @@ of the pivot unit's magnitude register. It moves a new diagonal by one LSB,
 which the testbench runs never show at a port. The pivot unit's own test
 catches it (2,576 errors in 3,988 checks at seed 1), and tb/README.rst says
 so.
+
+Outline
+-------
+
+The floorplan stage derives the outline from the netlist, as for release 1.0
+(runs/lane_outline.rst). The first routed lane of the folded RTL, at the 8.5%
+allowance of release 1.0, held 52.70%, outside 52% +/- 0.5. Its tree, hold
+and repair cells added 10.0% to the scan netlist's cell area, so the allowance
+is now 10%, and the routed lane holds 52.09% (``make lane-check-final``).
+
+=====================================  =====================  =====================
+Figure                                 Release 1.0            Folded RTL
+=====================================  =====================  =====================
+Cell area as scan netlist (um2)        986,631                891,017
+Allowance for tree, hold and repair    8.5%                   10%
+Lane die (um)                          1,807.68 x 1,527.12    1,745.28 x 1,481.76
+Lane die area (um2)                    2,760,521              2,586,086
+Routed utilization                     52.38%                 52.09%
+Tracker die (um)                       2,097.12 x 6,297.48    2,034.72 x 6,116.04
+Tracker die area (um2)                 13,206,571             12,444,429
+Tracker height over width              3.003                  3.006
+=====================================  =====================  =====================
+
+Both dies stay within the die-area goals of the limits (2,790,000 and
+13,300,000 um2). The lane keeps its pins, their sides and layers, and its
+macro column, which now leaves 308 um open above the diagonal memory.
+
+Tone pins
+---------
+
+On the smaller outline, detailed routing of the lane ended with about 200
+faults, every one at the tone pins of the north and south edges (Metal3
+spacing, Via3 cut spacing, Metal4 minimum step). The pins were the smallest
+that the kit allows, 0.2 by 0.72 um, so only one Metal3 track crossed each of
+them, and the router reached each Metal4 pin with a Via3 down to that track.
+At a pin pitch of 0.48 um the vias of neighbouring pins then stood too close.
+Release 1.0 routed the same pins on its outline, but only just, and the
+following were tried on the new outline without a change in the count: the
+tone output buffers placed above their pins, a corridor 140 um wide, two rows
+kept free at the pins, and a global routing capacity of its own for the
+corridor's Metal2 and the pin band's Metal3 and Metal5.
+
+The tone pins now reach 1.26 um into the die, so that three Metal3 tracks
+cross each of them. Detailed routing then leaves no fault after its first
+iteration. Some routes enter a pin at two points and close a ring through the
+pin's own metal, which is no open or short. The flow's own wiring check counts
+such a ring as it counts one inside a cell pin of the net, instead of as a
+fault.
+
+Seed check
+----------
+
+``make lane-seed-check`` places the lane with seeds 1, 2 and 3 and carries
+each through detailed routing (runs/excerpts/lane_seed_check.txt). The flow
+uses seed 1.
+
+====  ===========  ===========  ===========  =========  ==============  ==============
+Seed  Global       Scan         Detailed     Tree       Global route    Detailed route
+      placement    stitching    placement
+====  ===========  ===========  ===========  =========  ==============  ==============
+1     -0.515       -0.747       -0.204       +0.253     +0.263          +0.143 / +0.101
+2     -0.597       -0.696       -0.088       +0.187     +0.110          +0.162 / +0.102
+3     -0.451       -0.667       -0.077       +0.368     +0.022          +0.241 / +0.102
+====  ===========  ===========  ===========  =========  ==============  ==============
+
+The placement columns are the worst setup slack with ideal clocks and
+estimated wires, before any timing repair. From the tree on they are setup at
+the slow corner after the stage's repair, and the last column adds hold at the
+fast corner, on the router's extraction. Every seed routes with no fault and
+closes with at least 0.128 ns of setup and 0.101 ns of hold.
+
+The worst path after placement is now, for every seed, a bank's capture flop
+to the entry unit's first product, where it was the reciprocal before. The
+capture flops stand at the banks' pins, and the entry unit about 800 um to the
+west, between the banks and the command unit's x registers. The capture flop
+(``sg13g2_sdfrbpq_1``) drives about 0.2 pF there, about 1.1 ns, until the tree
+stage's repair sizes and buffers it. The reciprocal's paths no longer appear
+among the worst.

@@ -41,6 +41,14 @@ Flat, final                 2b6dc88  flat, pass        +0.096     0.000       +0
 make signoff, clean         9754303  2 of 13 failed    +0.300     0.000       +0.091     n/a       0      both levels                     runs/clean_signoff.rst
 make signoff, clean again   eceefb8  13 of 13 passed   +0.300     0.000       +0.091     n/a       0      both levels                     runs/clean_signoff.rst
 make release, clean         9fafaf1  release passed    +0.300     0.000       +0.091     n/a       0      both levels                     runs/clean_signoff.rst
+Lane, area recovery         516e76d  synthesis         n/a        n/a         n/a        n/a       n/a    43,624 logic cells              runs/lane_area.rst
+Lane, folded, short pins    516e76d  route, stopped    +0.243     0.000       n/a        0         ~200   1,736 x 1,474 um                runs/lane_area.rst
+Lane, tone pins 1.26 um     82ff272  fill, GDS         +0.143     0.000       +0.101     0         0      1,736 x 1,474 um                runs/lane_area.rst
+Lane, seeds 1 to 3          27e8326  detailed route    +0.143     0.000       +0.101     0         0      1,745 x 1,482 um                runs/lane_area.rst
+Tracker, folded lane        27e8326  fill, GDS         +0.035     0.000       -0.070     5,394     0      2,035 x 6,116 um                runs/lane_area.rst
+Lane, recorded figures      27e8326  sign-off, part    +0.057     0.000       +0.090     n/a       0      1,745 x 1,482 um                runs/lane_area.rst
+Tracker, recorded figures   27e8326  sign-off, part    +0.792     0.000       +0.147     n/a       0      2,035 x 6,116 um                runs/lane_area.rst
+Flat, folded lane           27e8326  flat, pass        +0.062     0.000       +0.064     n/a       n/a    2,035 x 6,116 um                runs/lane_area.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL

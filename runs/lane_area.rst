@@ -212,3 +212,37 @@ west, between the banks and the command unit's x registers. The capture flop
 (``sg13g2_sdfrbpq_1``) drives about 0.2 pF there, about 1.1 ns, until the tree
 stage's repair sizes and buffers it. The reciprocal's paths no longer appear
 among the worst.
+
+Sign-off figures and flat timing
+--------------------------------
+
+The sign-off command recorded the figures of both levels from the layouts of
+commit 27e8326 (``--record``, with the checks that give them), and ran the lane
+whole under the release bars before the release run. The flat timing across
+both levels (``make flat-timing``) read those runs' netlists and parasitics.
+
+============================  ================  ================
+Figure                        Release 1.0       Folded RTL
+============================  ================  ================
+Lane setup slack              +0.300 ns         +0.057 ns
+Lane hold slack               +0.091 ns         +0.090 ns
+Lane power at the workload    67.8 mW           56.3 mW
+Lane cell area                1,078,400 um2     981,997 um2
+Lane wire length              3.86 m            3.62 m
+Tracker setup slack           +0.826 ns         +0.792 ns
+Tracker hold slack            +0.139 ns         +0.147 ns
+Tracker power, four lanes     314.1 mW          266.8 mW
+Tracker strip power           42.9 mW           41.6 mW
+Flat setup, func              +0.096 ns         +0.062 ns
+Flat hold, func               +0.005 ns         +0.064 ns
+Lane port bits over budget    0 of 3,388        0 of 3,388
+============================  ================  ================
+
+The lane's worst setup path runs from ``scan_in[2]`` to the scan input of the
+first flop of its chain in func mode, where the port's budget leaves 2.25 ns,
+at +0.057 ns. Its worst path between registers has +0.274 ns (bank 0's read
+data into its capture flop). The lane's power falls by 17% with the cells. The
+tracker's power counts each lane with the figure of the lane's own whole run
+(56.3 mW), so its 266.8 mW hold the strip and four lanes. The lane's whole run
+under the release bars ended SIGNOFF PASS (30 checks) on these layouts before
+the release run.

@@ -19,8 +19,8 @@ handoff:
 	$(MAKE) --no-print-directory lane-final lane-routed-views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory tracker-final TRACKER_LANE_VIEWS=$(LANE)/views_routed THREADS=$(THREADS)
 	$(MAKE) --no-print-directory handoff-inputs THREADS=$(THREADS)
-	$(MAKE) --no-print-directory handoff-sdc THREADS=$(THREADS)
-	$(MAKE) --no-print-directory handoff-collect
+	$(MAKE) --no-print-directory handoff-sdc TRACKER_LANE_VIEWS=$(LANE)/views_routed THREADS=$(THREADS)
+	$(MAKE) --no-print-directory handoff-collect TRACKER_LANE_VIEWS=$(LANE)/views_routed
 
 handoff-inputs: $(HANDOFF_SIGNOFF_FILES) $(HANDOFF_FLAT)/flat_timing.rpt
 

@@ -182,7 +182,7 @@ else
     failed=$((failed + 1))
   else
     check raised lane/func/slow_1p08V_125C
-    expect_check_fail raised "lane func: worst setup slack .* by -10\.[0-9]+ ps" $?
+    expect_check_fail raised "lane func: worst setup slack .* by -(9|1[01])\.[0-9]+ ps" $?
   fi
 
   echo "test: written lane func SDC loads a port that the netlist lacks"

@@ -96,24 +96,27 @@ the files source nothing. Time them with on-chip variation and with recovery,
 removal and clock gating checks enabled, as the sign-off does.
 
 OpenSTA alone read each written file with the hand-off's netlists, SPEF and
-Liberty (the lane's views at the tracker level) and gave the sign-off's worst
-slacks to within 0.3 ps (written SDC check). ``make handoff`` fails at a
-difference over 5 ps. Each slack below is the worst over the slow, typical and
-fast corners, and the setup figure in shift mode is the recovery check on
-``rst_n`` at both levels.
+Liberty (the lane's views at the tracker level), and the worst slack of each
+level and mode came within 0.371 ps of the sign-off's (written SDC check, on
+the layouts of release 1.1). ``make handoff`` fails at a difference over 5 ps.
+Each slack below is the worst over the slow, typical and fast corners. The
+setup figure of the lane in func mode is the path from ``scan_in[2]``, and in
+shift mode at both levels the recovery check on ``rst_n``.
 
 =========  =====  ===============================  ==============================
 Level      Mode   Worst setup, sign-off / OpenSTA  Worst hold, sign-off / OpenSTA
 =========  =====  ===============================  ==============================
-lane       func   0.300053 / 0.299945 ns           0.091454 / 0.091454 ns
-lane       shift  0.878565 / 0.878456 ns           0.091451 / 0.091451 ns
-tracker    func   0.826265 / 0.826265 ns           0.139296 / 0.139296 ns
-tracker    shift  4.190870 / 4.191095 ns           0.139293 / 0.139293 ns
+lane       func   0.056859 / 0.057097 ns           0.089654 / 0.089654 ns
+lane       shift  0.641206 / 0.641444 ns           0.089647 / 0.089647 ns
+tracker    func   0.791749 / 0.791378 ns           0.146969 / 0.146969 ns
+tracker    shift  3.546564 / 3.546193 ns           0.146964 / 0.146964 ns
 =========  =====  ===============================  ==============================
 
-The sign-off picks the reference pin at each corner on its own, while the
-written files keep the one of the slow corner. The typical corner therefore
-differs most, by up to 2.8 ps of setup slack in the lane.
+The sign-off picks the reference pin of each port budget at each corner on its
+own, while a written file keeps the one of the slow corner. At the typical and
+fast corners the lane's setup slack therefore differs by up to 12.1 ps, which
+the check reports but does not judge, because the slow corner sets each mode's
+worst. If you time a single corner other than the slow one, expect that much.
 
 Note that the sign-off and this check read the Liberty of the cells and of the
 1P SRAM from the OpenROAD flow's IHP platform (``platforms/ihp-sg13g2/lib``,
@@ -422,13 +425,24 @@ What was run
 ========================  ===========================================  ==============================================  ===========================
 Run                       What it read                                 Result                                          Record
 ========================  ===========================================  ==============================================  ===========================
-release run               commit 9fafaf1, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
+release 1.1 run           commit 9b5ab34, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
+                          checkout with an empty build folder          bars (lane 30 checks, tracker 31), 15 of 15
+                                                                       project steps, every hand-off view
+final flat run, 1.1       both final netlists of release 1.1 with      pass in both modes at both corners, 0 of 3,388  runs/lane_area.rst
+                          their SPEF and the revised budget table      lane port bits over, setup +0.062 ns, hold
+                                                                       +0.064 ns
+port trace                the RTL of release 1.1 against that of       every port of the four lanes and the tracker    runs/lane_area.rst
+                          release 1.0, every testbench run and the     equal in every cycle, 13 of 13 runs
+                          lane smoke test
+lane extra DRC rules      the lane GDS of release 1.1, outside the     862 rules, no violation                         runs/lane_area.rst
+                          release run
+release run, 1.0          commit 9fafaf1, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
                           checkout with an empty build folder          bars, 13 of 13 project steps, every hand-off
                                                                        view, layouts equal to those below 
-lane sign-off             the lane of commit 6a1121d, fifth whole run  SIGNOFF PASS, 29 checks                         runs/lane_signoff.rst
-tracker sign-off          the tracker of commit 2b6dc88 on the         SIGNOFF PASS, 30 checks, DRC and LVS of the     runs/tracker_signoff.rst
+lane sign-off, 1.0        the lane of commit 6a1121d, fifth whole run  SIGNOFF PASS, 29 checks                         runs/lane_signoff.rst
+tracker sign-off, 1.0     the tracker of commit 2b6dc88 on the         SIGNOFF PASS, 30 checks, DRC and LVS of the     runs/tracker_signoff.rst
                           routed lane's views, fourth whole run        flat GDS among them
-final flat run            both final netlists with their SPEF and the  pass in both modes at both corners, 0 of 3,388  runs/flat_timing.rst
+final flat run, 1.0       both final netlists with their SPEF and the  pass in both modes at both corners, 0 of 3,388  runs/flat_timing.rst
                           revised budget table                         lane port bits over, setup +0.096 ns, hold
                                                                        +0.005 ns
 second flat run           the layouts of commits 63a7edc and 54e27d1,  31 misses, setup -0.403 ns on the ``rst_n``     runs/flat_timing.rst
@@ -451,9 +465,11 @@ These were not run:
 * Flat timing at the typical corner, and crosstalk in any flat run.
 * The density rules. The SRAMs are black boxes in DRC and LVS, which check
   them at their pins only.
-* The kit's extra DRC rules in the release run, which runs only the main
-  rules on a block of over 10,000 cells. The lane's fifth and the tracker's
-  fourth whole runs ran them on the same GDS files and passed.
+* The kit's extra DRC rules in the release runs, which run only the main
+  rules on a block of over 10,000 cells. For release 1.1 they were run on the
+  lane's GDS alone and passed, and a run on the tracker's GDS was stopped
+  unfinished to leave the machine to the release run. For release 1.0 the
+  lane's fifth and the tracker's fourth whole runs ran them and passed.
 * Test pattern generation and fault coverage. The chains were only shifted.
 * The IR drop of both levels together, or with your grid. Each level was
   analysed alone from its own supply pins.

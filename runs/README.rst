@@ -49,6 +49,8 @@ Tracker, folded lane        27e8326  fill, GDS         +0.035     0.000       -0
 Lane, recorded figures      27e8326  sign-off, part    +0.057     0.000       +0.090     n/a       0      1,745 x 1,482 um                runs/lane_area.rst
 Tracker, recorded figures   27e8326  sign-off, part    +0.792     0.000       +0.147     n/a       0      2,035 x 6,116 um                runs/lane_area.rst
 Flat, folded lane           27e8326  flat, pass        +0.062     0.000       +0.064     n/a       n/a    2,035 x 6,116 um                runs/lane_area.rst
+make release 1.1, first     56e9b8a  hand-off, fail    +0.057     0.000       +0.090     n/a       0      both levels                     runs/clean_signoff.rst
+make release 1.1            9b5ab34  release passed    +0.057     0.000       +0.090     n/a       0      both levels                     runs/clean_signoff.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL

@@ -130,3 +130,56 @@ unreadable-input case now matched to the cause that it plants. The hand-off
 collected 37 files (861.5 MB), found every layout and lane view equal by
 sha256 to the file that its sign-off run read, and noted no constraint file
 changed since those runs.
+
+Release 1.1 runs
+----------------
+
+Release 1.1 was made as release 1.0, with ``make release`` in a fresh clone
+beside the working checkout, with an empty build folder and 8 threads. Its
+``make signoff`` now also runs the port trace against release 1.0 and the
+trace's bad-input test, 15 project steps in all.
+
+The first run, at commit 56e9b8a, took 65 minutes 30 seconds to the point
+where it stopped. Both levels built byte for byte equal to the working build,
+both sign-off runs ended SIGNOFF PASS under the release bars (lane 30 checks,
+tracker 31), and all 15 project steps passed. ``make handoff`` then stopped in
+its new step, the written constraints, for two faults of that step's scripts:
+
+* The step's targets reach the tracker's netlist, whose stamp names the lane's
+  views, and ``make handoff`` did not pass the routed lane's views to it as it
+  does to ``tracker-final``. In a build that had never used the placeholder
+  views the stamp found none (``stamp: missing input
+  build/scratch_top/lane_slow.lib``). Commit f008c6d passes them.
+* The check compared every corner with the sign-off within 5 ps. A written
+  file holds one reference pin for each port budget, the slow corner's, where
+  the sign-off picks one at each corner, and on these layouts the lane's setup
+  at the typical and fast corners moved by up to 12.1 ps while every mode's
+  worst moved by 0.371 ps at the most. The check now judges the worst of each
+  level and mode, which is what the hand-off promises, and reports the single
+  corners (commit 9b5ab34). Its bad-input test passed 9 of 9 cases.
+
+``make handoff`` with both fixes passed on that run's build.
+
+The second run, at commit 9b5ab34, is the release run of release 1.1. It took 64 minutes 18 seconds, with the two
+sign-off runs 22 and 20 minutes of it. The excerpt is in
+``runs/excerpts/make_release_2.txt``::
+
+    PASS  sign-off of the lane (1318 s)
+          SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  sign-off of the tracker (1170 s)
+          SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  flat timing (61 s)
+    PASS  lane and tracker ports equal to release 1.0 (284 s)
+    PASS  port trace fails on bad inputs (172 s)
+    15 passed, 0 failed
+    handoff: PASS, 42 files and MANIFEST.txt in build/handoff (6 s)
+
+The final DEF and GDS of both levels have the same sha256 as those of the
+working build and of the first run, and every recorded figure matched
+runs/signoff.csv (record check, 16 of 16 items at the lane). The figures are
+those of runs/lane_area.rst: lane setup +0.057 ns and hold +0.090 ns, tracker
++0.792 ns and +0.147 ns, flat +0.062 ns and +0.064 ns with 0 of 3,388 lane
+port bits over, static IR drop 0.67% in the lane and 0.31% at the top
+(estimate), 56.3 mW a lane and 266.8 mW the tracker (estimate). The hand-off
+collected 42 files (782 MB), the written constraints and their check among
+them.

@@ -246,3 +246,23 @@ tracker's power counts each lane with the figure of the lane's own whole run
 (56.3 mW), so its 266.8 mW hold the strip and four lanes. The lane's whole run
 under the release bars ended SIGNOFF PASS (30 checks) on these layouts before
 the release run.
+
+The release run checks DRC with the kit's main rules only. The lane's GDS of
+these layouts was also checked with the extra rules, in a run of the drc check
+alone (``signoff run signoff/lane.toml --only drc``): 862 KLayout rules, no
+violation, density not checked. The same run on the tracker's GDS was stopped
+unfinished, to leave the machine to the release run.
+
+Flat hold at release 1.0
+------------------------
+
+Release 1.0's flat run gave +0.005 ns of hold, where the lane's own sign-off
+gave +0.091 ns. runs/flat_timing.rst (section Hold at the fast corner) gives
+the cause: the +0.005 ns was the output hold check of the tracker's
+``coef_addr[9]`` against its budget, with the reference pin in lane 3, not a
+path inside a lane, and the lane's own worst hold path lost 21.7 ps in the flat
+run because the flat script reads the kit's cell Liberty (revision 0.1.4, with
+input capacitance ranges) where the sign-off reads the platform's (0.1.3). On
+the layouts of release 1.1 the flat run's worst hold is +0.064 ns, into bank
+3's write data pin inside each lane, a path that the lane's own sign-off times
+at +0.090 ns or more.

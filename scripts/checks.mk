@@ -17,6 +17,23 @@ tracker-check-final:
 	LEVEL=tracker DEF=build/tracker/final/tracker.def $(PYTHON) scripts/check_final.py 2>&1 \
 	  | tee $(FINAL_CHECK_LOGS)/tracker_check_final.log; test $${PIPESTATUS[0]} -eq 0
 
+# Spare cell modules of each level, against the record of their insertion
+.PHONY: lane-check-spares tracker-check-spares
+
+lane-check-spares:
+	@mkdir -p $(FINAL_CHECK_LOGS)
+	LEVEL=lane DEF=build/lane/final/lane.def SPARES=build/lane/reports/spares.tsv \
+	  REPORT=$(FINAL_CHECK_LOGS)/lane_check_spares.json $(PYTHON) scripts/check_spares.py 2>&1 \
+	  | tee $(FINAL_CHECK_LOGS)/lane_check_spares.log; test $${PIPESTATUS[0]} -eq 0
+
+# The tracker's figure over the whole subsystem reads the lane's final DEF as well
+tracker-check-spares:
+	@mkdir -p $(FINAL_CHECK_LOGS)
+	LEVEL=tracker DEF=build/tracker/final/tracker.def SPARES=build/tracker/reports/spares.tsv \
+	  LANE_DEF=build/lane/final/lane.def REPORT=$(FINAL_CHECK_LOGS)/tracker_check_spares.json \
+	  $(PYTHON) scripts/check_spares.py 2>&1 | tee $(FINAL_CHECK_LOGS)/tracker_check_spares.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # Port traces of the RTL against release 1.0, cycle by cycle
 # BASE and RTL given on the command line reach the script, as in make port-trace RTL=build/folded/rtl.
 .PHONY: port-trace port-trace-bad-input

@@ -69,6 +69,8 @@ step "lane four-state reset" make --no-print-directory four-state-lane THREADS="
 step "tracker four-state reset" make --no-print-directory four-state-tracker THREADS="$threads"
 step "lane final layout targets" make --no-print-directory lane-check-final THREADS="$threads"
 step "tracker final layout targets" make --no-print-directory tracker-check-final THREADS="$threads"
+step "lane spare cells" make --no-print-directory lane-check-spares THREADS="$threads"
+step "tracker spare cells" make --no-print-directory tracker-check-spares THREADS="$threads"
 step "lane and tracker ports equal to release 1.0" make --no-print-directory port-trace
 
 # Show that each of those checks fails on a bad input
@@ -76,6 +78,7 @@ step "flat timing fails on bad inputs" bash tests/flat_timing/run.sh
 step "scan shift fails on bad inputs" make --no-print-directory scan-shift-bad-input THREADS="$threads"
 step "four-state reset fails on bad inputs" make --no-print-directory four-state-bad-input THREADS="$threads"
 step "final layout check fails on bad inputs" bash tests/check_final/run.sh
+step "spare check fails on bad inputs" bash tests/check_spares/run.sh
 step "port trace fails on bad inputs" make --no-print-directory port-trace-bad-input
 
 echo

@@ -1,0 +1,133 @@
+#!/bin/bash
+# Spare check on bad inputs
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+level=${LEVEL:-lane}
+def=${SPARE_DEF:-build/$level/final/$level.def}
+record=${SPARE_RECORD:-build/$level/reports/spares.tsv}
+work=${WORK:-build/targets/tests/spares}
+edit=tests/check_spares/make_spare_def.py
+mkdir -p "$work"
+rm -f "$work/${level}"_*.log "$work/${level}"_*.json "$work/${level}"_*.def "$work/${level}"_*.tsv
+passed=0
+failed=0
+
+# Stop before the cases
+give_up() {
+  echo "test: FAIL, $*"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+# Run the check and keep its log and report
+check() {
+  local def=$1 record=$2 log=$3
+  LEVEL=$level DEF=$def SPARES=$record REPORT=${log%.log}.json timeout 600 python3 scripts/check_spares.py \
+    > "$log" 2>&1
+}
+
+# List the items that failed, for the record of each case
+failed_items() {
+  grep -oE "check_spares: FAIL [a-z]+ " "$1" | awk '{ print $3 }' | paste -sd ' ' -
+}
+
+# Take the layout as it stands, or a copy with spares added where it has none yet
+[ -s "$def" ] || give_up "no layout at $def"
+if grep -q -m 1 "^ *- spare_" "$def"; then
+  base=$def
+  base_record=$record
+  echo "test: $level layout $def, record $record"
+else
+  base=$work/${level}_base.def
+  base_record=$work/${level}_base.tsv
+  echo "test: $def holds no spares, so the cases start from a copy with spare modules added"
+  python3 "$edit" "$def" "$base" --record-out "$base_record" add || give_up "the spares could not be added"
+fi
+
+# Show that the unmodified layout passes
+echo "test: $level, unmodified layout"
+good=$work/${level}_good.log
+check "$base" "$base_record" "$good"
+status=$?
+if [ $status -eq 0 ] && tail -n 1 "$good" | grep -q "^check_spares: PASS $level$"; then
+  grep -E "check_spares: PASS (reach|area) " "$good"
+  echo "test: pass, the check exits 0"
+  passed=$((passed + 1))
+else
+  grep -E "check_spares: FAIL " "$good" || tail -n 3 "$good"
+  echo "test: FAIL, the check exits $status on the unmodified layout"
+  failed=$((failed + 1))
+fi
+
+# Show that one edit of the base fails the named item with the expected message
+expect_fail() {
+  local name=$1 item=$2 message=$3
+  shift 3
+  local case=$work/${level}_$name
+  echo "test: $level, $name, edit: $*"
+  if ! python3 "$edit" "$base" "$case.def" --record-in "$base_record" --record-out "$case.tsv" "$@"; then
+    echo "test: FAIL, the edit could not be made"
+    failed=$((failed + 1))
+    return
+  fi
+  check "$case.def" "$case.tsv" "$case.log"
+  local status=$?
+  if [ $status -ne 0 ] && grep -q "^check_spares: FAIL $item " "$case.log" && grep -Fq -- "$message" "$case.log" \
+      && tail -n 1 "$case.log" | grep -q "^check_spares: FAIL $level, "; then
+    grep "^check_spares: FAIL $item " "$case.log" | cut -c 1-240
+    grep -F -- "$message" "$case.log" | grep -v "^check_spares: FAIL $item " | head -n 1 | cut -c 1-240
+    echo "test: pass, the check exits $status, items failed: $(failed_items "$case.log")"
+    passed=$((passed + 1))
+  else
+    grep -E "^check_spares: (PASS|FAIL) $item " "$case.log" || tail -n 3 "$case.log"
+    echo "test: FAIL, the check exits $status without '$message' from the $item item"
+    failed=$((failed + 1))
+  fi
+  rm -f "$case.def"
+}
+
+# Pick the module of the middle flop in the record, and the farthest cell of the good run
+flop=$(awk -F '\t' 'NR > 1 && $1 ~ /^spare_.*_flop$/ { count++; names[count] = $1 } END { print names[int((count + 1) / 2)] }' \
+  "$base_record")
+[ -n "$flop" ] || give_up "no spare flop in $base_record"
+module=${flop%_flop}
+inverter=$(awk -F '\t' -v name="${module}_inv0" '$1 == name { print $2 }' "$base_record")
+[ -n "$inverter" ] || give_up "no ${module}_inv0 in $base_record"
+larger=sg13g2_inv_2
+[ "$inverter" = sg13g2_inv_2 ] && larger=sg13g2_inv_4
+read -r far_x far_y < <(python3 -c 'import json, sys
+print(*json.load(open(sys.argv[1]))["figures"]["reach"]["worst_at_um"])' "${good%.log}.json" 2> /dev/null)
+[ -n "${far_x:-}" ] || give_up "the good run reports no farthest cell"
+echo "test: module $module, farthest cell of the good run at $far_x $far_y um"
+
+# Modules deleted around the farthest cell, which is then over 100 um from any
+expect_fail modules_removed reach "farthest:" drop-area "$far_x" "$far_y" 200
+
+# One spare moved, resized, wired into the logic or lost
+expect_fail spare_moved placement "moved: ${module}_inv0 by +2.880" shift "${module}_inv0" 2.88 0
+expect_fail spare_resized placement "master: ${module}_inv0 $inverter to $larger" resize "${module}_inv0" "$larger"
+expect_fail input_on_logic ties "${module}_nand0 B on" wire-pin "${module}_nand0" B
+expect_fail flop_missing modules "${module#spare_} (flop 0 of 1)" drop-cell "${module}_flop"
+expect_fail output_on_logic outputs "${module}_nor1 Y drives" wire-pin "${module}_nor1" Y
+expect_fail clock_open clocks "${module}_flop CLK on no net" cut-pin "${module}_flop" CLK
+
+# Inputs that cannot be judged
+expect_fail no_spares read "no spare cells" drop-area 0 0 1000000
+expect_fail garbled read "unknown component option SPARECELL" garble "${module}_inv0"
+echo "test: $level, no record of the insertion"
+check "$base" "$work/${level}_missing.tsv" "$work/${level}_no_record.log"
+status=$?
+if [ $status -ne 0 ] && grep -q "^check_spares: FAIL placement .*no record of the inserted spares" "$work/${level}_no_record.log"; then
+  grep "^check_spares: FAIL placement " "$work/${level}_no_record.log"
+  echo "test: pass, the check exits $status"
+  passed=$((passed + 1))
+else
+  tail -n 3 "$work/${level}_no_record.log"
+  echo "test: FAIL, the check exits $status without naming the missing record"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -7,6 +7,8 @@ import sys
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "Z", "GCLK", "L_HI", "L_LO"}
 STATEMENT = re.compile(r"^ (\S+) (\\\S+ |\S+) ?\((.*?)\);\n", re.MULTILINE | re.DOTALL)
+SPARE_FLOP = re.compile(r"^spare_r\d+c\d+_\w+$")
+STITCH_NET = "spare_stitch"
 
 
 def pin_pattern(pin):
@@ -38,13 +40,49 @@ def tie(pin, value):
     return edit
 
 
+def connect(body, pin, net):
+    # Take the net as it stands, since an escaped name holds backslashes that a pattern would read
+    return pin_pattern(pin).sub(lambda found: f".{pin}({net})", body)
+
+
+def stitch_spare(text, flop):
+    """Put a spare flop into the chain just before FLOP, adding one where the netlist has none"""
+    statements = {match.group(2).strip().lstrip("\\"): match for match in STATEMENT.finditer(text)}
+    target = statements.get(flop.lstrip("\\"))
+    if target is None or not pin_pattern("SCD").search(target.group(3)):
+        return text, f"no scan flop {flop}"
+    # Keep each net as written, since an escaped name ends at the space before its parenthesis
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", target.group(3)))
+    spare = next((match for name, match in statements.items()
+                  if SPARE_FLOP.match(name) and match.group(1).startswith("sg13g2_sdf")), None)
+    changes = [(target.start(3), target.end(3), connect(target.group(3), "SCD", STITCH_NET))]
+    if spare is not None:
+        name = spare.group(2).strip()
+        body = connect(spare.group(3), "SCD", pins["SCD"])
+        body = connect(body, "Q", STITCH_NET) if pin_pattern("Q").search(body) else f".Q({STITCH_NET}), {body}"
+        changes.append((spare.start(3), spare.end(3), body))
+    else:
+        name = "spare_r99c99_flop"
+        end = text.index("endmodule", target.end())
+        changes.append((end, end, f" sg13g2_sdfrbpq_1 {name} (.Q({STITCH_NET}), .CLK({pins['CLK']}), "
+                                  f".RESET_B({pins['RESET_B']}), .SCD({pins['SCD']}), .D(1'b0), .SCE({pins['SCE']}));\n"))
+    declaration = text.index("\n wire ", max(text.rfind("\nmodule ", 0, target.start()), 0))
+    changes.append((declaration, declaration, f"\n wire {STITCH_NET};"))
+
+    # Rewrite from the end of the text, so that the earlier positions hold
+    for start, end, new in sorted(changes, reverse=True):
+        text = text[:start] + new + text[end:]
+    print(f"make_bad_netlist: {name} stitched in before {flop}, which took {pins['SCD']} at its scan input")
+    return text, None
+
+
 def main():
     parser = argparse.ArgumentParser(description="write a broken copy of a netlist")
     parser.add_argument("netlist")
     parser.add_argument("out")
-    parser.add_argument("edit", choices=["tie", "open-driver"])
+    parser.add_argument("edit", choices=["tie", "open-driver", "stitch-spare"])
     parser.add_argument("words", nargs="+",
-                        help="tie: INSTANCE_PATTERN PIN VALUE; open-driver: OUTPUT_PORT")
+                        help="tie: INSTANCE_PATTERN PIN VALUE; open-driver: OUTPUT_PORT; stitch-spare: SCAN_FLOP")
     args = parser.parse_args()
 
     with open(args.netlist) as file:
@@ -58,6 +96,15 @@ def main():
             text, lambda cell, name, body: names.match(name.lstrip("\\"))
             and pin_pattern(pin).search(body), tie(pin, value))
         what = f"{pin} of {pattern} tied to {value}"
+
+    # Stitch a spare flop into the chain of a scan flop
+    elif args.edit == "stitch-spare":
+        text, problem = stitch_spare(text, args.words[0])
+        if problem:
+            print(f"make_bad_netlist: FAIL {problem}")
+            return 1
+        count = 1
+        what = f"a spare flop stitched in before {args.words[0]}"
 
     # Leave the input of the cell that drives an output port floating
     else:

@@ -21,6 +21,10 @@ PASS_CELLS = (("sg13g2_buf_", "A", "X", False), ("sg13g2_dlygate", "A", "X", Fal
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 
+# Spare flops are named by their module (spare_r03c07_flop) and stay off the chains
+# A bare spare_ prefix would also take the skid buffers' spare_valid and spare_data registers.
+SPARE_FLOP = re.compile(r"^spare_r\d+c\d+_")
+
 
 class NetlistError(Exception):
     pass
@@ -313,8 +317,9 @@ def hierarchy_name(modules, top, path):
 
 
 def count_flops(modules, top):
-    """Scan flops and plain flops under a module, with their instances"""
+    """Scan flops, spare flops and plain flops under a module, with their instances"""
     scan = []
+    spare = []
     plain = []
 
     def walk(module, path):
@@ -323,12 +328,12 @@ def count_flops(modules, top):
             if child is not None:
                 walk(child, path + (index, cell))
             elif SCAN_FLOP.match(cell):
-                scan.append((path, index))
+                (spare if SPARE_FLOP.match(name.lstrip("\\")) else scan).append((path, index))
             elif PLAIN_FLOP.match(cell):
                 plain.append((path, index))
 
     walk(modules[top], ("",))
-    return scan, plain
+    return scan, spare, plain
 
 
 def full_name(modules, top, path, index):
@@ -366,8 +371,9 @@ def main():
             raise NetlistError(f"no module {args.top} in {' '.join(args.netlists)}")
         connect(modules)
         print(f"scan_chains: read {len(modules)} modules in {time.time() - start:.1f} s", flush=True)
-        scan, plain = count_flops(modules, args.top)
+        scan, spare, plain = count_flops(modules, args.top)
         print(f"scan_chains: {len(scan)} scan flops and {len(plain)} plain flops under {args.top}", flush=True)
+        spare_set = set(spare)
 
         chains = []
         on_chain = set()
@@ -391,6 +397,8 @@ def main():
                 segments[segment] = segments.get(segment, 0) + 1
                 if (path, index) in on_chain:
                     faults.append(f"chain {chain} passes a flop that another chain passes")
+                if (path, index) in spare_set:
+                    faults.append(f"chain {chain} passes spare flop {full_name(modules, args.top, path, index)}")
                 on_chain.add((path, index))
             route_text = ",".join(segment if segment == args.top else f"{segment}:{entry}" for segment, entry in route)
             if chain in routes and routes[chain] != route_text:
@@ -404,7 +412,12 @@ def main():
                            "route": route_text,
                            "flops": [full_name(modules, args.top, path, index) for path, index, entry in flops]})
 
-        # Report scan flops that no chain passes
+        # Report the spare flops, and the scan flops that no chain passes
+        stitched = len(spare_set & on_chain)
+        if stitched:
+            print(f"scan_chains: {len(spare)} spare flops, {stitched} of them on a chain")
+        else:
+            print(f"scan_chains: {len(spare)} spare flops, outside the chains")
         missing = [flop for flop in scan if flop not in on_chain]
         for path, index in missing[:10]:
             print(f"scan_chains: not on a chain: {full_name(modules, args.top, path, index)}")
@@ -420,7 +433,7 @@ def main():
 
     if args.report:
         with open(args.report, "w") as file:
-            json.dump({"top": args.top, "scan_flops": len(scan), "plain_flops": len(plain),
+            json.dump({"top": args.top, "scan_flops": len(scan), "spare_flops": len(spare), "plain_flops": len(plain),
                        "chains": chains, "faults": faults}, file, indent=1)
     if args.plusargs and not faults:
         with open(args.plusargs, "w") as file:
@@ -428,9 +441,9 @@ def main():
                 file.write(f"+length{entry['chain']}={entry['length']}\n")
                 file.write(f"+inverted{entry['chain']}={int(entry['inverted'])}\n")
 
-    total = sum(entry["length"] for entry in chains if entry)
-    print(f"scan_chains: {total} of {len(scan)} scan flops on {args.chains} chains "
-          f"in {time.time() - start:.1f} s")
+    total = sum(entry["length"] for entry in chains if entry) - stitched
+    print(f"scan_chains: {total} of {len(scan)} scan flops on {args.chains} chains, {len(spare)} spare flops "
+          f"apart, in {time.time() - start:.1f} s")
     if faults:
         for fault in faults:
             print(f"scan_chains: fault: {fault}")

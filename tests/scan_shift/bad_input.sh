@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 netlist=${1:-build/lane/final/lane.v}
-work=build/netsim/scan_shift_bad
+work=${WORK:-build/netsim/scan_shift_bad}
 mkdir -p "$work"
 passed=0
 failed=0
@@ -60,6 +60,9 @@ expect_fail scan_enable_stuck "chain 1 FAIL" tie "$flop" SCE "1'b0"
 
 # Cut the chain at the same flop
 expect_fail chain_cut "chain 1 breaks after" tie "$flop" SCD "1'b0"
+
+# Stitch a spare flop into the chain before the same flop, adding one if the netlist has none
+expect_fail spare_on_chain "chain 1 passes spare flop" stitch-spare "$flop"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && echo "scan_shift bad input: PASS" || echo "scan_shift bad input: FAIL"

@@ -20,6 +20,7 @@
     "rtl/lane.sv",
     "rtl/ingress_parser.sv",
     "rtl/lane_distributor.sv",
+    "rtl/revision_field.sv",
     "rtl/config_regs.sv",
     "rtl/egress_merge.sv",
     "rtl/tracker.sv"

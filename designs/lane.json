@@ -37,6 +37,7 @@
       "rtl/skid_buffer.sv",
       "rtl/ingress_parser.sv",
       "rtl/lane_distributor.sv",
+      "rtl/revision_field.sv",
       "rtl/config_regs.sv",
       "rtl/egress_merge.sv",
       "rtl/tracker.sv",

@@ -33,7 +33,8 @@ module config_regs (
   localparam logic [7:0] ADDR_REJECT_COUNT = 8'h05;
   localparam logic [7:0] ADDR_MALFORMED_COUNT = 8'h06;
 
-  localparam logic [31:0] ID_VALUE = 32'h4A4E_0001;
+  localparam logic [23:0] ID_FIXED = 24'h4A4E00;
+  localparam logic [7:0] REVISION = 8'h01;
 
   logic [3:0]  status;
   logic [2:0]  commit_events;
@@ -45,6 +46,7 @@ module config_regs (
   logic        read;
   logic        queue_ready;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   function automatic logic [2:0] count_ones(input logic [3:0] bits);
     count_ones = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
@@ -112,10 +114,17 @@ module config_regs (
     end
   end
 
+  // Metal revision, the low byte of the ID
+  revision_field #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .value(revision)
+  );
+
   // Select the read data
   always_comb begin
     case (reg_addr)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_FIXED, revision};
       ADDR_CONTROL: read_value = {31'd0, events_enabled};
       ADDR_INITIAL_DIAGONAL: read_value = {8'd0, initial_diagonal};
       ADDR_STATUS: read_value = {28'd0, status};

@@ -8,7 +8,8 @@ TRACKER_SDC ?= flow/constraints/tracker_flow.sdc
 TRACKER_SDC_FILES := $(TRACKER_SDC) flow/constraints/tracker_func.sdc flow/constraints/lane_budgets.tcl
 TRACKER_NETLIST := $(TRACKER)/synth/$(TRACKER_TOP).v
 TRACKER_RTL_FILES := rtl/tracker.sv rtl/reset_sync.sv rtl/skid_buffer.sv rtl/ingress_parser.sv \
-                     rtl/config_regs.sv rtl/lane_distributor.sv rtl/egress_merge.sv rtl/clock_gate.sv
+                     rtl/config_regs.sv rtl/lane_distributor.sv rtl/egress_merge.sv rtl/clock_gate.sv \
+                     rtl/revision_field.sv
 
 # Take the routed lane's views, else the placed lane's, else the scratch abstract
 TRACKER_LANE_VIEWS ?= $(firstword $(foreach views,build/lane/views_routed build/lane/views,$(if $(wildcard $(views)/lane.lef),$(views))) build/scratch_top)

@@ -419,6 +419,28 @@ with ``tests/netlist_checks/scan_chains.py --report``.
 Clock gates take their test enable from ``scan_en``, so every register is
 clocked during shift.
 
+Metal revision
+--------------
+
+Bits 7:0 of the ID register give the metal revision of the chip (Tracker
+interface, section Registers). Bit i comes from one of a pair of tie cells
+under ``u_config.u_revision``, ``g_bit[i].u_high`` (``sg13g2_tiehi``) or
+``g_bit[i].u_low`` (``sg13g2_tielo``), which are placed side by side
+(Cholesky precoder tracker: specification, section Metal revision field). In
+release 1.2 bit 0 is connected to its ``u_high`` cell and bits 7:1 to their
+``u_low`` cells.
+
+To set the field in a metal revision:
+
+1. Raise the value by one over that of the mask set that the revision
+   replaces.
+2. For each bit that changes, reconnect bit i's net from ``g_bit[i].u_high``
+   to ``g_bit[i].u_low``, or back. Change only Metal1 and the layers above it,
+   with their vias. The tie cells and every base layer stay as they are.
+3. Set ``REVISION`` in ``config_regs`` and the ID that the testbench expects
+   (``ID_VALUE`` of its reference package) to the new value, so that the RTL
+   checks of the netlist still pass.
+
 What was run
 ------------
 

@@ -126,7 +126,9 @@ Registers
 ========  ===================  ====  ===========  ===================================
 Address   Name                 Kind  Reset        Function
 ========  ===================  ====  ===========  ===================================
-0x00      ID                   RO    0x4A4E0001   Identifies the tracker
+0x00      ID                   RO    0x4A4E0001   Bits 31:8: 0x4A4E00, identifies
+                                                  the tracker. Bits 7:0: metal
+                                                  revision (0x01 in release 1.2)
 0x01      CONTROL              RW    0x00000001   Bit 0: send rejection events on
                                                   the egress
 0x02      INITIAL_DIAGONAL     RW    0x00100000   Bits 23:0: the initial diagonal
@@ -138,6 +140,11 @@ Address   Name                 Kind  Reset        Function
 0x05      REJECT_COUNT         RC    0x00000000   Corrections rejected
 0x06      MALFORMED_COUNT      RC    0x00000000   Malformed packets dropped
 ========  ===================  ====  ===========  ===================================
+
+The metal revision in bits 7:0 of ID is set in the metal layers alone, and it
+rises by one with each metal revision of the chip (Tracker integration notes,
+section Metal revision). Read the low byte to tell the mask sets apart, and do
+not compare the whole word with a constant.
 
 RC counters are 32 bits, wrap at 2^32 and are cleared by a write of any value.
 A read returns the value when the read packet is accepted, so corrections that

@@ -425,6 +425,33 @@ the ``scan_out`` ports, which the comparison of the layout's netlist with the
 RTL leaves out. A segment ahead of the lanes would rewire lane pins that the
 comparison checks.
 
+Metal revision field
+--------------------
+
+Bits 7:0 of the ID register hold the metal revision, and bits 31:8 the fixed
+value 0x4A4E00 (Tracker interface, section Registers). Each bit of the
+revision comes from a pair of kit tie cells in the wrapper ``revision_field``,
+which ``config_regs`` instantiates as ``u_revision`` with the value of its
+``REVISION`` parameter. The bit's net is connected to the cell of its value,
+and the other cell's output drives a net that nothing reads.
+
+===================  ====  =========================================
+Cell                 Pin   Instance in the netlist (i = 0 to 7)
+===================  ====  =========================================
+``sg13g2_tiehi``     L_HI  ``u_config.u_revision.g_bit[i].u_high``
+``sg13g2_tielo``     L_LO  ``u_config.u_revision.g_bit[i].u_low``
+===================  ====  =========================================
+
+Both cells of every pair carry ``keep``, so synthesis keeps all 16 under these
+names and does not fold the field into the read logic. The layout flow places
+each pair side by side and fixes it. A revision in the metal layers alone can
+then move any bit's net from one cell to the other and set any value.
+
+The field is a change after RTL freeze, made for release 1.2. A functional
+change that is made in the metal layers alone needs a revision number that
+software can read, and only a field that metal alone can set gives it one.
+The ID register reads as before, and every port behaves as before.
+
 Floorplan
 ---------
 

@@ -443,7 +443,10 @@ Cell                 Pin   Instance in the netlist (i = 0 to 7)
 ===================  ====  =========================================
 
 Both cells of every pair carry ``keep``, so synthesis keeps all 16 under these
-names and does not fold the field into the read logic. The layout flow places
+names and does not fold the field into the read logic. The cells stand in the
+wrapper's synthesis branch (``SYNTHESIS`` defined). Simulation of the RTL
+takes the value directly, because the testbench's file list holds no models of
+the tie cells, and the equivalence checks compare the two. The layout flow places
 each pair side by side and fixes it. A revision in the metal layers alone can
 then move any bit's net from one cell to the other and set any value.
 

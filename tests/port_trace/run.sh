@@ -47,7 +47,6 @@ echo "port trace: new RTL $rtl, $new_count files, $changed of them differ from t
 
 # Write the file lists
 # The bench list is tb/run.sh's and the lane list is tests/lane/run.sh's, each with the monitors at the end.
-# The bench list also names the tie cell models of the revision field.
 kit_files="RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
            RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 lane_sources="sram_2p_512x32 sram_1p_256x48 reciprocal inverse_sqrt complex_multiplier
@@ -62,8 +61,6 @@ write_lists() {
   {
     echo tb/tracker_ref_pkg.sv
     echo tb/models/sg13g2_slgcp_1.v
-    echo tb/models/sg13g2_tiehi.v
-    echo tb/models/sg13g2_tielo.v
     echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"

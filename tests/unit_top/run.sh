@@ -6,7 +6,6 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit_top}
 rtl=$root/rtl
-models=$root/tb/models
 bench_dir=$root/tests/unit_top
 seeds=${SEEDS:-"1 2 3"}
 passed=0
@@ -30,8 +29,7 @@ files_of() {
       echo "$rtl/skid_buffer.sv $rtl/lane_distributor.sv $bench_dir/tb_lane_distributor.sv"
       ;;
     tb_config_regs)
-      echo "$models/sg13g2_tiehi.v $models/sg13g2_tielo.v $rtl/skid_buffer.sv $rtl/revision_field.sv"
-      echo "$rtl/config_regs.sv $bench_dir/tb_config_regs.sv"
+      echo "$rtl/skid_buffer.sv $rtl/revision_field.sv $rtl/config_regs.sv $bench_dir/tb_config_regs.sv"
       ;;
   esac
 }

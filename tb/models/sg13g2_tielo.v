@@ -1,8 +1,0 @@
-// Tie-low cell model for simulation
-
-module sg13g2_tielo (L_LO);
-  output L_LO;
-
-  assign L_LO = 1'b0;
-
-endmodule

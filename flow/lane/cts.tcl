@@ -1,6 +1,7 @@
 # Lane clock tree and repair
 
 source [file dirname [info script]]/route_stage.tcl
+source [file dirname [info script]]/../spares.tcl
 open_corners 6_detail_place 0
 set block [ord::get_db_block]
 
@@ -58,6 +59,7 @@ legalize cts
 # Build the tree
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -buf_list $clock_buffers
 report_cts -out_file $reports/7_cts_tree.rpt
+keep_spare_flops
 
 # Give every gated clock left without a tree one buffer
 set mended 0

@@ -1,7 +1,14 @@
 # Lane detailed placement
 
 source [file dirname [info script]]/stage.tcl
+source [file dirname [info script]]/../spares.tcl
 open_stage 5_scan_stitch
+
+# Insert the spare modules, outside the chains that are already stitched
+set block [ord::get_db_block]
+insert_spares $spare_layout $spare_pitch_x $spare_pitch_y $spare_search $spare_reach $spare_spacing $spare_margin \
+  $macro_halo [[$block findBTerm clk] getNet] $reports/spares.tsv
+global_connect
 
 # Repair slew, load and fanout, scan enable included
 estimate_parasitics -placement
@@ -10,7 +17,6 @@ repair_design
 # Let the region keep the cells that placement put in it
 # The legalizer admits only members to a region, so buffers that repair put beside the tone register
 # would be thrown out over the macros.
-set block [ord::get_db_block]
 set region [$block findRegion tone_register]
 set group [lindex [$region getGroups] 0]
 set box [lindex [$region getBoundaries] 0]

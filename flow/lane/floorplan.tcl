@@ -72,7 +72,7 @@ set lane_count [llength $tracker(lanes)]
 # tracker die is outline_aspect times as tall as wide. With the stack's fixed sizes
 # extra_width and extra_height, aspect x (W + extra_width) = lanes x H + extra_height and
 # H x W = core area, a quadratic in W.
-set routed_area [expr {$cell_area * (1.0 + $repair_allowance)}]
+set routed_area [expr {$cell_area * (1.0 + $repair_allowance + $spare_allowance)}]
 set needed_area [expr {$routed_area / $target_utilization + $macro_area}]
 set extra_width [expr {2 * $core_margin_x + $tracker(strip_width) + $tracker(strip_gap) + 2 * $tracker(core_margin_x)}]
 set port_band [expr {$tracker(tone_port_rows) * $tracker(row_height)}]
@@ -103,6 +103,7 @@ set figures [list \
     "flops mapped to scan twins" $flops \
     "standard-cell area as scan netlist (um2)" [format %.0f $cell_area] \
     "allowance for tree, hold and repair" $repair_allowance \
+    "allowance for spare modules" $spare_allowance \
     "expected routed cell area (um2)" [format %.0f $routed_area] \
     "macro area (um2)" [format %.0f $macro_area] \
     "target utilization" $target_utilization \

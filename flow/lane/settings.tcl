@@ -39,6 +39,9 @@ set tracker_settings [file join [file dirname [info script]] .. tracker settings
 # added 10.0% (8.3% before the area recovery), and the tone inputs' earliest budget of -0.2 ns adds
 # hold cells on 269 pins.
 set repair_allowance 0.10
+# Spare modules on their grid take 3.0% of the scan netlist's area (162 modules on the outline of
+# release 1.1, 27,042 um2 of 891,017).
+set spare_allowance 0.031
 set least_logic_width 120.0
 set corridor_width 120.0
 set macro_halo 6.0
@@ -97,6 +100,38 @@ set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 
 # Detailed placement
 set max_displacement 60
+
+# Spare cells
+# One module holds two rows: the flop, the mux and the high tie below, the gates between the low
+# ties above. The flop's clock joins the tree as a sink.
+set spare_layout {
+  {
+    {flop sg13g2_sdfrbpq_1 {D low1 SCD low1 SCE low1 RESET_B high CLK clock}}
+    {mux sg13g2_mux2_1 {A0 low1 A1 low1 S low1}}
+    {high sg13g2_tiehi {L_HI high}}
+  }
+  {
+    {low0 sg13g2_tielo {L_LO low0}}
+    {nor0 sg13g2_nor2_1 {A low0 B low0}}
+    {nand0 sg13g2_nand2_1 {A high B high}}
+    {inv0 sg13g2_inv_1 {A low0}}
+    {xor sg13g2_xor2_1 {A low1 B low1}}
+    {buf sg13g2_buf_2 {A low0}}
+    {inv1 sg13g2_inv_1 {A low0}}
+    {nand1 sg13g2_nand2_1 {A high B high}}
+    {nor1 sg13g2_nor2_1 {A low0 B low0}}
+    {low1 sg13g2_tielo {L_LO low1}}
+  }
+}
+# A module's farthest kind stands about 10 um from its centre, so grid points 85 um apart leave
+# every cell a whole module within 100 um. Holes take a module where the reach has less than the
+# margin left, which covers the legalizer's rounding of a cell's place.
+set spare_pitch_x 170.0
+set spare_pitch_y 85.0
+set spare_search 110.0
+set spare_reach 100.0
+set spare_spacing 60.0
+set spare_margin 4.0
 
 # Clock tree
 set repair_corners {slow fast}

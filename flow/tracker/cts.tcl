@@ -1,6 +1,7 @@
 # Tracker clock tree and repair
 
 source [file dirname [info script]]/route_stage.tcl
+source [file dirname [info script]]/../spares.tcl
 open_corners detail_place 0
 
 # Record timing with ideal clocks
@@ -29,6 +30,7 @@ keep_tone_wires
 # The lanes' views give their own insertion, which the tree builder takes off each lane's branch.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -buf_list $clock_buffers
 report_cts -out_file $reports/cts_tree.rpt
+keep_spare_flops
 
 # Take the port budgets from the tree
 set ::clock_tree_built 1

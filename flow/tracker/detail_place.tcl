@@ -1,6 +1,7 @@
 # Tracker detailed placement
 
 source [file dirname [info script]]/stage.tcl
+source [file dirname [info script]]/../spares.tcl
 open_stage scan_stitch
 
 # Let each fence keep the cells that repair put inside it
@@ -139,6 +140,22 @@ build_spine $tie_net
 # of small buffers along the strip missed by 0.8 ns at lane 0. The pin's own net and the first spine
 # buffer are left free, so that the tree stage can put the port buffer between them.
 build_spine [[$block findBTerm rst_n] getNet] 0
+
+# Fix the revision field's tie pairs, then insert the spare modules outside the chains
+set pairs [place_tie_pairs $revision_ties $spare_halo]
+if {$pairs != 8} { error "detail_place: expected 8 revision tie pairs, found $pairs" }
+
+# The gap between the strip and the lanes is kept free from the clock tree stage on. Every other row
+# is covered, since repair and the tree put cells in parts of the strip and the port rows that
+# placement left empty.
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / 1e3}] [expr {[$core yMin] / 1e3}] [expr {[$core xMax] / 1e3}] \
+  [expr {[$core yMax] / 1e3}]]
+set gap [list [expr {$core_margin_x + $strip_width}] [lindex $core_box 1] \
+  [expr {[[[$block findInst [lindex $lanes 0]] getBBox] xMin] / 1e3}] [lindex $core_box 3]]
+insert_spares $spare_layout $spare_pitch_x $spare_pitch_y $spare_search $spare_reach $spare_spacing $spare_margin \
+  $spare_halo [[$block findBTerm clk] getNet] $reports/spares.tsv [list $gap] [list $core_box]
+global_connect
 
 # Buffer long and heavily loaded nets
 # The scan enable reaches every strip flop, so it gets its tree here, and the reset its trunk and bands.

@@ -92,6 +92,38 @@ set reset_band_buffer sg13g2_buf_8
 set reset_bypass_cell sg13g2_mux2_2
 set tie_high_cell sg13g2_tiehi
 
+# Spare cells
+# The modules are those of the lane. The grid is narrower and its rows farther apart than the
+# lane's, to fit the 250 um strip, which took 179 modules for the cells of the placed strip against
+# 203 on the lane's grid.
+set spare_layout {
+  {
+    {flop sg13g2_sdfrbpq_1 {D low1 SCD low1 SCE low1 RESET_B high CLK clock}}
+    {mux sg13g2_mux2_1 {A0 low1 A1 low1 S low1}}
+    {high sg13g2_tiehi {L_HI high}}
+  }
+  {
+    {low0 sg13g2_tielo {L_LO low0}}
+    {nor0 sg13g2_nor2_1 {A low0 B low0}}
+    {nand0 sg13g2_nand2_1 {A high B high}}
+    {inv0 sg13g2_inv_1 {A low0}}
+    {xor sg13g2_xor2_1 {A low1 B low1}}
+    {buf sg13g2_buf_2 {A low0}}
+    {inv1 sg13g2_inv_1 {A low0}}
+    {nand1 sg13g2_nand2_1 {A high B high}}
+    {nor1 sg13g2_nor2_1 {A low0 B low0}}
+    {low1 sg13g2_tielo {L_LO low1}}
+  }
+}
+set spare_pitch_x 130.0
+set spare_pitch_y 105.0
+set spare_search 110.0
+set spare_reach 100.0
+set spare_spacing 60.0
+set spare_margin 4.0
+set spare_halo 0.0
+set revision_ties *u_revision.g_bit*
+
 # Clock tree
 set repair_corners {slow fast}
 # Liberty's fanout limit of 8 binds the clock nets too.

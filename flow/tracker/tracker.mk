@@ -80,7 +80,7 @@ $(eval $(call tracker_stage,scan_swap,$(TRACKER)/floorplan.odb))
 $(eval $(call tracker_stage,pdn,$(TRACKER)/scan_swap.odb))
 $(eval $(call tracker_stage,global_place,$(TRACKER)/pdn.odb))
 $(eval $(call tracker_stage,scan_stitch,$(TRACKER)/global_place.odb))
-$(eval $(call tracker_stage,detail_place,$(TRACKER)/scan_stitch.odb))
+$(eval $(call tracker_stage,detail_place,$(TRACKER)/scan_stitch.odb flow/spares.tcl))
 
 tracker-floorplan: $(TRACKER)/floorplan.odb
 tracker-scan-swap: $(TRACKER)/scan_swap.odb
@@ -119,7 +119,7 @@ $(TRACKER)/$(1).odb: $(TRACKER)/$(1).stamp
 	$$(PNR) $(FLOW_TRACKER)/$(1).tcl 2>&1 | tee $(TRACKER)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
-$(eval $(call tracker_route_stage,cts,$(TRACKER)/detail_place.odb,))
+$(eval $(call tracker_route_stage,cts,$(TRACKER)/detail_place.odb flow/spares.tcl,))
 $(eval $(call tracker_route_stage,global_route,$(TRACKER)/cts.odb,$(TRACKER_SET_GLOBAL_ROUTE)))
 $(eval $(call tracker_route_stage,detail_route,$(TRACKER)/global_route.odb,$(TRACKER_SET_GLOBAL_ROUTE) $(TRACKER_SET_DETAIL_ROUTE)))
 $(eval $(call tracker_route_stage,fill,$(TRACKER)/detail_route.odb,$(TRACKER_SET_GLOBAL_ROUTE) $(TRACKER_SET_DETAIL_ROUTE)))

@@ -80,6 +80,7 @@ SET_GRID := --section $(SETTINGS) "Power grid"
 SET_SCAN := --section $(SETTINGS) Scan
 SET_GLOBAL := --section $(SETTINGS) "Global placement"
 SET_DETAIL := --section $(SETTINGS) "Detailed placement"
+SET_SPARES := --section $(SETTINGS) "Spare cells" --file flow/spares.tcl
 SET_TREE := --section $(SETTINGS) "Clock tree"
 SET_GLOBAL_ROUTE := --section $(SETTINGS) "Global routing"
 SET_DETAIL_ROUTE := --section $(SETTINGS) "Detailed routing"
@@ -126,7 +127,7 @@ $(eval $(call pnr_stage,2_scan_swap,scan_swap,$(LANE)/1_floorplan.odb,$(SET_KIT)
 $(eval $(call pnr_stage,3_pdn,pdn,$(LANE)/2_scan_swap.odb,$(SET_KIT) $(SET_FLOORPLAN) $(SET_GRID)))
 $(eval $(call pnr_stage,4_global_place,global_place,$(LANE)/3_pdn.odb,$(SET_KIT) $(SET_GLOBAL) --value seed=$(PLACE_SEED)))
 $(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(LANE)/4_global_place.odb,$(SET_KIT) $(SET_SCAN)))
-$(eval $(call pnr_stage,6_detail_place,detail_place,$(LANE)/5_scan_stitch.odb,$(SET_KIT) $(SET_DETAIL)))
+$(eval $(call pnr_stage,6_detail_place,detail_place,$(LANE)/5_scan_stitch.odb,$(SET_KIT) $(SET_DETAIL) $(SET_SPARES)))
 
 lane-floorplan: $(LANE)/1_floorplan.odb
 lane-scan-swap: $(LANE)/2_scan_swap.odb
@@ -174,7 +175,7 @@ lane-seed-check: $(LANE)/3_pdn.odb
 	done
 
 # Stages after placement, timed at the slow and fast corners
-$(eval $(call pnr_stage,7_cts,cts,$(LANE)/6_detail_place.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_DETAIL) $(SET_TREE)))
+$(eval $(call pnr_stage,7_cts,cts,$(LANE)/6_detail_place.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_DETAIL) $(SET_TREE) --file flow/spares.tcl))
 $(eval $(call pnr_stage,8_global_route,global_route,$(LANE)/7_cts.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_DETAIL) $(SET_TREE) $(SET_GLOBAL_ROUTE)))
 $(eval $(call pnr_stage,9_detail_route,detail_route,$(LANE)/8_global_route.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_TREE) $(SET_DETAIL_ROUTE)))
 $(eval $(call pnr_stage,10_fill,fill,$(LANE)/9_detail_route.odb,$(ROUTE_COMMON) $(SET_KIT) $(SET_FLOORPLAN) $(SET_TREE) $(SET_DETAIL_ROUTE)))
@@ -327,6 +328,17 @@ lane-script:
 ci:
 	bash scripts/ci.sh
 
+# Pictures of the spare modules on the final layouts
+SPARE_PICTURE := $(PYTHON) scripts/spare_picture.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,--lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: spare-pictures
+spare-pictures: $(LANE_FINAL)/lane.def
+	@mkdir -p $(LANE)/reports build/tracker/reports
+	$(SPARE_PICTURE) --def $(LANE_FINAL)/lane.def --out $(LANE)/reports/lane_spares.png --width 800
+	$(SPARE_PICTURE) --lef $(TRACKER_LANE_VIEWS)/lane.lef --def build/tracker/final/tracker.def \
+	  --out build/tracker/reports/tracker_spares.png --width 400
+
 # Small copies of the layout pictures for the documents, written from the build's pictures
 doc-images: $(LANE)/reports/lane_placed.png $(LANE)/reports/lane_routed.png
 	@mkdir -p doc/images
@@ -336,5 +348,9 @@ doc-images: $(LANE)/reports/lane_placed.png $(LANE)/reports/lane_routed.png
 	  convert build/tracker/reports/tracker_placed.png -resize 300x -colors 64 doc/images/tracker_placed.png; fi
 	if [ -f build/tracker/reports/tracker_routed.png ]; then \
 	  convert build/tracker/reports/tracker_routed.png -resize 160x -colors 64 doc/images/tracker_routed.png; fi
+	for level in lane tracker; do \
+	  if [ -f build/$$level/reports/$${level}_spares.png ]; then \
+	    convert build/$$level/reports/$${level}_spares.png -colors 16 doc/images/$${level}_spares.png; fi; \
+	done
 
 FORCE:

@@ -416,10 +416,17 @@ def edit_resize(lines, record, units, args):
 
 
 def net_of_pin(lines, instance, pin):
+    """Line that holds a pin's connection, which a long net writes on a line after its name"""
     start, end = section_range(lines, "NETS")
     connection = f" ( {instance} {pin} )"
-    return next((index for index in range(start + 1, end) if lines[index].startswith("    - ")
-                 and connection in lines[index]), None), connection
+    return next((index for index in range(start + 1, end) if connection in f" {lines[index].strip()} "), None), \
+        connection
+
+
+def net_name_at(lines, index):
+    while not lines[index].startswith("    - "):
+        index -= 1
+    return lines[index].split()[1]
 
 
 def edit_wire_pin(lines, record, units, args):
@@ -431,8 +438,8 @@ def edit_wire_pin(lines, record, units, args):
         raise EditError("no logic net")
     was = "no net"
     if source is not None:
-        lines[source] = lines[source].replace(connection, "", 1)
-        was = lines[source].split()[1]
+        was = net_name_at(lines, source)
+        lines[source] = f" {lines[source]}".replace(connection, "", 1)[1:]
     head = lines[target].index(" (")
     lines[target] = lines[target][:head] + connection + lines[target][head:]
     return f"{args.instance} {args.pin} moved from {was} to {lines[target].split()[1]}"
@@ -442,8 +449,9 @@ def edit_cut_pin(lines, record, units, args):
     source, connection = net_of_pin(lines, args.instance, args.pin)
     if source is None:
         raise EditError(f"{args.instance} {args.pin} is on no net")
-    lines[source] = lines[source].replace(connection, "", 1)
-    return f"{args.instance} {args.pin} taken off {lines[source].split()[1]}"
+    name = net_name_at(lines, source)
+    lines[source] = f" {lines[source]}".replace(connection, "", 1)[1:]
+    return f"{args.instance} {args.pin} taken off {name}"
 
 
 def edit_garble(lines, record, units, args):

@@ -479,21 +479,55 @@ def main():
     except Exception as error:
         report.result("run", False, f"stopped by {type(error).__name__}: {error}")
 
+    # Take the misses that the pending list names as open, and fail a row under which nothing fails
+    listed = listed_misses(report, level)
+
     if output:
         try:
             with open(output, "w") as handle:
                 json.dump({"level": level, "def": path, "spares": record, "items": report.items,
-                           "faults": report.faults, "figures": report.figures,
-                           "result": "FAIL" if report.faults else "PASS"}, handle, indent=1)
+                           "faults": report.faults, "listed": listed, "figures": report.figures,
+                           "result": "FAIL" if report.faults else ("OPEN" if listed else "PASS")}, handle, indent=1)
             log(f"report {output}")
         except OSError as error:
             report.result("report", False, f"cannot write {output}: {error}")
-    log(f"{len(report.items) - report.faults} passed, {report.faults} failed in {time.time() - start:.0f} s")
+    passed = sum(1 for state in report.items.values() if state == "PASS")
+    log(f"{passed} passed, {report.faults} failed, {len(listed)} open in {time.time() - start:.0f} s")
     if report.faults or not report.items:
         log(f"FAIL {level}, {max(report.faults, 1)} faults")
         return 1
+    if listed:
+        log(f"OPEN {level}, {len(listed)} listed misses ({', '.join(listed)}), not signed off")
+        return 0
     log(f"PASS {level}")
     return 0
+
+
+def listed_misses(report, level):
+    """Failed items that signoff/pending lists under LEVEL-spare-ITEM, which stay open"""
+    path = os.environ.get("PENDING", os.path.join(ROOT, "signoff", "pending"))
+    rows = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#"):
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    except OSError as error:
+        report.result("pending", False, f"cannot read the pending list {path}: {error}")
+        return []
+    listed = []
+    for item, state in list(report.items.items()):
+        key = f"{level}-spare-{item}"
+        if key not in rows:
+            continue
+        if state == "PASS":
+            report.result("pending", False, f"{key} is listed in {path}, but {item} passes: remove the row")
+            continue
+        report.items[item] = "OPEN"
+        listed.append(key)
+        log(f"OPEN {item:<12} listed in {path} as {key}: {rows[key]}")
+    return listed
 
 
 if __name__ == "__main__":

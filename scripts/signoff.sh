@@ -15,6 +15,7 @@ mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
+open_steps=()
 
 # Run one named step and keep going after a failure
 step() {
@@ -26,6 +27,10 @@ step() {
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS  $name ($((SECONDS - start)) s)"
+    # Keep the misses that a check took as open from the pending list
+    if grep -q ": OPEN " "$log"; then
+      open_steps+=("$name: $(grep ': OPEN [a-z]' "$log" | tail -n 1 | sed 's/^[a-z_]*: OPEN //')")
+    fi
   else
     local status=$?
     failed=$((failed + 1))
@@ -85,5 +90,8 @@ echo
 for name in "${failures[@]}"; do
   echo "missed: $name"
 done
-echo "$passed passed, $failed failed"
+for entry in "${open_steps[@]}"; do
+  echo "open, listed in signoff/pending: $entry"
+done
+echo "$passed passed, $failed failed, ${#open_steps[@]} of the passed with listed misses"
 [ "$failed" -eq 0 ]

@@ -68,7 +68,7 @@ LANE_SDC_FILES := $(LANE_SDC) $(wildcard flow/constraints/lane_budgets.tcl $(SDC
 FLOW_LANE := flow/lane
 LANE_COMMON := $(FLOW_LANE)/stage.tcl $(PNR_HOOKS)
 LANE_RTL_EXCLUDE := rtl/tracker.sv rtl/ingress_parser.sv rtl/config_regs.sv rtl/lane_distributor.sv \
-                    rtl/egress_merge.sv rtl/revision_field.sv
+                    rtl/egress_merge.sv rtl/revision_field.sv rtl/sg13g2_tiehi.sv rtl/sg13g2_tielo.sv
 
 # Each stage hashes the sections of the settings that it reads
 SETTINGS := $(FLOW_LANE)/settings.tcl

@@ -443,10 +443,11 @@ Cell                 Pin   Instance in the netlist (i = 0 to 7)
 ===================  ====  =========================================
 
 Both cells of every pair carry ``keep``, so synthesis keeps all 16 under these
-names and does not fold the field into the read logic. The cells stand in the
-wrapper's synthesis branch (``SYNTHESIS`` defined). Simulation of the RTL
-takes the value directly, because the testbench's file list holds no models of
-the tie cells, and the equivalence checks compare the two. The layout flow places
+names and does not fold the field into the read logic. For simulation, models
+of the two cells stand beside the RTL as ``rtl/sg13g2_tiehi.sv`` and
+``rtl/sg13g2_tielo.sv``, because the testbench reads every source file of that
+folder and no other model of theirs. Synthesis, the design description and
+the layout never read these two files, and take the kit's cells. The layout flow places
 each pair side by side and fixes it. A revision in the metal layers alone can
 then move any bit's net from one cell to the other and set any value.
 
@@ -454,6 +455,85 @@ The field is a change after RTL freeze, made for release 1.2. A functional
 change that is made in the metal layers alone needs a revision number that
 software can read, and only a field that metal alone can set gives it one.
 The ID register reads as before, and every port behaves as before.
+
+Spare cells
+-----------
+
+Both levels hold spare cell modules in their standard-cell areas, so that a
+functional fix found after tape-out can be made in the metal layers alone. A
+module holds the cells below. Its inputs are tied and its outputs are left
+open.
+
+====================  =====  ===========================================  =====================
+Cell                  Count  Serves                                       Inputs tied to
+====================  =====  ===========================================  =====================
+``sg13g2_inv_1``      2      inversions in control logic                  low
+``sg13g2_nand2_1``    2      gating an enable, decoding an address bit    high
+``sg13g2_nor2_1``     2      the same with the other polarity             low
+``sg13g2_xor2_1``     1      one bit of a counter, a parity or a compare  low
+``sg13g2_mux2_1``     1      a register bit's load select, a bypass       low
+``sg13g2_buf_2``      1      a fix's output over distance or to up to     low
+                             eight loads, a hold delay
+``sg13g2_sdfrbpq_1``  1      one more register bit, of the design's own   low (D, SCD, SCE),
+                             scan flop with asynchronous reset            high (RESET_B)
+``sg13g2_tielo``      2      the low inputs, at most 8 loads each
+``sg13g2_tiehi``      1      the high inputs
+====================  =====  ===========================================  =====================
+
+The gates are of the smallest drive, since a register block, a counter or a
+lane's control logic drives a few loads over a short distance, and the one
+buffer of drive 2 covers a longer wire or a wider fanout. The module covers
+166.92 um2 in two rows: the flop, the mux and the high tie below, and the
+gates between the two low ties above.
+
+The flop's clock pin is a sink of the clock tree, balanced with the design's
+own registers by the tree builder. A metal change cannot add or move a clock
+buffer, so a register that a fix builds on a spare flop must meet setup and
+hold at 8.5 ns with the derates and the uncertainty on the tree as it stands.
+As a balanced sink, the spare flop does so like any register beside it,
+while a flop with its clock tied would need a new branch whose insertion and
+skew were never timed. Its data, scan data and scan enable are tied low and
+its reset high, so it is outside the scan chains, which the scan shift check
+reports, and it holds 0. A fix connects its reset pin to the partition's reset
+net in the same metal change.
+
+The modules stand on a staggered grid, rows 85 um apart with a module every
+170 um in a row and every other row shifted by half a pitch, which leaves no
+point of the core farther than 85 um from a grid point (Manhattan). The
+farthest cell of a module stands about 10 um from its centre. A grid point
+over a macro or a blockage moves to the nearest free rows within 110 um, and a
+point with no cell or port within 100 um of its place is left out. Every free
+row is then sampled every 10 um, and a module is added at the nearest free
+place to a sample that no module reaches within 96 um. Every standard cell of
+the level then has a complete module within 100 um, measured from the cell's
+centre to the module's nearest cell of each kind, which the spare check
+measures on the final layout.
+
+The modules are inserted after global placement and scan stitching, fixed in
+place, and kept from repair from then on, the flops once the tree is built.
+They count in the lane's utilization, and the outline allows 3.1% of the scan
+netlist's area for them (section Sizes).
+
+=========  =======  ==============  =========================  ==========
+Level      Modules  Spare area      Standard-cell area         Share
+=========  =======  ==============  =========================  ==========
+lane       170      28,377 um2      1,012,568 um2              2.80%
+tracker    205      34,220 um2      519,196 um2                6.59%
+=========  =======  ==============  =========================  ==========
+
+The share must lie between 1% and 3% of the level's standard-cell area
+(spares included, fill left out). The lane meets it. The tracker does not,
+and the miss is listed as open. Its strip is 250 um wide and 6.2 mm tall and
+holds cells all along it at about a third of its area, so the reach, not the
+cell area, sets the number of modules. No placement covers such a strip with
+fewer than about 136 modules (4.4%), and the rows of port buffers at the north
+and south edges need more. The tracker's grid is therefore narrower than the
+lane's, 130 x 105 um, and covers every row apart from the gap beside the
+lanes, because repair and the tree put cells where placement left none. Over
+the whole subsystem, the tracker's own cells with those of its four lanes, the
+spares take 3.23%.
+
+The figures come from the working build of commit 5d3922e.
 
 Floorplan
 ---------
@@ -499,18 +579,20 @@ Figure                                       Value
 Cells of the lane netlist                    45,003 (8,154 flops)
 Cell area as scan netlist                    891,017 um2
 Allowance for tree, hold and repair          10%
+Allowance for spare modules                  3.1%
 Macro area (four banks, diagonal memory)     673,450 um2
-Lane core                                    1,735.68 x 1,474.20 um
-Lane die                                     1,745.28 x 1,481.76 um
+Lane core                                    1,753.44 x 1,489.32 um
+Lane die                                     1,763.04 x 1,496.88 um
 Rows for tone port buffers                   15 (56.7 um) at the tracker's
                                              north and south edges
-Tracker die                                  2,034.72 x 6,116.04 um
+Tracker die                                  2,052.48 x 6,176.52 um
 Channels between lanes                       20 um (at most 30 um)
 ===========================================  ================================
 
-The figures come from the floorplan of commit 27e8326, on the folded RTL of
-the area recovery. The routed lane of that commit holds 52.09%
-(runs/lane_area.rst).
+The figures come from the floorplan of commit 5d3922e. The spare allowance
+is the area of the 162 modules that the outline of release 1.1 took, over
+the scan netlist's area. The routed lane of that commit holds 170 modules
+and 52.25% (runs/spares.rst).
 
 Power and layers
 ----------------

@@ -6,7 +6,6 @@ module revision_field #(
   output logic [7:0] value
 );
 
-`ifdef SYNTHESIS
   // Place a pair of tie cells for each bit
   // Both cells of a pair are kept, so that a change of metal alone can move the bit's net to the
   // other one. The layout finds the pairs by their instance names.
@@ -24,9 +23,5 @@ module revision_field #(
 
     assign value[i] = VALUE[i] ? high : low;
   end
-`else
-  // Give simulation the value alone, since the testbench's file list holds no tie cell models
-  assign value = VALUE;
-`endif
 
 endmodule

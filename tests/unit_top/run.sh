@@ -29,7 +29,8 @@ files_of() {
       echo "$rtl/skid_buffer.sv $rtl/lane_distributor.sv $bench_dir/tb_lane_distributor.sv"
       ;;
     tb_config_regs)
-      echo "$rtl/skid_buffer.sv $rtl/revision_field.sv $rtl/config_regs.sv $bench_dir/tb_config_regs.sv"
+      echo "$rtl/sg13g2_tiehi.sv $rtl/sg13g2_tielo.sv $rtl/skid_buffer.sv $rtl/revision_field.sv"
+      echo "$rtl/config_regs.sv $bench_dir/tb_config_regs.sv"
       ;;
   esac
 }

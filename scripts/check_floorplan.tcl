@@ -320,9 +320,17 @@ set flops 0
 set enables 0
 set enable_net [expr {[$block findBTerm scan_en] eq "NULL" ? "" : [[$block findBTerm scan_en] getNet]}]
 set plain_masters [dict keys $scan_swap]
+set spare_flops 0
 foreach inst $cells {
   if {[[$inst getMaster] getName] in $plain_masters} { lappend broken "[$inst getName] is no scan flop" }
   if {![is_scan_flop $inst]} continue
+
+  # Count the spare flops apart, since they stay off the chains
+  if {[regexp {^spare_r[0-9]+c[0-9]+_} [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $visits [$inst getName]]} { lappend broken "spare [$inst getName] on chain [dict get $visits [$inst getName]]" }
+    continue
+  }
   incr flops
   if {$stage eq "placed" && ![dict exists $visits [$inst getName]]} { lappend broken "[$inst getName] on no chain" }
   set net [[$inst findITerm SCE] getNet]
@@ -344,6 +352,7 @@ if {$stage eq "global"} {
 } else {
   set summary "$scan_chains chains of $lengths flops, [dict size $visits] of $flops on exactly one"
 }
+if {$spare_flops} { append summary ", $spare_flops spare flops off the chains" }
 result scan [expr {![llength $broken] && $flops > 0}] \
   "$summary: [llength $broken] faults[expr {[llength $broken] ? ", first [lindex $broken 0]" : ""}]"
 

@@ -45,6 +45,7 @@ def view_table(build, constraints):
         add(f"lane Liberty, {word} corner", f"lane/lane_{corner}.lib", f"{build}/lane/views_routed/lane_{corner}.lib",
             "make lane-routed-views")
     add("lane netlist", "lane/lane.v", f"{build}/lane/final/lane.v", "make lane-final")
+    add("lane spare cells as inserted", "lane/spares.tsv", f"{build}/lane/reports/spares.tsv", "make lane-final")
     for corner in SPEF_CORNERS:
         add(f"lane SPEF, {corner}", f"lane/spef/lane_{corner}.spef", f"{build}/signoff/lane/parasitics/{corner}.spef",
             "make signoff")
@@ -54,6 +55,8 @@ def view_table(build, constraints):
     add("tracker layout (DEF)", "tracker/tracker.def", f"{build}/tracker/final/tracker.def", "make tracker-final")
     add("tracker flat GDS", "tracker/tracker.gds", f"{build}/tracker/final/tracker.gds", "make tracker-final")
     add("tracker netlist", "tracker/tracker.v", f"{build}/tracker/final/tracker.v", "make tracker-final")
+    add("tracker spare cells as inserted", "tracker/spares.tsv", f"{build}/tracker/reports/spares.tsv",
+        "make tracker-final")
     for corner in SPEF_CORNERS:
         add(f"tracker SPEF, {corner}", f"tracker/spef/tracker_{corner}.spef",
             f"{build}/signoff/tracker/parasitics/{corner}.spef", "make signoff")

@@ -99,11 +99,11 @@ if [ $status -eq 0 ] && [ -s "$manifest" ]; then
   wrong=$(grep -v '^#' "$manifest" | while read -r size digest file source; do
     [ "$(sha256sum "$work/complete/handoff/$file" | cut -d ' ' -f 1)" = "$digest" ] || echo "$file"
   done)
-  if [ "$listed" -eq 42 ] && [ -z "$wrong" ]; then
+  if [ "$listed" -eq 44 ] && [ -z "$wrong" ]; then
     echo "test: pass, $listed files listed with their sha256"
     passed=$((passed + 1))
   else
-    echo "test: FAIL, $listed files listed (42 expected), wrong sha256: ${wrong:-none}"
+    echo "test: FAIL, $listed files listed (44 expected), wrong sha256: ${wrong:-none}"
     failed=$((failed + 1))
   fi
 else

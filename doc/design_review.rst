@@ -6,7 +6,9 @@ requirements and working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across the boundary and the corners, the clock and
 power plans and the design's own hazards. Each finding below was shown with a
 failing case and is fixed in the specification. A second reading of the plan
-added the cases R2-1 to R2-5.
+added the cases R2-1 to R2-5. The spare cells and the metal revision field of
+release 1.2 were reviewed in the same way, against their own requirements and
+the built layouts, and added the cases R3-1 to R3-8.
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +132,82 @@ added the cases R2-1 to R2-5.
      - Integration notes with the flat insertion (2.851 ns at most); flat
        timing of the tone paths (runs/flat_timing.rst), where lane 3's
        ``tone_out`` misses its 0.0 ns minimum by 37 ps at the fast corner
+   * - R3-1
+     - high
+     - The tracker's 205 modules take 6.59% of its cell area, where at most 3%
+       (93 modules) is allowed. The strip is 250 um wide and holds cells along
+       6.2 mm, and a module reaches about 17,700 um2 in 100 um, so no grid
+       covers the strip with 93.
+     - None in the layout. The miss is listed in signoff/pending with the
+       grids that were tried, and the specification gives the subsystem's
+       figure (3.23%).
+     - ``make tracker-check-spares`` (area item, open); runs/spares.rst
+   * - R3-2
+     - medium
+     - The specification offered the spare buffer as a hold delay. A fix that
+       drives bank 3's ``B_DIN[30]`` from a channel flop through a spare mux
+       arrives about 0.58 ns before the SRAM's hold at the slow corner, and
+       the buffer gives 0.14 ns.
+     - The claim is removed. A fix on an SRAM input keeps repair's delay
+       cells and inserts its logic ahead of them.
+     - Specification, Spare cells; integration notes, Spare cells, step 4
+   * - R3-3
+     - medium
+     - "Connect the reset pin to the reset net" sent a fix to a neighbour's
+       ``RESET_B`` net, which for most flops is a tie-high tree (7,699 of 8,154
+       in a lane), and 39 of the lane's 101 reset leaves already have eight
+       loads.
+     - The integration notes name the reset tree's root, warn of the tie
+       trees, and ask for a leaf under the fanout limit and a recovery check in
+       both modes.
+     - Integration notes, Spare cells, step 3
+   * - R3-4
+     - medium
+     - After the first fix the spare check fails by construction (a used
+       spare's inputs leave their tie net), still counts the used module as
+       complete, and the scan check fails a used spare flop put on a chain.
+     - A list of used spares (``signoff/LEVEL.used_spares``) takes those cells
+       out of the tie, output, reach and module items, and lets the scan check
+       accept them.
+     - The spare check's bad-input test, used-spare cases
+   * - R3-5
+     - medium
+     - No proof of the netlists with spares was named: the project's own
+       final equivalence target is older than the spares, and the fix
+       procedures asked for timing alone.
+     - The sign-off's ``equiv`` and ``rtl`` checks prove both final netlists
+       with the spares and the revision field, and the procedures ask for
+       both after a fix.
+     - Sign-off runs of release 1.2 (equiv and rtl pass at both levels)
+   * - R3-6
+     - low
+     - The integration notes gave the scan figures of an older netlist
+       (2,193 flops a lane chain, 39,660 in all) and did not name the spare
+       flops off the chains.
+     - The table gives 2,038 or 2,039 flops a lane chain, 37,188 in all, 4,650
+       shift cycles, and 885 spare flops off the chains.
+     - Scan shift check of ``make signoff``
+   * - R3-7
+     - low
+     - The outline allows 3.1% for spares, and the routed lane holds 3.18%,
+       52.25% routed against the 52% target.
+     - None: the figure stays within the half point. The specification states
+       both figures.
+     - ``make lane-check-final``
+   * - R3-8
+     - low
+     - The module's cells were said to stand about 10 um from its centre; the
+       high tie stands 12.7 um away.
+     - Reworded. The reach is measured on the layout, so nothing else changes.
+     - ``make lane-check-spares``
 
 The bank port rule at one entry a cycle, the undo log capacity (28 of 64 words
 a bank), the 36-slot table with a 16-cycle pivot loop for four groups, the SRAM
 read path (about 1 ns of margin with a capture flop at each pin), the SRAM input
 hold (about 1 ns at the slow corner), the egress load (32 words in 36 cycles),
-the IR split and the scan chain pairing were checked and found sound.
+the IR split and the scan chain pairing were checked and found sound. For
+release 1.2, the module contents and area, the reach at both levels (97.9 and
+97.6 um), the spares held at their recorded places, the tie loads (at most
+eight), the spare flops' state at power-up and in shift, their clocks on the
+tree, and the revision field's abutted tie pairs were checked and found
+sound.

@@ -389,32 +389,34 @@ the head of segment 0.
 ==========  ==============  =====================================  ===============  ======
 Chain       Enters at       Passes through, flops                  Leaves at        Flops
 ==========  ==============  =====================================  ===============  ======
-0           ``scan_in[0]``  lane 0 chain 0 (2,193), lane 1 chain   ``scan_out[0]``  4,959
-                            0 (2,193), top segment 0 (573)
-1           ``scan_in[1]``  lane 0 and lane 1 chain 1, top         ``scan_out[1]``  4,957
-                            segment 1 (571)
-2           ``scan_in[2]``  lane 0 and lane 1 chain 2, top         ``scan_out[2]``  4,957
-                            segment 2 (571)
-3           ``scan_in[3]``  lane 0 and lane 1 chain 3, top         ``scan_out[3]``  4,958
-                            segment 3 (572)
-4           ``scan_in[4]``  lane 2 and lane 3 chain 0, top         ``scan_out[4]``  4,957
+0           ``scan_in[0]``  lane 0 chain 0 (2,038), lane 1 chain   ``scan_out[0]``  4,649
+                            0 (2,038), top segment 0 (573)
+1           ``scan_in[1]``  lane 0 and lane 1 chain 1 (2,039       ``scan_out[1]``  4,649
+                            each), top segment 1 (571)
+2           ``scan_in[2]``  lane 0 and lane 1 chain 2 (2,038       ``scan_out[2]``  4,647
+                            each), top segment 2 (571)
+3           ``scan_in[3]``  lane 0 and lane 1 chain 3 (2,039       ``scan_out[3]``  4,650
+                            each), top segment 3 (572)
+4           ``scan_in[4]``  lane 2 and lane 3 chain 0, top         ``scan_out[4]``  4,647
                             segment 4 (571)
-5           ``scan_in[5]``  lane 2 and lane 3 chain 1, top         ``scan_out[5]``  4,957
+5           ``scan_in[5]``  lane 2 and lane 3 chain 1, top         ``scan_out[5]``  4,649
                             segment 5 (571)
-6           ``scan_in[6]``  lane 2 and lane 3 chain 2, top         ``scan_out[6]``  4,957
+6           ``scan_in[6]``  lane 2 and lane 3 chain 2, top         ``scan_out[6]``  4,647
                             segment 6 (571)
-7           ``scan_in[7]``  lane 2 and lane 3 chain 3, top         ``scan_out[7]``  4,958
+7           ``scan_in[7]``  lane 2 and lane 3 chain 3, top         ``scan_out[7]``  4,650
                             segment 7 (572)
 ==========  ==============  =====================================  ===============  ======
 
-Every lane chain holds 2,193 flops, from ``scan_in[c]`` to ``scan_out[c]`` of
-the lane, and the block holds 39,660 scan flops in all (8,772 in each lane and
-4,572 in the top), none of them left off a chain. Loading every chain takes
-4,959 shift cycles. The figures were traced in the final netlists by the scan
-shift check of ``make signoff``, which then shifted patterns through every
-chain in simulation and passed at both levels, and the stitching logs of the
-same layouts give the same counts. You can list each chain's flops in order
-with ``tests/netlist_checks/scan_chains.py --report``.
+Each lane chain holds 2,038 or 2,039 flops, from ``scan_in[c]`` to
+``scan_out[c]`` of the lane, and the block holds 37,188 scan flops in all
+(8,154 in each lane and 4,572 in the top), none of them left off a chain.
+Loading every chain takes 4,650 shift cycles. The 885 spare flops (170 in
+each lane and 205 in the top) stand off the chains by design, with their scan
+enable and scan data tied low. The figures were traced in the final netlists
+of the working build of commit 5d3922e by the scan shift check, which then
+shifted patterns through every chain in simulation and passed at both levels.
+You can list each chain's flops in order with
+``tests/netlist_checks/scan_chains.py --report``.
 
 Clock gates take their test enable from ``scan_en``, so every register is
 clocked during shift.
@@ -440,6 +442,46 @@ To set the field in a metal revision:
 3. Set ``REVISION`` in ``config_regs`` and the ID that the testbench expects
    (``ID_VALUE`` of its reference package) to the new value, so that the RTL
    checks of the netlist still pass.
+
+Spare cells
+-----------
+
+Both levels hold spare cell modules for a fix in the metal layers alone
+(Cholesky precoder tracker: specification, section Spare cells). The cells of
+one module share the prefix ``spare_rNNcNN_``, by the module's row and column
+on the grid, and end in the kind: ``inv0``, ``inv1``, ``nand0``, ``nand1``,
+``nor0``, ``nor1``, ``xor``, ``mux``, ``buf``, ``flop``, ``low0``, ``low1`` and
+``high``. The tie nets are ``spare_rNNcNN_low0_net``, ``spare_rNNcNN_low1_net``
+and ``spare_rNNcNN_high_net``. Each level's record of its spares, as they were
+inserted, is ``build/LEVEL/reports/spares.tsv``.
+
+To use a spare in a metal revision:
+
+1. Choose the nearest module with the spare check's figures or the picture of
+   the level (``make spare-pictures``). Every standard cell has a complete
+   module within 100 um.
+2. Disconnect the spare's inputs from their tie net and connect them to the
+   fix's nets, and connect its output. A spare flop's clock is already on the
+   tree.
+3. Give a spare flop that must be reset the reset of its level: the output of
+   the reset synchroniser's bypass mux in ``u_reset_sync`` and the buffers of
+   its tree. Note that most ``RESET_B`` pins of the design sit on tie-high
+   trees, since most registers have no reset, so a neighbour's reset net is
+   usually a constant. Take a leaf of the true reset tree with fewer than
+   eight loads, Liberty's fanout limit, and time its recovery in both modes,
+   since in scan shift the reset runs through the same tree.
+4. Keep the delay cells that repair put on a path into an SRAM input, about
+   0.6 ns at the slow corner, and insert the fix's logic ahead of them. The
+   spare buffer is no hold delay, and an SRAM input needs about 1 ns of hold
+   at the slow corner.
+5. Leave the unused spares and their ties as they are, and change no cell's
+   place or master, so that the base layers stay those of the release. List
+   the spares that you used in ``signoff/LEVEL.used_spares``, one instance a
+   line, so that the spare check judges only the others and the scan check
+   accepts a used spare flop.
+6. Time the level again at both corners with extracted wires, and run the
+   sign-off's ``equiv`` check against the revised RTL and its ``rtl`` check.
+   In this release both passed at both levels with the spares in the netlist.
 
 What was run
 ------------

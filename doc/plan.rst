@@ -473,7 +473,7 @@ Cell                  Count  Serves                                       Inputs
 ``sg13g2_xor2_1``     1      one bit of a counter, a parity or a compare  low
 ``sg13g2_mux2_1``     1      a register bit's load select, a bypass       low
 ``sg13g2_buf_2``      1      a fix's output over distance or to up to     low
-                             eight loads, a hold delay
+                             eight loads
 ``sg13g2_sdfrbpq_1``  1      one more register bit, of the design's own   low (D, SCD, SCE),
                              scan flop with asynchronous reset            high (RESET_B)
 ``sg13g2_tielo``      2      the low inputs, at most 8 loads each
@@ -482,7 +482,13 @@ Cell                  Count  Serves                                       Inputs
 
 The gates are of the smallest drive, since a register block, a counter or a
 lane's control logic drives a few loads over a short distance, and the one
-buffer of drive 2 covers a longer wire or a wider fanout. The module covers
+buffer of drive 2 covers a longer wire or a wider fanout. A register with a
+synchronous enable (flop and mux), a three-input AND or OR, a majority, a
+parity of three and a counter bit with enable and clear each fit in one
+module. No module holds a hold delay cell. A path into an SRAM input needs
+about 1 ns of hold at the slow corner, which repair met with delay cells of
+about 0.6 ns each, so a fix on such a path keeps those cells and inserts its
+logic ahead of them. The module covers
 166.92 um2 in two rows: the flop, the mux and the high tie below, and the
 gates between the two low ties above.
 
@@ -500,7 +506,8 @@ net in the same metal change.
 The modules stand on a staggered grid, rows 85 um apart with a module every
 170 um in a row and every other row shifted by half a pitch, which leaves no
 point of the core farther than 85 um from a grid point (Manhattan). The
-farthest cell of a module stands about 10 um from its centre. A grid point
+cells of a module stand within about 13 um of its centre, and the mux, the
+farthest kind that the module holds once, about 9 um. A grid point
 over a macro or a blockage moves to the nearest free rows within 110 um, and a
 point with no cell or port within 100 um of its place is left out. Every free
 row is then sampled every 10 um, and a module is added at the nearest free
@@ -512,7 +519,9 @@ measures on the final layout.
 The modules are inserted after global placement and scan stitching, fixed in
 place, and kept from repair from then on, the flops once the tree is built.
 They count in the lane's utilization, and the outline allows 3.1% of the scan
-netlist's area for them (section Sizes).
+netlist's area for them (section Sizes). The routed lane holds 170 modules,
+3.18% of that area, and 52.25% utilization, inside the half point around the
+target.
 
 =========  =======  ==============  =========================  ==========
 Level      Modules  Spare area      Standard-cell area         Share

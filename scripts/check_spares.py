@@ -76,6 +76,51 @@ def first(names):
     return ", ".join(names[:SHOWN]) + (f" and {len(names) - SHOWN} more" if len(names) > SHOWN else "")
 
 
+# Spares that a metal fix has used
+def read_used(path, explicit):
+    """Instance names of the used-spares list, with the faults found in reading it"""
+    if not os.path.isfile(path):
+        if explicit:
+            return {}, [f"no used-spares list at {path}"]
+        return None, []
+    names = {}
+    faults = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) > 1:
+                faults.append(f"line {number} holds {len(words)} words, not one instance name")
+            elif words[0] in names:
+                faults.append(f"line {number} names {words[0]} again (first on line {names[words[0]]})")
+            else:
+                names[words[0]] = number
+    return names, faults
+
+
+def check_used(report, path, names, faults, spares):
+    if names is None:
+        report.figures["used"] = {"list": None, "spares": 0, "modules": 0}
+        report.result("used", True, f"no used spares listed (no file {path})")
+        return set()
+    strangers = [f"{name} (line {number})" for name, number in names.items() if name not in spares]
+    if strangers:
+        faults = faults + [f"not a spare in the DEF: {first(strangers)}"]
+    used = {name for name in names if name in spares}
+    modules = sorted({spares[name][1] for name in used if spares[name][1]})
+    kinds = {}
+    for name in used:
+        kinds[spares[name][2]] = kinds.get(spares[name][2], 0) + 1
+    report.figures["used"] = {"list": path, "spares": len(used), "modules": len(modules),
+                              "kinds": kinds, "names": sorted(used)}
+    report.result("used", not faults,
+                  f"{len(used)} of {len(spares)} spares used by a fix, in {len(modules)} modules ({first(modules)}), "
+                  f"listed in {path}" + (f"; {len(faults)} faults, first {faults[0]}" if faults else ""),
+                  faults[1:SHOWN])
+    return used
+
+
 # Layout
 def load_masters(lef, design, level):
     """Read the views of blocks and memories that the DEF places, and name the masters still unknown"""
@@ -129,7 +174,7 @@ def cell_area(lef, master):
 
 
 # Reach
-def check_reach(report, design, cells, modules):
+def check_reach(report, design, cells, modules, left_out):
     try:
         import numpy
     except ImportError:
@@ -201,13 +246,15 @@ def check_reach(report, design, cells, modules):
         lines.append("farthest: " + ", ".join(
             f"{judged[index][0]} ({points[index][0]:.1f}, {points[index][1]:.1f})" for index in far))
     report.result("reach", over == 0,
-                  f"{len(judged):,} cells judged against {len(names)} modules, worst {worst_text} at {worst_name} "
+                  f"{len(judged):,} cells judged against {len(names)} modules"
+                  + (f" ({left_out} with a used cell left out)" if left_out else "")
+                  + f", worst {worst_text} at {worst_name} "
                   f"({worst_x:.1f}, {worst_y:.1f} um, module {names[int(nearest[worst])]}), {over:,} over "
                   f"{REACH_LIMIT:.0f} um", lines)
 
 
 # Completeness, ties, outputs and clocks
-def check_modules(report, modules):
+def check_modules(report, modules, left_out):
     short = []
     for module in sorted(modules):
         counts = {kind: len(modules[module].get(kind, [])) for kind in KINDS}
@@ -218,6 +265,7 @@ def check_modules(report, modules):
     wanted = ", ".join(f"{least} {kind}" for kind, _, least in FAMILIES)
     report.result("modules", bool(modules) and not short,
                   f"{len(modules) - len(short)} of {len(modules)} modules complete (at least {wanted})"
+                  + (f", {left_out} with a used cell left out" if left_out else "")
                   + (f"; short: {first(short)}" if short else ""))
 
 
@@ -233,11 +281,11 @@ def pin_nets(design, spares):
     return pins
 
 
-def check_ties(report, lef, spares, pins):
+def check_ties(report, lef, spares, pins, used):
     faults = []
     checked = 0
     for name, (master, module, kind) in sorted(spares.items()):
-        if kind == "tie" or kind is None:
+        if kind == "tie" or kind is None or name in used:
             continue
         for pin, view in lef.macros[master]["pins"].items():
             if view["use"] in ("POWER", "GROUND") or pin in OUTPUTS or pin == CLOCK_PIN:
@@ -258,13 +306,16 @@ def check_ties(report, lef, spares, pins):
     report.figures["tied_inputs"] = checked - len(faults)
     report.result("ties", checked > 0 and not faults,
                   f"{checked - len(faults)} of {checked} spare inputs on a tie net of their own module"
+                  + (f", inputs of {len(used)} used spares left out" if used else "")
                   + (f"; faults: {first(faults)}" if faults else ""))
 
 
-def check_outputs(report, lef, spares, pins):
+def check_outputs(report, lef, spares, pins, used):
     faults = []
     checked = 0
     for name, (master, module, kind) in sorted(spares.items()):
+        if name in used:
+            continue
         for pin in lef.macros[master]["pins"]:
             if pin not in OUTPUTS:
                 continue
@@ -275,6 +326,7 @@ def check_outputs(report, lef, spares, pins):
     report.figures["open_outputs"] = checked - len(faults)
     report.result("outputs", checked > 0 and not faults,
                   f"{checked - len(faults)} of {checked} spare outputs unconnected"
+                  + (f", outputs of {len(used)} used spares left out" if used else "")
                   + (f"; faults: {first(faults)}" if faults else ""))
 
 
@@ -434,6 +486,7 @@ def main():
     path = os.environ.get("DEF", os.path.join(ROOT, "build", level, "final", f"{level}.def"))
     record = os.environ.get("SPARES", os.path.join(ROOT, "build", level, "reports", "spares.tsv"))
     output = os.environ.get("REPORT", "")
+    used_path = os.environ.get("USED_SPARES") or os.path.join(ROOT, "signoff", f"{level}.used_spares")
     report = Report()
     try:
         lef, design, problems, readable = read_views(level, path)
@@ -464,13 +517,23 @@ def main():
                       problems[1:SHOWN])
         report.figures.update({"spare_cells": len(spares), "modules": len(modules)})
 
+        # Spares that a fix has used, and the modules still free of them
+        try:
+            names, faults = read_used(used_path, bool(os.environ.get("USED_SPARES")))
+        except (OSError, UnicodeDecodeError) as error:
+            names, faults = {}, [f"cannot read {used_path}: {error}"]
+        used = check_used(report, used_path, names, faults, spares)
+        used_modules = {spares[name][1] for name in used}
+        free = {module: cells for module, cells in modules.items() if module not in used_modules}
+        left_out = len(modules) - len(free)
+
         if readable:
             cells = standard_cells(lef, design)
-            check_reach(report, design, cells, modules)
-            check_modules(report, modules)
+            check_reach(report, design, cells, free, left_out)
+            check_modules(report, free, left_out)
             pins = pin_nets(design, spares)
-            check_ties(report, lef, spares, pins)
-            check_outputs(report, lef, spares, pins)
+            check_ties(report, lef, spares, pins, used)
+            check_outputs(report, lef, spares, pins, used)
             check_clocks(report, spares, pins)
             check_placement(report, design, spares, record)
             check_area(report, lef, design, level)
@@ -485,8 +548,8 @@ def main():
     if output:
         try:
             with open(output, "w") as handle:
-                json.dump({"level": level, "def": path, "spares": record, "items": report.items,
-                           "faults": report.faults, "listed": listed, "figures": report.figures,
+                json.dump({"level": level, "def": path, "spares": record, "used_spares": used_path,
+                           "items": report.items, "faults": report.faults, "listed": listed, "figures": report.figures,
                            "result": "FAIL" if report.faults else ("OPEN" if listed else "PASS")}, handle, indent=1)
             log(f"report {output}")
         except OSError as error:

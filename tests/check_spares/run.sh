@@ -10,7 +10,8 @@ record=${SPARE_RECORD:-build/$level/reports/spares.tsv}
 work=${WORK:-build/targets/tests/spares}
 edit=tests/check_spares/make_spare_def.py
 mkdir -p "$work"
-rm -f "$work/${level}"_*.log "$work/${level}"_*.json "$work/${level}"_*.def "$work/${level}"_*.tsv
+rm -f "$work/${level}"_*.log "$work/${level}"_*.json "$work/${level}"_*.def "$work/${level}"_*.tsv \
+  "$work/${level}"_*.used_spares
 passed=0
 failed=0
 
@@ -21,11 +22,12 @@ give_up() {
   exit 1
 }
 
-# Run the check and keep its log and report
+# Run the check and keep its log and report, with the used-spares list in $used if one is set
+used=
 check() {
   local def=$1 record=$2 log=$3
-  LEVEL=$level DEF=$def SPARES=$record REPORT=${log%.log}.json timeout 600 python3 scripts/check_spares.py \
-    > "$log" 2>&1
+  env ${used:+USED_SPARES=$used} LEVEL=$level DEF=$def SPARES=$record REPORT=${log%.log}.json timeout 600 \
+    python3 scripts/check_spares.py > "$log" 2>&1
 }
 
 # List the items that failed, for the record of each case
@@ -66,8 +68,8 @@ expect_fail() {
   local name=$1 item=$2 message=$3
   shift 3
   local case=$work/${level}_$name
-  echo "test: $level, $name, edit: $*"
-  if ! python3 "$edit" "$base" "$case.def" --record-in "$base_record" --record-out "$case.tsv" "$@"; then
+  echo "test: $level, $name, edit: $*${used:+, used list $used}"
+  if ! python3 "$edit" "${source:-$base}" "$case.def" --record-in "$base_record" --record-out "$case.tsv" "$@"; then
     echo "test: FAIL, the edit could not be made"
     failed=$((failed + 1))
     return
@@ -128,6 +130,100 @@ else
   echo "test: FAIL, the check exits $status without naming the missing record"
   failed=$((failed + 1))
 fi
+
+# Used spares: the list the layout goes with, and a copy of it with more names
+default_list=${USED_SPARES:-signoff/$level.used_spares}
+write_list() {
+  local list=$work/${level}_$1.used_spares
+  shift
+  { [ -f "$default_list" ] && cat "$default_list"; printf '%s\n' "$@"; } > "$list"
+  echo "$list"
+}
+
+# Show that the named items of a finished run pass or fail as expected
+expect_items() {
+  local name=$1 status=$2 log=$3 want=$4
+  shift 4
+  local item missing=()
+  for item in "$@"; do
+    grep -q "^check_spares: $want $item " "$log" || missing+=("$item")
+  done
+  if [ ${#missing[@]} -eq 0 ]; then
+    for item in "$@"; do grep "^check_spares: $want $item " "$log" | cut -c 1-240; done
+    echo "test: pass, the check exits $status, items failed: $(failed_items "$log")"
+    passed=$((passed + 1))
+  else
+    grep -E "^check_spares: (PASS|FAIL) " "$log" | cut -c 1-240 || tail -n 3 "$log"
+    echo "test: FAIL, $name: ${missing[*]} not $want"
+    failed=$((failed + 1))
+  fi
+}
+
+# Wire one spare into the logic by its input and its output, as a metal fix does
+used_cell=${module}_nand0
+wired=$work/${level}_used_wired
+echo "test: $level, $used_cell wired into the logic for the used-spare cases"
+python3 "$edit" "$base" "${wired}_input.def" --record-in "$base_record" --record-out "$wired.tsv" \
+    wire-pin "$used_cell" B \
+  && python3 "$edit" "${wired}_input.def" "$wired.def" --record-in "$base_record" --record-out "$wired.tsv" \
+    wire-pin "$used_cell" Y \
+  || give_up "the spare could not be wired"
+rm -f "${wired}_input.def"
+
+# Listed as used, it passes ties and outputs and its module is left out
+echo "test: $level, used_listed, $used_cell named in the used list"
+used=$(write_list used_listed "$used_cell")
+log=$work/${level}_used_listed.log
+check "$wired.def" "$wired.tsv" "$log"
+status=$?
+if grep -q "^check_spares: PASS used .* 1 of [0-9]* spares used by a fix, in 1 modules" "$log" \
+    && grep -q "^check_spares: PASS ties .*inputs of 1 used spares left out" "$log" \
+    && grep -q "^check_spares: PASS outputs .*outputs of 1 used spares left out" "$log"; then
+  expect_items used_listed $status "$log" PASS used modules ties outputs clocks placement
+else
+  grep -E "^check_spares: (PASS|FAIL) (used|ties|outputs) " "$log" | cut -c 1-240 || tail -n 3 "$log"
+  echo "test: FAIL, the check exits $status and does not take $used_cell as one used spare"
+  failed=$((failed + 1))
+fi
+
+# Without the list, the same layout fails ties and outputs as before
+echo "test: $level, used_unlisted, the wired layout with the list as it stands"
+used=
+log=$work/${level}_used_unlisted.log
+check "$wired.def" "$wired.tsv" "$log"
+status=$?
+if [ $status -ne 0 ] && grep -q "^check_spares: FAIL ties .*$used_cell B on" "$log" \
+    && grep -q "^check_spares: FAIL outputs .*$used_cell Y drives" "$log"; then
+  expect_items used_unlisted $status "$log" FAIL ties outputs
+else
+  grep -E "^check_spares: (PASS|FAIL) (used|ties|outputs) " "$log" | cut -c 1-240 || tail -n 3 "$log"
+  echo "test: FAIL, the check exits $status without failing $used_cell in ties and outputs"
+  failed=$((failed + 1))
+fi
+
+# A list that names a logic cell fails
+stranger=$(awk '$1 == "-" && $2 !~ /^spare_/ { print $2; exit }' \
+  <(sed -n '/^COMPONENTS /,/^END COMPONENTS/p' "$base"))
+echo "test: $level, used_stranger, the list names $stranger"
+used=$(write_list used_stranger "$stranger")
+log=$work/${level}_used_stranger.log
+check "$base" "$base_record" "$log"
+status=$?
+if [ $status -ne 0 ] && grep -Fq "not a spare in the DEF: $stranger" "$log" \
+    && tail -n 1 "$log" | grep -q "^check_spares: FAIL $level, "; then
+  expect_items used_stranger $status "$log" FAIL used
+else
+  grep -E "^check_spares: (PASS|FAIL) used " "$log" | cut -c 1-240 || tail -n 3 "$log"
+  echo "test: FAIL, the check exits $status without naming $stranger"
+  failed=$((failed + 1))
+fi
+
+# A used spare moved by a few um still fails placement
+used=$(write_list used_moved "$used_cell")
+source=$wired.def
+expect_fail used_moved placement "moved: $used_cell by +2.880" shift "$used_cell" 2.88 0
+source=
+used=
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 import time
@@ -24,6 +25,7 @@ PLAIN_FLOP = re.compile(r"^sg13g2_df")
 # Spare flops are named by their module (spare_r03c07_flop) and stay off the chains
 # A bare spare_ prefix would also take the skid buffers' spare_valid and spare_data registers.
 SPARE_FLOP = re.compile(r"^spare_r\d+c\d+_")
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 
 class NetlistError(Exception):
@@ -336,6 +338,63 @@ def count_flops(modules, top):
     return scan, spare, plain
 
 
+def read_used(path):
+    """Instance names of a used-spares list, one a line, with the faults found in reading it"""
+    names = set()
+    faults = []
+    try:
+        with open(path) as file:
+            for number, line in enumerate(file, 1):
+                words = line.split("#", 1)[0].split()
+                if len(words) > 1:
+                    faults.append(f"{path} line {number} holds {len(words)} words, not one instance name")
+                elif words:
+                    names.add(words[0])
+    except (OSError, UnicodeDecodeError) as error:
+        faults.append(f"cannot read the used-spares list {path}: {error}")
+    return names, faults
+
+
+def used_spares(modules, top, spare, options):
+    """Spare flops that a fix has used, from each level's list, and the faults of the lists"""
+    lists = {}
+    for text in options:
+        module, equals, file = text.rpartition("=")
+        lists[module if equals else top] = (file, True)
+
+    def holder(flop):
+        return flop[0][-1] if len(flop[0]) > 1 else top
+
+    for module in sorted(({holder(flop) for flop in spare} | {top}) - set(lists)):
+        lists[module] = (os.path.join(ROOT, "signoff", f"{module}.used_spares"), False)
+
+    used = set()
+    faults = []
+    for module, (file, explicit) in sorted(lists.items()):
+        if module not in modules:
+            faults.append(f"used-spares list {file} is for module {module}, which the netlist lacks")
+            continue
+        if not os.path.isfile(file):
+            if explicit:
+                faults.append(f"no used-spares list at {file}")
+            else:
+                print(f"scan_chains: {module}: no used spares listed (no file {file})", flush=True)
+            continue
+        names, list_faults = read_used(file)
+        faults += list_faults
+        instances = modules[module].instances
+        known = {name.lstrip("\\") for cell, name, pins in instances if SPARE_FLOP.match(name.lstrip("\\"))}
+        strangers = sorted(names - known)
+        if strangers:
+            faults.append(f"{file} names {len(strangers)} instances that are no spare of {module}: "
+                          f"{', '.join(strangers[:5])}")
+        flops = {flop for flop in spare if holder(flop) == module and instances[flop[1]][1].lstrip("\\") in names}
+        used |= flops
+        print(f"scan_chains: {module}: {len(names)} used spares listed in {file}, {len(flops)} flop instances "
+              f"among them", flush=True)
+    return used, faults
+
+
 def full_name(modules, top, path, index):
     module = modules[path[-1]] if len(path) > 1 else modules[top]
     return "/".join(filter(None, [hierarchy_name(modules, top, path), module.instances[index][1]]))
@@ -357,6 +416,9 @@ def main():
     parser.add_argument("--plusargs", help="file for the testbench's chain plusargs")
     parser.add_argument("--route", action="append", default=[],
                         help="CHAIN=SEGMENTS, the expected route, such as 0=tracker,u_lane0:scan_in[0]")
+    parser.add_argument("--used-spares", action="append", default=[], metavar="[MODULE=]FILE",
+                        help="spares that a fix has used in MODULE (the top if not given), one instance a line; "
+                             "signoff/MODULE.used_spares where it exists by default")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -374,10 +436,12 @@ def main():
         scan, spare, plain = count_flops(modules, args.top)
         print(f"scan_chains: {len(scan)} scan flops and {len(plain)} plain flops under {args.top}", flush=True)
         spare_set = set(spare)
+        used, faults = used_spares(modules, args.top, spare, args.used_spares)
+        for fault in faults:
+            print(f"scan_chains: FAULT {fault}", flush=True)
 
         chains = []
         on_chain = set()
-        faults = []
         for chain in range(args.chains):
             try:
                 flops, inverted = trace(modules, args.top, chain, args.inputs, args.outputs)
@@ -397,7 +461,7 @@ def main():
                 segments[segment] = segments.get(segment, 0) + 1
                 if (path, index) in on_chain:
                     faults.append(f"chain {chain} passes a flop that another chain passes")
-                if (path, index) in spare_set:
+                if (path, index) in spare_set and (path, index) not in used:
                     faults.append(f"chain {chain} passes spare flop {full_name(modules, args.top, path, index)}")
                 on_chain.add((path, index))
             route_text = ",".join(segment if segment == args.top else f"{segment}:{entry}" for segment, entry in route)
@@ -414,10 +478,15 @@ def main():
 
         # Report the spare flops, and the scan flops that no chain passes
         stitched = len(spare_set & on_chain)
+        used_on_chain = len(used & on_chain)
         if stitched:
             print(f"scan_chains: {len(spare)} spare flops, {stitched} of them on a chain")
         else:
             print(f"scan_chains: {len(spare)} spare flops, outside the chains")
+        if used:
+            names = sorted(full_name(modules, args.top, path, index) for path, index in used & on_chain)
+            print(f"scan_chains: {len(used)} spare flops used by a fix, {used_on_chain} of them on a chain"
+                  + (f" ({', '.join(names[:5])})" if names else ""))
         missing = [flop for flop in scan if flop not in on_chain]
         for path, index in missing[:10]:
             print(f"scan_chains: not on a chain: {full_name(modules, args.top, path, index)}")
@@ -434,7 +503,8 @@ def main():
     if args.report:
         with open(args.report, "w") as file:
             json.dump({"top": args.top, "scan_flops": len(scan), "spare_flops": len(spare), "plain_flops": len(plain),
-                       "chains": chains, "faults": faults}, file, indent=1)
+                       "used_spare_flops": sorted(full_name(modules, args.top, *flop) for flop in used),
+                       "used_on_chain": used_on_chain, "chains": chains, "faults": faults}, file, indent=1)
     if args.plusargs and not faults:
         with open(args.plusargs, "w") as file:
             for entry in chains:
@@ -442,8 +512,9 @@ def main():
                 file.write(f"+inverted{entry['chain']}={int(entry['inverted'])}\n")
 
     total = sum(entry["length"] for entry in chains if entry) - stitched
-    print(f"scan_chains: {total} of {len(scan)} scan flops on {args.chains} chains, {len(spare)} spare flops "
-          f"apart, in {time.time() - start:.1f} s")
+    print(f"scan_chains: {total} of {len(scan)} scan flops on {args.chains} chains, "
+          + (f"{used_on_chain} used spare flops on them, " if used_on_chain else "")
+          + f"{len(spare) - used_on_chain} spare flops apart, in {time.time() - start:.1f} s")
     if faults:
         for fault in faults:
             print(f"scan_chains: fault: {fault}")

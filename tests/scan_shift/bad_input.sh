@@ -64,6 +64,24 @@ expect_fail chain_cut "chain 1 breaks after" tie "$flop" SCD "1'b0"
 # Stitch a spare flop into the chain before the same flop, adding one if the netlist has none
 expect_fail spare_on_chain "chain 1 passes spare flop" stitch-spare "$flop"
 
+# Name the stitched spare in a used-spares list, and the trace takes it as part of the chain
+spare=$(sed -n 's/^make_bad_netlist: \(\S*\) stitched in before .*/\1/p' "$work/spare_on_chain.edit.log")
+echo "test: spare_used, $spare on chain 1 and named in the used-spares list"
+echo "$spare" > "$work/spare_used.used_spares"
+python3 tests/netlist_checks/scan_chains.py --top lane --chains 4 --used-spares "$work/spare_used.used_spares" \
+  "$work/spare_on_chain.v" > "$work/spare_used.log" 2>&1
+status=$?
+if [ -n "$spare" ] && [ $status -eq 0 ] && grep -q "spare flops used by a fix, 1 of them on a chain" "$work/spare_used.log" \
+    && tail -n 1 "$work/spare_used.log" | grep -q "PASS"; then
+  grep -E "used by a fix|^scan_chains: chain 1 " "$work/spare_used.log" | sed 's/^/  /'
+  echo "test: pass, the trace exits 0 with the used spare on chain 1"
+  passed=$((passed + 1))
+else
+  tail -n 5 "$work/spare_used.log" | sed 's/^/  /'
+  echo "test: FAIL, the trace exits $status and does not take $spare as a used spare on the chain"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && echo "scan_shift bad input: PASS" || echo "scan_shift bad input: FAIL"
 [ $failed -eq 0 ]

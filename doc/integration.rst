@@ -478,7 +478,10 @@ To use a spare in a metal revision:
    place or master, so that the base layers stay those of the release. List
    the spares that you used in ``signoff/LEVEL.used_spares``, one instance a
    line, so that the spare check judges only the others and the scan check
-   accepts a used spare flop.
+   accepts a used spare flop. A module with a used cell no longer counts, so
+   the cells around it may then have no complete module within 100 um (129 um
+   at worst when one lane module was taken out in the check's test). The
+   spare check then fails its reach item, and the fix lists that miss.
 6. Time the level again at both corners with extracted wires, and run the
    sign-off's ``equiv`` check against the revised RTL and its ``rtl`` check.
    In this release both passed at both levels with the spares in the netlist.

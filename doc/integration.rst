@@ -15,17 +15,17 @@ and timing views instead of its netlist.
 Outline and pins
 ----------------
 
-The outlines and pins are those of the final layouts of release 1.1, built
-at commit 27e8326, as their final DEF and the lane's abstract give them.
+The outlines and pins are those of the final layouts of release 1.2, built
+at commit f174f6f, as their final DEF and the lane's abstract give them.
 
 ==========================  ===============================================
 Item                        Value
 ==========================  ===============================================
-Tracker die                 2,034.72 x 6,116.04 um
-Lane die                    1,745.28 x 1,481.76 um
-Lane origins (all R0)       x = 279.90 um, y = 4,570.38 um (``u_lane0``),
-                            3,068.46, 1,566.54 and 65.10 um (``u_lane3``)
-Channels between lanes      20.16, 20.16 and 19.68 um
+Tracker die                 2,052.48 x 6,176.52 um
+Lane die                    1,763.04 x 1,496.88 um
+Lane origins (all R0)       x = 279.78 um, y = 4,615.50 um (``u_lane0``),
+                            3,098.70, 1,581.90 and 65.10 um (``u_lane3``)
+Channels between lanes      19.92, 19.92 and 19.92 um
 Strip                       250 um wide along the west edge, 20 um from the
                             lanes
 Tone port buffer rows       15 rows (56.7 um) above lane 0 and below lane 3
@@ -36,11 +36,11 @@ Pins of ``tracker``:
 =====================================  =====  ==========================  ==========================================
 Ports                                  Edge   Layer                       Place
 =====================================  =====  ==========================  ==========================================
-``clk``, ``rst_n``, ``scan_en``,       west   Metal3                      y = 2,878.08 to 3,237.12 um, the middle
+``clk``, ``rst_n``, ``scan_en``,       west   Metal3                      y = 2,908.80 to 3,267.84 um, the middle
 ``test_mode``, ``scan_in``,                                               360 um of the edge, ``rst_n`` at
-                                                                          3,057.60 um
+                                                                          3,006.72 um
 ``scan_out``, ``in_*``, ``coef_*``
-``tone_in``                            north  Metal2 (even bits) and      x = 1,928.22 to 1,992.54 um, two bits at
+``tone_in``                            north  Metal2 (even bits) and      x = 1,945.86 to 2,010.12 um, two bits at
                                               Metal4 (odd bits)           each x, directly above lane 0's tone pins
 ``tone_out``                           south  as ``tone_in``              the same x, directly below lane 3's
 ``VDD``, ``VSS``                       all    TopMetal2                   stripes across the whole die (section
@@ -52,9 +52,9 @@ Pins of ``lane``, as its abstract (``lane.lef``) gives them:
 =====================================  =====  ==========================  ==========================================
 Ports                                  Edge   Layer                       Place
 =====================================  =====  ==========================  ==========================================
-``clk``, ``rst_n``, scan, ``cmd_*``,   west   Metal3                      y = 2.10 to 1,115.94 um
+``clk``, ``rst_n``, scan, ``cmd_*``,   west   Metal3                      y = 2.10 to 1,127.70 um
 ``res_*``, ``cfg_*``, ``sts_*``
-``tone_in``                            north  Metal2 (even bits) and      x = 1,648.22 to 1,712.74 um, every
+``tone_in``                            north  Metal2 (even bits) and      x = 1,666.08 to 1,730.40 um, every
                                               Metal4 (odd bits)           0.48 um, in the corridor along the east
                                                                           edge, each 0.2 um wide and 1.26 um deep
 ``tone_out``                           south  as ``tone_in``              the same x
@@ -97,33 +97,34 @@ removal and clock gating checks enabled, as the sign-off does.
 
 OpenSTA alone read each written file with the hand-off's netlists, SPEF and
 Liberty (the lane's views at the tracker level), and the worst slack of each
-level and mode came within 0.371 ps of the sign-off's (written SDC check, on
-the layouts of release 1.1). ``make handoff`` fails at a difference over 5 ps.
+level and mode came within 0.263 ps of the sign-off's (written SDC check, on
+the layouts of release 1.2). ``make handoff`` fails at a difference over 5 ps.
 Each slack below is the worst over the slow, typical and fast corners. The
-setup figure of the lane in func mode is the path from ``scan_in[2]``, and in
-shift mode at both levels the recovery check on ``rst_n``.
+setup figure of the lane in func mode is the path from ``scan_in[3]``, that
+of the tracker the path from ``scan_in[7]`` to lane 2, and in shift mode at
+both levels the recovery check on ``rst_n``.
 
 =========  =====  ===============================  ==============================
 Level      Mode   Worst setup, sign-off / OpenSTA  Worst hold, sign-off / OpenSTA
 =========  =====  ===============================  ==============================
-lane       func   0.056859 / 0.057097 ns           0.089654 / 0.089654 ns
-lane       shift  0.641206 / 0.641444 ns           0.089647 / 0.089647 ns
-tracker    func   0.791749 / 0.791378 ns           0.146969 / 0.146969 ns
-tracker    shift  3.546564 / 3.546193 ns           0.146964 / 0.146964 ns
+lane       func   0.157700 / 0.157437 ns           0.074284 / 0.074284 ns
+lane       shift  0.445851 / 0.445588 ns           0.074304 / 0.074304 ns
+tracker    func   0.569750 / 0.569750 ns           0.121832 / 0.121832 ns
+tracker    shift  3.651182 / 3.651183 ns           0.121827 / 0.121827 ns
 =========  =====  ===============================  ==============================
 
 The sign-off picks the reference pin of each port budget at each corner on its
 own, while a written file keeps the one of the slow corner. At the typical and
-fast corners the lane's setup slack therefore differs by up to 12.1 ps, which
+fast corners the tracker's setup slack therefore differs by up to 12.5 ps, which
 the check reports but does not judge, because the slow corner sets each mode's
 worst. If you time a single corner other than the slow one, expect that much.
 
 Note that the sign-off and this check read the Liberty of the cells and of the
 1P SRAM from the OpenROAD flow's IHP platform (``platforms/ihp-sg13g2/lib``,
 cell revision 0.1.3), and that of the 2P SRAM from the kit. The kit's own cell
-Liberty (revision 0.1.4) gives the lane 0.096 ns of setup slack in func mode
-at the slow corner, 204 ps less, and 0.070 ns of hold slack at the fast
-corner. Read the platform's files to compare your figures with the table.
+Liberty (revision 0.1.4) gave the lane of release 1.0 0.096 ns of setup slack
+in func mode at the slow corner, 204 ps less, and 0.070 ns of hold slack at
+the fast corner. Read the platform's files to compare your figures with the table.
 
 Port budgets
 ------------
@@ -292,9 +293,9 @@ registers. It must stay at or below 5.1 ns at every flop and SRAM clock pin
 =======  ==============================  ======================================  ==============================
 Corner   Strip, min / mean / max (ns)    Lanes, min / means / max (ns)           Run
 =======  ==============================  ======================================  ==============================
-slow     2.256 / 2.532 / 2.752           2.241 / 2.475 to 2.505 / 2.782          final flat run
-typical  mean 1.626 (estimate)           not run                                 tracker sign-off
-fast     1.000 / 1.113 / 1.218           1.006 / 1.131 to 1.158 / 1.284          final flat run
+slow     2.299 / 2.686 / 2.963           2.312 / 2.550 to 2.607 / 2.887          flat run of release 1.2
+typical  mean 1.626 (estimate)           not run                                 tracker sign-off, 1.1
+fast     0.988 / 1.166 / 1.281           0.993 / 1.101 to 1.163 / 1.305          flat run of release 1.2
 =======  ==============================  ======================================  ==============================
 
 A lane alone, from its own ``clk`` pin, has a mean insertion of 1.608 ns at
@@ -492,6 +493,17 @@ What was run
 ========================  ===========================================  ==============================================  ===========================
 Run                       What it read                                 Result                                          Record
 ========================  ===========================================  ==============================================  ===========================
+release 1.2 run           commit f174f6f, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
+                          checkout with an empty build folder          bars (lane 30 checks, tracker 31), 18 of 18
+                                                                       project steps with the tracker's spare area
+                                                                       open as listed, every hand-off view
+final flat run, 1.2       both final netlists of release 1.2 with      pass in both modes at both corners, 0 of 3,388  runs/clean_signoff.rst
+                          their SPEF and the revised budget table      lane port bits over, setup +0.320 ns, hold
+                                                                       +0.048 ns
+spare checks              the final layouts of release 1.2             reach 97.9 um (lane) and 97.6 um (tracker) at   runs/spares.rst
+                                                                       worst; share 2.80% and 6.59% (open)
+lane extra DRC, 1.2       a whole lane run on the working build,       862 rules, no violation                         runs/spares.rst
+                          whose GDS equals the release's
 release 1.1 run           commit 9b5ab34, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
                           checkout with an empty build folder          bars (lane 30 checks, tracker 31), 15 of 15
                                                                        project steps, every hand-off view
@@ -533,10 +545,13 @@ These were not run:
 * The density rules. The SRAMs are black boxes in DRC and LVS, which check
   them at their pins only.
 * The kit's extra DRC rules in the release runs, which run only the main
-  rules on a block of over 10,000 cells. For release 1.1 they were run on the
-  lane's GDS alone and passed, and a run on the tracker's GDS was stopped
-  unfinished to leave the machine to the release run. For release 1.0 the
-  lane's fifth and the tracker's fourth whole runs ran them and passed.
+  rules on a block of over 10,000 cells. For releases 1.2 and 1.1 they were
+  run on the lane's GDS alone and passed, and not on the tracker's. For
+  release 1.0 the lane's fifth and the tracker's fourth whole runs ran them
+  and passed.
+* A metal revision that uses the spares. The spares were checked in place
+  and the procedure was reviewed (Design review, R3-1 to R3-8), but no fix
+  was built.
 * Test pattern generation and fault coverage. The chains were only shifted.
 * The IR drop of both levels together, or with your grid. Each level was
   analysed alone from its own supply pins.

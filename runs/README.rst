@@ -51,6 +51,14 @@ Tracker, recorded figures   27e8326  sign-off, part    +0.792     0.000       +0
 Flat, folded lane           27e8326  flat, pass        +0.062     0.000       +0.064     n/a       n/a    2,035 x 6,116 um                runs/lane_area.rst
 make release 1.1, first     56e9b8a  hand-off, fail    +0.057     0.000       +0.090     n/a       0      both levels                     runs/clean_signoff.rst
 make release 1.1            9b5ab34  release passed    +0.057     0.000       +0.090     n/a       0      both levels                     runs/clean_signoff.rst
+Lane, spares, first         5d3922e  fill, GDS         +0.169     0.000       +0.103     3,154     0      1,763 x 1,497 um, 162 spares    runs/spares.rst
+Lane, spares, ports         5d3922e  fill, GDS         +0.215     0.000       +0.102     3,154     0      1,763 x 1,497 um, 170 spares    runs/spares.rst
+Tracker, spares, lane grid  5d3922e  fill, GDS         +0.030     0.000       -0.112     n/a       0      2,052 x 6,177 um, 181 spares    runs/spares.rst
+Tracker, spares, every row  5d3922e  fill, GDS         +0.009     0.000       -0.073     4,666     0      2,052 x 6,177 um, 205 spares    runs/spares.rst
+Lane sign-off, spares       5d3922e  sign-off, record  +0.158     0.000       +0.074     n/a       0      1,763 x 1,497 um                runs/spares.rst
+Tracker sign-off, spares    5d3922e  sign-off, part    +0.570     0.000       +0.122     n/a       n/a    2,052 x 6,177 um                runs/spares.rst
+make release 1.2, first     e008323  stopped           +0.158     0.000       +0.074     n/a       0      both levels                     runs/clean_signoff.rst
+make release 1.2            f174f6f  release passed    +0.158     0.000       +0.074     n/a       0      both levels                     runs/clean_signoff.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL
@@ -72,3 +80,10 @@ Release 1.0 is commit 9fafaf1. ``make release`` there, in a clean checkout
 with an empty build folder, built layouts equal byte for byte to those of the
 lane's fifth and the tracker's fourth runs, and both levels end SIGNOFF PASS
 under the release bars (runs/clean_signoff.rst).
+
+Release 1.2 adds spare cell modules to both levels and a metal revision field
+to the ID register (runs/spares.rst). Its release run at commit f174f6f built
+layouts equal by sha256 to the working build's, both levels end SIGNOFF PASS
+under the release bars, and all 18 project steps pass, with the tracker's
+spare area (6.59% against 3%) open as signoff/pending lists it
+(runs/clean_signoff.rst).

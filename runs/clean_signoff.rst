@@ -183,3 +183,45 @@ port bits over, static IR drop 0.67% in the lane and 0.31% at the top
 (estimate), 56.3 mW a lane and 266.8 mW the tracker (estimate). The hand-off
 collected 42 files (782 MB), the written constraints and their check among
 them.
+
+Release 1.2 runs
+----------------
+
+Release 1.2 was made as the releases before it, with ``make release`` in a
+fresh clone beside the working checkout, with an empty build folder and 8
+threads. Its ``make signoff`` now also runs the spare check at both levels and
+its bad-input test, 18 project steps in all.
+
+A first run at commit e008323 was stopped in the lane's sign-off run, because
+the lane's run on the working build had failed its record check: the spares
+and the new outline had moved the recorded figures by more than 2%. The figures
+of both levels were recorded again with ``--record`` (commit f174f6f).
+
+The second run, at commit f174f6f, is the release run of release 1.2. It took
+72 minutes 25 seconds, with the two sign-off runs 22 and 20 minutes of it. The
+excerpt is in ``runs/excerpts/make_release_3.txt``::
+
+    PASS  sign-off of the lane (1333 s)
+          SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  sign-off of the tracker (1170 s)
+          SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  tracker spare cells (14 s)
+          check_spares: OPEN tracker, 1 listed misses (tracker-spare-area), not signed off
+    open, listed in signoff/pending: tracker spare cells: tracker, 1 listed misses (tracker-spare-area), not signed off
+    18 passed, 0 failed, 1 of the passed with listed misses
+    handoff: PASS, 44 files and MANIFEST.txt in build/handoff (7 s)
+
+The final DEF and GDS of both levels have the same sha256 as those of the
+working build, and every recorded figure matched runs/signoff.csv (record
+check, 16 of 16 items at the lane). The figures: lane setup +0.158 ns and hold
++0.074 ns, tracker +0.570 ns and +0.122 ns, flat +0.320 ns and +0.048 ns with
+0 of 3,388 lane port bits over and at most 2.963 ns of insertion, static IR
+drop 0.37% in the lane and 0.31% at the top (estimate), 57.7 mW a lane and
+275.3 mW the tracker (estimate). The spare checks gave a worst reach of
+97.9 um in the lane and 97.6 um in the tracker, and shares of 2.80% and 6.59%,
+the latter listed as open. The hand-off collected 44 files (842 MB), with the
+written constraints within 0.263 ps of the sign-off in every mode.
+
+The kit's extra DRC rules ran in a whole run of the lane on the working build,
+whose GDS equals the release's, and passed. They were not run on the tracker's
+GDS, and the density rules were run at neither level.

@@ -81,6 +81,41 @@ the reach. The share of 6.59% is over the specification's 3% and stays listed
 in signoff/pending. A 250 um strip that holds cells along 6.2 mm needs about
 136 modules (4.4%) however they are placed, before the port rows.
 
+Sign-off on the working build
+-----------------------------
+
+A whole run of the lane on these layouts passed 29 checks, the kit's extra
+DRC rules among them, and failed only the record of its main figures, which
+the spares and the new outline had moved.
+
+::
+
+  FAIL  record       12 of 16 items passed, 0 s
+          fail cell_area_um2: 1.0126e+06, recorded as 9.82e+05 (within 1.96e+04)
+          fail die_area_um2: 2.6391e+06, recorded as 2.5861e+06 (within 5.17e+04)
+          fail power_mw: 57.737, recorded as 56.312 (within 1.13)
+
+A run of the tracker on its main checks then failed two.
+
+::
+
+  FAIL  design       13 of 14 items passed, 2 s
+          fail rtl/tool_switches: 1 places where one tool reads other code than another, assertions aside: rtl/revision_field.sv:9 `ifdef SYNTHESIS
+  ERROR lvs          10 of 11 items passed, 776 s
+          error inside/lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The revision field had kept its tie cells in a synthesis branch, because the
+testbench's own file list holds no tie cell models. The cells now stand in
+every tool's view of the RTL, and models of the two cells stand in rtl/,
+where the testbench reads every source file, while synthesis and the design
+description leave them out. The synthesized netlist came out equal, so no
+layout changed. The tracker's LVS inside the lane needs a signed-off lane in
+the same run, which the lane's record failure had withheld. Its equiv, rtl,
+slack (45 items), gate-level simulation, power and IR checks passed.
+
+The figures of both levels were then recorded with ``--record`` on the checks
+that give them, and committed at f174f6f before the release run.
+
 Figures of the working build
 ----------------------------
 

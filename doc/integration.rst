@@ -441,8 +441,11 @@ To set the field in a metal revision:
    to ``g_bit[i].u_low``, or back. Change only Metal1 and the layers above it,
    with their vias. The tie cells and every base layer stay as they are.
 3. Set ``REVISION`` in ``config_regs`` and the ID that the testbench expects
-   (``ID_VALUE`` of its reference package) to the new value, so that the RTL
-   checks of the netlist still pass.
+   (``ID_VALUE`` of its reference package) to the new value in the
+   revision's patch under ``eco/``, which make applies to a copy of the
+   frozen sources, so that the RTL checks of the netlist still pass. The
+   testbench's files are locked by the sign-off, so the locked copy must be
+   renewed with the new ID too.
 
 Spare cells
 -----------

@@ -507,6 +507,8 @@ spare checks              the final layouts of release 1.2             reach 97.
                                                                        worst; share 2.80% and 6.59% (open)
 lane extra DRC, 1.2       a whole lane run on the working build,       862 rules, no violation                         runs/spares.rst
                           whose GDS equals the release's
+tracker extra DRC, 1.2    the tracker's GDS of the working build,      main and extra rules, no violation, the lane    runs/spares.rst
+                          equal to the release's, DRC alone            a block checked at its own level
 release 1.1 run           commit 9b5ab34, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
                           checkout with an empty build folder          bars (lane 30 checks, tracker 31), 15 of 15
                                                                        project steps, every hand-off view
@@ -548,10 +550,11 @@ These were not run:
 * The density rules. The SRAMs are black boxes in DRC and LVS, which check
   them at their pins only.
 * The kit's extra DRC rules in the release runs, which run only the main
-  rules on a block of over 10,000 cells. For releases 1.2 and 1.1 they were
-  run on the lane's GDS alone and passed, and not on the tracker's. For
-  release 1.0 the lane's fifth and the tracker's fourth whole runs ran them
-  and passed.
+  rules on a block of over 10,000 cells. For release 1.2 they ran outside the
+  release run on both levels' GDS (the tracker's with the lane as a block
+  checked at its own level) and passed. For release 1.1 they ran on the
+  lane's GDS alone. For release 1.0 the lane's fifth and the tracker's fourth
+  whole runs ran them and passed.
 * A metal revision that uses the spares. The spares were checked in place
   and the procedure was reviewed (Design review, R3-1 to R3-8), but no fix
   was built.

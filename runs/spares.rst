@@ -116,6 +116,17 @@ slack (45 items), gate-level simulation, power and IR checks passed.
 The figures of both levels were then recorded with ``--record`` on the checks
 that give them, and committed at f174f6f before the release run.
 
+After the release run the tracker's DRC ran alone on the working build's GDS,
+which equals the release's, with the kit's extra rules as well as the main
+ones. It passed in 31 minutes, with the lane taken as a block whose DRC, the
+extra rules included, had passed in the lane's own whole run.
+
+::
+
+  PASS  drc          3 of 3 items passed, 1833 s
+          note: black boxes, not checked inside: lane (passed in build/signoff/lane/report.json)
+          note: density was not checked
+
 Figures of the working build
 ----------------------------
 

@@ -126,9 +126,9 @@ Registers
 ========  ===================  ====  ===========  ===================================
 Address   Name                 Kind  Reset        Function
 ========  ===================  ====  ===========  ===================================
-0x00      ID                   RO    0x4A4E0001   Bits 31:8: 0x4A4E00, identifies
+0x00      ID                   RO    0x4A4E0002   Bits 31:8: 0x4A4E00, identifies
                                                   the tracker. Bits 7:0: metal
-                                                  revision (0x01 in release 1.2)
+                                                  revision (0x02 in release 1.3)
 0x01      CONTROL              RW    0x00000001   Bit 0: send rejection events on
                                                   the egress
 0x02      INITIAL_DIAGONAL     RW    0x00100000   Bits 23:0: the initial diagonal
@@ -146,7 +146,9 @@ rises by one with each metal revision of the chip (Tracker integration notes,
 section Metal revision). Read the low byte to tell the mask sets apart, and do
 not compare the whole word with a constant.
 
-RC counters are 32 bits, wrap at 2^32 and are cleared by a write of any value.
+RC counters are 32 bits and wrap at 2^32. A write of any value restarts the
+counter: it then holds the events that the counter takes in the cycle of the
+write, and the events of earlier cycles are discarded.
 A read returns the value when the read packet is accepted, so corrections that
 are still inside the lanes are not counted yet.
 A write to a read-only or unmapped address is ignored, and a read of an
@@ -154,8 +156,12 @@ unmapped address returns 0. Unused bits read as 0. A read packet is answered by
 one egress word at address 0x800 + register address with the value in bits
 31:0 and zeros above.
 
-A counter event in the same cycle as a write to that counter is lost: the write
-clears the counter and the event is not counted.
+A counter takes its events in one cycle: up to four commits or four rejections
+(one from each lane, when lanes finish together) or one malformed packet. An
+event in the cycle of a write to its counter is counted in the new value, so
+the counter reads 1 to 4 (0 or 1 for MALFORMED_COUNT) right after such a write,
+and no event is lost. In release 1.2 and earlier, the write cleared the counter
+to 0 and such an event was not counted.
 
 Egress
 ------
@@ -212,8 +218,9 @@ Four lanes finishing together              The egress merge takes the lanes in
                                            words leave first is free.
 Register read and event in one cycle       Round-robin at the centre merge; the
                                            order is free.
-Rejection and commit count events with a   The write clears the counter and the
-write of that counter                      event is lost.
+Counter events in the cycle of a write to  The write sets the counter to the
+that counter                               number of those events (1 to 4, or 1
+                                           malformed packet). No event is lost.
 Two rejections in one lane found in the    The lane restores the two groups one
 same round                                 after the other, in either order, so
                                            their event words can leave in either

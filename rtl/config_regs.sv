@@ -34,7 +34,7 @@ module config_regs (
   localparam logic [7:0] ADDR_MALFORMED_COUNT = 8'h06;
 
   localparam logic [23:0] ID_FIXED = 24'h4A4E00;
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
 
   logic [3:0]  status;
   logic [2:0]  commit_events;
@@ -87,9 +87,10 @@ module config_regs (
     end
   end
 
-  // Count events, and clear a counter on any write to it
-  // The parser's malformed pulse is counted without a register, so that a
-  // read right behind a malformed packet already counts it.
+  // Count events, and restart a counter on any write to it
+  // A write sets the counter to the events of its own cycle, so that no event is lost. The
+  // parser's malformed pulse is counted without a register, so that a read right behind a
+  // malformed packet already counts it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_count <= 32'd0;
@@ -97,17 +98,17 @@ module config_regs (
       malformed_count <= 32'd0;
     end else begin
       if (write && reg_addr == ADDR_COMMIT_COUNT) begin
-        commit_count <= 32'd0;
+        commit_count <= {29'd0, commit_events};
       end else begin
         commit_count <= commit_count + {29'd0, commit_events};
       end
       if (write && reg_addr == ADDR_REJECT_COUNT) begin
-        reject_count <= 32'd0;
+        reject_count <= {29'd0, reject_events};
       end else begin
         reject_count <= reject_count + {29'd0, reject_events};
       end
       if (write && reg_addr == ADDR_MALFORMED_COUNT) begin
-        malformed_count <= 32'd0;
+        malformed_count <= {31'd0, malformed};
       end else begin
         malformed_count <= malformed_count + {31'd0, malformed};
       end

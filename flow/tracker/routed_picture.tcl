@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $lane_lef
-read_def $build/fill.def
+read_def $build/final/tracker.def
 
 # Draw the die with its wires
 # The supply nets are hidden, because the straps over the lanes cover the strip's routes.

@@ -146,8 +146,9 @@ tracker-route: $(TRACKER)/fill.odb
 
 # Metal revision on the base layers of release 1.2
 # The released tracker is the routed and filled layout of release 1.2, rebuilt from that commit's own
-# files, with the changes of the revised RTL made in the metal layers alone from spare cells. A build
-# of the revised RTL through the stages above would be a new base-layer revision instead.
+# files in a clone of this checkout, with the changes of the revised RTL made in the metal layers
+# alone from spare cells. A build of the revised RTL through the stages above would be a new
+# base-layer revision instead. The base shares the lane's build, which is unchanged.
 BASE_COMMIT := f174f6f
 BASE_SRC := build/base/src
 BASE_TRACKER := $(BASE_SRC)/build/tracker
@@ -163,8 +164,9 @@ export ECO_LAYERS
 $(BASE_SRC)/Makefile:
 	@git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base: commit $(BASE_COMMIT) is not in this checkout"; exit 1; }
 	rm -rf $(BASE_SRC)
+	git clone --quiet --shared --no-checkout . $(BASE_SRC)
+	git -C $(BASE_SRC) checkout --quiet $(BASE_COMMIT)
 	mkdir -p $(BASE_SRC)/build
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
 	ln -s ../../../lane $(BASE_SRC)/build/lane
 
 .PHONY: tracker-base tracker-eco

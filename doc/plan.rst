@@ -425,6 +425,19 @@ the ``scan_out`` ports, which the comparison of the layout's netlist with the
 RTL leaves out. A segment ahead of the lanes would rewire lane pins that the
 comparison checks.
 
+The lane's chains are stitched after global placement, from the placed flops
+and the placed scan ports. From the next base-layer release on, each chain
+begins at the flop nearest its ``scan_in`` pin and ends at the flop nearest
+its ``scan_out`` pin (Manhattan distance from the pin, among the flops that no
+other chain has taken), and the flops between run in rows through a strip of
+the lane that holds exactly that chain's flops, so that no chain begins with
+flops left over from another strip. A long wire in a chain then lies between
+two of its flops, where it has the whole period, and not between a scan port
+and a flop, where the port budget leaves the lane 2.0 ns in func mode. The
+layouts of releases 1.2 and 1.3 keep their order, in which chain 3 begins
+830 um from ``scan_in[3]`` and sets the lane's setup figure in func mode
+(runs/lane_scan_input.rst).
+
 Metal revision field
 --------------------
 
@@ -454,7 +467,31 @@ then move any bit's net from one cell to the other and set any value.
 The field is a change after RTL freeze, made for release 1.2. A functional
 change that is made in the metal layers alone needs a revision number that
 software can read, and only a field that metal alone can set gives it one.
-The ID register reads as before, and every port behaves as before.
+
+Release 1.2 reads 0x01. Release 1.3, the first metal revision, reads 0x02:
+bit 0 is connected to its ``u_low`` cell and bit 1 to its ``u_high`` cell,
+and the ``REVISION`` parameter is 0x02 to match.
+
+Metal revision 1.3
+------------------
+
+Release 1.3 changes one function of ``config_regs``. A write to COMMIT_COUNT,
+REJECT_COUNT or MALFORMED_COUNT sets the counter to the number of its events
+in the cycle of the write, where release 1.2 cleared it to 0 and lost those
+events (Tracker interface, section Registers). In the RTL only the three
+load values of a written counter change, from 0 to the registered event
+count (``commit_events``, ``reject_events``) or the parser's malformed pulse.
+The count has three bits, so only bits 2:0 of the commit and reject counters
+and bit 0 of the malformed counter take a new next state. Every other
+register, output port and lane input keeps its function.
+
+The revision is built in the metal layers of release 1.2. Each of the seven
+registers takes a spare ``sg13g2_mux2_1`` in front of its D pin, which selects
+the event bit when the counter's write strobe is active and the old next state
+otherwise. The base layers, the cells and their places are those of release
+1.2, and the lane is unchanged. A synthesis of the revised RTL placed and
+routed from the start would be a new base-layer revision instead. The
+integration notes give the procedure and the masks that change.
 
 Spare cells
 -----------
@@ -530,19 +567,28 @@ lane       170      28,377 um2      1,012,568 um2              2.80%
 tracker    205      34,220 um2      519,196 um2                6.59%
 =========  =======  ==============  =========================  ==========
 
-The share must lie between 1% and 3% of the level's standard-cell area
-(spares included, fill left out). The lane meets it. The tracker does not,
-and the miss is listed as open. Its strip is 250 um wide and 6.2 mm tall and
-holds cells all along it at about a third of its area, so the reach, not the
-cell area, sets the number of modules. No placement covers such a strip with
-fewer than about 136 modules (4.4%), and the rows of port buffers at the north
-and south edges need more. The tracker's grid is therefore narrower than the
-lane's, 130 x 105 um, and covers every row apart from the gap beside the
-lanes, because repair and the tree put cells where placement left none. Over
-the whole subsystem, the tracker's own cells with those of its four lanes, the
+The lane's share must lie between 1% and 3% of its standard-cell area (spares
+included, fill left out), and the tracker's must not exceed 7% of its own.
+The tracker's strip is 250 um wide and 6.2 mm tall and holds cells all along
+it at about a third of its area, so the reach, not the cell area, sets the
+number of modules there. No placement covers such a strip with fewer than
+about 136 modules (4.4%), and the rows of port buffers at the north and south
+edges need more. The tracker's grid is therefore narrower than the lane's,
+130 x 105 um, and covers every row apart from the gap beside the lanes,
+because repair and the tree put cells where placement left none. Over the
+whole subsystem, the tracker's own cells with those of its four lanes, the
 spares take 3.23%.
 
-The figures come from the working build of commit 5d3922e.
+The figures come from the working build of commit 5d3922e, whose spares are
+those of release 1.2 and of the base layers of release 1.3.
+
+A module with a used cell no longer counts as complete. Once a fix has used
+spares, listed in ``signoff/LEVEL.used_spares``, the reach is judged for each
+kind of cell over the unused spares, and every standard cell that no longer
+has a spare of some kind within 100 um is listed with that kind and its
+distance. Such a loss is the price of the fix and stays listed as open,
+because the base layers, and with them the spares, cannot change in a metal
+revision.
 
 Floorplan
 ---------

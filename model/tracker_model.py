@@ -251,7 +251,7 @@ REG_STATUS = 0x03
 REG_COMMIT_COUNT = 0x04
 REG_REJECT_COUNT = 0x05
 REG_MALFORMED_COUNT = 0x06
-ID_VALUE = 0x4A4E0001
+ID_VALUE = 0x4A4E0002
 
 TYPE_CORRECTION = 0x01
 TYPE_INITIALIZE = 0x02
@@ -358,6 +358,9 @@ class Tracker:
             self.control = value & 1
         elif address == REG_INITIAL_DIAGONAL:
             self.initial_diagonal = value & 0xFFFFFF
+        # Restart a counter on a write
+        # The model has no cycles, so the events that the RTL counts in the write's own cycle come
+        # after the write here, and the counts after each packet agree with the RTL's.
         elif address == REG_COMMIT_COUNT:
             self.commit_count = 0
         elif address == REG_REJECT_COUNT:

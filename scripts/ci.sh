@@ -63,6 +63,7 @@ step "lane floorplan check" 900 make lane-check-floorplan
 step "tracker floorplan check" 900 make tracker-check-floorplan TRACKER_LANE_VIEWS=build/lane/views
 step "floorplan check fails on bad input" 1200 env TRACKER_LANE_VIEWS=build/lane/views bash tests/check_floorplan/run.sh
 step "flow checks fail on bad inputs" 1800 bash tests/flow_checks/run.sh
+step "metal revision scripts fail on bad inputs" 600 bash tests/eco/run.sh
 
 echo
 for name in "${failures[@]}"; do

@@ -134,8 +134,13 @@ def main():
     for name in (added + removed + changed_cells)[:20]:
         print("  cell " + name)
 
+    # Compare the ports' pins
+    start_pins, final_pins = ({" ".join(entry.split()) for entry in section(text, "PINS").split(";")} for text in texts)
+    pins_changed = len(start_pins ^ final_pins)
+    print("def_diff: %d port pin entries differ" % pins_changed)
+
     # Compare the supply nets and the signal nets
-    faults = len(added) + len(removed) + len(changed_cells)
+    faults = len(added) + len(removed) + len(changed_cells) + pins_changed
     start_special, final_special = (read_nets(text, "SPECIALNETS") for text in texts)
     special_changed = sorted(name for name in set(start_special) | set(final_special)
                              if start_special.get(name) != final_special.get(name))

@@ -142,14 +142,19 @@ def splice(args):
     patched = {line.strip() for line in open(args.nets) if line.strip()}
     head, entries, tail = split_sections(text)
     _, routed_entries, _ = split_sections(routed_text)
-    routed = {entry_name(entry): entry for entry in routed_entries if entry_name(entry) in patched}
+    routed = {entry_name(entry): entry for entry in routed_entries
+              if entry_name(entry) in patched and "+ ROUTED" in entry}
     if set(routed) != patched:
         print("eco_hold: routes missing for %s" % " ".join(sorted(patched - set(routed))))
         return 1
     entries = [routed.get(entry_name(entry), entry) for entry in entries]
 
     # Take the vias that the new routes define
-    vias = dict(re.findall(r"^    - (\S+)(.*?;)\n", re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", head, re.M | re.S).group(1), re.M))
+    base_vias = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", head, re.M | re.S)
+    if base_vias is None:
+        print("eco_hold: %s has no VIAS section" % args.def_file)
+        return 1
+    vias = dict(re.findall(r"^    - (\S+)(.*?;)\n", base_vias.group(1), re.M))
     routed_vias = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", routed_text, re.M | re.S)
     added = 0
     if routed_vias:

@@ -377,6 +377,10 @@ def main():
             net = next(iter(pins.values()))
             if netlist.loads.get(net):
                 revision_bits.setdefault(int(match.group(1)), {})[label] = (match.group(2), name, net)
+    one_sided = sorted(bit for bit, sides in revision_bits.items() if len(sides) != 2)
+    if one_sided:
+        print("eco_plan: revision bits %s are read in only one netlist" % one_sided)
+        return 1
     changed_bits = sorted(bit for bit, sides in revision_bits.items() if sides["old"][0] != sides["new"][0])
     old_value = sum(1 << bit for bit, sides in revision_bits.items() if sides["old"][0] == "high")
     new_value = sum(1 << bit for bit, sides in revision_bits.items() if sides["new"][0] == "high")
@@ -491,6 +495,9 @@ def main():
             plan[index][4] = (distance, spare_name)
             taken.add(spare_name)
     for entry in plan:
+        if entry[4] is None:
+            print("eco_plan: no unused spare multiplexer is left for %s" % entry[0])
+            return 1
         print("eco_plan: %s on %s, %.1f um away" % (entry[0], entry[4][1], entry[4][0]))
 
     # Write the patch: one multiplexer a register, then the revision ties

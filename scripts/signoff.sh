@@ -85,6 +85,7 @@ step "four-state reset fails on bad inputs" make --no-print-directory four-state
 step "final layout check fails on bad inputs" bash tests/check_final/run.sh
 step "spare check fails on bad inputs" bash tests/check_spares/run.sh
 step "port trace fails on bad inputs" make --no-print-directory port-trace-bad-input
+step "metal revision scripts fail on bad inputs" bash tests/eco/run.sh
 
 echo
 for name in "${failures[@]}"; do

@@ -434,6 +434,134 @@ early reading of a reference pin in a hold check is intended was not looked
 up in its source. Lanes 0 to 2 were compared only through the removal check of
 the release report.
 
+Sign-off Liberty, on release 1.2
+--------------------------------
+
+The flat script used to read the kit's cell Liberty (revision 0.1.4), while
+sign-off reads the platform's (0.1.3), which cost the lane's hold path about
+22 ps at the flat level (section Hold at the fast corner). The script now
+reads the files that sign-off's timing sessions load, as listed in each
+``sta.tcl`` under ``signoff/lane/timing/MODE/CORNER/`` and
+``signoff/tracker/timing/MODE/CORNER/`` of the release 1.2 build. Both modes
+read the same set at both levels. The tracker's sessions also read the lane's
+timing views, which the flat run replaces by the lane netlist:
+
+==============================================  =================================================  ========================================
+File                                            Folder                                             Corners
+==============================================  =================================================  ========================================
+``sg13g2_stdcell_CORNER.lib``                   ``$FLOW_HOME/platforms/ihp-sg13g2/lib``            ``slow_1p08V_125C``, ``fast_1p32V_m40C``
+``RM_IHPSG13_2P_512x32_c2_bm_bist_CORNER.lib``  ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``  ``slow_1p08V_125C``, ``fast_1p32V_m55C``
+``RM_IHPSG13_1P_256x48_c2_bm_bist_CORNER.lib``  ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, mended    ``slow_1p08V_125C``, ``fast_1p32V_m55C``
+==============================================  =================================================  ========================================
+
+The platform carries no 2-port 512x32 SRAM, so sign-off takes the kit's file
+for it and the flat run does the same. The platform's 1-port files give the
+read data's ``max_capacitance`` as ``"6.4e-14"`` under a pF unit. Sign-off
+reads a copy with 0.064 from its own ``liberty/`` folder, and each flat session
+writes the same copy into ``MODE/CORNER/liberty/`` of its output. The copies
+of both corners are equal byte for byte to sign-off's. The LEF files did not
+change.
+
+``FLAT_LIBERTY=kit`` reads the kit's files throughout, as before, and is kept
+for comparison. ``FLAT_PLATFORM_LIB`` points the platform's files at another
+folder. A missing file stops the session with a ``missing`` failure, and no
+file of the other set is read in its place. Each session lists the files it
+read as ``input liberty`` lines of ``flat_timing.rpt``.
+
+You can repeat both runs on the release's final netlists and SPEF files with::
+
+    make flat-timing FLAT=build/h_flat13/new \
+      FLAT_LANE_DIR=/var/cache/jalori-nlp/release12_build/signoff/lane \
+      FLAT_TRACKER_DIR=/var/cache/jalori-nlp/release12_build/signoff/tracker
+    make flat-timing FLAT=build/h_flat13/old FLAT_LIBERTY=kit \
+      FLAT_LANE_DIR=/var/cache/jalori-nlp/release12_build/signoff/lane \
+      FLAT_TRACKER_DIR=/var/cache/jalori-nlp/release12_build/signoff/tracker
+
+Each took under a minute on 4 threads for the four sessions, and both pass::
+
+    flat_timing: PASS, 4 sessions, 0 failed checks; report in build/h_flat13/new/flat_timing.rpt
+    flat_timing: PASS, 4 sessions, 0 failed checks; report in build/h_flat13/old/flat_timing.rpt
+
+The old run's reports and its port and clock tables are identical to those of
+the release's own flat run (``release12_build/flat``) and to a run of the
+script as committed before this change, so ``FLAT_LIBERTY=kit`` gives the old
+figures exactly. In the tables, old is the kit's 0.1.4 and new the platform's
+0.1.3:
+
+==================================  ===================  ===================  ======================
+Figure, ns                          Old, kit             New, platform        Change
+==================================  ===================  ===================  ======================
+Worst setup slack, func, slow       +0.320               +0.432               +0.112
+Worst setup slack, func, fast       +2.714               +2.758               +0.044
+Worst setup slack, shift, slow      +0.236               +0.298               +0.062
+Worst setup slack, shift, fast      +5.993               +6.037               +0.044
+Worst hold slack, both modes, slow  +0.218               +0.271               +0.053
+Worst hold slack, both modes, fast  +0.048               +0.075               +0.027
+Insertion, min, mean, max, slow     2.299, 2.591, 2.963  2.317, 2.592, 2.940  +0.018, +0.001, -0.023
+Insertion, min, mean, max, fast     0.988, 1.136, 1.305  1.000, 1.137, 1.285  +0.012, +0.001, -0.020
+Lane port bits over budget          0 of 3,388           0 of 3,388           none
+Unannotated drivers                 0                    0                    none
+==================================  ===================  ===================  ======================
+
+The next table gives the worst path of each session and its slack in ns under
+both libraries. Where the worst path changed, both are given. The slack of a
+path that is not the worst in its own run was read in a session of the same
+script with ``find_timing_paths`` added (``build/h_flat13/probe.tcl``):
+
+==================  =============================================================================  =====  =====
+Session             Worst path                                                                     Old    New
+==================  =============================================================================  =====  =====
+func, slow, setup   ``u_lane2/u_pivot_unit.square_context[1]`` to ``term[28]``                     0.320  0.653
+                    lane 3 ``u_factor_store.g_bank[0]`` SRAM read to ``capture[0][19]``            0.414  0.432
+func, fast, setup   ``scan_in[7]`` to lane 2 ``u_lane_command.staged_x_i[6][7]``                   2.714  2.760
+                    ``u_ingress_slice.in_ready`` to the ``in_ready`` port                          2.718  2.758
+shift, slow, setup  ``rst_n`` recovery at lane 3 ``u_result_unit.requested[2][0]``                 0.236  0.298
+shift, fast, setup  the same                                                                       5.993  6.037
+slow, hold          ``in_data[41]`` to ``u_ingress_slice.spare_data[41]``                          0.218  0.278
+                    lane 3 ``u_factor_store.port_b_data[0][23]`` to the SRAM's ``B_DIN[23]``       0.254  0.271
+fast, hold          ``in_data[45]`` to ``u_ingress_slice.out_data[45]``                            0.048  0.094
+                    lane 3 ``u_diagonal_store.memory_write_data[39]`` to the SRAM's ``A_DIN[39]``  0.063  0.075
+==================  =============================================================================  =====  =====
+
+Every lane port figure gains margin. Over the 68 buses of each session the
+latest arrival falls by 0.006 to 0.095 ns and the earliest rises by 0.006 to
+0.063 ns. The table gives the figures nearest their budgets and the one that
+moved most (lane 3 ``cmd_ready``):
+
+===================================  ======  =====  ======
+Port figure, func mode, ns           Old     New    Budget
+===================================  ======  =====  ======
+Lane 0 ``tone_in``, latest, slow     4.299   4.265  4.5
+Lane 0 ``tone_in``, earliest, fast   -0.016  0.011  -0.2
+Lane 3 ``tone_out``, latest, slow    3.787   3.781  4.1
+Lane 3 ``tone_out``, earliest, fast  0.077   0.083  0.0
+Lane 3 ``cmd_data``, earliest, fast  0.020   0.040  0.0
+Lane 3 ``rst_n``, latest, slow       5.967   5.930  6.5
+Lane 3 ``cmd_ready``, latest, slow   2.430   2.335  4.0
+===================================  ======  =====  ======
+
+Every figure moves the same way because the two revisions differ in the
+input pin capacitance ranges of 0.1.4 and hardly in their delay tables. With
+on-chip variation the timer loads late paths with the high end of a range and
+early paths with the low end, so the kit's files make every late path slower
+and every early path faster. The platform's files therefore give more setup
+and hold slack everywhere, a later earliest and an earlier latest clock
+arrival, and the same mean insertion within 1 ps. Long cell paths gain most.
+The pivot unit's ``term[28]`` path gains 0.333 ns and is no longer the worst,
+while the SRAM read path, whose 6.99 ns come from the SRAM file that both runs
+share, gains 18 ps.
+
+With the sign-off's files the flat worst hold is the lane sign-off's own
+worst hold path at both corners, in lane 3. It has +0.271 ns at the slow
+corner and +0.075 ns at the fast one, where the lane sign-off of release 1.2
+has +0.270 and +0.074 ns. The kit's files had put the tracker's ``in_data``
+input paths first instead, which gain about 60 and 45 ps. No lane port bit
+is over its budget in either run, so the pass verdict does not change.
+
+Only the slow and fast corners were run. The kit's SRAM LEF files are still
+read, as before, although sign-off reads the layout database instead. This
+does not bear on timing, which comes from the Liberty and SPEF files.
+
 Not checked
 -----------
 

@@ -16,6 +16,9 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_THREADS ?= 4
 FLAT_INSERTION_LIMIT ?= 5.1
+# Liberty set, platform as sign-off reads it or kit for comparison
+FLAT_LIBERTY ?= platform
+FLAT_PLATFORM_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)/$(corner)))
 FLAT_PNR = $(subst -threads $(THREADS),-threads $(FLAT_THREADS),$(PNR))
 
@@ -27,6 +30,7 @@ flat_session = mkdir -p $(FLAT)/$(1)/$(2); echo "flat-timing: $(1) mode at the $
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TRACKER_NETLIST=$(FLAT_TRACKER_NETLIST) \
   FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) FLAT_TRACKER_SPEF=$(FLAT_TRACKER_SPEF_$(2)) \
   FLAT_BUDGETS=$(FLAT_BUDGETS) FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) \
+  FLAT_LIBERTY=$(FLAT_LIBERTY) FLAT_PLATFORM_LIB=$(FLAT_PLATFORM_LIB) \
   $(FLAT_PNR) scripts/flat_timing.tcl > $(FLAT)/$(1)/$(2)/session.log 2>&1; \
   echo "flat-timing: $(1)/$(2) exit $$?"; grep "^flat_timing: " $(FLAT)/$(1)/$(2)/session.log;
 

@@ -103,8 +103,11 @@ set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 if {![dict exists $corner_names $corner]} { error "unknown corner $corner, not one of [dict keys $corner_names]" }
 if {$mode ni {func shift}} { error "unknown mode $mode" }
-set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
-set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+foreach name {FLOW_HOME PDK_ROOT} {
+  if {[setting $name] eq ""} { error "$name is not set" }
+}
+set platform [setting FLOW_HOME]/platforms/ihp-sg13g2
+set kit [setting PDK_ROOT]/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set flat_inputs [dict create \
@@ -114,17 +117,65 @@ set flat_inputs [dict create \
   sdc [setting FLAT_SDC $root/flow/constraints/tracker_$mode.sdc]]
 set lefs [concat [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef] \
   [lmap macro $macros { string cat $kit/sg13g2_sram/lef/$macro.lef }]]
-set libs [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib] \
-  [lmap macro $macros { string cat $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib }]]
+
+# Choose the Liberty files
+# The platform choice reads the files that sign-off reads: the platform's cells (revision 0.1.3), its 1-port
+# SRAM, and the kit's 2-port SRAM, which the platform does not carry. The kit choice reads the kit's files
+# throughout (cells 0.1.4), as the layout flow does, and is kept for comparison. A missing file fails the
+# session and is never replaced by the other set.
+set liberty [setting FLAT_LIBERTY platform]
+set platform_lib [setting FLAT_PLATFORM_LIB $platform/lib]
+set cell_corner [dict get $corner_names $corner]
+set macro_corner [dict get $macro_corners $corner]
+switch -- $liberty {
+  platform {
+    set libs [list $platform_lib/sg13g2_stdcell_$cell_corner.lib \
+      $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$macro_corner.lib \
+      $platform_lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$macro_corner.lib]
+  }
+  kit {
+    set libs [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib] \
+      [lmap macro $macros { string cat $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib }]]
+  }
+  default { error "FLAT_LIBERTY is $liberty, not platform or kit" }
+}
 set missing 0
 dict for {name file} $flat_inputs {
   if {$file eq "" || ![file isfile $file] || ![file size $file]} { problem missing "$name: '$file'"; incr missing }
 }
-foreach file [concat $lefs $libs] {
-  if {![file isfile $file]} { problem missing "kit file $file"; incr missing }
+foreach file $lefs {
+  if {![file isfile $file]} { problem missing "LEF file $file"; incr missing }
+}
+foreach file $libs {
+  if {![file isfile $file] || ![file size $file]} { problem missing "Liberty file $file"; incr missing }
 }
 if {$missing} { error "$missing inputs missing" }
 dict for {name file} $flat_inputs { tab $result input $name [file normalize $file] }
+
+# Mend the platform's SRAM limit
+# The platform's SRAM files give the read data's max_capacitance in farads ("6.4e-14") under a pF unit.
+# Sign-off reads a copy with 0.064, as the kit has it, so the same copy is written here.
+set read_libs {}
+foreach lib $libs {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {[string match RM_IHPSG13_* [file tail $lib]] &&
+      [regsub -all {(\mmax_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064} text]} {
+    file mkdir $out/liberty
+    set lib $out/liberty/[file tail $lib]
+    set channel [open $lib w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+  lappend read_libs $lib
+  tab $result input liberty [file normalize $lib]
+  if {[regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)} $text -> revision]} {
+    puts "flat_timing: Liberty $lib, revision $revision"
+  } else {
+    puts "flat_timing: Liberty $lib"
+  }
+}
 
 # Read the lane budgets
 # Every entry is interface, direction, ports, the latest and earliest outside delay in func mode, the
@@ -166,7 +217,7 @@ puts "flat_timing: [llength $budgets] budget entries"
 # Read the design
 # The lanes are linked as netlists, and no lane Liberty is read, so every lane register is timed.
 foreach lef $lefs { read_lef $lef }
-foreach lib $libs { read_liberty $lib }
+foreach lib $read_libs { read_liberty $lib }
 read_verilog [dict get $flat_inputs tracker_netlist]
 read_verilog [dict get $flat_inputs lane_netlist]
 link_design -hier tracker

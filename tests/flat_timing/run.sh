@@ -88,5 +88,23 @@ echo "test: top parasitics replaced by the lane's"
 run no_top FLAT_TRACKER_SPEF_slow="${FLAT_LANE_SPEF_slow:-build/signoff/lane/parasitics/slow_1p08V_125C.spef}"
 expect_fail no_top unannotated $?
 
+# Take away the platform's 1-port SRAM Liberty at the slow corner
+# The kit holds a file of the same name, so the case also shows that the session does not fall back to it.
+echo "test: platform Liberty folder without the 1-port SRAM file"
+platform_lib=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib
+taken=RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+rm -rf "$work/platform_lib"
+mkdir -p "$work/platform_lib"
+for file in "$platform_lib"/*.lib; do
+  [ "$(basename "$file")" = "$taken" ] || ln -s "$file" "$work/platform_lib/"
+done
+run no_lib FLAT_PLATFORM_LIB="$work/platform_lib"
+status=$?
+expect_fail no_lib missing $status
+if ! grep -q "^fail	missing	Liberty file .*/$taken" "$work/no_lib/func/slow/result.tsv" 2>/dev/null; then
+  echo "test: FAIL, no_lib does not name $taken as missing"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -45,8 +45,8 @@ step "lane smoke test" 900 bash tests/lane/run.sh
 step "testbench" 1800 bash tb/run.sh
 step "lane sign-off lock, design, bench, coverage, mutants" 3600 bash scripts/signoff_step.sh build/ci/so_lane \
   signoff/lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane
-step "tracker sign-off lock, design, bench, coverage, mutants" 3600 bash scripts/signoff_step.sh build/ci/so_tracker \
-  signoff/tracker.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tracker
+step "tracker sign-off lock, design, bench, coverage, mutants, faults" 3600 bash scripts/signoff_step.sh build/ci/so_tracker \
+  signoff/tracker.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_tracker
 
 # Lane flow through global placement, its equivalence and early sign-off
 step "lane flow through global placement" 3600 make lane-global-place

@@ -72,6 +72,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# Counter writes of release 1.3 that fall back to release 1.2's clear
+# A malformed packet and a register write are both ingress beats, which the parser takes one a cycle,
+# so only the register block's own test can put the two in one cycle.
+[[fault]]
+patch = "tests/faults/commit_clear_to_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reject_clear_to_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/malformed_clear_to_zero.patch"
+command = "bash tests/faults/unit.sh"
+says = "unit test: FAIL"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -8,7 +8,7 @@ package tracker_ref_pkg;
   localparam int LINES   = 8;
   localparam int ENTRIES = 28;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4A4E_0001;
+  localparam logic [31:0] ID_VALUE      = 32'h4A4E_0002;
   localparam logic [23:0] DIAGONAL_ONE  = 24'h10_0000;
 
   localparam logic [7:0] TYPE_CORRECTION = 8'h01;
@@ -349,6 +349,9 @@ package tracker_ref_pkg;
       endcase
     endfunction
 
+    // A write restarts a counter at the events of its own cycle. The model counts an event when
+    // its packet is sent, which is never the write's packet, so the counter restarts at 0 here, and
+    // the registers test judges the writes that meet their events.
     function void write(logic [7:0] address, logic [31:0] data);
       case (address)
         REG_CONTROL:          control_enable = data[0];

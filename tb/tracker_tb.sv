@@ -129,6 +129,16 @@ module tracker_tb;
     scan_in = noise64();
   end
 
+  // Probe reads, which the test judges itself, and the first word of a watched address
+  bit          log_accepts = 1'b0;
+  longint      accepted [$];
+  logic [11:0] probe_address = '0;
+  int          probes_due = 0;
+  logic [31:0] probe_values [$];
+  bit          anchor_armed = 1'b0;
+  logic [11:0] anchor_address = '0;
+  longint      anchor_edge = -1;
+
   // Egress and port checks
   function automatic void check_word(logic [11:0] address, logic [127:0] data);
     string problem;
@@ -138,6 +148,13 @@ module tracker_tb;
       return;
     end
     if (trace) $display("WORD cycle %0d at %03h: %032h", edges, address, data);
+    if (anchor_armed && anchor_edge < 0 && address == anchor_address) anchor_edge = edges;
+    if (probes_due > 0 && address == probe_address) begin
+      probes_due--;
+      probe_values.push_back(data[31:0]);
+      if (data[127:32] !== '0) fail($sformatf("register word at %03h: got %032h, bits 127:32 not zero", address, data));
+      return;
+    end
     problem = model.check_word(address, data, edges);
     if (problem != "") fail(problem);
     check_fairness(address);
@@ -232,6 +249,7 @@ module tracker_tb;
         in_valid = 1'b0;
         beats_sent++;
         stalled = 0;
+        if (log_accepts) accepted.push_back(edges);
       end else if (in_valid) begin
         stalled++;
         if (stalled > STALL_LIMIT) begin
@@ -664,6 +682,281 @@ module tracker_tb;
     check_counters();
   endtask
 
+  // Counter writes in the cycle of their events
+  localparam int PILOT_GROUP     = 4 * 28;
+  localparam int COMMIT_GROUP    = 4 * 20;
+  localparam int REJECT_GROUP    = 4 * 24;
+  localparam int REJECT_COLUMN   = 3;
+  localparam int CASE_LEAD       = 8;
+  localparam int OFFSET_STEP     = 6;
+  localparam int OFFSET_TRIES    = 6;
+  localparam int SCAN_FROM       = 80;
+  localparam int SCAN_TO         = 400;
+  localparam int ANCHOR_LIMIT    = 2000;
+
+  bit     collision_hit [2][5];
+  int     trial_base;
+  longint trial_cycles [$];
+  int     trial_values [$];
+
+  // Offer a probe so that the port accepts it at the given cycle
+  // The driver takes a beat at the drive point after the next edge, so queue it at a falling edge.
+  // Probes stand two cycles apart or more, so that each passes the ingress slice at once and
+  // reaches the registers after the same delay.
+  task automatic probe_at(longint cycle, logic [127:0] header);
+    logic [127:0] beats [$];
+    @(negedge clk);
+    if (edges > cycle - 2)
+      fail($sformatf("probe for cycle %0d queued late, at cycle %0d", cycle, edges));
+    while (edges < cycle - 2) @(negedge clk);
+    beats.push_back(header);
+    queue_beats(beats);
+    packets_sent++;
+    if (header[127:120] == TYPE_READ) probes_due++;
+  endtask
+
+  task automatic wait_probes();
+    int waited = 0;
+    flush();
+    while (probes_due > 0) begin
+      step();
+      if (waited++ > SILENCE_LIMIT) begin
+        $display("BENCH FAIL %0d probe reads never answered", probes_due);
+        $fatal(1, "missing probe words");
+      end
+    end
+  endtask
+
+  // One trial: a pilot commit in lane 0 gives the lanes' phase at its first word, the case's
+  // corrections follow at a fixed distance, and the probes are accepted at fixed cycles after
+  // that word. Without a write the counter is read every other cycle over the scan window.
+  task automatic counter_trial(logic [7:0] address, int lanes, int first_group, complex_t x [LINES],
+                               bit downdate, int offset, int write_at);
+    longint anchor;
+    int     waited = 0;
+
+    // Pilot
+    anchor_address = {PILOT_GROUP[7:0], 3'd0};
+    anchor_edge = -1;
+    anchor_armed = 1'b1;
+    readback(PILOT_GROUP);
+    trial_base = int'(model.register_value(address));
+    while (anchor_edge < 0) begin
+      step();
+      if (waited++ > ANCHOR_LIMIT) begin
+        $display("BENCH FAIL pilot group %0d sent no word", PILOT_GROUP);
+        $fatal(1, "no pilot word");
+      end
+    end
+    anchor = anchor_edge;
+    anchor_armed = 1'b0;
+
+    // Corrections of the case, one a lane
+    while (edges < anchor + CASE_LEAD + offset) step();
+    for (int lane = 0; lane < lanes; lane++) send_correction(first_group + lane, x, downdate);
+    flush();
+
+    // Probes
+    accepted.delete();
+    probe_values.delete();
+    probe_address = 12'h800 + address;
+    log_accepts = 1'b1;
+    if (write_at >= 0) begin
+      probe_at(anchor + write_at - 2, read_header(address));
+      probe_at(anchor + write_at, write_header(address, random32()));
+      probe_at(anchor + write_at + 2, read_header(address));
+    end else begin
+      for (int cycle = SCAN_FROM; cycle <= SCAN_TO; cycle += 2) probe_at(anchor + cycle, read_header(address));
+    end
+    wait_probes();
+    log_accepts = 1'b0;
+    wait_quiet(20);
+
+    // Final read, then restart the counter while nothing is counted
+    probe_at(edges + 4, read_header(address));
+    wait_probes();
+    write_register(address, 32'h0);
+    flush();
+
+    trial_cycles.delete();
+    trial_values.delete();
+    foreach (accepted[n]) trial_cycles.push_back(accepted[n] - anchor);
+    foreach (probe_values[n]) trial_values.push_back(int'(probe_values[n]));
+  endtask
+
+  // Count before a cycle, from the reads that located the events
+  function automatic int count_before(int counts [longint], longint cycle, longint first, longint last,
+                                      int total);
+    if (cycle <= first) return counts[first];
+    if (cycle >= last) return total;
+    return counts[cycle];
+  endfunction
+
+  function automatic string lane_names(int lanes);
+    return (lanes == 1) ? "lane 0" : $sformatf("lanes 0 to %0d", lanes - 1);
+  endfunction
+
+  // Sweep a write of one counter over the cycles in which its events arrive
+  task automatic counter_case(logic [7:0] address, int lanes);
+    string        name = (address == REG_COMMIT_COUNT) ? "COMMIT_COUNT" : "REJECT_COUNT";
+    int           kind = (address == REG_COMMIT_COUNT) ? 0 : 1;
+    int           first_group = (kind == 0) ? COMMIT_GROUP : REJECT_GROUP;
+    complex_t     x [LINES];
+    int           offset = -1;
+    longint       low, high;
+    int           counts [longint];
+    longint       first, last;
+    longint       write_cycle [$];
+    longint       after_cycle [$];
+    int           after_value [$];
+    int           final_value [$];
+
+    // Choose the correction: a zero update commits and leaves the group as it was, and a downdate
+    // rejected at one column keeps its group, so every trial sees the same factors
+    zero_x(x);
+    if (kind == 1) begin
+      if (!model.find_rejection(first_group, REJECT_COLUMN, x))
+        fail($sformatf("no downdate found that group %0d rejects at column %0d", first_group, REJECT_COLUMN));
+      for (int lane = 1; lane < lanes; lane++)
+        if (model.rejected_column(first_group + lane, x, 1'b1) != REJECT_COLUMN)
+          fail($sformatf("group %0d does not reject the downdate of group %0d", first_group + lane, first_group));
+    end
+
+    // Find a start at which all lanes finish in one cycle
+    for (int attempt = 0; attempt < OFFSET_TRIES && offset < 0; attempt++) begin
+      int jumps = 0;
+      counter_trial(address, lanes, first_group, x, kind == 1, attempt * OFFSET_STEP, -1);
+      for (int n = 0; n + 1 < trial_cycles.size(); n++) begin
+        int rise = trial_values[n + 1] - trial_values[n];
+        if (rise != 0) begin
+          jumps++;
+          low = trial_cycles[n];
+          high = trial_cycles[n + 1];
+        end
+      end
+      if (trial_values[0] != trial_base || trial_values[trial_values.size() - 2] != trial_base + lanes)
+        fail($sformatf("%s scan read %0d first and %0d last, expected %0d and %0d", name,
+                       trial_values[0], trial_values[trial_values.size() - 2], trial_base, trial_base + lanes));
+      else if (jumps == 1)
+        offset = attempt * OFFSET_STEP;
+      else
+        $display("NOTE %s, %s at offset %0d: the count rose in %0d steps", name, lane_names(lanes),
+                 attempt * OFFSET_STEP, jumps);
+    end
+    if (offset < 0) begin
+      fail($sformatf("%s: the lanes never finished %0d events in one cycle", name, lanes));
+      return;
+    end
+    $display("NOTE %s, %s at offset %0d: counted between cycles %0d and %0d after the pilot word",
+             name, lane_names(lanes), offset, low, high);
+
+    // Sweep the write, with a read two cycles before it and two cycles after it
+    first = low - 2;
+    last = high;
+    for (longint cycle = low; cycle <= high + 2; cycle++) begin
+      counter_trial(address, lanes, first_group, x, kind == 1, offset, int'(cycle));
+      if (trial_cycles.size() != 3 || trial_cycles[1] != cycle || trial_cycles[0] != cycle - 2 ||
+          trial_cycles[2] != cycle + 2) begin
+        fail($sformatf("%s probes around cycle %0d were accepted at cycles %p", name, cycle, trial_cycles));
+        return;
+      end
+      counts[cycle - 2] = trial_values[0] - trial_base;
+      write_cycle.push_back(trial_cycles[1]);
+      after_cycle.push_back(trial_cycles[2]);
+      after_value.push_back(trial_values[1]);
+      final_value.push_back(trial_values[2]);
+    end
+
+    // The reads before the writes give the events by cycle
+    if (counts[first] != 0 || counts[last] != lanes) begin
+      fail($sformatf("%s: the events moved between trials (%0d before cycle %0d, %0d before cycle %0d)",
+                     name, counts[first], first, counts[last], last));
+      return;
+    end
+    for (longint cycle = first; cycle < last; cycle++)
+      if (counts[cycle + 1] < counts[cycle]) begin
+        fail($sformatf("%s: the count fell between trials at cycle %0d", name, cycle));
+        return;
+      end
+
+    // Judge each write: it keeps the events of its own cycle and of every later one
+    foreach (write_cycle[n]) begin
+      longint written = write_cycle[n];
+      int     earlier = count_before(counts, written, first, last, lanes);
+      int     own = count_before(counts, written + 1, first, last, lanes) - earlier;
+      int     expected_after = count_before(counts, after_cycle[n], first, last, lanes) - earlier;
+      int     expected_final = lanes - earlier;
+      if (own > 0) begin
+        collision_hit[kind][own] = 1'b1;
+        $display("NOTE %s written at cycle %0d, events in that cycle %0d: read %0d, then %0d",
+                 name, written, own, after_value[n], final_value[n]);
+      end
+      if (after_value[n] != expected_after)
+        fail($sformatf("%s written at cycle %0d (%0d events in that cycle) read %0d two cycles later, expected %0d",
+                       name, written, own, after_value[n], expected_after));
+      if (final_value[n] != expected_final)
+        fail($sformatf("%s written at cycle %0d (%0d events in that cycle) read %0d at the end, expected %0d",
+                       name, written, own, final_value[n], expected_final));
+    end
+  endtask
+
+  // A write right next to a malformed packet, as close as the ingress allows
+  task automatic malformed_next_to_write();
+    logic [127:0] beats [$];
+
+    // Read right behind a malformed packet
+    write_register(REG_MALFORMED_COUNT, 32'h0);
+    send_beats({8'h00, 120'h0}, 1);
+    read_register(REG_MALFORMED_COUNT);
+
+    // Write right behind one
+    send_beats({8'h09, 120'h0}, 1);
+    write_register(REG_MALFORMED_COUNT, 32'h0);
+    read_register(REG_MALFORMED_COUNT);
+
+    // Malformed packet right behind a write
+    write_register(REG_MALFORMED_COUNT, 32'hFFFF_FFFF);
+    send_beats(correction_header(30, 1'b0), 1);
+    read_register(REG_MALFORMED_COUNT);
+
+    // Write right behind an overlong write
+    beats.push_back(write_header(REG_CONTROL, 32'h1));
+    beats.push_back(read_header(REG_ID));
+    send_packet(beats);
+    write_register(REG_MALFORMED_COUNT, 32'h0);
+    read_register(REG_MALFORMED_COUNT);
+    wait_quiet(50);
+  endtask
+
+  task automatic counter_collisions();
+    // Reset first, so that the four slot tables start in one phase. The rejections above
+    // stalled lanes 0 and 1 alone.
+    phase("reset before the counter collisions");
+    apply_reset(4);
+    wait_ready();
+    foreach (collision_hit[kind, count]) collision_hit[kind][count] = 1'b0;
+
+    phase("COMMIT_COUNT written in the cycle of 4, 3, 2 and 1 commits");
+    for (int lanes = 4; lanes >= 1; lanes--) counter_case(REG_COMMIT_COUNT, lanes);
+
+    // Take four lanes first, then three, two and one, so that the lanes that reject together have
+    // also stalled together before.
+    phase("REJECT_COUNT written in the cycle of 4, 3, 2 and 1 rejections");
+    for (int lanes = 4; lanes >= 1; lanes--) counter_case(REG_REJECT_COUNT, lanes);
+    readback_pending();
+
+    // Require every count of events in the cycle of a write
+    for (int kind = 0; kind < 2; kind++)
+      for (int count = 1; count <= 4; count++)
+        if (!collision_hit[kind][count])
+          fail($sformatf("no write of %s met exactly %0d events in its cycle",
+                         kind == 0 ? "COMMIT_COUNT" : "REJECT_COUNT", count));
+
+    phase("malformed packets next to a write of MALFORMED_COUNT");
+    malformed_next_to_write();
+    check_counters();
+  endtask
+
   task automatic run_registers();
     logic [127:0] beats [$];
     startup();
@@ -749,6 +1042,8 @@ module tracker_tb;
 
     phase("counters");
     check_counters();
+
+    counter_collisions();
   endtask
 
   task automatic run_reset_mid();

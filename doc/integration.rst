@@ -429,23 +429,92 @@ Bits 7:0 of the ID register give the metal revision of the chip (Tracker
 interface, section Registers). Bit i comes from one of a pair of tie cells
 under ``u_config.u_revision``, ``g_bit[i].u_high`` (``sg13g2_tiehi``) or
 ``g_bit[i].u_low`` (``sg13g2_tielo``), which are placed side by side
-(Cholesky precoder tracker: specification, section Metal revision field). In
-release 1.2 bit 0 is connected to its ``u_high`` cell and bits 7:1 to their
-``u_low`` cells.
+(Cholesky precoder tracker: specification, section Metal revision field).
+Release 1.2 reads 0x01 and release 1.3 reads 0x02.
 
-To set the field in a metal revision:
+Release 1.3
+~~~~~~~~~~~
 
-1. Raise the value by one over that of the mask set that the revision
-   replaces.
-2. For each bit that changes, reconnect bit i's net from ``g_bit[i].u_high``
-   to ``g_bit[i].u_low``, or back. Change only Metal1 and the layers above it,
-   with their vias. The tie cells and every base layer stay as they are.
-3. Set ``REVISION`` in ``config_regs`` and the ID that the testbench expects
-   (``ID_VALUE`` of its reference package) to the new value in the
-   revision's patch under ``eco/``, which make applies to a copy of the
-   frozen sources, so that the RTL checks of the netlist still pass. The
-   testbench's files are locked by the sign-off, so the locked copy must be
-   renewed with the new ID too.
+Release 1.3 is a metal revision of the tracker on the base layers of release
+1.2 (specification, section Metal revision 1.3). The lane is that of release
+1.2. These masks change, and every other mask is that of release 1.2:
+
+=========  ===========================================================
+Mask       Change
+=========  ===========================================================
+Metal1     pin access of the rewired cells and the new routes
+Via1       the new routes
+Metal2     the new routes
+Via2       the new routes
+Metal3     the new routes
+Via3       removed with the old route of two tapped nets
+Metal4     removed with the old route of two tapped nets
+=========  ===========================================================
+
+The new wires run on Metal1 to Metal3. The router replaces the whole wire of a
+net that gains a pin, and two such nets, the commit counter's write strobe
+(``_14521_``) and the parser's malformed pulse (``u_parser.malformed``), had
+Metal4 segments, so Via3 and Metal4 change by removal alone. Metal5 and the
+layers above it, and every base layer, are unchanged, which the sign-off's
+frozen check holds.
+
+The revision uses seven spare multiplexers, one in front of the D pin of each
+changed counter bit, and moves revision bits 0 and 1 to their other tie:
+
+========================  ========================================  =============================================
+Spare                     Register it now feeds                     Select, and input taken while it is high
+========================  ========================================  =============================================
+``spare_r37c00_mux``      ``u_config.commit_count[0]``              ``_14521_`` (low at a write), the old input
+``spare_r37c01_mux``      ``u_config.commit_count[1]``              ``_14521_``, the old input
+``spare_r36c01_mux``      ``u_config.commit_count[2]``              ``_14521_``, the old input
+``spare_r36c00_mux``      ``u_config.malformed_count[0]``           ``_14624_`` (low at a write), the old input
+``spare_r35c00_mux``      ``u_config.reject_count[0]``              ``_14724_`` (high at a write), the event bit
+``spare_r35c01_mux``      ``u_config.reject_count[1]``              ``_14724_``, the event bit
+``spare_r38c00_mux``      ``u_config.reject_count[2]``              ``_14724_``, the event bit
+========================  ========================================  =============================================
+
+The list of used spares is ``signoff/tracker.used_spares``, and the build
+writes the nets and layers that changed to
+``build/eco/reports/changed_nets.tsv``.
+
+To build a metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revised RTL is committed, and ``make tracker-final`` builds the revision:
+
+1. ``make tracker-base`` rebuilds the routed and filled tracker of the
+   release whose base layers the revision keeps (``BASE_COMMIT`` in
+   flow/tracker/tracker.mk) in a clone of the checkout under
+   ``build/base/src``, with the lane's build of the checkout.
+2. ``scripts/eco_plan.py`` compares the next state of every register, every
+   output port and every lane input of the revised netlist with the base's,
+   and fails if anything but register inputs differs. It expresses each
+   changed register as a select between its old input and an existing net, and
+   takes the nearest unused spare multiplexer for it. It also plans the swap
+   of every revision bit that changes.
+3. ``flow/eco/rewire.tcl`` makes the moves on the base's database, with no cell
+   added, removed, moved or resized, and the build checks that the spares it
+   used are those of ``signoff/tracker.used_spares``.
+4. ``scripts/eco_hold.py`` turns every other net into fixed special wiring,
+   ``flow/eco/route.tcl`` routes the changed nets on Metal1 to Metal3
+   (``ECO_LAYERS``), and the routes are spliced back into the base's DEF.
+5. ``flow/eco/finish.tcl`` checks the rules, antennas and wiring of the whole
+   layout, times it at both corners with the paths through each used spare,
+   and writes the final DEF and netlist. ``scripts/def_diff.py`` lists the
+   changed nets and layers.
+
+Run the sign-off's ``equiv``, ``rtl`` and ``frozen`` checks on the result:
+the frozen check compares it with the base's DEF. A spare whose pin the router
+cannot reach without moving a held wire goes into ``ECO_AVOID`` (release 1.3
+leaves out ``spare_r36c02_mux``, whose A0 pin lies under other nets' wires).
+Set ``REVISION`` in ``config_regs`` and the testbench's ``ID_VALUE`` to the new
+value with the functional change.
+
+The next metal revision starts from release 1.3: set ``BASE_COMMIT`` to the
+commit of release 1.3, whose own ``make tracker-final`` rebuilds the 1.3
+layout from release 1.2 as above, keep the spares of 1.3 in the used list, and
+hold the layers that 1.3 changed as well as any that the new revision must
+not change.
 
 Spare cells
 -----------

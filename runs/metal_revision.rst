@@ -1,0 +1,132 @@
+Metal revision 1.3
+==================
+
+Release 1.3 changes what a write to COMMIT_COUNT, REJECT_COUNT or
+MALFORMED_COUNT does: the counter takes the number of its events in the
+write's own cycle instead of 0, so no event is lost, and the ID register reads
+0x4A4E0002. The change is made in the tracker's metal layers alone, on the base
+layers of release 1.2. The lane is release 1.2's.
+
+The change
+----------
+
+In ``config_regs`` the three load values of a written counter change from 0
+to ``{29'd0, commit_events}``, ``{29'd0, reject_events}`` and
+``{31'd0, malformed}``, and ``REVISION`` from 0x01 to 0x02. The model's ID
+changes with it, and its vectors were written again (one register word). The
+testbench gains a directed test of the counters (tb/README.rst).
+
+The start
+---------
+
+``make tracker-base`` clones the checkout at commit f174f6f into
+``build/base/src`` and runs its own ``make tracker-final`` there, with the lane
+of the checkout, which is unchanged. The base's final DEF has sha256
+``fd8d82bec28eab0f...``, equal to that of the release 1.2 run
+(``release12_build/tracker/final/tracker.def``).
+
+The plan
+--------
+
+``scripts/eco_plan.py`` compared the next state of the 4,572 registers, 411
+output ports (the scan outputs left out) and 1,728 lane inputs of the
+synthesised revised RTL with the base's final netlist, over 32,768 random
+vectors with the registers and inputs shared. Seven registers differ, and
+nothing else. Each is a select between its old input and an existing net:
+
+======================  ===========  ======  ====================  ====================  ========
+Register                Select       Active  Event bit             Spare                 Distance
+======================  ===========  ======  ====================  ====================  ========
+``commit_count[0]``     ``_14521_``  low     ``commit_events[0]``  ``spare_r37c00_mux``  73.3 um
+``commit_count[1]``     ``_14521_``  low     ``commit_events[1]``  ``spare_r37c01_mux``  168.2 um
+``commit_count[2]``     ``_14521_``  low     ``commit_events[2]``  ``spare_r36c01_mux``  60.0 um
+``malformed_count[0]``  ``_14624_``  low     ``malformed``         ``spare_r36c00_mux``  5.7 um
+``reject_count[0]``     ``_14724_``  high    ``reject_events[0]``  ``spare_r35c00_mux``  101.8 um
+``reject_count[1]``     ``_14724_``  high    ``reject_events[1]``  ``spare_r35c01_mux``  184.0 um
+``reject_count[2]``     ``_14724_``  high    ``reject_events[2]``  ``spare_r38c00_mux``  205.8 um
+======================  ===========  ======  ====================  ====================  ========
+
+Distances run from the register to the multiplexer. The strip holds two or
+three modules in a row, and the nearest pairs are given first, so the last
+register of each counter takes a module up to 206 um away. The revision bits
+0 and 1 change, and each swaps its two ties.
+
+Routing the patch
+-----------------
+
+The first run rewired the database and routed incrementally, as a stage of the
+flow does. It was clean, but the router moved 22 nets that the patch did not
+touch, on every layer from Metal1 to Metal5, so every metal mask would have
+changed. The flow now turns every net but the 34 that the patch touches into
+fixed special wiring (each regular segment drawn with its half-width
+extension, each patch rounded out to the grid), routes the 34 on Metal1 to
+Metal3, and splices their routes back into the base's DEF.
+
+* The first such run ended with 4 markers at ``spare_r36c02_mux``: its A0 pin
+  can be reached only through other nets' Metal1, which the held wiring
+  forbids. That spare is now left out (``ECO_AVOID``), and the register takes
+  the next module.
+* With the nets of Metal1 to Metal3 preferred as selects, the reject
+  counters' strobe moved from ``_14721_``, which has Metal4 segments, to
+  ``_14724_`` (Metal1 and Metal2). The commit counters' strobe (both
+  polarities) and the malformed pulse have Metal4 segments, and no other net
+  gives their function.
+* Keeping the old wires of the nets that only gain a pin was tried. The router
+  replaced them whole all the same.
+
+The last run is clean: no rule violation, antenna violation or wiring fault in
+the whole layout (``drt::check_drc``, ``check_antennas``, the wiring check).
+
+================================  ==================  ==================
+Figure                            Incremental route   Held wires
+================================  ==================  ==================
+Nets rerouted                     55                  34
+Rerouted nets with the same pins  22                  0
+Layers changed                    Metal1 to Metal5,   Metal1 to Metal4,
+                                  Via1 to Via4        Via1 to Via3
+================================  ==================  ==================
+
+Wire drawn and taken off, from ``scripts/def_diff.py`` on the final DEF
+against the base's:
+
+=========  ===========  =============
+Layer      Drawn        Taken off
+=========  ===========  =============
+Metal1     19.6 um      15.3 um
+Metal2     2,817.3 um   229.1 um
+Metal3     2,170.5 um   356.8 um
+Metal4     0            255.3 um
+=========  ===========  =============
+
+The frozen check
+----------------
+
+The sign-off's frozen check compares the final DEF with the base's. It holds
+the ports, the pins and their order, the outline, the clock tree, the base
+layers and the layers Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2,
+and passes every item (run ``build/signoff/eco_logic``):
+
+=================  =====
+Figure             Value
+=================  =====
+cells_added        0
+cells_removed      0
+cells_resized      0
+cells_moved        0
+nets_rerouted      34
+=================  =====
+
+Its ``equiv`` and ``rtl`` checks passed against the revised RTL in the same
+run (36 s and 44 s), and ``structure`` passed.
+
+Timing of the patch
+-------------------
+
+The flow times the patched layout at both corners on extracted wires, and
+reports the worst paths through each used multiplexer. Hold is at least
++0.347 ns (fast corner, ``commit_events[2]`` into ``commit_count[2]``), so no
+delay is needed, and setup at least +1.857 ns (slow corner). The layout's
+worst slacks under the flow's constraints are those of the base: setup
++0.009 ns and hold +0.120 ns at the slow corner, setup +0.209 ns and hold
+-0.073 ns at the fast corner, where the flow's constraints on ``tone_out`` are
+0.15 ns stricter than the specification's (runs/spares.rst).

@@ -302,10 +302,12 @@ signoff:
 	RELEASE=$(RELEASE) RECORD=$(RECORD) THREADS=$(THREADS) bash scripts/signoff.sh
 
 # A release is make signoff under the release bars, which fail on any open item, then the hand-off views
+# and the test of their constraint check on them
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1 THREADS=$(THREADS)
 	$(MAKE) --no-print-directory handoff THREADS=$(THREADS)
+	$(MAKE) --no-print-directory handoff-sdc-test THREADS=$(THREADS)
 
 # Equivalence of the routed and filled netlist with the RTL
 # Repair after the tree and after routing rebuilds cones, so the final netlist is proved on its own.

@@ -87,7 +87,17 @@ give, both at start spacings of four to nine cycles, and the pivot unit on 1.6
 million random pivots with saturation, clears and the least issue spacing. The
 outputs were equal in every cycle in which their valid is high. Outside those
 cycles the data outputs of the new units differ, and the command unit reads
-them only with their valid. Those testbenches are not part of the repository.
+them only with their valid. Those testbenches were first kept outside the
+repository. They now stand in tests/unit_compare, and ``make unit-compare``
+takes the release 1.0 units from commit 9fafaf1 and runs them beside the
+current ones on the corner values, a strided sample of mantissas and
+diagonals and 1.6 million pivots, in the simulator and in Verilator (80 s, 12
+of 12 runs equal). With ``UNIT_COMPARE_FULL=1`` it sweeps every mantissa and
+diagonal as the first runs did (29 minutes, 12 of 12 equal). Its whole 1.0
+pivot path differs from the first pivot comparison, which paired the 1.0 pivot
+unit with the new reciprocal and inverse square root.
+``make unit-compare-bad-input`` plants one fault in each unit and fails
+without the release commit (4 of 4 cases fail as they should).
 
 Ports
 -----

@@ -27,23 +27,41 @@ lane-check-spares:
 	  | tee $(FINAL_CHECK_LOGS)/lane_check_spares.log; test $${PIPESTATUS[0]} -eq 0
 
 # The tracker's figure over the whole subsystem reads the lane's final DEF as well
+# The tracker's spares were inserted in the base layers of release 1.2, whose build keeps their record.
 tracker-check-spares:
 	@mkdir -p $(FINAL_CHECK_LOGS)
-	LEVEL=tracker DEF=build/tracker/final/tracker.def SPARES=build/tracker/reports/spares.tsv \
+	LEVEL=tracker DEF=build/tracker/final/tracker.def SPARES=$(BASE_TRACKER)/reports/spares.tsv \
 	  LANE_DEF=build/lane/final/lane.def REPORT=$(FINAL_CHECK_LOGS)/tracker_check_spares.json \
 	  $(PYTHON) scripts/check_spares.py 2>&1 | tee $(FINAL_CHECK_LOGS)/tracker_check_spares.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# Port traces of the RTL against release 1.0, cycle by cycle
-# BASE and RTL given on the command line reach the script, as in make port-trace RTL=build/folded/rtl.
+# Port traces of the RTL against release 1.2, cycle by cycle, with the differences of expected_1.2.tsv
+# BASE, RTL and EXPECTED given on the command line reach the script, as in make port-trace BASE=9fafaf1.
 .PHONY: port-trace port-trace-bad-input
 
 port-trace:
 	@mkdir -p $(FINAL_CHECK_LOGS)
 	bash tests/port_trace/run.sh 2>&1 | tee $(FINAL_CHECK_LOGS)/port_trace.log; test $${PIPESTATUS[0]} -eq 0
 
-# The comparison on flipped, cut and missing traces and on RTL with a planted change
+# The comparison on flipped, cut and missing traces, on wrong tables and on RTL with a planted change
 port-trace-bad-input:
 	@mkdir -p $(FINAL_CHECK_LOGS)
 	bash tests/port_trace/bad_input.sh 2>&1 | tee $(FINAL_CHECK_LOGS)/port_trace_bad_input.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# Reciprocal, inverse square root and pivot unit against their release 1.0 versions, cycle by cycle
+# UNIT_COMPARE_FULL=1 sweeps every mantissa and diagonal, which takes far longer.
+UNIT_COMPARE_BUILD ?= build/unit_compare
+UNIT_COMPARE_FULL ?= 0
+.PHONY: unit-compare unit-compare-bad-input
+
+unit-compare:
+	@mkdir -p $(UNIT_COMPARE_BUILD)
+	BUILD=$(UNIT_COMPARE_BUILD) FULL=$(UNIT_COMPARE_FULL) bash tests/unit_compare/run.sh 2>&1 \
+	  | tee $(UNIT_COMPARE_BUILD)/unit_compare.log; test $${PIPESTATUS[0]} -eq 0
+
+# The comparison on a copy of the units with one fault each, and without the release commit
+unit-compare-bad-input:
+	@mkdir -p $(UNIT_COMPARE_BUILD)
+	BUILD=$(UNIT_COMPARE_BUILD)/bad_input bash tests/unit_compare/bad_input.sh 2>&1 \
+	  | tee $(UNIT_COMPARE_BUILD)/unit_compare_bad_input.log; test $${PIPESTATUS[0]} -eq 0

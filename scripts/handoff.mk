@@ -56,9 +56,11 @@ handoff_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
 HANDOFF_LIBS_slow_1p08V_125C = $(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C)
 HANDOFF_LIBS_typ_1p20V_25C = $(call handoff_libs,typ_1p20V_25C,typ_1p20V_25C)
 HANDOFF_LIBS_fast_1p32V_m40C = $(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C)
-HANDOFF_LANE_VIEW_slow_1p08V_125C := build/lane/views_routed/lane_slow.lib
-HANDOFF_LANE_VIEW_typ_1p20V_25C := build/lane/views_routed/lane_typ.lib
-HANDOFF_LANE_VIEW_fast_1p32V_m40C := build/lane/views_routed/lane_fast.lib
+# The check reads the netlists, SPEF, sign-off reports and lane views of HANDOFF_SDC_BUILD
+HANDOFF_SDC_BUILD ?= build
+HANDOFF_LANE_VIEW_slow_1p08V_125C := $(HANDOFF_SDC_BUILD)/lane/views_routed/lane_slow.lib
+HANDOFF_LANE_VIEW_typ_1p20V_25C := $(HANDOFF_SDC_BUILD)/lane/views_routed/lane_typ.lib
+HANDOFF_LANE_VIEW_fast_1p32V_m40C := $(HANDOFF_SDC_BUILD)/lane/views_routed/lane_fast.lib
 HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(HANDOFF_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(HANDOFF_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
@@ -79,7 +81,7 @@ $(foreach mode,func shift,$(eval $(call handoff_write,lane,$(mode),flow/constrai
 $(foreach mode,func shift,$(eval $(call handoff_write,tracker,$(mode),build/lane/views_routed/lane.lef build/lane/views_routed/lane_slow.lib)))
 
 # Time each written SDC in OpenSTA at every corner against the sign-off's worst slacks
-HANDOFF_SDC_CHECK = $(PYTHON) scripts/handoff_sdc.py --build build --written $(HANDOFF_SDC) \
+HANDOFF_SDC_CHECK = $(PYTHON) scripts/handoff_sdc.py --build $(HANDOFF_SDC_BUILD) --written $(HANDOFF_SDC) \
   --sessions "$(HANDOFF_SDC_SESSIONS)" --jobs $(HANDOFF_SDC_THREADS) --tolerance-ps $(HANDOFF_SDC_TOLERANCE) \
   $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) "$(HANDOFF_LIBS_$(corner))" --lane-view $(corner) $(HANDOFF_LANE_VIEW_$(corner)))
 
@@ -107,5 +109,14 @@ handoff-collect:
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_COLLECT)
 
+# The collection on small made-up build folders, which needs no build
 handoff-bad-input:
 	bash tests/handoff/run.sh
+
+# The OpenSTA check on changed copies of the written constraints of make handoff in HANDOFF_SDC_BUILD
+# It stops before any case where that run's outputs are missing, and names each one.
+HANDOFF_SDC_TEST ?= $(HANDOFF_WORK)/sdc_test
+.PHONY: handoff-sdc-test
+
+handoff-sdc-test:
+	BUILD=$(HANDOFF_SDC_BUILD) WORK=$(HANDOFF_SDC_TEST) bash tests/handoff/sdc_cases.sh

@@ -76,7 +76,8 @@ step "lane final layout targets" make --no-print-directory lane-check-final THRE
 step "tracker final layout targets" make --no-print-directory tracker-check-final THREADS="$threads"
 step "lane spare cells" make --no-print-directory lane-check-spares THREADS="$threads"
 step "tracker spare cells" make --no-print-directory tracker-check-spares THREADS="$threads"
-step "lane and tracker ports equal to release 1.0" make --no-print-directory port-trace
+step "lane and tracker ports against release 1.2" make --no-print-directory port-trace
+step "reciprocal, inverse square root and pivot unit equal to release 1.0" make --no-print-directory unit-compare
 
 # Show that each of those checks fails on a bad input
 step "flat timing fails on bad inputs" bash tests/flat_timing/run.sh
@@ -86,6 +87,7 @@ step "final layout check fails on bad inputs" bash tests/check_final/run.sh
 step "spare check fails on bad inputs" bash tests/check_spares/run.sh
 step "port trace fails on bad inputs" make --no-print-directory port-trace-bad-input
 step "metal revision scripts fail on bad inputs" bash tests/eco/run.sh
+step "unit comparison fails on bad inputs" make --no-print-directory unit-compare-bad-input
 
 echo
 for name in "${failures[@]}"; do

@@ -3,11 +3,10 @@
 
 set -u
 cd "$(dirname "$0")/../.." || exit 1
-work=build/h_handoff/test
+work=${WORK:-build/h_handoff/test}
 corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 passed=0
 failed=0
-skipped=0
 
 # Write a sign-off report that names its inputs by sha256
 write_report() {
@@ -27,11 +26,15 @@ make_views() {
   local build=$1 level corner session
   rm -rf "$build"
   for level in lane tracker; do
-    mkdir -p "$build/$level/final" "$build/signoff/$level/layout" "$build/signoff/$level/parasitics"
+    mkdir -p "$build/$level/final" "$build/$level/reports" "$build/signoff/$level/layout" "$build/signoff/$level/parasitics"
     for kind in def gds v; do echo "$level $kind" > "$build/$level/final/$level.$kind"; done
+    echo "$level spares" > "$build/$level/reports/spares.tsv"
     echo "$level database" > "$build/signoff/$level/layout/final.odb"
     for corner in $corners; do echo "$level $corner" > "$build/signoff/$level/parasitics/$corner.spef"; done
   done
+  mkdir -p "$build/base/src/build/tracker/reports" "$build/eco/reports"
+  echo "tracker spares of the base" > "$build/base/src/build/tracker/reports/spares.tsv"
+  echo "nets changed by the metal revision" > "$build/eco/reports/changed_nets.tsv"
   mkdir -p "$build/lane/views_routed"
   echo "lane abstract" > "$build/lane/views_routed/lane.lef"
   for corner in slow typ fast; do echo "lane $corner" > "$build/lane/views_routed/lane_$corner.lib"; done
@@ -99,11 +102,11 @@ if [ $status -eq 0 ] && [ -s "$manifest" ]; then
   wrong=$(grep -v '^#' "$manifest" | while read -r size digest file source; do
     [ "$(sha256sum "$work/complete/handoff/$file" | cut -d ' ' -f 1)" = "$digest" ] || echo "$file"
   done)
-  if [ "$listed" -eq 44 ] && [ -z "$wrong" ]; then
+  if [ "$listed" -eq 46 ] && [ -z "$wrong" ]; then
     echo "test: pass, $listed files listed with their sha256"
     passed=$((passed + 1))
   else
-    echo "test: FAIL, $listed files listed (44 expected), wrong sha256: ${wrong:-none}"
+    echo "test: FAIL, $listed files listed (46 expected), wrong sha256: ${wrong:-none}"
     failed=$((failed + 1))
   fi
 else
@@ -147,58 +150,7 @@ echo "set_load 0.03 [all_outputs]" >> "$work/unchecked/build/handoff_sdc/lane_fu
 collect unchecked
 expect_fail unchecked "written constraints lane_func.sdc: .* differs from the file that the check in .* timed" $?
 
-# Time a changed copy of the build's written SDC in OpenSTA
-# These cases need the build's own netlists, SPEF and written constraints, from make handoff.
-check() {
-  local case=$1 sessions=$2
-  make --no-print-directory handoff-sdc-check HANDOFF_SDC="$work/$case" HANDOFF_SDC_SESSIONS="$sessions" \
-    > "$work/$case.log" 2>&1
-}
-
-expect_check_fail() {
-  local case=$1 message=$2 status=$3
-  if [ "$status" -ne 0 ] && grep -Eq "^handoff_sdc: FAIL, $message" "$work/$case.log" && [ ! -e "$work/$case/check.rpt" ]; then
-    grep -E -m 1 "^handoff_sdc: FAIL, $message" "$work/$case.log" | sed 's/^/  /'
-    echo "test: pass, $case fails (exit $status)"
-    passed=$((passed + 1))
-  else
-    tail -n 5 "$work/$case.log" | sed 's/^/  /'
-    echo "test: FAIL, $case exits $status without: $message"
-    failed=$((failed + 1))
-  fi
-}
-
-written=build/handoff_sdc
-if [ ! -s "$written/check.rpt" ]; then
-  echo "test: skip, the three OpenSTA cases need $written/check.rpt, which make handoff writes"
-  skipped=$((skipped + 3))
-else
-  echo "test: setup uncertainty of the written lane func SDC raised by 10 ps"
-  mkdir -p "$work/raised"
-  sed 's/^set_clock_uncertainty -setup 0.250000 clk$/set_clock_uncertainty -setup 0.260000 clk/' \
-    "$written/lane_func.sdc" > "$work/raised/lane_func.sdc"
-  if cmp -s "$written/lane_func.sdc" "$work/raised/lane_func.sdc"; then
-    echo "test: FAIL, $written/lane_func.sdc has no setup uncertainty of 0.25 ns to raise"
-    failed=$((failed + 1))
-  else
-    check raised lane/func/slow_1p08V_125C
-    expect_check_fail raised "lane func: worst setup slack .* by -(9|1[01])\.[0-9]+ ps" $?
-  fi
-
-  echo "test: written lane func SDC loads a port that the netlist lacks"
-  mkdir -p "$work/unknown_port"
-  cp "$written/lane_func.sdc" "$work/unknown_port/"
-  echo "set_load -pin_load 0.020000 [get_ports {no_such_port}]" >> "$work/unknown_port/lane_func.sdc"
-  check unknown_port lane/func/slow_1p08V_125C
-  expect_check_fail unknown_port "lane/func/slow_1p08V_125C: unparsed line .*no_such_port" $?
-
-  echo "test: written tracker shift SDC missing"
-  mkdir -p "$work/no_sdc"
-  cp "$written/tracker_func.sdc" "$work/no_sdc/"
-  check no_sdc tracker/shift/fast_1p32V_m40C
-  expect_check_fail no_sdc "tracker/shift/fast_1p32V_m40C: .*/tracker_shift.sdc is missing" $?
-fi
-
-echo "$passed passed, $failed failed, $skipped skipped"
+# The OpenSTA cases need the outputs of make handoff and run in make handoff-sdc-test (sdc_cases.sh)
+echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && echo "handoff bad input: PASS" || echo "handoff bad input: FAIL"
 [ $failed -eq 0 ]

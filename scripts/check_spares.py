@@ -12,9 +12,12 @@ from check_final import Lef, ReadError, lef_files, placed_box, read_component, r
 
 REACH_LIMIT = 100.0
 HISTOGRAM = (50.0, 75.0, 90.0, 100.0)
-AREA_LOW = 1.0
-AREA_HIGH = 3.0
 SHOWN = 5
+
+# Spare share of each level's own standard-cell area, percent
+# The tracker's strip, 250 um wide and 6.2 mm tall, holds cells along its whole height, so the
+# 100 um reach and not the cell area sets its module count (about 136, 4.4%, at the least).
+AREA_BOUNDS = {"lane": (1.0, 3.0), "tracker": (1.0, 7.0)}
 
 # Function families of the spare masters, with the least count in a module
 FAMILIES = (
@@ -28,6 +31,7 @@ FAMILIES = (
     ("tie", re.compile(r"^sg13g2_tie(lo|hi)$"), 1),
 )
 KINDS = [name for name, _, _ in FAMILIES]
+REACH_KINDS = KINDS[:-1] + ["tielo", "tiehi"]
 SPARE = re.compile(r"^spare_(r\d+c\d+)_([A-Za-z0-9]+)$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap)_")
 OUTPUTS = {"Y", "X", "Q", "Q_N"}
@@ -253,6 +257,113 @@ def check_reach(report, design, cells, modules, left_out):
                   f"{REACH_LIMIT:.0f} um", lines)
 
 
+def reach_kind(master, kind):
+    return master.split("_", 1)[1] if kind == "tie" else kind
+
+
+# Reach after a fix, kind by kind over the spares still unused
+def check_kind_reach(report, design, cells, modules, spares, used, lost_path):
+    try:
+        import numpy
+    except ImportError:
+        report.result("reach", False, f"NumPy is not installed for {sys.executable}")
+        return
+
+    units = design.units
+    judged = [(name, box) for name, master, box in cells if not name.startswith("spare_")]
+    points = numpy.array([((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for _, box in judged],
+                         dtype=float).reshape(-1, 2) / units
+
+    # Centres of the spares by kind, with the used ones marked
+    centres = {kind: [] for kind in REACH_KINDS}
+    taken = {kind: [] for kind in REACH_KINDS}
+    for module in modules.values():
+        for members in module.values():
+            for name, box in members:
+                kind = reach_kind(spares[name][0], spares[name][2])
+                centres[kind].append(((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units))
+                taken[kind].append(name in used)
+    unused = sum(taken[kind].count(False) for kind in REACH_KINDS)
+    log(f"judging the reach of {len(judged):,} cells kind by kind, to {unused} unused spares of "
+        f"{unused + len(used)}")
+    if not judged:
+        report.result("reach", False, "no standard cells to judge")
+        return
+
+    # Nearest spare of each kind, with every spare and with the unused alone
+    before = numpy.full((len(points), len(REACH_KINDS)), numpy.inf)
+    after = numpy.full((len(points), len(REACH_KINDS)), numpy.inf)
+    for column, kind in enumerate(REACH_KINDS):
+        if not centres[kind]:
+            continue
+        spots = numpy.array(centres[kind])
+        free = ~numpy.array(taken[kind])
+        chunk = max(1, 4000000 // len(spots))
+        for begin in range(0, len(points), chunk):
+            block = points[begin:begin + chunk]
+            distance = (numpy.abs(block[:, None, 0] - spots[None, :, 0]) +
+                        numpy.abs(block[:, None, 1] - spots[None, :, 1]))
+            before[begin:begin + chunk, column] = distance.min(axis=1)
+            if free.any():
+                after[begin:begin + chunk, column] = distance[:, free].min(axis=1)
+
+    # Kinds lost by the fix, and kinds out of reach before it
+    # A cell can lack the tie of one polarity while the module reach, which takes either, passes,
+    # so a kind out of reach before any use is reported and not judged.
+    lost = (before <= REACH_LIMIT) & (after > REACH_LIMIT)
+    short = [(judged[index][0], REACH_KINDS[column], float(before[index, column]))
+             for index, column in zip(*numpy.nonzero(before > REACH_LIMIT))]
+    rows = sorted(((judged[index][0], REACH_KINDS[column], float(after[index, column]))
+                   for index, column in zip(*numpy.nonzero(lost))), key=lambda row: (-row[2], row[0], row[1]))
+    counts = lost.sum(axis=0)
+    by_kind = {kind: int(count) for kind, count in zip(REACH_KINDS, counts) if count}
+    lost_cells = int(lost.any(axis=1).sum())
+    widest = after.max(axis=1)
+    farthest = int(widest.argmax())
+
+    def shown(distance):
+        return "none left" if numpy.isinf(distance) else f"{distance:.1f} um"
+
+    # Write the lost kinds, worst first
+    try:
+        os.makedirs(os.path.dirname(os.path.abspath(lost_path)), exist_ok=True)
+        with open(lost_path, "w") as handle:
+            handle.write("cell\tkind\tdistance_um\n")
+            for cell, kind, distance in rows:
+                handle.write(f"{cell}\t{kind}\t{'inf' if numpy.isinf(distance) else f'{distance:.3f}'}\n")
+    except OSError as error:
+        report.result("report", False, f"cannot write {lost_path}: {error}")
+
+    report.figures["reach"] = {
+        "judged_by": "kind", "cells_judged": len(judged), "kinds": REACH_KINDS, "spares_used": len(used),
+        "spares_unused": unused, "lost": len(rows), "lost_cells": lost_cells, "lost_by_kind": by_kind,
+        "worst_lost_um": None if not rows or numpy.isinf(rows[0][2]) else round(rows[0][2], 3),
+        "worst_lost": list(rows[0][:2]) if rows else None,
+        "short_before_use": [{"cell": cell, "kind": kind,
+                              "distance_um": None if numpy.isinf(distance) else round(distance, 3)}
+                             for cell, kind, distance in short],
+        "widest_after_use_um": None if numpy.isinf(widest[farthest]) else round(float(widest[farthest]), 3),
+        "widest_cell": judged[farthest][0], "lost_tsv": lost_path,
+        "lost_list": [{"cell": cell, "kind": kind, "distance_um": None if numpy.isinf(distance) else round(distance, 3)}
+                      for cell, kind, distance in rows]}
+    detail = (f"{len(judged):,} cells judged kind by kind against {unused} unused spares ({len(used)} used), "
+              f"{lost_cells:,} cells lost a kind within {REACH_LIMIT:.0f} um")
+    if rows:
+        detail += (f" ({len(rows):,} cell kinds: {', '.join(f'{kind} {count:,}' for kind, count in by_kind.items())}), "
+                   f"worst {shown(rows[0][2])} at {rows[0][0]} ({rows[0][1]})")
+    else:
+        detail += (f", widest {shown(widest[farthest])} at {judged[farthest][0]} "
+                   f"({REACH_KINDS[int(after[farthest].argmax())]})")
+    lines = []
+    if rows:
+        lines.append("lost: " + ", ".join(f"{cell} {kind} {shown(distance)}" for cell, kind, distance in rows[:SHOWN]))
+        lines.append(f"every lost kind in {lost_path}")
+    if short:
+        lines.append(f"not judged, over {REACH_LIMIT:.0f} um before any use: "
+                     + first(f"{cell} {kind} {shown(distance)}" for cell, kind, distance in short))
+    report.result("reach", not rows, detail, lines)
+
+
 # Completeness, ties, outputs and clocks
 def check_modules(report, modules, left_out):
     short = []
@@ -443,11 +554,12 @@ def areas(lef, design):
 def check_area(report, lef, design, level):
     standard, spare = areas(lef, design)
     percent = 100 * spare / standard if standard else 0.0
+    low, high = AREA_BOUNDS[level]
     report.figures["area"] = {"spare_um2": round(spare, 3), "standard_um2": round(standard, 3),
-                              "percent": round(percent, 4)}
-    report.result("area", standard > 0 and AREA_LOW <= percent <= AREA_HIGH,
+                              "percent": round(percent, 4), "bound_percent": [low, high]}
+    report.result("area", standard > 0 and low <= percent <= high,
                   f"{percent:.2f}% = spare cells {spare:,.1f} um2 / standard cells {standard:,.1f} um2 "
-                  f"(spares included, fill and decap left out), bound {AREA_LOW:.0f}% to {AREA_HIGH:.0f}%")
+                  f"(spares included, fill and decap left out), bound {low:.0f}% to {high:.0f}%")
     if level != "tracker":
         return
 
@@ -487,6 +599,9 @@ def main():
     record = os.environ.get("SPARES", os.path.join(ROOT, "build", level, "reports", "spares.tsv"))
     output = os.environ.get("REPORT", "")
     used_path = os.environ.get("USED_SPARES") or os.path.join(ROOT, "signoff", f"{level}.used_spares")
+    lost_path = os.environ.get("REACH_LOST") or (
+        f"{os.path.splitext(output)[0]}_reach_lost.tsv" if output
+        else os.path.join(ROOT, "build", level, "reports", "spare_reach_lost.tsv"))
     report = Report()
     try:
         lef, design, problems, readable = read_views(level, path)
@@ -529,7 +644,10 @@ def main():
 
         if readable:
             cells = standard_cells(lef, design)
-            check_reach(report, design, cells, free, left_out)
+            if used:
+                check_kind_reach(report, design, cells, modules, spares, used, lost_path)
+            else:
+                check_reach(report, design, cells, free, left_out)
             check_modules(report, free, left_out)
             pins = pin_nets(design, spares)
             check_ties(report, lef, spares, pins, used)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of a final DEF with spare modules added, or with broken spares, for the spare check"""
+"""Copies of a final DEF with spare modules added, broken spares or another spare share, for the spare check"""
 import argparse
 import os
 import re
@@ -11,6 +11,9 @@ import check_final  # noqa: E402
 COMPONENT = re.compile(r"^(\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED|COVER) \( )(-?\d+) (-?\d+)( \) )(\S+)( ;.*)$")
 ROW = re.compile(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;")
 HEADER = "instance\tmaster\tx_um\ty_um\torientation\n"
+PHYSICAL = re.compile(r"^sg13g2_(fill|decap)_")
+PAD_MASTER = "sg13g2_inv_1"
+CONNECTION = re.compile(r" \( (\S+) (\S+) \)")
 DATABASE_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 
 # Module rows, lower first: kind, master, input pins and their tie
@@ -67,6 +70,9 @@ def main():
     edit.add_argument("pin")
     edit = edits.add_parser("garble", help="add an unknown option to one spare's component line")
     edit.add_argument("instance")
+    edit = edits.add_parser("area-share", help="add or delete logic cells until the spares take PERCENT of the "
+                                               "standard-cell area")
+    edit.add_argument("percent", type=float)
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -463,8 +469,95 @@ def edit_garble(lines, record, units, args):
     return f"unknown option added to {args.instance} at line {index + 1}"
 
 
+# Another spare share
+
+def net_members(lines):
+    """Instances on every net, from its first line and the connection lines after it"""
+    start, end = section_range(lines, "NETS")
+    members = []
+    for index in range(start + 1, end):
+        line = lines[index]
+        if line.startswith("    - "):
+            members.append(set())
+            connections = line.split("+", 1)[0]
+        elif line.startswith("      ( "):
+            connections = line.split("+", 1)[0]
+        else:
+            continue
+        members[-1].update(match.group(1) for match in CONNECTION.finditer(f" {connections}"))
+    return members
+
+
+def edit_area_share(lines, record, units, args):
+    if not 0 < args.percent < 100:
+        raise EditError("the share must lie between 0% and 100%")
+    design = next((line.split()[1] for line in lines[:20] if line.startswith("DESIGN ")), None)
+    start, end = section_range(lines, "COMPONENTS")
+    placed = {}
+    for index in range(start + 1, end):
+        match = COMPONENT.match(lines[index].rstrip("\n"))
+        if match:
+            placed[match.group(2)] = (match.group(3), match.group(4), match.group(5), match.group(7))
+    lef = views(design, {master for master, _, _, _ in placed.values()} | {PAD_MASTER})
+
+    # Standard cells and their area, counted as the spare check counts them
+    def size(master):
+        width, height = lef.macros[master]["size"]
+        return width * height
+
+    standard = {name: size(master) for name, (master, _, _, _) in placed.items()
+                if lef.macros[master]["class"].startswith("CORE") and lef.macros[master]["class"] != "CORE SPACER"
+                and not PHYSICAL.match(master)}
+    spare = sum(area for name, area in standard.items() if name.startswith("spare_"))
+    if not spare:
+        raise EditError("no spares to take a share")
+    change = spare * 100 / args.percent - sum(standard.values())
+    anchor = next((name for name in sorted(standard) if name.startswith("spare_")), None)
+
+    # Lower the share with cells stacked on a spare, which no net reaches
+    if change > 0:
+        count = round(change / size(PAD_MASTER))
+        _, x, y, orient = placed[anchor]
+        lines[end:end] = [f"    - area_pad_{number} {PAD_MASTER} + PLACED ( {x} {y} ) {orient} ;\n"
+                          for number in range(count)]
+        recount(lines, "COMPONENTS", count)
+        return f"{count} cells of {PAD_MASTER} added on {anchor}, for a share of {args.percent}%"
+
+    # Raise it by deleting logic cells, largest first, apart from those on a net with a spare
+    kept = set()
+    for members in net_members(lines):
+        if any(name.startswith("spare_") for name in members):
+            kept |= members
+    chosen = []
+    removed = 0
+    for name in sorted(standard, key=lambda name: (-standard[name], name)):
+        if removed >= -change:
+            break
+        if name.startswith("spare_") or name in kept:
+            continue
+        chosen.append(name)
+        removed += standard[name]
+    if removed < -change:
+        raise EditError(f"too few logic cells to reach a share of {args.percent}%")
+    chosen = set(chosen)
+    lines[start + 1:end] = [line for line in lines[start + 1:end]
+                            if not (line.startswith("    - ") and line.split()[1] in chosen)]
+    recount(lines, "COMPONENTS", -len(chosen))
+
+    # Take their pins off the nets
+    start, end = section_range(lines, "NETS")
+    for index in range(start + 1, end):
+        line = lines[index]
+        if line.startswith("    - ") or line.startswith("      ( "):
+            head, plus, tail = line.partition(" +")
+            kept_pins = CONNECTION.sub(lambda match: "" if match.group(1) in chosen else match.group(0), head)
+            lines[index] = kept_pins + plus + tail
+    return f"{len(chosen)} logic cells deleted with their pins, for a share of {args.percent}%"
+
+
 EDITS = {"add": edit_add, "drop-area": edit_drop_area, "drop-cell": edit_drop_cell, "shift": edit_shift,
-         "resize": edit_resize, "wire-pin": edit_wire_pin, "cut-pin": edit_cut_pin, "garble": edit_garble}
+         "resize": edit_resize, "wire-pin": edit_wire_pin, "cut-pin": edit_cut_pin, "garble": edit_garble,
+         "area-share": edit_area_share}
 
 
 if __name__ == "__main__":

@@ -11,7 +11,7 @@ work=${WORK:-build/targets/tests/spares}
 edit=tests/check_spares/make_spare_def.py
 mkdir -p "$work"
 rm -f "$work/${level}"_*.log "$work/${level}"_*.json "$work/${level}"_*.def "$work/${level}"_*.tsv \
-  "$work/${level}"_*.used_spares
+  "$work/${level}"_*.used_spares "$work/${level}"_*.pending "$work"/area_*
 passed=0
 failed=0
 
@@ -22,12 +22,14 @@ give_up() {
   exit 1
 }
 
-# Run the check and keep its log and report, with the used-spares list in $used if one is set
+# Run the check and keep its log and report, with the used-spares list in $used and the pending list in
+# $pending if they are set
 used=
+pending=
 check() {
   local def=$1 record=$2 log=$3
-  env ${used:+USED_SPARES=$used} LEVEL=$level DEF=$def SPARES=$record REPORT=${log%.log}.json timeout 600 \
-    python3 scripts/check_spares.py > "$log" 2>&1
+  env ${used:+USED_SPARES=$used} ${pending:+PENDING=$pending} LEVEL=${check_level:-$level} DEF=$def \
+    SPARES=$record REPORT=${log%.log}.json timeout 600 python3 scripts/check_spares.py > "$log" 2>&1
 }
 
 # List the items that failed, for the record of each case
@@ -224,6 +226,118 @@ source=$wired.def
 expect_fail used_moved placement "moved: $used_cell by +2.880" shift "$used_cell" 2.88 0
 source=
 used=
+
+# Reach after a fix: one mux used, so the cells that only its module served lose the mux kind
+mux=${module}_mux
+used=$work/${level}_used_mux.used_spares
+printf '%s\n' "$mux" > "$used"
+echo "test: $level, used_mux, the list names $mux alone"
+log=$work/${level}_used_mux.log
+lost=${log%.log}_reach_lost.tsv
+check "$base" "$base_record" "$log"
+status=$?
+lost_rows=$(awk -F '\t' 'NR > 1' "$lost" 2> /dev/null | wc -l)
+figure=$(python3 -c 'import json, sys
+print(json.load(open(sys.argv[1]))["figures"]["reach"]["lost"])' "${log%.log}.json" 2> /dev/null)
+strays=$(awk -F '\t' 'NR > 1 && ($2 != "mux2" || $3 <= 100)' "$lost" 2> /dev/null | wc -l)
+if [ $status -ne 0 ] && grep -q "^check_spares: FAIL reach .* cells lost a kind within 100 um (.*mux2 .*), worst " "$log" \
+    && [ "$(head -n 1 "$lost" 2> /dev/null)" = "$(printf 'cell\tkind\tdistance_um')" ] \
+    && [ "$lost_rows" -gt 0 ] && [ "$lost_rows" = "$figure" ] && [ "$strays" -eq 0 ] \
+    && [ "$(failed_items "$log")" = reach ]; then
+  grep "^check_spares: FAIL reach " "$log" | cut -c 1-240
+  echo "test: $lost holds $lost_rows cells, all mux2 beyond 100 um, first $(sed -n 2p "$lost" | tr '\t' ' ')"
+  echo "test: pass, the check exits $status, items failed: $(failed_items "$log")"
+  passed=$((passed + 1))
+else
+  grep -E "^check_spares: (PASS|FAIL) reach " "$log" | cut -c 1-240 || tail -n 3 "$log"
+  echo "test: FAIL, the check exits $status, $lost_rows rows in $lost (report $figure, $strays not a mux2 beyond 100 um)"
+  failed=$((failed + 1))
+fi
+
+# The same miss listed as pending stays open and the check exits 0
+pending=$work/${level}_reach.pending
+printf '%s-spare-reach  cells around %s lose the mux kind, listed by the test\n' "$level" "${module#spare_}" > "$pending"
+echo "test: $level, used_mux_pending, $level-spare-reach listed in $pending"
+log=$work/${level}_used_mux_pending.log
+check "$base" "$base_record" "$log"
+status=$?
+if [ $status -eq 0 ] && grep -q "^check_spares: FAIL reach .* cells lost a kind within 100 um (.*mux2 " "$log" \
+    && grep -q "^check_spares: OPEN reach .* as $level-spare-reach: " "$log" \
+    && tail -n 1 "$log" | grep -q "^check_spares: OPEN $level, 1 listed misses ($level-spare-reach)"; then
+  grep -E "^check_spares: (FAIL reach|OPEN) " "$log" | cut -c 1-240
+  echo "test: pass, the check exits 0"
+  passed=$((passed + 1))
+else
+  grep -E "^check_spares: (PASS|FAIL|OPEN) (reach|pending|$level)" "$log" | cut -c 1-240 || tail -n 3 "$log"
+  echo "test: FAIL, the check exits $status and does not take the reach miss as open"
+  failed=$((failed + 1))
+fi
+
+# The row left in place once the list is empty fails, because the reach then passes
+used=$work/${level}_none.used_spares
+: > "$used"
+echo "test: $level, reach_row_left, $level-spare-reach listed with an empty used list"
+log=$work/${level}_reach_row_left.log
+check "$base" "$base_record" "$log"
+status=$?
+if [ $status -ne 0 ] && grep -q "^check_spares: PASS reach .* 0 over 100 um" "$log" \
+    && grep -q "^check_spares: FAIL pending .*$level-spare-reach is listed" "$log"; then
+  expect_items reach_row_left $status "$log" FAIL pending
+else
+  grep -E "^check_spares: (PASS|FAIL) (reach|pending) " "$log" | cut -c 1-240 || tail -n 3 "$log"
+  echo "test: FAIL, the check exits $status without failing the row left in $pending"
+  failed=$((failed + 1))
+fi
+used=
+pending=
+
+# Area bounds of both levels, on copies with logic cells added or deleted to set the spare share
+# The tracker's copy keeps its own used list, so only the area item is judged.
+lane_def=${LANE_DEF:-build/lane/final/lane.def}
+lane_record=${LANE_RECORD:-build/lane/reports/spares.tsv}
+tracker_def=${TRACKER_DEF:-build/tracker/final/tracker.def}
+tracker_record=${TRACKER_RECORD:-build/tracker/reports/spares.tsv}
+if [ "$level" = lane ]; then
+  lane_def=$base
+  lane_record=$base_record
+else
+  tracker_def=$base
+  tracker_record=$base_record
+fi
+pending=$work/area_none.pending
+: > "$pending"
+area_case() {
+  local case_level=$1 def=$2 record=$3 percent=$4 want=$5
+  local case=$work/area_${case_level}_$percent
+  echo "test: $case_level, area_$percent, spares set to $percent% of the standard-cell area, area should $want"
+  if [ ! -s "$def" ] || [ ! -s "$record" ]; then
+    echo "test: FAIL, no $case_level layout at $def or no record at $record"
+    failed=$((failed + 1))
+    return
+  fi
+  if ! python3 "$edit" "$def" "$case.def" --record-in "$record" --record-out "$case.tsv" area-share "$percent"; then
+    echo "test: FAIL, the edit could not be made"
+    failed=$((failed + 1))
+    return
+  fi
+  check_level=$case_level check "$case.def" "$case.tsv" "$case.log"
+  local status=$?
+  if grep -q "^check_spares: $want area  *$(printf '%.2f' "$percent")% = " "$case.log" \
+      && { [ "$want" = PASS ] || [ $status -ne 0 ]; }; then
+    grep "^check_spares: $want area " "$case.log" | cut -c 1-240
+    echo "test: pass, the check exits $status, items failed: $(failed_items "$case.log")"
+    passed=$((passed + 1))
+  else
+    grep -E "^check_spares: (PASS|FAIL) area " "$case.log" | cut -c 1-240 || tail -n 3 "$case.log"
+    echo "test: FAIL, the area item does not $want at $percent%"
+    failed=$((failed + 1))
+  fi
+  rm -f "$case.def"
+}
+area_case lane "$lane_def" "$lane_record" 3.5 FAIL
+area_case tracker "$tracker_def" "$tracker_record" 6.5 PASS
+area_case tracker "$tracker_def" "$tracker_record" 7.5 FAIL
+pending=
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

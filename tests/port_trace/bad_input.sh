@@ -5,7 +5,9 @@ set -u
 cd "$(dirname "$0")/../.." || exit 1
 start=$SECONDS
 here=tests/port_trace
-work=build/port_trace/bad_input
+work=${WORK:-build/port_trace/bad_input}
+cache=${CACHE:-build/port_trace/cache}
+table=$here/expected_1.2.tsv
 lanes=tracker_tb.dut.u_lane0,tracker_tb.dut.u_lane1,tracker_tb.dut.u_lane2,tracker_tb.dut.u_lane3
 instances=tracker_tb.dut,$lanes
 passed=0
@@ -13,31 +15,42 @@ failed=0
 rm -rf "$work"
 mkdir -p "$work"
 
-# Check that the good runs of one test compare equal
-echo "test: good runs of reject and the lane smoke test"
-if ! WORK=$work/good TESTS=reject bash "$here/run.sh" > "$work/good.log" 2>&1 \
-   || ! grep -q "^PASS  reject " "$work/good/report.txt"; then
-  tail -n 5 "$work/good.log" | sed 's/^/  /'
-  echo "test: FAIL, the good runs do not compare equal"
+# Check that the good runs pass, reject equal and registers with the differences of the table
+echo "test: good runs of reject, registers and the lane smoke test against release 1.2"
+if ! BASE=f174f6f WORK=$work/good CACHE=$cache TESTS="reject registers" bash "$here/run.sh" > "$work/good.log" 2>&1 \
+   || ! grep -q "^PASS  reject  *equal over" "$work/good/report.txt" \
+   || ! grep -q "^PASS  registers  *differs as expected" "$work/good/report.txt"; then
+  tail -n 25 "$work/good.log" | sed 's/^/  /'
+  echo "test: FAIL, the good runs do not pass"
   echo "0 passed, 1 failed"
   exit 1
 fi
-grep "^PASS  reject " "$work/good/report.txt" | sed 's/^/  /'
+grep -E "^PASS  (reject|registers) " "$work/good/report.txt" | sed 's/^/  /'
 good=$work/good/base/runs/reject
 cycles=$(tail -n 1 "$good/tracker_tb.dut.trace" | cut -d ' ' -f 2)
+changed=$work/good/base/runs/registers
+changed_new=$work/good/new/runs/registers
+changed_cycles=$(sed -n 's/^SUMMARY .* cycles \([0-9]*\),.*/\1/p' "$work/good/new/runs/registers.log")
 
-# Copy the good traces as the new side of one case
+# Copy the good traces, of reject or of the new side of registers, as the new side of one case
 new_case() {
   rm -rf "$work/$1"
-  cp -r "$good" "$work/$1"
+  cp -r "${2:-$good}" "$work/$1"
 }
 
 # Compare one case with the good base and check that the report gives its planted cause
+# Further arguments go to compare.py, and a case of registers compares with the new side of the good run.
 expect_fail() {
   local name=$1 cause=$2
+  shift 2
   local result status
-  result=$(python3 "$here/compare.py" --base "$good" --new "$work/$name" --instances "$instances" \
-             --base-cycles "$cycles" --new-cycles "$cycles")
+  if [ $# -gt 0 ] && [[ " $* " == *" --run registers "* ]]; then
+    result=$(python3 "$here/compare.py" --base "$changed" --new "$work/$name" --instances "$instances" \
+               --base-cycles "$changed_cycles" --new-cycles "$changed_cycles" --base-failed "$@")
+  else
+    result=$(python3 "$here/compare.py" --base "$good" --new "$work/$name" --instances "$instances" \
+               --base-cycles "$cycles" --new-cycles "$cycles" "$@")
+  fi
   status=$?
   sed 's/^/  /' <<< "$result"
   if [ $status -ne 0 ] && echo "$result" | grep -Eq "$cause"; then
@@ -86,6 +99,54 @@ new_case empty
 : > "$work/empty/tracker_tb.dut.trace"
 expect_fail empty "^empty trace, tracker_tb\.dut in new"
 
+# Flip a lane bit in a run that the table expects to differ, since only the tracker may differ there
+middle=$((changed_cycles / 2))
+echo "test: flip_changed_lane, bit 5 of res_data in u_lane1 of registers at cycle $middle"
+new_case flip_changed_lane "$changed_new"
+python3 "$here/flip_bit.py" "$work/flip_changed_lane/tracker_tb.dut.u_lane1.trace" $middle res_data 5 > /dev/null
+expect_fail flip_changed_lane \
+  "^unexpected difference at cycle $middle in tracker_tb\.dut\.u_lane1, port res_data \(bit 5\).*after the expected ones" \
+  --run registers --expected "$table"
+
+# Name reject in the table, which then misses its expected difference
+echo "test: table_extra_run, the table expects reject to differ"
+grep -v '^#' "$table" > "$work/table_extra_run.tsv"
+printf 'reject\ttracker_tb.dut\tcoef_data\tcoef_addr=800\tID reads 0x4A4E0002\n' >> "$work/table_extra_run.tsv"
+new_case table_extra_run
+expect_fail table_extra_run "^expected to differ, but equal over $cycles cycles in 5 instances" \
+  --run reject --expected "$work/table_extra_run.tsv"
+
+# Leave registers out of the table, which then differs where none is expected
+echo "test: table_without_run, the table leaves out registers"
+grep -v '^registers' "$table" > "$work/table_without_run.tsv"
+new_case table_without_run "$changed_new"
+expect_fail table_without_run "^first difference at cycle [0-9]+ in tracker_tb\.dut, port coef_data \(bits 0, 1\)" \
+  --run registers --expected "$work/table_without_run.tsv"
+
+# Expect MALFORMED_COUNT to differ in registers as well, where it never does
+echo "test: table_extra_row, the table expects registers to differ at MALFORMED_COUNT"
+cp "$table" "$work/table_extra_row.tsv"
+printf 'registers\ttracker_tb.dut\tcoef_data\tcoef_addr=806\tcounter write keeps the events of its cycle\n' \
+  >> "$work/table_extra_row.tsv"
+new_case table_extra_row "$changed_new"
+expect_fail table_extra_row "^expected difference missing: .*coef_data when coef_addr is 806 never differs" \
+  --run registers --expected "$work/table_extra_row.tsv"
+
+# Run the whole script with the table that names reject, which must fail on that run alone
+echo "test: script_extra_run, make port-trace with the table that names reject"
+BASE=f174f6f EXPECTED=$work/table_extra_run.tsv WORK=$work/script_extra_run CACHE=$cache TESTS=reject \
+  bash "$here/run.sh" > "$work/script_extra_run.log" 2>&1
+status=$?
+grep -E "^(PASS|FAIL)  " "$work/script_extra_run/report.txt" | sed 's/^/  /'
+if [ $status -ne 0 ] && grep -q "^FAIL  reject  *expected to differ, but equal over" "$work/script_extra_run/report.txt" \
+   && grep -q "^PASS  lane_smoke " "$work/script_extra_run/report.txt"; then
+  echo "test: pass, script_extra_run fails on reject alone"
+  passed=$((passed + 1))
+else
+  echo "test: FAIL, script_extra_run exits $status and the report does not fail reject for its missing difference"
+  failed=$((failed + 1))
+fi
+
 # Plant a functional change in a copy of the RTL: data 1 in the lane's event beats
 # The egress builds event words from the address alone, so the testbench still passes and only the
 # lane ports show the change.
@@ -105,7 +166,7 @@ then
   echo "test: FAIL, the edit could not be made"
   failed=$((failed + 1))
 else
-  RTL=$work/planted/rtl WORK=$work/planted bash "$here/run.sh" > "$work/planted.log" 2>&1
+  BASE=f174f6f RTL=$work/planted/rtl WORK=$work/planted CACHE=$cache bash "$here/run.sh" > "$work/planted.log" 2>&1
   status=$?
   report=$work/planted/report.txt
   awk '/^FAIL  reject / { shown = 1; print; next } shown && /^      / { print; next } { shown = 0 }' "$report" \

@@ -8,13 +8,12 @@ start=$SECONDS
 root=$PWD
 here=tests/port_trace
 
-base=${BASE:-9fafaf1}
+base=${BASE:-f174f6f}
 rtl=${RTL:-rtl}
 work=${WORK:-build/port_trace}
 cache=${CACHE:-build/port_trace/cache}
 seed=${SEED:-1}
 period=${PERIOD_NS:-8.5}
-tests=${TESTS:-"workload reject complex same_group registers reset_mid reset_min malformed egress tone vectors initialize"}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 report=$work/report.txt
 mkdir -p "$work" "$cache/obj"
@@ -27,6 +26,17 @@ give_up() {
   exit 1
 }
 
+# Take the test list from tb/run.sh, with any further test that design.json gives the testbench
+bench_tests=$(sed -n 's/^tests=\${TESTS:-"\(.*\)"}$/\1/p' tb/run.sh)
+[ -n "$bench_tests" ] || give_up "no test list in tb/run.sh"
+design_tests=$(python3 -c 'import json; print(" ".join(word[6:] for word in json.load(open("design.json"))["bench"]["plusargs"] if word.startswith("+test=")))') \
+  || give_up "design.json gives no bench plusargs"
+for test in $design_tests; do
+  [[ " $bench_tests " == *" $test "* ]] || bench_tests="$bench_tests $test"
+done
+tests=${TESTS:-$bench_tests}
+echo "port trace: tests $(wc -w <<< "$tests") of the testbench and the lane smoke test"
+
 # Take the base RTL out of git
 commit=$(git rev-parse --verify --quiet "$base^{commit}") || give_up "$base names no commit"
 base_rtl=$cache/base-${commit:0:12}/rtl
@@ -37,6 +47,26 @@ if [ ! -d "$base_rtl" ]; then
   rm -rf "$(dirname "$base_rtl")"
   mv "$cache/part" "$(dirname "$base_rtl")"
 fi
+
+# Choose the table of expected differences by the base
+# Release 1.2 has the ports of release 1.0, as its own port trace showed, so both take one table.
+expected=
+case $commit in
+  f174f6f*|9fafaf1*) expected=$here/expected_1.2.tsv ;;
+esac
+[ -n "${EXPECTED+set}" ] && expected=${EXPECTED#none}
+if [ -n "$expected" ]; then
+  [ -f "$expected" ] || give_up "no table $expected"
+  for name in $(grep -v '^#' "$expected" | cut -f 1 | sort -u); do
+    [ "$name" = run ] || [ "$name" = lane_smoke ] || [[ " $bench_tests " == *" $name "* ]] \
+      || give_up "$expected names $name, which is no test of the testbench"
+  done
+  echo "port trace: expected differences from $expected, in" \
+    $(grep -v '^#' "$expected" | cut -f 1 | grep -vx run | sort -u)
+else
+  echo "port trace: no table of expected differences, so every run must be equal"
+fi
+
 base_count=$(ls "$base_rtl"/*.sv 2> /dev/null | wc -l)
 new_count=$(ls "$rtl"/*.sv 2> /dev/null | wc -l)
 [ "$base_count" -gt 0 ] || give_up "no RTL in $base_rtl"
@@ -206,6 +236,8 @@ lane_cycles() {
 # Run one test on both RTLs side by side, then compare their traces
 passed=0
 failed=0
+summary=$work/runs.tsv
+: > "$summary"
 run_start=$SECONDS
 
 run_side() {
@@ -229,40 +261,60 @@ run_pair() {
   done
   wait
 
-  local verdicts=() cycles_options=() problem count
+  # The base testbench may fail where the RTL changed, which compare.py holds to the table
+  local verdicts=() notes=() options=() problem count
   for side in base new; do
     folder=$work/$side/runs/$name
     if ! problem=$(${kind}_verdict "$folder.log" "$(cat "$folder.status")"); then
-      verdicts+=("$side testbench $problem")
+      if [ $side = base ]; then
+        notes+=("base testbench $problem")
+        options+=(--base-failed)
+      else
+        verdicts+=("new testbench $problem")
+      fi
     fi
     count=$(${kind}_cycles "$folder.log")
-    [ -n "$count" ] && cycles_options+=("--$side-cycles" "$count")
+    [ -n "$count" ] && options+=("--$side-cycles" "$count")
   done
+  [ -n "$expected" ] && options+=(--expected "$expected")
   local result
   result=$(python3 "$here/compare.py" --base "$work/base/runs/$name" --new "$work/new/runs/$name" \
-             --instances "$instances" "${cycles_options[@]}" 2>&1)
+             --instances "$instances" --run "$name" --summary "$summary" "${options[@]}" 2>&1)
   local status=$?
+  local verdict=PASS
   if [ $status -eq 0 ] && [ ${#verdicts[@]} -eq 0 ]; then
     passed=$((passed + 1))
-    printf 'PASS  %-11s %s\n' "$name" "$result" | tee -a "$report"
   else
+    verdict=FAIL
     failed=$((failed + 1))
-    printf 'FAIL  %-11s %s\n' "$name" "$(head -n 1 <<< "$result")" | tee -a "$report"
-    tail -n +2 <<< "$result" | sed 's/^/      /' | tee -a "$report"
-    for problem in "${verdicts[@]}"; do
-      echo "      $problem" | tee -a "$report"
-    done
   fi
+  printf '%s  %-11s %s\n' $verdict "$name" "$(head -n 1 <<< "$result")" | tee -a "$report"
+  {
+    tail -n +2 <<< "$result"
+    for problem in "${verdicts[@]}" "${notes[@]}"; do
+      echo "$problem"
+    done
+  } | sed 's/^/      /' | tee -a "$report"
 }
 
+# Let a failing run go on past its first failed check, which would otherwise end it at once
+# The testbench still stops itself after 20 failed checks.
 echo "port trace: running the tests, base and new side by side"
 for test in $tests; do
   run_pair "$test" bench \
     tracker_tb.dut,tracker_tb.dut.u_lane0,tracker_tb.dut.u_lane1,tracker_tb.dut.u_lane2,tracker_tb.dut.u_lane3 \
-    +test="$test" +seed="$seed" +period_ns="$period"
+    +test="$test" +seed="$seed" +period_ns="$period" +verilator+error+limit+1000
 done
 run_pair lane_smoke lane lane_smoke_tb.dut +verilator+seed+"$seed"
 run_time=$((SECONDS - run_start))
+
+# Give the run table
+{
+  echo
+  printf '%-11s %-10s %8s  %-7s %-22s %-9s %s\n' Run Result Compared First Instance Ports Explanation
+  awk -F '\t' '{ printf "%-11s %-10s %8s  %-7s %-22s %-9s %s\n", $1, $2, $3, $4, $5, $6, $7 }' "$summary"
+  echo
+} | tee -a "$report"
 
 # Close with the times and the count
 echo "port trace: base $base, new $rtl, builds $build_time s, runs $run_time s, wall time $((SECONDS - start)) s" \

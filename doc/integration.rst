@@ -551,13 +551,16 @@ To use a spare in a metal revision:
    place or master, so that the base layers stay those of the release. List
    the spares that you used in ``signoff/LEVEL.used_spares``, one instance a
    line, so that the spare check judges only the others and the scan check
-   accepts a used spare flop. A module with a used cell no longer counts, so
-   the cells around it may then have no complete module within 100 um (129 um
-   at worst when one lane module was taken out in the check's test). The
-   spare check then fails its reach item, and the fix lists that miss.
+   accepts a used spare flop. The spare check then judges the reach of each
+   kind of cell over the unused spares, and lists every standard cell that no
+   longer has a spare of some kind within 100 um, with its distance, in
+   ``build/targets/logs/LEVEL_check_spares_reach_lost.tsv``. Its reach item
+   then fails, and the revision lists that miss in ``signoff/pending`` as
+   ``LEVEL-spare-reach``. Release 1.3 leaves 2,125 tracker cells without a
+   multiplexer within 100 um, at most 282.5 um away.
 6. Time the level again at both corners with extracted wires, and run the
    sign-off's ``equiv`` check against the revised RTL and its ``rtl`` check.
-   In this release both passed at both levels with the spares in the netlist.
+   In release 1.3 both passed on the tracker with seven spares in use.
 
 What was run
 ------------

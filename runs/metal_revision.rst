@@ -130,3 +130,41 @@ worst slacks under the flow's constraints are those of the base: setup
 +0.009 ns and hold +0.120 ns at the slow corner, setup +0.209 ns and hold
 -0.073 ns at the fast corner, where the flow's constraints on ``tone_out`` are
 0.15 ns stricter than the specification's (runs/spares.rst).
+
+Spare reach after the revision
+------------------------------
+
+With the seven multiplexers listed in ``signoff/tracker.used_spares``, the
+spare check judges each kind over the unused spares (``make
+tracker-check-spares``). 2,125 standard cells of the tracker no longer have a
+multiplexer within 100 um, the farthest 282.5 um away (``_29567_``), and no
+other kind is lost. The multiplexers nearest the counters stand in the middle
+of the strip, which holds two or three modules a row, so their loss leaves a
+band of about 500 um with none. The cells are listed in
+runs/excerpts/tracker_spare_reach_lost.tsv and the miss in signoff/pending
+(``tracker-spare-reach``). Every other item passes, the area at 6.59% against
+the new bound of 7%. Three cells already stood 100.0 to 101.0 um from the
+nearest high tie before the revision; a whole module, with its low ties,
+reaches them, and the check notes them without judging them.
+
+Findings of the review of release 1.1
+-------------------------------------
+
+==================================  =======================================================================
+Finding                             Closed by
+==================================  =======================================================================
+Flat timing read the kit's cell     scripts/flat_timing.tcl reads the files that the sign-off reads; on
+Liberty (0.1.4), the sign-off the   release 1.2's data every figure gains margin and no verdict changes
+platform's (0.1.3)                  (runs/flat_timing.rst, section Sign-off Liberty, on release 1.2)
+Unit comparisons with release 1.0   tests/unit_compare, ``make unit-compare`` (80 s, 12 of 12 runs equal)
+not committed                       and ``make unit-compare-bad-input`` (4 of 4), the 1.0 units taken from
+                                    commit 9fafaf1 (runs/lane_area.rst)
+Hand-off test passed with its       ``make handoff-sdc-test`` needs ``make handoff`` and fails naming what
+OpenSTA cases skipped               is missing; ``make release`` runs it; the collection test skips nothing
+Lane's worst func setup is a scan   cause recorded in runs/lane_scan_input.rst; the chain-ordering rule of
+input                               the next base-layer release is in the specification, section Clocking
+                                    and test
+lane-equiv-final older than the     run on the lane with its spares: equivalent, 48 s in the equivalence
+spares                              tool on 4 threads (the 2,210 spare cells have open outputs and reach
+                                    nothing compared; the 63,244 fill cells are dropped)
+==================================  =======================================================================

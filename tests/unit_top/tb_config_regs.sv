@@ -85,7 +85,7 @@ module tb_config_regs;
       if (reg_valid && reg_ready && !reg_write) begin
         logic [31:0] value;
         case (reg_addr)
-          8'h00: value = 32'h4A4E_0001;
+          8'h00: value = 32'h4A4E_0002;
           8'h01: value = model_control;
           8'h02: value = model_diagonal;
           8'h03: value = {28'd0, status_seen};
@@ -102,9 +102,10 @@ module tb_config_regs;
       if (write && reg_addr == 8'h02) begin
         model_diagonal = {8'd0, reg_wdata[23:0]};
       end
-      model_commit = write && reg_addr == 8'h04 ? 32'd0 : model_commit + ones(commit_seen);
-      model_reject = write && reg_addr == 8'h05 ? 32'd0 : model_reject + ones(reject_seen);
-      model_malformed = write && reg_addr == 8'h06 ? 32'd0 : model_malformed + 32'(malformed);
+      // Restart a written counter with the events of its own cycle
+      model_commit = (write && reg_addr == 8'h04 ? 32'd0 : model_commit) + ones(commit_seen);
+      model_reject = (write && reg_addr == 8'h05 ? 32'd0 : model_reject) + ones(reject_seen);
+      model_malformed = (write && reg_addr == 8'h06 ? 32'd0 : model_malformed) + 32'(malformed);
       if (rsp_valid && rsp_ready) begin
         responses++;
         if (expected.size() == 0) begin

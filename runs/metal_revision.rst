@@ -168,3 +168,36 @@ lane-equiv-final older than the     run on the lane with its spares: equivalent,
 spares                              tool on 4 threads (the 2,210 spare cells have open outputs and reach
                                     nothing compared; the 63,244 fill cells are dropped)
 ==================================  =======================================================================
+
+Sign-off of the patched tracker
+-------------------------------
+
+A whole sign-off run of the tracker without the release bars, the kit's
+extra DRC rules included, read the final layout of the working build (the
+run's lines are in runs/excerpts/tracker_signoff_13.txt). 32 checks passed:
+among them equiv and rtl against the revised RTL, frozen, bench, gatesim,
+coverage, mutants, the three faults, slack, drc (862 rules, no marker), lvs,
+ir and record. The density rules were not checked, because the block carries
+no metal fill, which the chip's own fill adds over the whole die. The check
+``levels`` failed: the lane's run that it read was release 1.2's, whose record
+of the RTL names ``rtl/config_regs.sv`` as it was then. The lane's RTL is
+unchanged, and in the release run the lane is signed off first, on the same
+RTL (section Release).
+
+The slacks of every mode and corner, before (release 1.2's run) and after:
+
+=====  ================  ===============  ===============  ==============  ==============
+Mode   Corner            Setup, 1.2 (ns)  Setup, 1.3 (ns)  Hold, 1.2 (ns)  Hold, 1.3 (ns)
+=====  ================  ===============  ===============  ==============  ==============
+func   slow, 1.08 V      +0.570           +0.568           +0.356          +0.356
+func   typical, 1.2 V    +1.914           +1.913           +0.208          +0.209
+func   fast, 1.32 V      +2.670           +2.669           +0.122          +0.122
+shift  slow, 1.08 V      +3.651           +3.640           +0.356          +0.356
+shift  typical, 1.2 V    +6.017           +6.010           +0.208          +0.209
+shift  fast, 1.32 V      +7.370           +7.366           +0.122          +0.122
+=====  ================  ===============  ===============  ==============  ==============
+
+Power on the workload is 275.34 mW against 275.33 mW, the IR drop 0.31% as
+before, the cell area 519,196 um2 as before, and the wire 3,335,323 um against
+3,331,172 um (+4,151 um, of which the patch drew 5,007 um and took off
+856 um).

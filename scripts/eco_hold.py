@@ -142,8 +142,9 @@ def splice(args):
     patched = {line.strip() for line in open(args.nets) if line.strip()}
     head, entries, tail = split_sections(text)
     _, routed_entries, _ = split_sections(routed_text)
+    # A net with one pin left, such as the output of a tie that a revision bit left, has no route
     routed = {entry_name(entry): entry for entry in routed_entries
-              if entry_name(entry) in patched and "+ ROUTED" in entry}
+              if entry_name(entry) in patched and ("+ ROUTED" in entry or len(re.findall(r"\( \S+ \S+ \)", entry)) < 2)}
     if set(routed) != patched:
         print("eco_hold: routes missing for %s" % " ".join(sorted(patched - set(routed))))
         return 1

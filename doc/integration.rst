@@ -568,6 +568,19 @@ What was run
 ========================  ===========================================  ==============================================  ===========================
 Run                       What it read                                 Result                                          Record
 ========================  ===========================================  ==============================================  ===========================
+release 1.3 run           commit 6e2701c, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
+                          checkout with an empty build folder          bars (lane 30 checks, tracker 33), 22 of 22
+                                                                       project steps with the tracker's spare reach
+                                                                       open as listed, every hand-off view
+final flat run, 1.3       both final netlists of release 1.3 with      pass in both modes at both corners, 0 of 3,388  runs/clean_signoff.rst
+                          their SPEF and the sign-off's Liberty        lane port bits over, setup +0.432 ns, hold
+                                                                       +0.075 ns
+tracker whole run, 1.3    the patched tracker of the working build,    32 checks pass, the extra DRC rules among them  runs/metal_revision.rst
+                          equal to the release's, without the          (862, no marker); levels fails on the lane run
+                          release bars                                 of release 1.2, older than the RTL change
+metal patch, 1.3          release 1.2's tracker rebuilt from commit    7 registers on spare multiplexers, 34 nets on   runs/metal_revision.rst
+                          f174f6f, the revised RTL's netlist           Metal1 to Metal4, no rule, antenna or wiring
+                                                                       fault, frozen check passes
 release 1.2 run           commit f174f6f, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
                           checkout with an empty build folder          bars (lane 30 checks, tracker 31), 18 of 18
                                                                        project steps with the tracker's spare area
@@ -619,17 +632,18 @@ budget table.
 These were not run:
 
 * Flat timing at the typical corner, and crosstalk in any flat run.
-* The density rules. The SRAMs are black boxes in DRC and LVS, which check
-  them at their pins only.
+* The density rules, because the block carries no metal fill, which the
+  chip's own fill adds over the whole die. The SRAMs are black boxes in DRC
+  and LVS, which check them at their pins only.
 * The kit's extra DRC rules in the release runs, which run only the main
   rules on a block of over 10,000 cells. For release 1.2 they ran outside the
   release run on both levels' GDS (the tracker's with the lane as a block
   checked at its own level) and passed. For release 1.1 they ran on the
   lane's GDS alone. For release 1.0 the lane's fifth and the tracker's fourth
   whole runs ran them and passed.
-* A metal revision that uses the spares. The spares were checked in place
-  and the procedure was reviewed (Design review, R3-1 to R3-8), but no fix
-  was built.
+* A metal change of the malformed count in the very cycle of a write, at the
+  ports, where it cannot occur, because both are ingress beats. A unit test of
+  the register block checks it.
 * Test pattern generation and fault coverage. The chains were only shifted.
 * The IR drop of both levels together, or with your grid. Each level was
   analysed alone from its own supply pins.

@@ -59,6 +59,12 @@ Lane sign-off, spares       5d3922e  sign-off, record  +0.158     0.000       +0
 Tracker sign-off, spares    5d3922e  sign-off, part    +0.570     0.000       +0.122     n/a       n/a    2,052 x 6,177 um                runs/spares.rst
 make release 1.2, first     e008323  stopped           +0.158     0.000       +0.074     n/a       0      both levels                     runs/clean_signoff.rst
 make release 1.2            f174f6f  release passed    +0.158     0.000       +0.074     n/a       0      both levels                     runs/clean_signoff.rst
+Tracker 1.3, in place       bd4a5ea  patch, trial      +0.009     0.000       -0.073     n/a       0      55 nets, Metal1 to Metal5       runs/metal_revision.rst
+Tracker 1.3, held wires     93683aa  patch, clean      +0.009     0.000       -0.073     n/a       0      34 nets, Metal1 to Metal4       runs/metal_revision.rst
+Tracker 1.3, sign-off       f6a0833  sign-off, fail    +0.568     0.000       +0.122     n/a       0      2,052 x 6,177 um                runs/metal_revision.rst
+make release 1.3, first     858a255  stopped           n/a        n/a         n/a        n/a       n/a    both levels                     runs/clean_signoff.rst
+make release 1.3, second    eb71fd4  one step failed   +0.158     0.000       +0.074     n/a       0      both levels                     runs/clean_signoff.rst
+make release 1.3            6e2701c  release passed    +0.158     0.000       +0.074     n/a       0      both levels                     runs/clean_signoff.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL
@@ -86,4 +92,16 @@ to the ID register (runs/spares.rst). Its release run at commit f174f6f built
 layouts equal by sha256 to the working build's, both levels end SIGNOFF PASS
 under the release bars, and all 18 project steps pass, with the tracker's
 spare area (6.59% against 3%) open as signoff/pending lists it
+(runs/clean_signoff.rst).
+
+Release 1.3 is a metal revision of release 1.2's tracker (runs/metal_revision.rst).
+Routed in place, the patch moved 22 nets that it did not touch on every metal
+layer; with every other net held as fixed wiring it changed 34 nets on Metal1
+to Metal4 and nothing else. The patched tracker's whole run without the release
+bars passed every check but ``levels``, which read the lane run of release
+1.2 with its older record of the RTL, and its extra DRC rules passed. The
+flow's hold figure of the patch rows is against the layout constraints, which
+keep 0.15 ns more than the specification at the ``tone_out`` ports, as in the
+base. The first release run stopped in the patch stage, and the second
+failed one bad-input test that read a file a clean build lacks
 (runs/clean_signoff.rst).

@@ -225,3 +225,87 @@ written constraints within 0.263 ps of the sign-off in every mode.
 The kit's extra DRC rules ran in a whole run of the lane on the working build,
 whose GDS equals the release's, and passed. They were not run on the tracker's
 GDS, and the density rules were run at neither level.
+
+Release 1.3 runs
+----------------
+
+Release 1.3 was made as the releases before it, with ``make release`` in a
+fresh clone beside the working checkout, with an empty build folder and 8
+threads. Its ``make tracker-final`` clones the checkout again at commit f174f6f
+under ``build/base``, rebuilds release 1.2's tracker there and patches it
+(runs/metal_revision.rst). Its ``make signoff`` now also proves the lane's
+final netlist equal to the RTL, compares the ports with release 1.2, compares
+three lane units with release 1.0 and runs the bad-input tests of the metal
+revision's scripts and of the unit comparison, 22 project steps in all, and
+``make release`` then tests the hand-off's constraint check.
+
+The first run, at commit 858a255, stopped in the patch stage after 6
+minutes: the splice of the patch's routes refused the two nets that the swap
+of revision ties leaves with one pin and no route. The check that a patch net
+has a route was new, and the working build had not run it. Commit eb71fd4
+accepts such nets.
+
+The second run, at commit eb71fd4, took 73 minutes. Both levels ended SIGNOFF
+PASS under the release bars (lane 30 checks, tracker 33), and 21 of the 22
+project steps passed. The spare check's bad-input test failed on its two new
+tracker cases, which read the insertion record under ``build/tracker``, where
+the working build still held release 1.2's and a clean build holds none. The
+record lies in the base's build. Commit 6e2701c reads it there, and the test
+passed 21 of 21 on the working build.
+
+The third run, at commit 6e2701c, is the release run of release 1.3. It took
+80 minutes 12 seconds, with the two sign-off runs 20 minutes each. The excerpt
+is in ``runs/excerpts/make_release_4.txt``::
+
+    PASS  sign-off of the lane (1189 s)
+          SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  sign-off of the tracker (1227 s)
+          SIGNOFF PASS tracker: 33 passed; not applicable: rebuilt
+    PASS  tracker spare cells (15 s)
+          check_spares: OPEN tracker, 1 listed misses (tracker-spare-reach), not signed off
+    PASS  lane and tracker ports against release 1.2 (372 s)
+          13 passed, 0 failed
+    22 passed, 0 failed, 2 of the passed with listed misses
+    handoff: PASS, 46 files and MANIFEST.txt in build/handoff (6 s)
+
+The second listed miss of the summary is a line of the spare check's own
+bad-input test, whose case with a pending row prints OPEN as it should, and
+not a miss of the design.
+
+The lane's final DEF and GDS have the same sha256 as those of release 1.2,
+the base's final DEF the same as release 1.2's tracker, and the tracker's
+final DEF and GDS the same as those of the working build, on which the whole
+run without the release bars passed every check but ``levels``
+(runs/metal_revision.rst). In the release run the lane was signed off first,
+and the tracker's ``levels`` check passed with it. Every recorded figure
+matched runs/signoff.csv (16 of 16 items at each level). The figures: lane
+setup +0.158 ns and hold +0.074 ns, tracker +0.568 ns and +0.122 ns, frozen
+check with no cell added, removed, resized or moved and 34 nets rerouted, flat
+setup +0.432 ns and hold +0.075 ns (shift setup +0.298 ns) with 0 of 3,388
+lane port bits over and at most 2.940 ns of insertion, static IR drop 0.37% in
+the lane and 0.31% at the top (estimate), 57.7 mW a lane and 275.3 mW the
+tracker (estimate). The spare checks passed at the lane and ended open at the
+tracker on the multiplexers' reach (2,125 cells, 282.5 um at worst). The port
+trace against release 1.2 gave:
+
+    Run         Result     Compared  First   Instance               Ports     Explanation
+    workload    equal         12060  -       -                      -         -
+    reject      equal         37136  -       -                      -         -
+    complex     equal          4542  -       -                      -         -
+    same_group  equal          5450  -       -                      -         -
+    registers   differs       32013  2078    tracker_tb.dut         coef_data ID reads 0x4A4E0002 and counter write keeps the events of its cycle
+    reset_mid   equal         14149  -       -                      -         -
+    reset_min   equal          5546  -       -                      -         -
+    malformed   differs        3117  2087    tracker_tb.dut         coef_data ID reads 0x4A4E0002
+    egress      differs        4306  2110    tracker_tb.dut         coef_data ID reads 0x4A4E0002
+    tone        equal          7196  -       -                      -         -
+    vectors     differs       18188  2090    tracker_tb.dut         coef_data ID reads 0x4A4E0002
+    initialize  equal         15329  -       -                      -         -
+    lane_smoke  equal          2564  -       -                      -         -
+    
+    port trace: base f174f6f, new rtl, builds 352 s, runs 18 s, wall time 371 s
+    13 passed, 0 failed
+
+The hand-off collected 46 files (804 MB), the used spares and the changed nets
+and layers among them, with the written constraints within 0.263 ps of the
+sign-off in every mode, and ``make handoff-sdc-test`` passed 3 of 3.

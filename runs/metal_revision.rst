@@ -201,3 +201,16 @@ Power on the workload is 275.34 mW against 275.33 mW, the IR drop 0.31% as
 before, the cell area 519,196 um2 as before, and the wire 3,335,323 um against
 3,331,172 um (+4,151 um, of which the patch drew 5,007 um and took off
 856 um).
+
+Release
+-------
+
+``make release`` at commit 6e2701c, in a clean checkout with an empty build
+folder, rebuilt release 1.2's tracker from commit f174f6f (final DEF equal by
+sha256 to release 1.2's), patched it into a final DEF and GDS equal by sha256
+to the working build's, and kept the lane of release 1.2 (equal by sha256).
+The lane's run ended SIGNOFF PASS with 30 checks and the tracker's with 33,
+frozen, faults and levels among them, under the release bars. The flat timing
+on the patched tracker passed in both modes at both corners with 0 of 3,388
+lane port bits over, and all 22 project steps passed, with the tracker's spare
+reach open as listed (runs/clean_signoff.rst, release 1.3 runs).

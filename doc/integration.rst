@@ -17,6 +17,7 @@ Outline and pins
 
 The outlines and pins are those of the final layouts of release 1.2, built
 at commit f174f6f, as their final DEF and the lane's abstract give them.
+Release 1.3 keeps them, which its sign-off's frozen check holds.
 
 ==========================  ===============================================
 Item                        Value
@@ -293,9 +294,9 @@ registers. It must stay at or below 5.1 ns at every flop and SRAM clock pin
 =======  ==============================  ======================================  ==============================
 Corner   Strip, min / mean / max (ns)    Lanes, min / means / max (ns)           Run
 =======  ==============================  ======================================  ==============================
-slow     2.299 / 2.686 / 2.963           2.312 / 2.550 to 2.607 / 2.887          flat run of release 1.2
+slow     2.317 / 2.688 / 2.940           2.338 / 2.551 to 2.608 / 2.858          flat run of release 1.3
 typical  mean 1.626 (estimate)           not run                                 tracker sign-off, 1.1
-fast     0.988 / 1.166 / 1.281           0.993 / 1.101 to 1.163 / 1.305          flat run of release 1.2
+fast     1.000 / 1.168 / 1.265           1.012 / 1.102 to 1.165 / 1.285          flat run of release 1.3
 =======  ==============================  ======================================  ==============================
 
 A lane alone, from its own ``clk`` pin, has a mean insertion of 1.608 ns at
@@ -636,7 +637,9 @@ These were not run:
   chip's own fill adds over the whole die. The SRAMs are black boxes in DRC
   and LVS, which check them at their pins only.
 * The kit's extra DRC rules in the release runs, which run only the main
-  rules on a block of over 10,000 cells. For release 1.2 they ran outside the
+  rules on a block of over 10,000 cells. For release 1.3 they ran in the
+  patched tracker's whole run without the release bars, on the same layout,
+  and passed. For release 1.2 they ran outside the
   release run on both levels' GDS (the tracker's with the lane as a block
   checked at its own level) and passed. For release 1.1 they ran on the
   lane's GDS alone. For release 1.0 the lane's fifth and the tracker's fourth

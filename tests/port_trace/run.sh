@@ -8,7 +8,7 @@ start=$SECONDS
 root=$PWD
 here=tests/port_trace
 
-base=${BASE:-f174f6f}
+base=${BASE:-6e2701c}
 rtl=${RTL:-rtl}
 work=${WORK:-build/port_trace}
 cache=${CACHE:-build/port_trace/cache}
@@ -49,7 +49,8 @@ if [ ! -d "$base_rtl" ]; then
 fi
 
 # Choose the table of expected differences by the base
-# Release 1.2 has the ports of release 1.0, as its own port trace showed, so both take one table.
+# Release 1.3 (6e2701c) is the base, with no table, so every run must be equal. Release 1.2 has the
+# ports of release 1.0, as its own port trace showed, so both take the table of release 1.3's changes.
 expected=
 case $commit in
   f174f6f*|9fafaf1*) expected=$here/expected_1.2.tsv ;;

@@ -65,3 +65,22 @@ unit-compare-bad-input:
 	@mkdir -p $(UNIT_COMPARE_BUILD)
 	BUILD=$(UNIT_COMPARE_BUILD)/bad_input bash tests/unit_compare/bad_input.sh 2>&1 \
 	  | tee $(UNIT_COMPARE_BUILD)/unit_compare_bad_input.log; test $${PIPESTATUS[0]} -eq 0
+
+# Power breakdown of each level from its sign-off power run
+# POWER_SIGNOFF names the folder that holds the sign-off runs (build/signoff, or a release run's).
+POWER_SIGNOFF ?= build/signoff
+POWER_OUT ?= build/power
+CELL_LIB_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF)/lane --netlist $(LANE)/final/lane.v --level lane \
+	  --port-unit tone_out=u_tone_stage --port-unit res_=u_result_unit --gates $(POWER_OUT)/lane_gates.tsv \
+	  --json $(POWER_OUT)/lane.json 2>&1 | tee $(POWER_OUT)/lane.txt; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF)/tracker --netlist build/tracker/final/tracker.v --level tracker \
+	  --port-unit coef_=u_egress --gates $(POWER_OUT)/tracker_gates.tsv \
+	  --json $(POWER_OUT)/tracker.json 2>&1 | tee $(POWER_OUT)/tracker.txt; test $${PIPESTATUS[0]} -eq 0
+	SIGNOFF_DIR=$(POWER_SIGNOFF)/lane CELL_LIB_TYP=$(CELL_LIB_TYP) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	  scripts/power_ports.tcl 2>&1 | tee $(POWER_OUT)/lane_ports.txt; test $${PIPESTATUS[0]} -eq 0 \
+	  && grep -q "power_ports: done" $(POWER_OUT)/lane_ports.txt

@@ -27,15 +27,14 @@ lane-check-spares:
 	  | tee $(FINAL_CHECK_LOGS)/lane_check_spares.log; test $${PIPESTATUS[0]} -eq 0
 
 # The tracker's figure over the whole subsystem reads the lane's final DEF as well
-# The tracker's spares were inserted in the base layers of release 1.2, whose build keeps their record.
 tracker-check-spares:
 	@mkdir -p $(FINAL_CHECK_LOGS)
-	LEVEL=tracker DEF=build/tracker/final/tracker.def SPARES=$(BASE_TRACKER)/reports/spares.tsv \
+	LEVEL=tracker DEF=build/tracker/final/tracker.def SPARES=build/tracker/reports/spares.tsv \
 	  LANE_DEF=build/lane/final/lane.def REPORT=$(FINAL_CHECK_LOGS)/tracker_check_spares.json \
 	  $(PYTHON) scripts/check_spares.py 2>&1 | tee $(FINAL_CHECK_LOGS)/tracker_check_spares.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# Port traces of the RTL against release 1.2, cycle by cycle, with the differences of expected_1.2.tsv
+# Port traces of the RTL against release 1.3, cycle by cycle; against release 1.2 or 1.0 with expected_1.2.tsv
 # BASE, RTL and EXPECTED given on the command line reach the script, as in make port-trace BASE=9fafaf1.
 .PHONY: port-trace port-trace-bad-input
 

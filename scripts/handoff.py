@@ -55,13 +55,7 @@ def view_table(build, constraints):
     add("tracker layout (DEF)", "tracker/tracker.def", f"{build}/tracker/final/tracker.def", "make tracker-final")
     add("tracker flat GDS", "tracker/tracker.gds", f"{build}/tracker/final/tracker.gds", "make tracker-final")
     add("tracker netlist", "tracker/tracker.v", f"{build}/tracker/final/tracker.v", "make tracker-final")
-    add("tracker spare cells as inserted", "tracker/spares.tsv", f"{build}/base/src/build/tracker/reports/spares.tsv",
-        "make tracker-base")
-    add("tracker spare cells used by the metal revision", "tracker/used_spares.txt",
-        os.path.join(os.path.dirname(os.path.dirname(constraints)), "signoff", "tracker.used_spares"), "the checkout",
-        from_repo=True)
-    add("tracker nets and layers that the metal revision changed", "tracker/changed_nets.tsv",
-        f"{build}/eco/reports/changed_nets.tsv", "make tracker-final")
+    add("tracker spare cells as inserted", "tracker/spares.tsv", f"{build}/tracker/reports/spares.tsv", "make tracker-final")
     for corner in SPEF_CORNERS:
         add(f"tracker SPEF, {corner}", f"tracker/spef/tracker_{corner}.spef",
             f"{build}/signoff/tracker/parasitics/{corner}.spef", "make signoff")

@@ -77,7 +77,7 @@ step "tracker final layout targets" make --no-print-directory tracker-check-fina
 step "lane spare cells" make --no-print-directory lane-check-spares THREADS="$threads"
 step "tracker spare cells" make --no-print-directory tracker-check-spares THREADS="$threads"
 step "lane final netlist equal to the RTL" make --no-print-directory lane-equiv-final THREADS="$threads"
-step "lane and tracker ports against release 1.2" make --no-print-directory port-trace
+step "lane and tracker ports against release 1.3" make --no-print-directory port-trace
 step "reciprocal, inverse square root and pivot unit equal to release 1.0" make --no-print-directory unit-compare
 
 # Show that each of those checks fails on a bad input

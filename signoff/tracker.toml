@@ -8,15 +8,6 @@ synth = "build/tracker/synth/tracker.v"
 def = "build/tracker/final/tracker.def"
 gds = "build/tracker/final/tracker.gds"
 
-# Metal revision on the base layers of release 1.2
-# The patch changes Metal1 to Metal4 and Via1 to Via3, so every layer above them is held. Its new
-# wires run on Metal1 to Metal3. Two nets that it taps, the commit counter's clear and the malformed
-# pulse, had Metal4 segments, and the router replaces a tapped net's whole wire.
-[frozen]
-start = "build/base/src/build/tracker/final/tracker.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
 # Kit memories inside the lanes
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

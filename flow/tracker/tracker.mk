@@ -39,9 +39,8 @@ tracker-help:
 	@echo "  tracker-global-route  lane pin diodes, global routing, repair, antenna repair"
 	@echo "  tracker-detail-route  detailed routing and timing on extracted wires"
 	@echo "  tracker-fill          fill cells"
-	@echo "  tracker-route         all of the above, which from the revised RTL is a new base-layer revision"
-	@echo "  tracker-base          release 1.2's routed and filled tracker, rebuilt from its commit"
-	@echo "  tracker-final         the metal revision on that base: final DEF, netlist, GDS and picture"
+	@echo "  tracker-route         all of the above"
+	@echo "  tracker-final         final DEF, netlist, GDS and picture"
 	@echo "Lane views from $(TRACKER_LANE_VIEWS)"
 
 # RTL file list of the top's own modules
@@ -144,92 +143,17 @@ $(TRACKER)/reports/tracker_routed.png: $(TRACKER)/routed_picture.stamp
 
 tracker-route: $(TRACKER)/fill.odb
 
-# Metal revision on the base layers of release 1.2
-# The released tracker is the routed and filled layout of release 1.2, rebuilt from that commit's own
-# files in a clone of this checkout, with the changes of the revised RTL made in the metal layers
-# alone from spare cells. A build of the revised RTL through the stages above would be a new
-# base-layer revision instead. The base shares the lane's build, which is unchanged.
-BASE_COMMIT := f174f6f
-BASE_SRC := build/base/src
-BASE_TRACKER := $(BASE_SRC)/build/tracker
-ECO := build/eco
-FLOW_ECO := flow/eco
-# The highest layer that the patch's new wires may take, and spare cells whose pins the router cannot
-# reach without moving a held wire (spare_r36c02_mux: its A0 pin lies under other nets' Metal1 and Metal2)
-ECO_LAYERS := Metal1-Metal3
-ECO_AVOID := spare_r36c02_mux
-export ECO_BUILD := $(ECO)
-export ECO_LAYERS
-
-$(BASE_SRC)/Makefile:
-	@git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base: commit $(BASE_COMMIT) is not in this checkout"; exit 1; }
-	rm -rf $(BASE_SRC)
-	git clone --quiet --shared --no-checkout . $(BASE_SRC)
-	git -C $(BASE_SRC) checkout --quiet $(BASE_COMMIT)
-	mkdir -p $(BASE_SRC)/build
-	ln -s ../../../lane $(BASE_SRC)/build/lane
-
-.PHONY: tracker-base tracker-eco
-tracker-base: $(BASE_SRC)/Makefile
-	$(MAKE) -C $(BASE_SRC) --no-print-directory tracker-final THREADS=$(THREADS)
-
-# Plan the patch: compare the registers' cones and choose the spares
-$(ECO)/plan.stamp: FORCE tracker-base $(TRACKER_NETLIST)
-	@mkdir -p $(ECO)
-	@$(STAMP) $@ --file scripts/eco_plan.py --file $(BASE_TRACKER)/final/tracker.v --file $(BASE_TRACKER)/final/tracker.def \
-	  --file $(TRACKER_NETLIST) --file $(CELL_LIB_SLOW) --file $(TRACKER_LANE_VIEWS)/lane_slow.lib \
-	  --value "avoid=$(ECO_AVOID) layers=$(ECO_LAYERS)"
-
-$(ECO)/plan.tsv: $(ECO)/plan.stamp
-	@mkdir -p $(ECO)/logs
-	$(PYTHON) scripts/eco_plan.py --old $(BASE_TRACKER)/final/tracker.v --new $(TRACKER_NETLIST) \
-	  --lib $(CELL_LIB_SLOW) --lib $(TRACKER_LANE_VIEWS)/lane_slow.lib --def $(BASE_TRACKER)/final/tracker.def \
-	  --hold scan_en=0 --hold test_mode=0 --uncompared 'scan_out*' --top-layer $(lastword $(subst -, ,$(ECO_LAYERS))) \
-	  $(addprefix --avoid ,$(ECO_AVOID)) --plan $@ 2>&1 | tee $(ECO)/logs/plan.log; test $${PIPESTATUS[0]} -eq 0
-
-# Rewire the spares and ties on the base layout
-$(ECO)/rewire.stamp: FORCE $(ECO)/plan.tsv
-	@$(STAMP) $@ --file $(FLOW_ECO)/rewire.tcl $(addprefix --file ,$(TRACKER_COMMON) $(TRACKER_ROUTE_COMMON)) \
-	  --file $(ECO)/plan.tsv --file $(BASE_TRACKER)/fill.odb $(addprefix --file ,$(TRACKER_SDC_FILES) $(TRACKER_LANE_FILES)) \
-	  --value "$(PNR_VERSION)" --value "threads=$(THREADS)"
-
-# The list of used spares is committed for the spare check and the next revision, so it must match
-$(ECO)/rewired.def: $(ECO)/rewire.stamp
-	@mkdir -p $(ECO)/logs
-	TRACKER_BUILD=$(BASE_TRACKER) ECO_PLAN=$(ECO)/plan.tsv $(PNR) $(FLOW_ECO)/rewire.tcl 2>&1 | tee $(ECO)/logs/rewire.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	@grep -v '^#' signoff/tracker.used_spares | diff - $(ECO)/used_spares.txt \
-	  || { echo "rewire: the spares used differ from signoff/tracker.used_spares"; exit 1; }
-
-# Route the patch's nets with every other wire held
-$(ECO)/route.stamp: FORCE $(ECO)/rewired.def
-	@$(STAMP) $@ --file scripts/eco_hold.py --file $(FLOW_ECO)/route.tcl --file $(ECO)/rewired.def --file $(ECO)/patch_nets.txt \
-	  --file $(TRACKER_LANE_VIEWS)/lane.lef --value "$(PNR_VERSION)" --value "threads=$(THREADS) layers=$(ECO_LAYERS)"
-
-$(ECO)/spliced.def: $(ECO)/route.stamp
-	@mkdir -p $(ECO)/logs
-	$(PYTHON) scripts/eco_hold.py hold $(ECO)/rewired.def --nets $(ECO)/patch_nets.txt --tech-lef $(TECH_LEF) \
-	  --out $(ECO)/held.def 2>&1 | tee $(ECO)/logs/hold.log; test $${PIPESTATUS[0]} -eq 0
-	$(PNR) $(FLOW_ECO)/route.tcl 2>&1 | tee $(ECO)/logs/route.log; test $${PIPESTATUS[0]} -eq 0
-	$(PYTHON) scripts/eco_hold.py splice $(ECO)/rewired.def --routed $(ECO)/held_routed.def --nets $(ECO)/patch_nets.txt \
-	  --out $@ 2>&1 | tee $(ECO)/logs/splice.log; test $${PIPESTATUS[0]} -eq 0
-
-# Check and time the whole patched layout, and write it as the tracker's final layout
-
-$(TRACKER)/final.stamp: FORCE $(ECO)/spliced.def
-	@$(STAMP) $@ --file $(FLOW_ECO)/finish.tcl $(addprefix --file ,$(TRACKER_COMMON) $(TRACKER_ROUTE_COMMON)) \
-	  --file $(ECO)/spliced.def $(addprefix --file ,$(TRACKER_SDC_FILES) $(TRACKER_LANE_FILES)) --value "$(PNR_VERSION)"
+# Final DEF and netlist, written from the filled database
+$(TRACKER)/final.stamp: FORCE $(TRACKER)/fill.odb
+	@$(STAMP) $@ --file $(FLOW_TRACKER)/final.tcl $(addprefix --file ,$(TRACKER_COMMON)) \
+	  --file $(TRACKER)/fill.odb --file $(TRACKER_LANE_VIEWS)/lane.lef --value "$(PNR_VERSION)"
 
 $(TRACKER_FINAL)/tracker.def: $(TRACKER)/final.stamp
-	@mkdir -p $(@D) $(ECO)/logs
-	TRACKER_BUILD=$(BASE_TRACKER) ECO_FINAL=$(TRACKER_FINAL) $(PNR) $(FLOW_ECO)/finish.tcl 2>&1 | tee $(ECO)/logs/finish.log; \
+	@mkdir -p $(@D) $(TRACKER)/logs
+	$(PNR) $(FLOW_TRACKER)/final.tcl 2>&1 | tee $(TRACKER)/logs/final.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $@ && test -s $(TRACKER_FINAL)/tracker.v
-	$(PYTHON) scripts/def_diff.py $(BASE_TRACKER)/final/tracker.def $@ --tech-lef $(TECH_LEF) \
-	  --report $(ECO)/reports/changed_nets.tsv 2>&1 | tee $(ECO)/logs/diff.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TRACKER_FINAL)/tracker.v: $(TRACKER_FINAL)/tracker.def
-
-tracker-eco: $(TRACKER_FINAL)/tracker.def
 
 # GDS merged in the open layout viewer, with the lane's own GDS in place of its abstract
 TRACKER_LANE_GDS ?= build/lane/final/lane.gds

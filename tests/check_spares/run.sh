@@ -296,8 +296,7 @@ pending=
 lane_def=${LANE_DEF:-build/lane/final/lane.def}
 lane_record=${LANE_RECORD:-build/lane/reports/spares.tsv}
 tracker_def=${TRACKER_DEF:-build/tracker/final/tracker.def}
-# The tracker's spares were inserted in the base layers of release 1.2, whose build keeps their record
-tracker_record=${TRACKER_RECORD:-build/base/src/build/tracker/reports/spares.tsv}
+tracker_record=${TRACKER_RECORD:-build/tracker/reports/spares.tsv}
 if [ "$level" = lane ]; then
   lane_def=$base
   lane_record=$base_record

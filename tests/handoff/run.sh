@@ -32,9 +32,6 @@ make_views() {
     echo "$level database" > "$build/signoff/$level/layout/final.odb"
     for corner in $corners; do echo "$level $corner" > "$build/signoff/$level/parasitics/$corner.spef"; done
   done
-  mkdir -p "$build/base/src/build/tracker/reports" "$build/eco/reports"
-  echo "tracker spares of the base" > "$build/base/src/build/tracker/reports/spares.tsv"
-  echo "nets changed by the metal revision" > "$build/eco/reports/changed_nets.tsv"
   mkdir -p "$build/lane/views_routed"
   echo "lane abstract" > "$build/lane/views_routed/lane.lef"
   for corner in slow typ fast; do echo "lane $corner" > "$build/lane/views_routed/lane_$corner.lib"; done
@@ -102,11 +99,11 @@ if [ $status -eq 0 ] && [ -s "$manifest" ]; then
   wrong=$(grep -v '^#' "$manifest" | while read -r size digest file source; do
     [ "$(sha256sum "$work/complete/handoff/$file" | cut -d ' ' -f 1)" = "$digest" ] || echo "$file"
   done)
-  if [ "$listed" -eq 46 ] && [ -z "$wrong" ]; then
+  if [ "$listed" -eq 44 ] && [ -z "$wrong" ]; then
     echo "test: pass, $listed files listed with their sha256"
     passed=$((passed + 1))
   else
-    echo "test: FAIL, $listed files listed (46 expected), wrong sha256: ${wrong:-none}"
+    echo "test: FAIL, $listed files listed (44 expected), wrong sha256: ${wrong:-none}"
     failed=$((failed + 1))
   fi
 else

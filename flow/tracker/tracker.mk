@@ -53,12 +53,12 @@ $(TRACKER)/rtl.f: FORCE
 $(TRACKER)/synth.stamp: FORCE $(TRACKER)/rtl.f
 	@$(STAMP) $@ --list $(TRACKER)/rtl.f $(addprefix --file ,$(TRACKER_SDC_FILES)) --file $(SYNTH_SCRIPT) \
 	  --file $(CELL_LIB_SLOW) --file $(TRACKER_LANE_VIEWS)/lane_slow.lib --file $(TECH_LEF) \
-	  --value "$(SYNTH_VERSION)" --value "threads=$(THREADS)"
+	  --value "$(SYNTH_VERSION)" --value "reset=rst_n threads=$(THREADS)"
 
 $(TRACKER_NETLIST): $(TRACKER)/synth.stamp
 	@mkdir -p $(TRACKER)/logs
 	$(SYNTH) $(SYNTH_SCRIPT) top=$(TRACKER_TOP) files=$(TRACKER)/rtl.f sdc=$(TRACKER_SDC) \
-	  out=$(TRACKER)/synth threads=$(THREADS) lef=$(TECH_LEF) sdc_dir=$(SDC_DIR) \
+	  out=$(TRACKER)/synth threads=$(THREADS) lef=$(TECH_LEF) sdc_dir=$(SDC_DIR) reset=rst_n \
 	  "libs=$(CELL_LIB_SLOW) $(TRACKER_LANE_VIEWS)/lane_slow.lib" 2>&1 | tee $(TRACKER)/logs/synth.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 

@@ -138,7 +138,8 @@ module config_regs (
 
   // Queue read responses toward the egress
   skid_buffer #(
-    .WIDTH(40)
+    .WIDTH(40),
+    .HOLD_IDLE(1'b1)
   ) u_response_queue (
     .clk(clk),
     .rst_n(rst_n),

@@ -45,7 +45,8 @@ module egress_merge (
 
   // Register the results beside lanes 0 and 1
   skid_buffer #(
-    .WIDTH(138)
+    .WIDTH(138),
+    .HOLD_IDLE(1'b1)
   ) u_slice0 (
     .clk(clk),
     .rst_n(rst_n),
@@ -59,7 +60,8 @@ module egress_merge (
   );
 
   skid_buffer #(
-    .WIDTH(138)
+    .WIDTH(138),
+    .HOLD_IDLE(1'b1)
   ) u_slice1 (
     .clk(clk),
     .rst_n(rst_n),
@@ -74,7 +76,8 @@ module egress_merge (
 
   // Register the results beside lanes 2 and 3
   skid_buffer #(
-    .WIDTH(138)
+    .WIDTH(138),
+    .HOLD_IDLE(1'b1)
   ) u_slice2 (
     .clk(clk),
     .rst_n(rst_n),
@@ -88,7 +91,8 @@ module egress_merge (
   );
 
   skid_buffer #(
-    .WIDTH(138)
+    .WIDTH(138),
+    .HOLD_IDLE(1'b1)
   ) u_slice3 (
     .clk(clk),
     .rst_n(rst_n),
@@ -146,7 +150,8 @@ module egress_merge (
   // The centre's grant then only steers these slices, and the path from it
   // stops before the round-robin of the half.
   skid_buffer #(
-    .WIDTH(140)
+    .WIDTH(140),
+    .HOLD_IDLE(1'b1)
   ) u_half0 (
     .clk(clk),
     .rst_n(rst_n),
@@ -160,7 +165,8 @@ module egress_merge (
   );
 
   skid_buffer #(
-    .WIDTH(140)
+    .WIDTH(140),
+    .HOLD_IDLE(1'b1)
   ) u_half1 (
     .clk(clk),
     .rst_n(rst_n),

@@ -1,7 +1,8 @@
 // Two-entry register slice
 
 module skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit HOLD_IDLE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -42,14 +43,19 @@ module skid_buffer #(
   end
 
   // Move the data
-  // The spare entry takes every beat offered while it is free, and the output loads on each
-  // advance, so neither enable reads in_valid and only the output's reads out_ready. Both may then
-  // hold a beat that is not valid, which the valid bits never pass on.
+  // The spare entry loads only with a beat that it parks, since it is read only while it holds one.
+  // The output loads on each advance, where its data show on a port while out_valid is low, and with
+  // HOLD_IDLE only when a beat arrives, where every reader waits for out_valid. Neither output enable
+  // reads in_valid unless HOLD_IDLE is set.
+  logic out_load;
+
+  assign out_load = HOLD_IDLE ? advance && (spare_valid || push) : advance;
+
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (out_load) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
-    if (in_ready) begin
+    if (push) begin
       spare_data <= in_data;
     end
   end

@@ -6,6 +6,9 @@ FLOW_TRACKER := flow/tracker
 TRACKER_COMMON := $(FLOW_TRACKER)/settings.tcl $(FLOW_TRACKER)/stage.tcl $(PNR_HOOKS)
 TRACKER_SDC ?= flow/constraints/tracker_flow.sdc
 TRACKER_SDC_FILES := $(TRACKER_SDC) flow/constraints/tracker_func.sdc flow/constraints/lane_budgets.tcl
+# Synthesis times the lane pins by the lanes' views. The layout's budgets at those pins would leave
+# every enable that reads a lane output untimed, and such an enable keeps its multiplexer.
+TRACKER_SYNTH_SDC := flow/constraints/tracker_func.sdc
 TRACKER_NETLIST := $(TRACKER)/synth/$(TRACKER_TOP).v
 TRACKER_FINAL := $(TRACKER)/final
 TRACKER_RTL_FILES := rtl/tracker.sv rtl/reset_sync.sv rtl/skid_buffer.sv rtl/ingress_parser.sv \
@@ -53,11 +56,11 @@ $(TRACKER)/rtl.f: FORCE
 $(TRACKER)/synth.stamp: FORCE $(TRACKER)/rtl.f
 	@$(STAMP) $@ --list $(TRACKER)/rtl.f $(addprefix --file ,$(TRACKER_SDC_FILES)) --file $(SYNTH_SCRIPT) \
 	  --file $(CELL_LIB_SLOW) --file $(TRACKER_LANE_VIEWS)/lane_slow.lib --file $(TECH_LEF) \
-	  --value "$(SYNTH_VERSION)" --value "reset=rst_n threads=$(THREADS)"
+	  --value "$(SYNTH_VERSION)" --value "sdc=$(TRACKER_SYNTH_SDC) reset=rst_n threads=$(THREADS)"
 
 $(TRACKER_NETLIST): $(TRACKER)/synth.stamp
 	@mkdir -p $(TRACKER)/logs
-	$(SYNTH) $(SYNTH_SCRIPT) top=$(TRACKER_TOP) files=$(TRACKER)/rtl.f sdc=$(TRACKER_SDC) \
+	$(SYNTH) $(SYNTH_SCRIPT) top=$(TRACKER_TOP) files=$(TRACKER)/rtl.f sdc=$(TRACKER_SYNTH_SDC) \
 	  out=$(TRACKER)/synth threads=$(THREADS) lef=$(TECH_LEF) sdc_dir=$(SDC_DIR) reset=rst_n \
 	  "libs=$(CELL_LIB_SLOW) $(TRACKER_LANE_VIEWS)/lane_slow.lib" 2>&1 | tee $(TRACKER)/logs/synth.log; \
 	  test $${PIPESTATUS[0]} -eq 0

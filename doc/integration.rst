@@ -474,19 +474,26 @@ Spare                     Register it now feeds                     Select, and 
 ``spare_r38c00_mux``      ``u_config.reject_count[2]``              ``_14724_``, the event bit
 ========================  ========================================  =============================================
 
-The list of used spares is ``signoff/tracker.used_spares``, and the build
-writes the nets and layers that changed to
-``build/eco/reports/changed_nets.tsv``.
+Release 1.3's list of used spares was ``signoff/tracker.used_spares`` at its
+commit (6e2701c), and its build wrote the nets and layers that changed to
+``build/eco/reports/changed_nets.tsv``. Release 1.3 is built from that commit
+with ``make release``, which rebuilds its base from release 1.2's commit.
+
+Release 1.4 is a new base-layer revision, built from the RTL to the GDS, with
+the metal revision field at 0x02 and no spare used.
 
 To build a metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revised RTL is committed, and ``make tracker-final`` builds the revision:
+The next metal revision starts from release 1.4. Its build takes the stages of
+release 1.3 (section ``Metal revision`` of flow/tracker/tracker.mk and the
+``[frozen]`` table of signoff/tracker.toml at commit 6e2701c) with
+``BASE_COMMIT`` set to the commit of release 1.4, and its scripts, which stay
+in the checkout with their bad-input test (tests/eco):
 
 1. ``make tracker-base`` rebuilds the routed and filled tracker of the
-   release whose base layers the revision keeps (``BASE_COMMIT`` in
-   flow/tracker/tracker.mk) in a clone of the checkout under
-   ``build/base/src``, with the lane's build of the checkout.
+   release whose base layers the revision keeps in a clone of the checkout
+   under ``build/base/src``, with the lane's build of the checkout.
 2. ``scripts/eco_plan.py`` compares the next state of every register, every
    output port and every lane input of the revised netlist with the base's,
    and fails if anything but register inputs differs. It expresses each
@@ -505,17 +512,21 @@ The revised RTL is committed, and ``make tracker-final`` builds the revision:
    changed nets and layers.
 
 Run the sign-off's ``equiv``, ``rtl`` and ``frozen`` checks on the result:
-the frozen check compares it with the base's DEF. A spare whose pin the router
-cannot reach without moving a held wire goes into ``ECO_AVOID`` (release 1.3
-leaves out ``spare_r36c02_mux``, whose A0 pin lies under other nets' wires).
-Set ``REVISION`` in ``config_regs`` and the testbench's ``ID_VALUE`` to the new
+the frozen check compares it with the base's DEF, and its ``layers`` list
+names the layers that must stay as they are. A spare whose pin the router
+cannot reach without moving a held wire goes into ``ECO_AVOID``. Set
+``REVISION`` in ``config_regs`` and the testbench's ``ID_VALUE`` to the new
 value with the functional change.
 
-The next metal revision starts from release 1.3: set ``BASE_COMMIT`` to the
-commit of release 1.3, whose own ``make tracker-final`` rebuilds the 1.3
-layout from release 1.2 as above, keep the spares of 1.3 in the used list, and
-hold the layers that 1.3 changed as well as any that the new revision must
-not change.
+One fault of release 1.3's patch stays open for the next revision. The router
+replaces the whole wire of a net that gains a pin, so the two nets that only
+gained a pin (the commit counter's write strobe and the malformed pulse) lost
+their Metal4 segments, and Via3 and Metal4 changed for that alone. Keeping the
+old wire and adding a branch to the same net was tried, and the router
+rerouted the net whole. The next revision routes each new branch as a net of
+its own, from the new pin to an access point that ``scripts/eco_hold.py``
+places on the held wire of the old net, and joins the two in the splice, so
+that the old wire and its layers stay as they are.
 
 Spare cells
 -----------

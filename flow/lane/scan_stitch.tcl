@@ -22,19 +22,37 @@ foreach inst [$block getInsts] {
 set count [llength $flops]
 puts "scan_stitch: $count scan flops, $synchronizer_flops of them in synchronizers"
 
-# Order items in an even number of rows, east and west in turn
-# Both ends then lie on the west side, where the scan ports stand.
-proc serpentine {items x_index y_index} {
+# Order items in rows across their span, from one point towards another
+# The rows run north or south, whichever makes the hops in and out shorter, and their count is even
+# when both points stand on the same side, so that the last row ends on the side of the second point.
+# Without points the rows start in the south-west and end in the north-west.
+proc serpentine {items x_index y_index {from {}} {to {}}} {
   if {[llength $items] < 2} { return $items }
+  set xs [lmap item $items { lindex $item $x_index }]
   set ys [lmap item $items { lindex $item $y_index }]
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
   set low [tcl::mathfunc::min {*}$ys]
   set height [expr {[tcl::mathfunc::max {*}$ys] - $low + 1e-3}]
-  set rows [expr {2 * max(1, int(ceil($height / (2 * $::scan_row_height))))}]
+  set high [expr {$low + $height}]
+  set north 1
+  set start_west 1
+  set end_west 1
+  if {[llength $from]} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set north [expr {abs($low - $from_y) + abs($high - $to_y) <= abs($high - $from_y) + abs($low - $to_y)}]
+    set start_west [expr {abs($from_x - $west) <= abs($from_x - $east)}]
+    set end_west [expr {abs($to_x - $west) <= abs($to_x - $east)}]
+  }
+  set rows [expr {max(1, int(ceil($height / $::scan_row_height)))}]
+  if {($rows % 2 == 0) != ($start_west == $end_west)} { incr rows }
   set keyed {}
   foreach item $items {
     set row [expr {min($rows - 1, int(([lindex $item $y_index] - $low) / $height * $rows))}]
+    if {!$north} { set row [expr {$rows - 1 - $row}] }
     set x [lindex $item $x_index]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+    lappend keyed [list $row [expr {($row % 2 == 0) == $start_west ? $x : -$x}] $item]
   }
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
@@ -70,39 +88,82 @@ dict for {key members} $grouped {
 }
 puts "scan_stitch: [expr {[dict size $grouped] - 1}] gated clocks and the tone register kept together"
 
-# Deal the units into strips from north to south
-set units [lsort -real -decreasing -index 1 $units]
-set strips {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend strips {} }
-set placed 0
-foreach unit $units {
-  set chain [expr {min($scan_chains - 1, $placed * $scan_chains / $count)}]
-  lset strips $chain [concat [lindex $strips $chain] [list $unit]]
-  incr placed [llength [lindex $unit 2]]
+# Find the centre of a scan port
+proc port_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Run each strip in rows
-set order {}
-foreach strip $strips {
-  foreach unit [serpentine $strip 0 1] {
-    foreach flop [lindex $unit 2] { lappend order $flop }
+# Take the unit that holds the flop nearest a point, with that flop at the given end
+# A flop of the reset synchronizer never ends a chain, since sign-off's crossing check fails that.
+proc take_nearest {point end} {
+  lassign $point px py
+  set best ""
+  set best_distance Inf
+  dict for {index unit} $::free_units {
+    foreach flop [lindex $unit 2] {
+      if {$end eq "last" && [dict exists $::synchronizers [[lindex $flop 0] getName]]} continue
+      set distance [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $index $flop]
+      }
+    }
   }
+  if {$best eq ""} { error "scan_stitch: no flop left for the $end end of a chain" }
+  lassign $best index chosen
+  set rest [lsearch -all -inline -exact -not [lindex [dict get $::free_units $index] 2] $chosen]
+  dict unset ::free_units $index
+  set rest [serpentine $rest 1 2]
+  if {$end eq "first"} { return [concat [list $chosen] $rest] }
+  concat $rest [list $chosen]
 }
 
-# Cut the order into chains of equal length
+# Take each chain's first and last flop, nearest its scan_in and scan_out pins
+set free_units {}
+set index 0
+foreach unit $units { dict set free_units [incr index] $unit }
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend heads [take_nearest [port_centre "scan_in\[$chain\]"] first]
+  lappend tails [take_nearest [port_centre "scan_out\[$chain\]"] last]
+}
+
+# Deal the other units into strips from north to south, one a chain
+# Each strip holds what its chain needs beside its first and last units, so the chains come out
+# equal within half a unit.
+set strips {}
+set bounds {}
+set bound 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend strips {}
+  set share [expr {($chain + 1) * $count / $scan_chains - $chain * $count / $scan_chains}]
+  incr bound [expr {$share - [llength [lindex $heads $chain]] - [llength [lindex $tails $chain]]}]
+  lappend bounds $bound
+}
+set chain 0
+set placed 0
+foreach unit [lsort -real -decreasing -index 1 [dict values $free_units]] {
+  set size [llength [lindex $unit 2]]
+  while {$chain < $scan_chains - 1 && $placed + $size / 2.0 > [lindex $bounds $chain]} { incr chain }
+  lset strips $chain [concat [lindex $strips $chain] [list $unit]]
+  incr placed $size
+}
+
+# Run each strip in rows from its chain's first unit to its last
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set members [lrange $order $first $last]
-  # End no chain on a flop of the reset synchronizer, since sign-off's crossing check fails that.
-  set end [expr {[llength $members] - 1}]
-  while {[dict exists $synchronizers [[lindex $members $end 0] getName]]} { incr end -1 }
-  if {$end < [llength $members] - 1} {
-    set tail [lrange $members $end+1 end]
-    set members [concat [lrange $members 0 $end-1] $tail [list [lindex $members $end]]]
+  set head [lindex $heads $chain]
+  set tail [lindex $tails $chain]
+  set members $head
+  set from [lrange [lindex $head end] 1 2]
+  set to [lrange [lindex $tail 0] 1 2]
+  foreach unit [serpentine [lindex $strips $chain] 0 1 $from $to] {
+    set members [concat $members [lindex $unit 2]]
   }
-  lappend chains $members
+  lappend chains [concat $members $tail]
 }
 
 # Get the net on a pin, made if missing
@@ -153,7 +214,7 @@ set hop_buffers 0
 set tie_net [$block findNet scan_data_tie]
 $tie_net setDoNotTouch 0
 set out [open $reports/scan_chains.rpt w]
-puts $out [format "%-6s %7s %10s  %-40s %s" chain flops "wire (um)" first last]
+puts $out [format "%-6s %7s %10s %8s %8s  %-60s %s" chain flops "wire (um)" "in (um)" "out (um)" first last]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -188,10 +249,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $scan_out disconnect
   $scan_out connect $previous
   if {$old ne "NULL"} { remove_unread $old }
-  puts $out [format "%-6d %7d %10.0f  %-40s %s" $chain [llength $members] $wire \
-    [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
-  puts [format "scan_stitch: chain %d, %d flops, %.0f um, ends on %s" $chain [llength $members] $wire \
-    [[lindex $members end 0] getName]]
+
+  # Report the ends and their distances from the pins
+  lassign [lindex $members 0] first first_x first_y
+  lassign [port_centre "scan_in\[$chain\]"] pin_x pin_y
+  set in_distance [expr {abs($first_x - $pin_x) + abs($first_y - $pin_y)}]
+  lassign [port_centre "scan_out\[$chain\]"] pin_x pin_y
+  set out_distance [expr {abs($last_x - $pin_x) + abs($last_y - $pin_y)}]
+  set last [lindex $members end 0]
+  puts $out [format "%-6d %7d %10.0f %8.1f %8.1f  %-60s %s" $chain [llength $members] $wire \
+    $in_distance $out_distance [$first getName] [$last getName]]
+  puts [format "scan_stitch: chain %d, %d flops, %.0f um, from %s at %.1f um to %s at %.1f um" $chain \
+    [llength $members] $wire [$first getName] $in_distance [$last getName] $out_distance]
 }
 close $out
 puts "scan_stitch: $hop_buffers hops over $scan_hop_limit um driven by buffers"

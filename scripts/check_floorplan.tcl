@@ -285,31 +285,46 @@ proc scan_sinks {net} {
   }
   return $found
 }
+proc centre {bterm} {
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 set visits [dict create]
 set broken {}
 set lengths {}
+set segments {}
 for {set chain 0} {$stage eq "placed" && $chain < $scan_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend broken "scan_in\[$chain\] missing"; continue }
   set net [$bterm getNet]
   set length 0
+  set entry [centre $bterm]
+  set segment {}
   while 1 {
     set sinks [scan_sinks $net]
     if {[llength $sinks] != 1} { lappend broken "chain $chain splits or stops after $length flops at [$net getName] ([llength $sinks] sinks)"; break }
     lassign [lindex $sinks 0] kind what pin
     if {$kind eq "port"} {
-      if {$what ne "scan_out\[$chain\]"} { lappend broken "chain $chain ends at $what" }
+      if {$what ne "scan_out\[$chain\]"} {
+        lappend broken "chain $chain ends at $what"
+      } elseif {[llength $segment]} {
+        lappend segments [list $chain $entry $segment [centre [$block findBTerm $what]]]
+      }
       break
     }
     if {$kind eq "lane"} {
       set out [$what findITerm [string map {scan_in scan_out} $pin]]
       set net [$out getNet]
       if {$net eq "NULL"} { lappend broken "[$what getName]/[$out getName] open"; break }
+      lassign [$out getAvgXY] found x y
+      set entry [list $x $y]
+      set segment {}
       continue
     }
     set name [$what getName]
     if {[dict exists $visits $name]} { lappend broken "chain $chain meets $name again"; break }
     dict set visits $name $chain
+    lappend segment $what
     incr length
     set net [[$what findITerm Q] getNet]
     if {$net eq "NULL"} { lappend broken "chain $chain stops at $name"; break }
@@ -355,6 +370,43 @@ if {$stage eq "global"} {
 if {$spare_flops} { append summary ", $spare_flops spare flops off the chains" }
 result scan [expr {![llength $broken] && $flops > 0}] \
   "$summary: [llength $broken] faults[expr {[llength $broken] ? ", first [lindex $broken 0]" : ""}]"
+
+# Check that each chain's own flops nearest its pins begin and end it
+# Each top segment is judged from the lane pin where it enters. Synchronizer flops end no chain, so
+# they are left out of the comparison. Detailed placement moves one flop in a thousand by more than
+# 18 um after stitching, so an end may stand up to 30 um farther than the chain's nearest flop.
+if {$stage eq "placed"} {
+  set end_tolerance 30.0
+  proc distance {inst point} {
+    lassign [$inst getLocation] x y
+    um [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+  }
+  set misplaced {}
+  foreach entry $segments {
+    lassign $entry chain start members finish
+    set first [lindex $members 0]
+    set last [lindex $members end]
+    set first_nearest Inf
+    set last_nearest Inf
+    foreach inst $members {
+      if {[string match *reset_sync* [$inst getName]]} continue
+      set first_nearest [expr {min($first_nearest, [distance $inst $start])}]
+      if {$inst ne $first} { set last_nearest [expr {min($last_nearest, [distance $inst $finish])}] }
+    }
+    set first_distance [distance $first $start]
+    set last_distance [distance $last $finish]
+    puts [format "check_floorplan: chain %d, %d flops from %s at %.1f um (nearest %.1f) to %s at %.1f um (nearest %.1f)" \
+      $chain [llength $members] [$first getName] $first_distance $first_nearest [$last getName] $last_distance $last_nearest]
+    if {$first_distance > $first_nearest + $end_tolerance} {
+      lappend misplaced [format "chain %d begins %.1f um from its entry, its own nearest flop %.1f" $chain $first_distance $first_nearest]
+    }
+    if {$last_distance > $last_nearest + $end_tolerance} {
+      lappend misplaced [format "chain %d ends %.1f um from scan_out, its own nearest flop %.1f" $chain $last_distance $last_nearest]
+    }
+  }
+  result scan-ends [expr {[llength $segments] && ![llength $misplaced]}] \
+    "[llength $segments] segments begin and end at their flops nearest the pins, within $end_tolerance um: [llength $misplaced] faults[expr {[llength $misplaced] ? ", first [lindex $misplaced 0]" : ""}]"
+}
 
 puts "check_floorplan: [expr {$checks - $failures}] passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -61,11 +61,20 @@ lane_global_def=${LANE_GLOBAL_DEF:-build/lane/4_global_place.def}
 tracker_def=${TRACKER_DEF:-build/tracker/detail_place.def}
 rm -f "$work"/*_good.log
 
+# Name chain 0's first flop as the check gives it on the original layout
+first_flop() {
+  local name
+  name=$(sed -n 's/^check_floorplan: chain 0, [0-9]* flops from \([^ ]*\) at .*/\1/p' "$work/${1}_good.log" | tr -d '\\')
+  echo "${name:-no chain 0 in the log of the original $1 layout}"
+}
+
 expect_fail lane "$lane_def" orientation flip 'u_factor_store.g_bank[0].u_bank.u_macro'
 expect_fail lane "$lane_def" keep-outs move _ -60 -400
+expect_fail lane "$lane_def" scan-ends move "$(first_flop lane)" 400 -300
 stage=global expect_fail lane "$lane_global_def" keep-outs unblock 0 0
 expect_fail tracker "$tracker_def" orientation flip u_lane2
 expect_fail tracker "$tracker_def" keep-outs move u_distributor.u_slice0. 20 200
+expect_fail tracker "$tracker_def" scan-ends move "$(first_flop tracker)" 20 4500
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -31,4 +31,36 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped for scan twins"
 if {!$swapped} { error "scan: no flop found to swap" }
 
+# Hold every clock gate open during shift
+# Synthesis ties the test enable of the gates it infers to a tie cell of its own, which would stop
+# their flops in shift. A tie left without a load is removed.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set test [$inst findITerm SCE]
+  set net [$test getNet]
+  if {$net eq $scan_enable} continue
+  $test disconnect
+  $test connect $scan_enable
+  if {$net ne "NULL"} { lappend ties $net }
+  incr gates
+}
+set removed 0
+foreach net [lsort -unique $ties] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} { error "scan: [$net getName] is driven by [$inst getName]" }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan: test enable of $gates clock gates moved to [$scan_enable getName], $removed tie cells removed"
+
 save_stage scan_swap

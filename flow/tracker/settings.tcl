@@ -68,6 +68,7 @@ set lane_supply_layer TopMetal1
 # Scan
 set scan_chains 8
 set lane_scan_chains 4
+set clock_gate_cell sg13g2_slgcp_1
 set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set synchronizer_pattern {*reset_sync*}
 set scan_row 20.0

@@ -588,6 +588,67 @@ def check_area(report, lef, design, level):
         f"(lane spares {lane_spare:,.1f} um2 of {lane_standard:,.1f} um2)")
 
 
+# Trial of a metal fix
+def centre(component, lef, units):
+    box = placed_box(component, lef.macros[component["master"]]["size"])
+    return (box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units
+
+
+def pick_trial(level, path, registers, used_path):
+    """Write the spare multiplexers that a fix of the registers takes, nearest pair first, as a used list"""
+    lef = Lef()
+    files, _, _ = lef_files(level)
+    for file in files:
+        lef.read(file)
+    log(f"trial: reading the components of {path}")
+    design = components_only(path, lef)
+    unknown = load_masters(lef, design, level)
+    if unknown:
+        raise ReadError(f"masters without a LEF view: {first(unknown)}")
+    placed = {name.replace("\\", ""): component for name, component in design.components.items()
+              if component["at"] is not None}
+
+    # Find each register by its RTL name, with or without the suffix that synthesis adds
+    faults = []
+    places = []
+    for register in registers:
+        found = [name for name in placed if name == register or name.startswith(register + "$")]
+        if len(found) != 1:
+            faults.append(f"{register} matches {len(found)} placed cells ({first(found)})")
+            continue
+        places.append((register, centre(placed[found[0]], lef, design.units)))
+    muxes = [(name, centre(component, lef, design.units)) for name, component in sorted(placed.items())
+             if name.startswith("spare_") and family(component["master"]) == "mux2"]
+    if len(muxes) < len(registers):
+        faults.append(f"{len(muxes)} spare multiplexers for {len(registers)} registers")
+    if faults:
+        for fault in faults:
+            log(f"trial: {fault}")
+        log(f"FAIL trial, {len(faults)} faults")
+        return 1
+
+    # Pair registers and multiplexers nearest first, by the reach's own distance
+    pairs = sorted((abs(mx - rx) + abs(my - ry), register, mux)
+                   for register, (rx, ry) in places for mux, (mx, my) in muxes)
+    chosen = {}
+    taken = set()
+    for distance, register, mux in pairs:
+        if register not in chosen and mux not in taken:
+            chosen[register] = (mux, distance)
+            taken.add(mux)
+    os.makedirs(os.path.dirname(os.path.abspath(used_path)), exist_ok=True)
+    with open(used_path, "w") as handle:
+        handle.write(f"# Spare multiplexers nearest the registers of a trial fix, on {path}\n")
+        for register in registers:
+            mux, distance = chosen[register]
+            handle.write(f"{mux}  # {register}, {distance:.1f} um\n")
+            log(f"trial: {register} takes {mux} at {distance:.1f} um")
+    farthest = max(distance for _, distance in chosen.values())
+    log(f"trial: {len(chosen)} of {len(muxes)} spare multiplexers used, farthest {farthest:.1f} um, "
+        f"listed in {used_path}")
+    return 0
+
+
 def main():
     start = time.time()
     level = os.environ.get("LEVEL", "")
@@ -596,6 +657,14 @@ def main():
         log("FAIL unknown level, 1 faults")
         return 1
     path = os.environ.get("DEF", os.path.join(ROOT, "build", level, "final", f"{level}.def"))
+    if os.environ.get("TRIAL_REGISTERS"):
+        try:
+            return pick_trial(level, path, os.environ["TRIAL_REGISTERS"].split(),
+                              os.environ.get("TRIAL_USED") or os.path.join(ROOT, "build", level, "trial.used_spares"))
+        except (ReadError, OSError) as error:
+            log(f"trial: {type(error).__name__}: {error}")
+            log("FAIL trial, 1 faults")
+            return 1
     record = os.environ.get("SPARES", os.path.join(ROOT, "build", level, "reports", "spares.tsv"))
     output = os.environ.get("REPORT", "")
     used_path = os.environ.get("USED_SPARES") or os.path.join(ROOT, "signoff", f"{level}.used_spares")

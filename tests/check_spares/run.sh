@@ -339,5 +339,44 @@ area_case tracker "$tracker_def" "$tracker_record" 6.5 PASS
 area_case tracker "$tracker_def" "$tracker_record" 7.5 FAIL
 pending=
 
+# Trial picks: two logic cells take the two spare multiplexers nearest them, and a name that no cell has fails
+read -r first_cell second_cell < <(awk '$1 == "-" && $2 !~ /^spare_/ && $2 !~ /^(FILLER|fill|TAP|PHY)/ { print $2 }' \
+  <(sed -n '/^COMPONENTS /,/^END COMPONENTS/p' "$base") | sed -n '100p;200p' | tr -d '\\' | paste -sd ' ' -)
+picks=$work/${level}_trial.used_spares
+log=$work/${level}_trial.log
+echo "test: $level, trial_picks, registers $first_cell and $second_cell"
+LEVEL=$level DEF=$base TRIAL_REGISTERS="$first_cell $second_cell" TRIAL_USED=$picks timeout 600 \
+  python3 scripts/check_spares.py > "$log" 2>&1
+status=$?
+muxes=$(sed 's/#.*//' "$picks" 2> /dev/null | awk 'NF { print $1 }' | sort -u)
+if [ $status -eq 0 ] && [ "$(echo "$muxes" | wc -l)" -eq 2 ] \
+    && [ "$(echo "$muxes" | grep -c '^spare_r[0-9]*c[0-9]*_mux[0-9]*$')" -eq 2 ] \
+    && grep -q "^check_spares: trial: 2 of [0-9]* spare multiplexers used" "$log"; then
+  grep "^check_spares: trial: " "$log" | cut -c 1-240
+  echo "test: pass, the pick exits 0 with two multiplexers listed"
+  passed=$((passed + 1))
+else
+  tail -n 3 "$log"
+  echo "test: FAIL, the pick exits $status with $(echo "$muxes" | awk 'NF' | wc -l) multiplexers in $picks"
+  failed=$((failed + 1))
+fi
+
+log=$work/${level}_trial_unknown.log
+echo "test: $level, trial_unknown, a register that no cell has"
+LEVEL=$level DEF=$base TRIAL_REGISTERS="$first_cell no_such_register[0]" TRIAL_USED=$work/${level}_trial_unknown.used_spares \
+  timeout 600 python3 scripts/check_spares.py > "$log" 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -Fq "trial: no_such_register[0] matches 0 placed cells" "$log" \
+    && tail -n 1 "$log" | grep -q "^check_spares: FAIL trial, 1 faults$" \
+    && [ ! -e "$work/${level}_trial_unknown.used_spares" ]; then
+  grep -F "no_such_register" "$log" | cut -c 1-240
+  echo "test: pass, the pick exits $status and writes no list"
+  passed=$((passed + 1))
+else
+  tail -n 3 "$log"
+  echo "test: FAIL, the pick exits $status without naming the missing register"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

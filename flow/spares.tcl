@@ -185,6 +185,8 @@ proc spare_create {name layout row_widths width spot_x index row_y orients clock
 # module is added at the nearest free place to each sample that no module reaches with margin.
 # Boxes in kept_free (um) take no module, since later stages keep them free of cells, and boxes in
 # covered (um) are covered whether they hold cells yet or not, since later stages put cells there.
+# Where the settings name counter registers, a grid point or a hole near them takes the counter
+# module instead, which holds more multiplexers.
 proc insert_spares {layout pitch_x pitch_y search reach spacing margin halo clock_net report {kept_free {}} {covered {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -198,28 +200,17 @@ proc insert_spares {layout pitch_x pitch_y search reach spacing margin halo cloc
   set bin [expr {round(25 * $dbu)}]
   set bins [spare_cell_bins $bin]
 
-  # Measure the module and list each cell's kind and centre from the module's lower left corner
-  set row_widths {}
-  foreach row $layout {
-    set row_width 0
-    foreach cell $row { incr row_width [[$db findMaster [lindex $cell 1]] getWidth] }
-    lappend row_widths $row_width
+  # Measure the modules
+  set modules(base) [spare_measure $layout]
+  set kinds [dict get $modules(base) kinds]
+  set counter_points [spare_counter_points]
+  if {[llength $counter_points]} {
+    set modules(counter) [spare_measure $::spare_counter_layout]
+    set counter_reach [expr {round($::spare_counter_distance * $dbu)}]
+    puts [format "spares: %d counter registers, and modules within %.1f um of them hold %d multiplexers" \
+      [llength $counter_points] $::spare_counter_distance [dict get $modules(counter) muxes]]
   }
-  set width [tcl::mathfunc::max {*}$row_widths]
-  set row_count [llength $layout]
-  set module_area 0.0
-  set centres {}
-  for {set row 0} {$row < $row_count} {incr row} {
-    set cell_x [expr {($width - [lindex $row_widths $row]) / 2 / $site_width * $site_width}]
-    foreach cell [lindex $layout $row] {
-      set master [$db findMaster [lindex $cell 1]]
-      set module_area [expr {$module_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-      lappend centres [spare_kind [lindex $cell 1]] [expr {$cell_x + [$master getWidth] / 2}] \
-        [expr {$row * $row_height + $row_height / 2}]
-      incr cell_x [$master getWidth]
-    }
-  }
-  set kinds [lsort -unique [lmap {kind x y} $centres { set kind }]]
+  array set built {base 0 counter 0}
 
   # Walk the grid
   set core [$block getCoreArea]
@@ -240,6 +231,10 @@ proc insert_spares {layout pitch_x pitch_y search reach spacing margin halo cloc
     set column 0
     set start [expr {[$core xMin] + ($line % 2) * $step_x / 2}]
     for {set x $start} {$x < [$core xMax] + $step_x / 2} {incr x $step_x} {
+      # Take the counter module near the counter registers
+      set module base
+      if {[llength $counter_points] && [spare_near $counter_points $x $target_y $counter_reach]} { set module counter }
+      dict with modules($module) {}
       set target_x [expr {min(max($x, [$core xMin] + $width / 2), [$core xMax] - $width / 2)}]
       set name [format "spare_r%02dc%02d" $line $column]
       incr column
@@ -261,6 +256,7 @@ proc insert_spares {layout pitch_x pitch_y search reach spacing margin halo cloc
       lappend blocked [list $spot_x [lindex $row_y $index] [expr {$spot_x + $width}] \
         [expr {[lindex $row_y $index] + $row_count * $row_height}]]
       lappend records {*}[spare_create $name $layout $row_widths $width $spot_x $index $row_y $orients $clock_net]
+      incr built($module)
     }
     incr line
   }
@@ -285,6 +281,11 @@ proc insert_spares {layout pitch_x pitch_y search reach spacing margin halo cloc
       for {set x [expr {$x0 + $sample / 2}]} {$x < $x1} {incr x $sample} {
         if {[spare_reach_from near $limit $kinds $x $y] <= $limit} continue
         if {![spare_inside $covered $x $y] && ![spare_cells_near $bins $bin $x $y $reach]} continue
+
+        # Take the counter module near the counter registers
+        set module base
+        if {[llength $counter_points] && [spare_near $counter_points $x $y $counter_reach]} { set module counter }
+        dict with modules($module) {}
         set spot [spare_find_spot $rows $row_y $row_height $blocked $x $y $width $row_count $site_width \
           [expr {$limit - $width}]]
         if {![llength $spot]} {
@@ -306,6 +307,7 @@ proc insert_spares {layout pitch_x pitch_y search reach spacing margin halo cloc
         lappend near([expr {[lindex $point 0] / $limit}],[expr {[lindex $point 1] / $limit}]) $point
         lappend blocked [list $spot_x $spot_y [expr {$spot_x + $width}] [expr {$spot_y + $row_count * $row_height}]]
         lappend records {*}[spare_create $name $layout $row_widths $width $spot_x $spot_index $row_y $orients $clock_net]
+        incr built($module)
         incr added
       }
     }
@@ -317,7 +319,6 @@ proc insert_spares {layout pitch_x pitch_y search reach spacing margin halo cloc
   }
 
   # Write the record of the spares as inserted
-  set modules [llength $placed]
   set file [open $report w]
   puts $file "instance\tmaster\tx_um\ty_um\torientation"
   foreach record $records { puts $file $record }
@@ -327,9 +328,79 @@ proc insert_spares {layout pitch_x pitch_y search reach spacing margin halo cloc
     $left_blocked $left_empty $left_close]
   puts [format "spares: %d modules filled holes where no module reached within %.1f um" $added \
     [expr {double($limit) / $dbu}]]
-  puts [format "spares: %d modules of %.2f um2, %.0f um2 in all, and %d samples with no free place near" \
-    $modules $module_area [expr {$modules * $module_area}] $unplaced]
-  return $modules
+  set total_area [expr {$built(base) * [dict get $modules(base) area]}]
+  set counts [format "%d modules of %.2f um2" $built(base) [dict get $modules(base) area]]
+  if {[info exists modules(counter)]} {
+    set total_area [expr {$total_area + $built(counter) * [dict get $modules(counter) area]}]
+    append counts [format " and %d counter modules of %.2f um2" $built(counter) [dict get $modules(counter) area]]
+  }
+  puts [format "spares: %s, %.0f um2 in all, and %d samples with no free place near" $counts $total_area $unplaced]
+  return [llength $placed]
+}
+
+# Size, area and cell centres of a module, each centre by kind from the module's lower left corner
+proc spare_measure {layout} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set row_widths {}
+  foreach row $layout {
+    set row_width 0
+    foreach cell $row { incr row_width [[$db findMaster [lindex $cell 1]] getWidth] }
+    lappend row_widths $row_width
+  }
+  set width [tcl::mathfunc::max {*}$row_widths]
+  set row_count [llength $layout]
+  set area 0.0
+  set centres {}
+  set muxes 0
+  for {set row 0} {$row < $row_count} {incr row} {
+    set cell_x [expr {($width - [lindex $row_widths $row]) / 2 / $site_width * $site_width}]
+    foreach cell [lindex $layout $row] {
+      set master [$db findMaster [lindex $cell 1]]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      set kind [spare_reach_kind [lindex $cell 1]]
+      if {$kind eq "mux2"} { incr muxes }
+      lappend centres $kind [expr {$cell_x + [$master getWidth] / 2}] [expr {$row * $row_height + $row_height / 2}]
+      incr cell_x [$master getWidth]
+    }
+  }
+  set kinds [lsort -unique [lmap {kind x y} $centres { set kind }]]
+  return [dict create layout $layout row_widths $row_widths width $width row_count $row_count area $area \
+    centres $centres kinds $kinds muxes $muxes]
+}
+
+# Kind of a spare master as the hole search judges it
+# With spare_ties_apart set, each tie polarity is a kind of its own, as in the check's reach after a fix.
+proc spare_reach_kind {master} {
+  set kind [spare_kind $master]
+  if {$kind eq "tie" && [info exists ::spare_ties_apart] && $::spare_ties_apart} {
+    return [string range $master [string last _ $master]+1 end]
+  }
+  return $kind
+}
+
+# Centres of the registers that the counter modules serve, from the placement as it stands
+proc spare_counter_points {} {
+  if {![info exists ::spare_counter_registers]} { return {} }
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $::spare_counter_registers [string map {\\ {}} [$inst getName]]]} continue
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {![llength $points]} { error "spares: no register matches $::spare_counter_registers" }
+  return $points
+}
+
+proc spare_near {points x y distance} {
+  foreach point $points {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $distance} { return 1 }
+  }
+  return 0
 }
 
 # Centres of a module's cells by kind, for a module at a lower left corner

@@ -94,26 +94,27 @@ set reset_bypass_cell sg13g2_mux2_2
 set tie_high_cell sg13g2_tiehi
 
 # Spare cells
-# The modules are those of the lane. The grid is narrower and its rows farther apart than the
-# lane's, to fit the 250 um strip, which took 179 modules for the cells of the placed strip against
-# 203 on the lane's grid.
+# The modules hold the lane's cells, but the high tie stands in the middle of the gate row and a low
+# tie at the end of the flop row, because at the row's end the high tie left a port buffer 101 um
+# away. The grid is narrower and its rows farther apart than the lane's, to fit the 250 um strip,
+# which took 179 modules for the cells of the placed strip against 203 on the lane's grid.
 set spare_layout {
   {
     {flop sg13g2_sdfrbpq_1 {D low1 SCD low1 SCE low1 RESET_B high CLK clock}}
     {mux sg13g2_mux2_1 {A0 low1 A1 low1 S low1}}
-    {high sg13g2_tiehi {L_HI high}}
+    {low1 sg13g2_tielo {L_LO low1}}
   }
   {
     {low0 sg13g2_tielo {L_LO low0}}
     {nor0 sg13g2_nor2_1 {A low0 B low0}}
     {nand0 sg13g2_nand2_1 {A high B high}}
     {inv0 sg13g2_inv_1 {A low0}}
+    {high sg13g2_tiehi {L_HI high}}
     {xor sg13g2_xor2_1 {A low1 B low1}}
     {buf sg13g2_buf_2 {A low0}}
     {inv1 sg13g2_inv_1 {A low0}}
     {nand1 sg13g2_nand2_1 {A high B high}}
     {nor1 sg13g2_nor2_1 {A low0 B low0}}
-    {low1 sg13g2_tielo {L_LO low1}}
   }
 }
 set spare_pitch_x 130.0
@@ -124,6 +125,51 @@ set spare_spacing 60.0
 set spare_margin 4.0
 set spare_halo 0.0
 set revision_ties *u_revision.g_bit*
+
+# Modules near the event counters' low bits hold eight multiplexers, so that a fix of seven of these
+# bits, as in release 1.3, leaves each module at least one. A fixed register takes no multiplexer
+# farther than those of its nearest module, which stands within 100 um and holds them within 13 um
+# of its centre, so modules within 126 um of such a register can lose one. The distance is judged
+# at the grid point.
+set spare_counter_registers {^u_config\.(commit|reject|malformed)_count\[[0-2]\]}
+set spare_counter_distance 130.0
+set spare_counter_layout {
+  {
+    {low2 sg13g2_tielo {L_LO low2}}
+    {mux1 sg13g2_mux2_1 {A0 low2 A1 low2 S low2}}
+    {mux2 sg13g2_mux2_1 {A0 low2 A1 low2 S low2}}
+    {mux3 sg13g2_mux2_1 {A0 low3 A1 low3 S low3}}
+    {mux4 sg13g2_mux2_1 {A0 low3 A1 low3 S low3}}
+    {low3 sg13g2_tielo {L_LO low3}}
+  }
+  {
+    {flop sg13g2_sdfrbpq_1 {D low1 SCD low1 SCE low1 RESET_B high CLK clock}}
+    {mux sg13g2_mux2_1 {A0 low1 A1 low1 S low1}}
+    {low1 sg13g2_tielo {L_LO low1}}
+  }
+  {
+    {low0 sg13g2_tielo {L_LO low0}}
+    {nor0 sg13g2_nor2_1 {A low0 B low0}}
+    {nand0 sg13g2_nand2_1 {A high B high}}
+    {inv0 sg13g2_inv_1 {A low0}}
+    {high sg13g2_tiehi {L_HI high}}
+    {xor sg13g2_xor2_1 {A low1 B low1}}
+    {buf sg13g2_buf_2 {A low0}}
+    {inv1 sg13g2_inv_1 {A low0}}
+    {nand1 sg13g2_nand2_1 {A high B high}}
+    {nor1 sg13g2_nor2_1 {A low0 B low0}}
+  }
+  {
+    {low4 sg13g2_tielo {L_LO low4}}
+    {mux5 sg13g2_mux2_1 {A0 low4 A1 low4 S low4}}
+    {mux6 sg13g2_mux2_1 {A0 low4 A1 low4 S low4}}
+    {mux7 sg13g2_mux2_1 {A0 low5 A1 low5 S low5}}
+    {low5 sg13g2_tielo {L_LO low5}}
+  }
+}
+
+# Judge holes with each tie polarity as a kind, as the check's reach after a fix does.
+set spare_ties_apart 1
 
 # Clock tree
 set repair_corners {slow fast}

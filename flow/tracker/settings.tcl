@@ -127,10 +127,10 @@ set spare_halo 0.0
 set revision_ties *u_revision.g_bit*
 
 # Modules near the event counters' low bits hold eight multiplexers, so that a fix of seven of these
-# bits, as in release 1.3, leaves each module at least one. A fixed register takes no multiplexer
-# farther than those of its nearest module, which stands within 100 um and holds them within 13 um
-# of its centre, so modules within 126 um of such a register can lose one. The distance is judged
-# at the grid point.
+# bits, as in release 1.3, leaves each module at least one. A fixed register has a module centre
+# within 85 um, the grid's reach, with every multiplexer of it within 13 um of that centre, so it
+# takes none farther than 98 um and only modules within 111 um of it can lose one. The distance is
+# judged at the grid point, with room for modules that stand off theirs.
 set spare_counter_registers {^u_config\.(commit|reject|malformed)_count\[[0-2]\]}
 set spare_counter_distance 130.0
 set spare_counter_layout {

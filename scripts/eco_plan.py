@@ -447,7 +447,8 @@ def main():
     if args.used:
         used = {line.strip() for line in open(args.used) if line.strip() and not line.startswith("#")}
     muxes = sorted((name, place) for name, place in places.items()
-                   if spare.match(name) and name.endswith("_mux") and name not in used and name not in args.avoid)
+                   if spare.match(name) and name in old.instances and old.instances[name][0].startswith("sg13g2_mux2")
+                   and name not in used and name not in args.avoid)
     print("eco_plan: %d unused spare multiplexers" % len(muxes))
     plan = []
     taken = set()

@@ -102,25 +102,26 @@ set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 set max_displacement 60
 
 # Spare cells
-# One module holds two rows: the flop, the mux and the high tie below, the gates between the low
-# ties above. The flop's clock joins the tree as a sink.
+# One module holds two rows: the flop, the mux and a low tie below, the gates with the high tie in
+# their middle and the other low tie above. At the row's end the high tie left three cells 101 um
+# away. The flop's clock joins the tree as a sink.
 set spare_layout {
   {
     {flop sg13g2_sdfrbpq_1 {D low1 SCD low1 SCE low1 RESET_B high CLK clock}}
     {mux sg13g2_mux2_1 {A0 low1 A1 low1 S low1}}
-    {high sg13g2_tiehi {L_HI high}}
+    {low1 sg13g2_tielo {L_LO low1}}
   }
   {
     {low0 sg13g2_tielo {L_LO low0}}
     {nor0 sg13g2_nor2_1 {A low0 B low0}}
     {nand0 sg13g2_nand2_1 {A high B high}}
     {inv0 sg13g2_inv_1 {A low0}}
+    {high sg13g2_tiehi {L_HI high}}
     {xor sg13g2_xor2_1 {A low1 B low1}}
     {buf sg13g2_buf_2 {A low0}}
     {inv1 sg13g2_inv_1 {A low0}}
     {nand1 sg13g2_nand2_1 {A high B high}}
     {nor1 sg13g2_nor2_1 {A low0 B low0}}
-    {low1 sg13g2_tielo {L_LO low1}}
   }
 }
 # A module's farthest kind stands about 10 um from its centre, so grid points 85 um apart leave
@@ -132,6 +133,8 @@ set spare_search 110.0
 set spare_reach 100.0
 set spare_spacing 60.0
 set spare_margin 4.0
+# Each tie polarity counts as a kind of its own in the search for holes.
+set spare_ties_apart 1
 
 # Clock tree
 set repair_corners {slow fast}

@@ -426,7 +426,7 @@ RTL leaves out. A segment ahead of the lanes would rewire lane pins that the
 comparison checks.
 
 The lane's chains are stitched after global placement, from the placed flops
-and the placed scan ports. From the next base-layer release on, each chain
+and the placed scan ports. From release 1.4 on, each chain
 begins at the flop nearest its ``scan_in`` pin and ends at the flop nearest
 its ``scan_out`` pin (Manhattan distance from the pin, among the flops that no
 other chain has taken), and the flops between run in rows through a strip of
@@ -436,7 +436,11 @@ two of its flops, where it has the whole period, and not between a scan port
 and a flop, where the port budget leaves the lane 2.0 ns in func mode. The
 layouts of releases 1.2 and 1.3 keep their order, in which chain 3 begins
 830 um from ``scan_in[3]`` and sets the lane's setup figure in func mode
-(runs/lane_scan_input.rst).
+(runs/lane_scan_input.rst). The top's segments follow the same rule: each
+begins at the strip flop nearest the ``scan_out`` pin of the second lane
+that its chain passes, and ends at the one nearest the tracker's
+``scan_out`` port. The floorplan check holds both ends of every chain and
+segment to the rule, within 30 um for detailed placement.
 
 Metal revision field
 --------------------
@@ -471,6 +475,12 @@ software can read, and only a field that metal alone can set gives it one.
 Release 1.2 reads 0x01. Release 1.3, the first metal revision, reads 0x02:
 bit 0 is connected to its ``u_low`` cell and bit 1 to its ``u_high`` cell,
 and the ``REVISION`` parameter is 0x02 to match.
+
+A base-layer revision that leaves the function unchanged keeps the ID, so
+its field keeps the value of the metal revision that it follows. Release 1.4
+is such a revision of release 1.3 and reads 0x02, built with the
+``REVISION`` parameter at 0x02. The next metal revision of release 1.4 moves
+the field on from there.
 
 Metal revision 1.3
 ------------------
@@ -525,9 +535,13 @@ parity of three and a counter bit with enable and clear each fit in one
 module. No module holds a hold delay cell. A path into an SRAM input needs
 about 1 ns of hold at the slow corner, which repair met with delay cells of
 about 0.6 ns each, so a fix on such a path keeps those cells and inserts its
-logic ahead of them. The module covers
-166.92 um2 in two rows: the flop, the mux and the high tie below, and the
-gates between the two low ties above.
+logic ahead of them.
+
+The module covers 166.92 um2 in two rows. The flop row holds the flop, the
+mux and one low tie, and the gate row the gates between the other low tie and
+the high tie in its middle. Releases 1.2 and 1.3 had the high tie at the end
+of the flop row, where it left a port buffer of the tracker and three lane
+cells up to 101.2 um from the nearest one.
 
 The flop's clock pin is a sink of the clock tree, balanced with the design's
 own registers by the tree builder. A metal change cannot add or move a clock
@@ -540,6 +554,9 @@ its reset high, so it is outside the scan chains, which the scan shift check
 reports, and it holds 0. A fix connects its reset pin to the partition's reset
 net in the same metal change.
 
+Grid
+~~~~
+
 The modules stand on a staggered grid, rows 85 um apart with a module every
 170 um in a row and every other row shifted by half a pitch, which leaves no
 point of the core farther than 85 um from a grid point (Manhattan). The
@@ -548,39 +565,96 @@ farthest kind that the module holds once, about 9 um. A grid point
 over a macro or a blockage moves to the nearest free rows within 110 um, and a
 point with no cell or port within 100 um of its place is left out. Every free
 row is then sampled every 10 um, and a module is added at the nearest free
-place to a sample that no module reaches within 96 um. Every standard cell of
-the level then has a complete module within 100 um, measured from the cell's
-centre to the module's nearest cell of each kind, which the spare check
-measures on the final layout.
+place to a sample that no module reaches within 96 um. The samples judge the
+two tie polarities as kinds of their own. Every standard
+cell of the level then has a spare of every kind within 100 um, measured from
+the cell's centre to the spare's, which the spare check measures on the final
+layout.
 
-The modules are inserted after global placement and scan stitching, fixed in
-place, and kept from repair from then on, the flops once the tree is built.
-They count in the lane's utilization, and the outline allows 3.1% of the scan
-netlist's area for them (section Sizes). The routed lane holds 170 modules,
-3.18% of that area, and 52.25% utilization, inside the half point around the
-target.
-
-=========  =======  ==============  =========================  ==========
-Level      Modules  Spare area      Standard-cell area         Share
-=========  =======  ==============  =========================  ==========
-lane       170      28,377 um2      1,012,568 um2              2.80%
-tracker    205      34,220 um2      519,196 um2                6.59%
-=========  =======  ==============  =========================  ==========
-
-The lane's share must lie between 1% and 3% of its standard-cell area (spares
-included, fill left out), and the tracker's must not exceed 7% of its own.
 The tracker's strip is 250 um wide and 6.2 mm tall and holds cells all along
 it at about a third of its area, so the reach, not the cell area, sets the
 number of modules there. No placement covers such a strip with fewer than
 about 136 modules (4.4%), and the rows of port buffers at the north and south
 edges need more. The tracker's grid is therefore narrower than the lane's,
-130 x 105 um, and covers every row apart from the gap beside the lanes,
-because repair and the tree put cells where placement left none. Over the
-whole subsystem, the tracker's own cells with those of its four lanes, the
-spares take 3.23%.
+130 x 105 um, which leaves no point farther than 85 um from a grid point as
+well, and covers every row apart from the gap beside the lanes, because
+repair and the tree put cells where placement left none.
 
-The figures come from the working build of commit 5d3922e, whose spares are
-those of release 1.2 and of the base layers of release 1.3.
+The modules are inserted after global placement and scan stitching, fixed in
+place, and kept from repair from then on, the flops once the tree is built.
+They count in the lane's utilization, and the outline allows 3.1% of the scan
+netlist's area for them (section Sizes).
+
+Counter modules
+~~~~~~~~~~~~~~~
+
+A module holds one mux, so a fix that changes several registers of one block
+takes the muxes of as many modules around it. The fix of release 1.3 changed
+seven counter registers (``u_config.commit_count[0..2]``,
+``u_config.malformed_count[0]``, ``u_config.reject_count[0..2]``) through the
+seven muxes nearest them. On the strip's grid those reached 236 um from their
+registers, and 2,011 cells of the tracker were left with no mux within 100 um
+(worst 282.5 um).
+
+The tracker therefore places counter modules near the low three bits of its
+event counters (``u_config.commit_count``, ``reject_count`` and
+``malformed_count``, bits 0 to 2). A counter module holds the cells of a
+module and seven more muxes with four low ties, in four rows of 23.52 um
+(322.96 um2): four muxes below the flop row and three above the gate row.
+Each of its eight muxes lies within 13.1 um of its centre.
+
+A fix of up to seven of these registers then leaves every module at least one
+mux, so no cell loses the kind. A fixed register has a module centre within
+85 um, because the grid leaves no point farther than that. If that module is a
+counter module, one of its eight muxes is still free when the register's turn
+comes, so the register takes no mux farther than 85 + 13.1 = 98.1 um, and a
+module can only lose a mux if its centre lies within 98.1 + 13.1 = 111.2 um
+of a fixed register. Every grid point and every added module within 130 um of
+such a register therefore takes the counter layout. The margin over 111.2 um
+covers modules that stand off their grid points, since the distance is judged
+at the grid point.
+
+The other ways to keep the reach after such a fix cost more area or leave
+cells uncovered. The table gives each on the layout of release 1.3, with the
+seven muxes nearest the seven registers taken as used. The added cells were
+placed by calculation at their places in or beside the existing modules, not
+by the flow.
+
+=================================================  ==========  =======  ==========  ===========
+Spares                                             Added area  Share    Cells lost  Worst reach
+=================================================  ==========  =======  ==========  ===========
+one mux a module (release 1.3)                     0 um2       6.59%    2,011       282.5 um
+a second mux in every module                       3,719 um2   7.26%    1,099       185.8 um
+modules twice as dense, rows 52.5 um apart         34,220 um2  12.37%   1,043       185.8 um
+both of these                                      41,659 um2  13.53%   87          133.3 um
+a mux and a low tie every 50 um over the strip     15,622 um2  9.32%    0           99.6 um
+counter modules within 130 um of the counters      624 um2     6.70%    0           97.6 um
+=================================================  ==========  =======  ==========  ===========
+
+A second mux or a denser grid still leaves the seven muxes in a few
+neighbouring modules, which then cover nothing. A grid of mux-only modules
+dense enough to survive the fix anywhere in the strip exceeds the 7% bound,
+and such a module would not be complete.
+
+Figures
+~~~~~~~
+
+=========  =====================  ==============  ===================  ======  ===========
+Level      Modules                Spare area      Standard-cell area   Share   Worst reach
+=========  =====================  ==============  ===================  ======  ===========
+lane       170                    28,377 um2      1,012,568 um2        2.80%   97.9 um
+tracker    201 and 4 counter      34,844 um2      516,132 um2          6.75%   97.3 um
+=========  =====================  ==============  ===================  ======  ===========
+
+The lane's share must lie between 1% and 3% of its standard-cell area (spares
+included, fill left out), and the tracker's must not exceed 7% of its own.
+Over the whole subsystem, the tracker's own cells with those of its four
+lanes, the spares take 3.25%. The figures come from the working build of
+commit 67ed50f, whose lane spares are those of release 1.3, with the tie order
+of releases 1.2 and 1.3.
+
+A fix on spares
+~~~~~~~~~~~~~~~
 
 A module with a used cell no longer counts as complete. Once a fix has used
 spares, listed in ``signoff/LEVEL.used_spares``, the reach is judged for each
@@ -589,6 +663,28 @@ has a spare of some kind within 100 um is listed with that kind and its
 distance. Such a loss is the price of the fix and stays listed as open,
 because the base layers, and with them the spares, cannot change in a metal
 revision.
+
+You can try the fix of release 1.3 on a new layout with
+``make tracker-spare-trial``. It lists the seven muxes nearest the seven
+counter registers, nearest pair first by the check's distance, as used and
+runs the spare check on them without the pending list. The trial must pass
+for every kind.
+
+=======================  ==========================  ============  ===========
+Layout                   Muxes taken                 Cells lost    Worst reach
+=======================  ==========================  ============  ===========
+release 1.3              7 modules, up to 236.0 um   2,011         282.5 um
+1.4 without counter      7 modules, up to 207.7 um   2,251         269.4 um
+modules
+1.4                      3 counter modules, up to    0             97.1 um
+                         73.9 um
+=======================  ==========================  ============  ===========
+
+A patch must draw from every mux of a counter module, not only from the cell
+named ``spare_rNNcNN_mux``, because the others are named ``mux1`` to ``mux7``.
+Drawn from the first muxes alone, the same fix would leave 281 cells without a
+mux within 100 um (worst 160.1 um). The patch plan (``scripts/eco_plan.py``)
+therefore takes every spare of the mux's master.
 
 Floorplan
 ---------

@@ -158,10 +158,6 @@ module diagonal_store (
     .read_data  (memory_read_data)
   );
 
-  always_ff @(posedge clk) begin
-    capture <= memory_read_data;
-  end
-
   // carry reads to the staging buffer
   // The valid flags are packed, so that the sign-off RTL reader keeps their indices.
   logic [3:1] read_stage_valid;
@@ -185,6 +181,13 @@ module diagonal_store (
     read_stage_word[1] <= prefetch_word;
     read_stage_word[2] <= read_stage_word[1];
     read_stage_word[3] <= read_stage_word[2];
+  end
+
+  // Capture the read data of a prefetch
+  always_ff @(posedge clk) begin
+    if (read_stage_valid[2]) begin
+      capture <= memory_read_data;
+    end
   end
 
   // Select the staging word by case, because a part-select at a computed offset of up to 144 bits

@@ -89,7 +89,22 @@ module factor_store (
   // keep the written masks
   // The masks are one packed vector, because the sign-off RTL reader flattens an array with a reset
   // into one vector, and synthesis then names each flop by the same bit.
+  // Each context's mask takes one enable, so that its 28 bits share a clock gate.
   logic [CONTEXTS-1:0][ENTRIES-1:0] written_mask;
+  logic [CONTEXTS-1:0][ENTRIES-1:0] written_mask_next;
+  logic [CONTEXTS-1:0]              mask_cleared;
+  logic [CONTEXTS-1:0]              mask_written;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      mask_cleared[c] = (mask_clear && mask_clear_context == c[1:0]) || (restore_start && restore_context == c[1:0]);
+      mask_written[c] = write_valid && write_context == c[1:0];
+      written_mask_next[c] = mask_cleared[c] ? '0 : written_mask[c];
+      if (mask_written[c]) begin
+        written_mask_next[c][write_entry] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,11 +113,8 @@ module factor_store (
       end
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if ((mask_clear && mask_clear_context == c[1:0]) || (restore_start && restore_context == c[1:0])) begin
-          written_mask[c] <= '0;
-        end
-        if (write_valid && write_context == c[1:0]) begin
-          written_mask[c][write_entry] <= 1'b1;
+        if (mask_cleared[c] || mask_written[c]) begin
+          written_mask[c] <= written_mask_next[c];
         end
       end
     end
@@ -291,6 +303,19 @@ module factor_store (
     end
   end
 
+  // mark the cycle in which each bank gives its read data
+  logic [BANKS-1:0] read_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        read_done[b] <= port_a_enable[b];
+      end
+    end
+  end
+
   // place the banks and capture read data
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_2p_512x32 u_bank (
@@ -303,8 +328,11 @@ module factor_store (
       .write_data    (port_b_data[b])
     );
 
+    // Capture only the cycle after a read, since the bank holds its output between reads
     always_ff @(posedge clk) begin
-      capture[b] <= bank_read_data[b];
+      if (read_done[b]) begin
+        capture[b] <= bank_read_data[b];
+      end
     end
 
     assign result_data[32*b +: 32] = capture[b];
@@ -348,6 +376,17 @@ module factor_store (
       $onehot0({entry_read_hit[b], restore_read_hit[b], result_grant[b]}))
       else $error("two port A reads of bank %0d in one cycle", b);
   end
+
+  // Every reader of the capture flops finds them loaded by its own read
+  for (genvar b = 0; b < BANKS; b++) begin : g_capture_check
+    assert property (@(posedge clk) disable iff (!rst_n) result_valid[b] |-> $past(read_done[b]))
+      else $error("result data of bank %0d taken without a read", b);
+    assert property (@(posedge clk) disable iff (!rst_n) restore_write_hit[b] |-> $past(read_done[(b + 2) % BANKS]))
+      else $error("undo word for bank %0d taken without a read", b);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) $past(read_valid, 2) |-> read_done[entry_bank_stage[2]])
+    else $error("old entry taken without a read");
 
   assert property (@(posedge clk) disable iff (!rst_n) read_valid |-> read_entry < 5'(ENTRIES))
     else $error("entry read of entry %0d", read_entry);

@@ -103,13 +103,20 @@ module reciprocal #(
 
   assign digits = {digit[0], digit[1], digit[2]};
 
+  // Step only from the start to the last step, so that the engine is still while idle
+  logic engine_step;
+
+  assign engine_step = start_valid | valid[1] | valid[2] | valid[3];
+
   always_ff @(posedge clk) begin
-    if (start_valid) begin
-      remainder <= {~smallest_divisor, 23'd0};
-    end else begin
-      remainder <= step_remainder[DIGITS];
+    if (engine_step) begin
+      if (start_valid) begin
+        remainder <= {~smallest_divisor, 23'd0};
+      end else begin
+        remainder <= step_remainder[DIGITS];
+      end
+      partial <= {partial[11:0], digits};
     end
-    partial <= {partial[11:0], digits};
   end
 
   // Result register

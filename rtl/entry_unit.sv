@@ -70,16 +70,25 @@ module entry_unit #(
     end
   end
 
+  // Load each stage only with a valid slot, so that idle stages and the logic behind them hold still
+  logic [LAST:1] stage_load;
+
+  assign stage_load = {slot_valid[LAST-1:1], issue_valid};
+
   always_ff @(posedge clk) begin
-    slot_context[1] <= issue_context;
-    slot_row[1] <= issue_row;
-    slot_column[1] <= issue_column;
-    slot_entry[1] <= issue_entry;
+    if (stage_load[1]) begin
+      slot_context[1] <= issue_context;
+      slot_row[1] <= issue_row;
+      slot_column[1] <= issue_column;
+      slot_entry[1] <= issue_entry;
+    end
     for (int stage = 2; stage <= LAST; stage++) begin
-      slot_context[stage] <= slot_context[stage - 1];
-      slot_row[stage] <= slot_row[stage - 1];
-      slot_column[stage] <= slot_column[stage - 1];
-      slot_entry[stage] <= slot_entry[stage - 1];
+      if (stage_load[stage]) begin
+        slot_context[stage] <= slot_context[stage - 1];
+        slot_row[stage] <= slot_row[stage - 1];
+        slot_column[stage] <= slot_column[stage - 1];
+        slot_entry[stage] <= slot_entry[stage - 1];
+      end
     end
   end
 
@@ -88,11 +97,15 @@ module entry_unit #(
   logic signed [19:0] pivot_imag [3:1];
 
   always_ff @(posedge clk) begin
-    pivot_real[1] <= pivot_i;
-    pivot_imag[1] <= pivot_q;
+    if (stage_load[1]) begin
+      pivot_real[1] <= pivot_i;
+      pivot_imag[1] <= pivot_q;
+    end
     for (int stage = 2; stage <= 3; stage++) begin
-      pivot_real[stage] <= pivot_real[stage - 1];
-      pivot_imag[stage] <= pivot_imag[stage - 1];
+      if (stage_load[stage]) begin
+        pivot_real[stage] <= pivot_real[stage - 1];
+        pivot_imag[stage] <= pivot_imag[stage - 1];
+      end
     end
   end
 
@@ -105,8 +118,10 @@ module entry_unit #(
   assign x_read_row = slot_row[4];
 
   always_ff @(posedge clk) begin
-    x_real <= x_i;
-    x_imag <= x_q;
+    if (stage_load[5]) begin
+      x_real <= x_i;
+      x_imag <= x_q;
+    end
   end
 
   // Old entry until the write
@@ -114,11 +129,15 @@ module entry_unit #(
   logic signed [15:0] old_imag [LAST:4];
 
   always_ff @(posedge clk) begin
-    old_real[4] <= old_i;
-    old_imag[4] <= old_q;
+    if (stage_load[4]) begin
+      old_real[4] <= old_i;
+      old_imag[4] <= old_q;
+    end
     for (int stage = 5; stage <= LAST; stage++) begin
-      old_real[stage] <= old_real[stage - 1];
-      old_imag[stage] <= old_imag[stage - 1];
+      if (stage_load[stage]) begin
+        old_real[stage] <= old_real[stage - 1];
+        old_imag[stage] <= old_imag[stage - 1];
+      end
     end
   end
 
@@ -173,11 +192,15 @@ module entry_unit #(
   logic signed [19:0] x_held_imag [9:6];
 
   always_ff @(posedge clk) begin
-    x_held_real[6] <= x_new_real;
-    x_held_imag[6] <= x_new_imag;
+    if (stage_load[6]) begin
+      x_held_real[6] <= x_new_real;
+      x_held_imag[6] <= x_new_imag;
+    end
     for (int stage = 7; stage <= 9; stage++) begin
-      x_held_real[stage] <= x_held_real[stage - 1];
-      x_held_imag[stage] <= x_held_imag[stage - 1];
+      if (stage_load[stage]) begin
+        x_held_real[stage] <= x_held_real[stage - 1];
+        x_held_imag[stage] <= x_held_imag[stage - 1];
+      end
     end
   end
 

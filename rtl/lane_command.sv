@@ -526,10 +526,18 @@ module lane_command (
   // A load meets a write of another context only on x rows 4, 6 and 7 (entries at slots 30 to 34 of
   // the round) and on diagonal 2 (pivot at slot 32). These keep a multiplexer in each context, and the
   // others take one for all four.
+  // Each row's write data shows the staged value except in the cycle in which a new x or diagonal is
+  // written to that row. A gated flop spends power on every change of its D pin, so the rows that are
+  // not written must not see the new value.
   localparam logic [7:0] X_ROWS_APART = 8'b1101_0000;
   localparam logic [7:0] DIAGONALS_APART = 8'b0000_0100;
 
   logic                  load_any;
+  logic [7:0]            x_row_written;
+  logic [7:0]            d_row_written;
+  logic signed [19:0]    staged_real [8];
+  logic signed [19:0]    staged_imag [8];
+  logic [23:0]           prefetched [8];
   logic signed [19:0]    x_write_real [8];
   logic signed [19:0]    x_write_imag [8];
   logic [23:0]           d_write [8];
@@ -538,9 +546,14 @@ module lane_command (
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      x_write_real[n] = load_any ? {{2{staged_x_i[n][15]}}, staged_x_i[n], 2'b00} : xnew_i;
-      x_write_imag[n] = load_any ? {{2{staged_x_q[n][15]}}, staged_x_q[n], 2'b00} : xnew_q;
-      d_write[n] = load_any ? prefetch_diagonal[24 * n +: 24] : check_diagonal;
+      x_row_written[n] = xnew_valid && xnew_row == 3'(n);
+      d_row_written[n] = check_valid && !check_reject && check_column == 3'(n);
+      staged_real[n] = {{2{staged_x_i[n][15]}}, staged_x_i[n], 2'b00};
+      staged_imag[n] = {{2{staged_x_q[n][15]}}, staged_x_q[n], 2'b00};
+      prefetched[n] = prefetch_diagonal[24 * n +: 24];
+      x_write_real[n] = (load_any || !x_row_written[n]) ? staged_real[n] : xnew_i;
+      x_write_imag[n] = (load_any || !x_row_written[n]) ? staged_imag[n] : xnew_q;
+      d_write[n] = (load_any || !d_row_written[n]) ? prefetched[n] : check_diagonal;
     end
   end
 
@@ -560,9 +573,19 @@ module lane_command (
     logic               x_enable;
     logic               x_clock;
     logic               xnew_here;
+    logic [7:0]         x_taken;
+    logic [7:0]         d_taken;
 
     assign xnew_here = xnew_valid && xnew_context == c;
     assign x_enable = load[c] || xnew_here;
+
+    // Select the new value for a row apart only in the cycle of its own write
+    always_comb begin
+      for (int n = 0; n < 8; n++) begin
+        x_taken[n] = xnew_here && x_row_written[n] && !load[c];
+        d_taken[n] = d_row_written[n] && check_context == c && !load[c];
+      end
+    end
 
     // Gate the x registers of this context
     clock_gate u_x_gate (
@@ -575,12 +598,9 @@ module lane_command (
     always_ff @(posedge x_clock) begin
       for (int n = 0; n < 8; n++) begin
         if (X_ROWS_APART[n]) begin
-          if (load[c]) begin
-            x_real[n] <= {{2{staged_x_i[n][15]}}, staged_x_i[n], 2'b00};
-            x_imag[n] <= {{2{staged_x_q[n][15]}}, staged_x_q[n], 2'b00};
-          end else if (xnew_here && xnew_row == 3'(n)) begin
-            x_real[n] <= xnew_i;
-            x_imag[n] <= xnew_q;
+          if (load[c] || x_taken[n]) begin
+            x_real[n] <= x_taken[n] ? xnew_i : staged_real[n];
+            x_imag[n] <= x_taken[n] ? xnew_q : staged_imag[n];
           end
         end else if (load[c] || (xnew_here && xnew_row == 3'(n))) begin
           x_real[n] <= x_write_real[n];
@@ -598,10 +618,8 @@ module lane_command (
 
       for (int n = 0; n < 8; n++) begin
         if (DIAGONALS_APART[n]) begin
-          if (load[c]) begin
-            d[n] <= prefetch_diagonal[24 * n +: 24];
-          end else if (check_valid && !check_reject && check_context == c && check_column == 3'(n)) begin
-            d[n] <= check_diagonal;
+          if (load[c] || d_taken[n]) begin
+            d[n] <= d_taken[n] ? check_diagonal : prefetched[n];
           end
         end else if (load[c] || (check_valid && !check_reject && check_context == c && check_column == 3'(n))) begin
           d[n] <= d_write[n];

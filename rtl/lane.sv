@@ -191,8 +191,11 @@ module lane #(
     beat_data <= cmd_data;
   end
 
+  // Sample the initial diagonal only until the lane is ready, since only the clear after reset reads it
   always_ff @(posedge clk) begin
-    initial_diagonal <= cfg_initial_diagonal;
+    if (!ready_status) begin
+      initial_diagonal <= cfg_initial_diagonal;
+    end
   end
 
   // Register the status outputs

@@ -711,6 +711,9 @@ module lane_command (
   assign commit_write = commit_valid;
   assign commit_pulse = commit_valid;
 
+  // The initial diagonal is sampled only while ready_status is low
+  assert property (@(posedge clk) disable iff (!rst_n) reset_clear == !ready_status);
+
   // Interlock and stall rules
   assert property (@(posedge clk) disable iff (!rst_n) restore_start |-> round_stalled && entry_quiet);
   assert property (@(posedge clk) disable iff (!rst_n) commit_valid |-> !result_busy);

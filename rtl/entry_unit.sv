@@ -125,21 +125,36 @@ module entry_unit #(
   end
 
   // Old entry until the write
-  logic signed [15:0] old_real [LAST:4];
-  logic signed [15:0] old_imag [LAST:4];
+  // The old entries wait in a ring of eight words, so that one word is clocked a cycle where a shift
+  // line would clock all eight. The entry at T+3 writes the word of the ring's count, which comes
+  // round again at T+11, when the entry reads it and the entry issued at T+8 writes it.
+  localparam int OLD_WORDS = LAST - 3;
+
+  logic [2:0]         old_word_index;
+  logic signed [15:0] old_ring_real [OLD_WORDS];
+  logic signed [15:0] old_ring_imag [OLD_WORDS];
+  logic signed [15:0] old_last_real;
+  logic signed [15:0] old_last_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_word_index <= 3'd0;
+    end else begin
+      old_word_index <= old_word_index + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (stage_load[4]) begin
-      old_real[4] <= old_i;
-      old_imag[4] <= old_q;
-    end
-    for (int stage = 5; stage <= LAST; stage++) begin
-      if (stage_load[stage]) begin
-        old_real[stage] <= old_real[stage - 1];
-        old_imag[stage] <= old_imag[stage - 1];
+    for (int word = 0; word < OLD_WORDS; word++) begin
+      if (slot_valid[3] && old_word_index == 3'(word)) begin
+        old_ring_real[word] <= old_i;
+        old_ring_imag[word] <= old_q;
       end
     end
   end
+
+  assign old_last_real = old_ring_real[old_word_index];
+  assign old_last_imag = old_ring_imag[old_word_index];
 
   // First product p L (T+3 and T+4)
   logic signed [36:0] first_real;
@@ -237,15 +252,15 @@ module entry_unit #(
   assign second_rounded_imag = second_imag + 41'sd131072;
   assign unused_second_real = second_rounded_real[17:0];
   assign unused_second_imag = second_rounded_imag[17:0];
-  assign entry_sum_real = {{8{old_real[LAST][15]}}, old_real[LAST]} + {second_rounded_real[40], second_rounded_real[40:18]};
-  assign entry_sum_imag = {{8{old_imag[LAST][15]}}, old_imag[LAST]} + {second_rounded_imag[40], second_rounded_imag[40:18]};
+  assign entry_sum_real = {{8{old_last_real[15]}}, old_last_real} + {second_rounded_real[40], second_rounded_real[40:18]};
+  assign entry_sum_imag = {{8{old_last_imag[15]}}, old_last_imag} + {second_rounded_imag[40], second_rounded_imag[40:18]};
 
   assign write_valid = slot_valid[LAST];
   assign write_context = slot_context[LAST];
   assign write_entry = slot_entry[LAST];
   assign new_i = saturate_16(entry_sum_real);
   assign new_q = saturate_16(entry_sum_imag);
-  assign old_word = {old_imag[LAST], old_real[LAST]};
+  assign old_word = {old_last_imag, old_last_real};
 
   // Saturate to 20 bits
   function automatic logic signed [19:0] saturate_20(input logic signed [23:0] value);

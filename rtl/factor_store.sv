@@ -170,7 +170,8 @@ module factor_store (
   end
 
   // carry restore steps to the capture flops
-  // The valid flags are packed, so that the sign-off RTL reader keeps their indices.
+  // The valid flags are packed, so that the sign-off RTL reader keeps their indices. A stage loads
+  // only with a step, and an empty stage keeps stale marks, which restore_write_hit masks.
   logic [3:1] restore_stage_valid;
   logic [3:0] restore_stage_marks [3:1];
   logic [2:0] restore_stage_word  [3:1];
@@ -187,19 +188,27 @@ module factor_store (
       restore_write_tail <= 1'b0;
     end else begin
       restore_stage_valid[1] <= restore_step;
-      restore_stage_marks[1] <= restore_step ? restore_marks[3:0] : 4'b0000;
+      if (restore_step) begin
+        restore_stage_marks[1] <= restore_marks[3:0];
+      end
       for (int s = 2; s <= 3; s++) begin
         restore_stage_valid[s] <= restore_stage_valid[s-1];
-        restore_stage_marks[s] <= restore_stage_marks[s-1];
+        if (restore_stage_valid[s-1]) begin
+          restore_stage_marks[s] <= restore_stage_marks[s-1];
+        end
       end
       restore_write_tail <= restore_stage_valid[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    restore_stage_word[1] <= restore_word;
+    if (restore_step) begin
+      restore_stage_word[1] <= restore_word;
+    end
     for (int s = 2; s <= 3; s++) begin
-      restore_stage_word[s] <= restore_stage_word[s-1];
+      if (restore_stage_valid[s-1]) begin
+        restore_stage_word[s] <= restore_stage_word[s-1];
+      end
     end
   end
 

@@ -11,7 +11,10 @@ module complex_multiplier #(
   input  logic signed [B_WIDTH-1:0]         b_i,
   input  logic signed [B_WIDTH-1:0]         b_q,
   output logic signed [A_WIDTH+B_WIDTH:0]   product_i,
-  output logic signed [A_WIDTH+B_WIDTH:0]   product_q
+  output logic signed [A_WIDTH+B_WIDTH:0]   product_q,
+  // Stage loads, which a caller may leave open to load every cycle
+  input  logic                              parts_load = 1'b1,
+  input  logic                              product_load = 1'b1
 );
 
   localparam int PART_WIDTH = A_WIDTH + B_WIDTH + 1;
@@ -29,15 +32,19 @@ module complex_multiplier #(
   assign b_difference = {b_q[B_WIDTH-1], b_q} - {b_i[B_WIDTH-1], b_i};
 
   always_ff @(posedge clk) begin
-    common <= b_i * a_sum;
-    real_part <= a_q * b_sum;
-    imag_part <= a_i * b_difference;
+    if (parts_load) begin
+      common <= b_i * a_sum;
+      real_part <= a_q * b_sum;
+      imag_part <= a_i * b_difference;
+    end
   end
 
   // Difference and sum
   always_ff @(posedge clk) begin
-    product_i <= common - real_part;
-    product_q <= common + imag_part;
+    if (product_load) begin
+      product_i <= common - real_part;
+      product_q <= common + imag_part;
+    end
   end
 
 endmodule

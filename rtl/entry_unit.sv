@@ -167,14 +167,16 @@ module entry_unit #(
     .A_WIDTH (20),
     .B_WIDTH (16)
   ) u_first_product (
-    .clk       (clk),
-    .a_i       (pivot_real[3]),
-    .a_q       (pivot_imag[3]),
-    .a_sum     (pivot_sum),
-    .b_i       (old_i),
-    .b_q       (old_q),
-    .product_i (first_real),
-    .product_q (first_imag)
+    .clk          (clk),
+    .a_i          (pivot_real[3]),
+    .a_q          (pivot_imag[3]),
+    .a_sum        (pivot_sum),
+    .b_i          (old_i),
+    .b_q          (old_q),
+    .product_i    (first_real),
+    .product_q    (first_imag),
+    .parts_load   (slot_valid[3]),
+    .product_load (slot_valid[4])
   );
 
   // New x (T+5), rounded to nearest
@@ -230,14 +232,16 @@ module entry_unit #(
     .A_WIDTH (20),
     .B_WIDTH (20)
   ) u_second_product (
-    .clk       (clk),
-    .a_i       (beta_i),
-    .a_q       (beta_q),
-    .a_sum     (beta_sum),
-    .b_i       (x_held_real[9]),
-    .b_q       (x_held_imag[9]),
-    .product_i (second_real),
-    .product_q (second_imag)
+    .clk          (clk),
+    .a_i          (beta_i),
+    .a_q          (beta_q),
+    .a_sum        (beta_sum),
+    .b_i          (x_held_real[9]),
+    .b_q          (x_held_imag[9]),
+    .product_i    (second_real),
+    .product_q    (second_imag),
+    .parts_load   (slot_valid[9]),
+    .product_load (slot_valid[10])
   );
 
   // New entry (T+11), rounded to nearest

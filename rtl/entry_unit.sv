@@ -55,7 +55,7 @@ module entry_unit #(
   logic [1:0] slot_context [LAST:1];
   logic [2:0] slot_row    [LAST:1];
   logic [2:0] slot_column [LAST:1];
-  logic [4:0] slot_entry  [LAST:1];
+  logic [4:0] slot_entry  [3:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,6 +87,10 @@ module entry_unit #(
         slot_context[stage] <= slot_context[stage - 1];
         slot_row[stage] <= slot_row[stage - 1];
         slot_column[stage] <= slot_column[stage - 1];
+      end
+    end
+    for (int stage = 2; stage <= 3; stage++) begin
+      if (stage_load[stage]) begin
         slot_entry[stage] <= slot_entry[stage - 1];
       end
     end
@@ -124,15 +128,16 @@ module entry_unit #(
     end
   end
 
-  // Old entry until the write
-  // The old entries wait in a ring of eight words, so that one word is clocked a cycle where a shift
-  // line would clock all eight. The entry at T+3 writes the word of the ring's count, which comes
-  // round again at T+11, when the entry reads it and the entry issued at T+8 writes it.
+  // Old entry and its index until the write
+  // They wait in a ring of eight words, so that one word is clocked a cycle where a shift line would
+  // clock all eight. The entry at T+3 writes the word of the ring's count, which comes round again at
+  // T+11, when the entry reads it and the entry issued at T+8 writes it.
   localparam int OLD_WORDS = LAST - 3;
 
   logic [2:0]         old_word_index;
   logic signed [15:0] old_ring_real [OLD_WORDS];
   logic signed [15:0] old_ring_imag [OLD_WORDS];
+  logic [4:0]         entry_ring    [OLD_WORDS];
   logic signed [15:0] old_last_real;
   logic signed [15:0] old_last_imag;
 
@@ -149,6 +154,7 @@ module entry_unit #(
       if (slot_valid[3] && old_word_index == 3'(word)) begin
         old_ring_real[word] <= old_i;
         old_ring_imag[word] <= old_q;
+        entry_ring[word] <= slot_entry[3];
       end
     end
   end
@@ -261,7 +267,7 @@ module entry_unit #(
 
   assign write_valid = slot_valid[LAST];
   assign write_context = slot_context[LAST];
-  assign write_entry = slot_entry[LAST];
+  assign write_entry = entry_ring[old_word_index];
   assign new_i = saturate_16(entry_sum_real);
   assign new_q = saturate_16(entry_sum_imag);
   assign old_word = {old_last_imag, old_last_real};

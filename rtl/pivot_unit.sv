@@ -317,6 +317,7 @@ module pivot_unit (
   logic [PIVOT_TAG_WIDTH-1:0] reciprocal_start_tag;
   logic [PIVOT_TAG_WIDTH-1:0] reciprocal_done_tag;
   logic [PIVOT_TAG_WIDTH-1:0] reciprocal_last_tag;
+  logic                       reciprocal_last_valid;
   logic                       reciprocal_valid;
   logic [24:0]                reciprocal_quotient;
 
@@ -333,6 +334,7 @@ module pivot_unit (
     .done_valid  (reciprocal_valid),
     .quotient    (reciprocal_quotient),
     .done_tag    (reciprocal_done_tag),
+    .last_valid  (reciprocal_last_valid),
     .last_tag    (reciprocal_last_tag)
   );
 
@@ -352,7 +354,9 @@ module pivot_unit (
   assign unused_last_tag = {reciprocal_last_tag[11], reciprocal_last_tag[8:0]};
 
   always_ff @(posedge clk) begin
-    quotient_alpha <= scale_alpha;
+    if (reciprocal_last_valid) begin
+      quotient_alpha <= scale_alpha;
+    end
   end
 
   // Gain (T+14 on)

@@ -11,6 +11,7 @@ module reciprocal #(
   output logic                 done_valid,
   output logic [24:0]          quotient,
   output logic [TAG_WIDTH-1:0] done_tag,
+  output logic                 last_valid,
   output logic [TAG_WIDTH-1:0] last_tag
 );
 
@@ -135,10 +136,12 @@ module reciprocal #(
   // Outputs
   // Bit 24 of the quotient is set exactly when bit 23 is clear, for a divisor of 2^23, so the first
   // quotient bit is not stored. The result holds until the last step of the next division, one cycle
-  // after done_valid at the earliest, so one tag register serves as last_tag and done_tag.
+  // after done_valid at the earliest, so one tag register serves as last_tag and done_tag. last_valid
+  // marks the last stage, the cycle before done_valid.
   assign done_valid = valid[RECIPROCAL_LATENCY];
   assign quotient = {~result[23], result};
   assign done_tag = result_tag;
+  assign last_valid = valid[RECIPROCAL_LATENCY - 1];
   assign last_tag = result_tag;
 
   // A start must never find the engine busy

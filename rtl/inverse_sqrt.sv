@@ -142,18 +142,16 @@ module inverse_sqrt #(
   end
 
   always_ff @(posedge clk) begin
-    if (start_valid) begin
-      entry_limit <= force_limit;
-      entry_tag <= start_tag;
-      entry_radicand <= radicand_wide[27:1];
-      entry_remainder <= block_remainder_out[FIRST][2:0];
-      entry_root <= block_root_out[FIRST][1:0];
-    end
+    entry_limit <= force_limit;
+    entry_tag <= start_tag;
+    entry_radicand <= radicand_wide[27:1];
+    entry_remainder <= block_remainder_out[FIRST][2:0];
+    entry_root <= block_root_out[FIRST][1:0];
   end
 
   // Run stages 2 to 5 on the loop block
-  // Load from stage 1 when a root is there and none is in stages 2 to 4. Starts come four cycles
-  // apart at least, so a root never finds the loop in those stages.
+  // Load from stage 1 whenever no root is in stages 2 to 4, so that the loop follows the inputs while
+  // idle. Starts come four cycles apart at least, so a root never finds the loop in those stages.
   logic        loop_working;
   logic [12:0] unused_second_remainder;
   logic [11:0] unused_second_root;
@@ -178,7 +176,7 @@ module inverse_sqrt #(
       loop_radicand <= {loop_radicand[17:1], 6'd0};
       loop_remainder <= block_remainder_out[LOOP][13:0];
       loop_root <= block_root_out[LOOP][12:0];
-    end else if (entry_valid) begin
+    end else begin
       loop_limit <= entry_limit;
       loop_tag <= entry_tag;
       loop_radicand <= entry_radicand[23:1];
@@ -200,12 +198,9 @@ module inverse_sqrt #(
     end
   end
 
-  // Hold the gain between roots, since the contexts share it as their write data
   always_ff @(posedge clk) begin
-    if (loop_stage[LAST_STAGE]) begin
-      gain_register <= loop_limit ? 16'hFFFF : block_root_out[LOOP];
-      done_tag_register <= loop_tag;
-    end
+    gain_register <= loop_limit ? 16'hFFFF : block_root_out[LOOP];
+    done_tag_register <= loop_tag;
   end
 
   assign done_valid = done_valid_register;

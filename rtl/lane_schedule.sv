@@ -317,19 +317,13 @@ module lane_schedule (
       stalled <= next_stall;
       slot_pivot <= next_valid && table_pivot;
       slot_entry <= next_valid && !table_pivot;
+      slot_context <= next_context;
+      slot_context_select <= 4'd1 << next_context;
+      slot_row <= table_row;
+      slot_column <= table_column;
+      slot_column_select <= 8'd1 << table_column;
+      slot_entry_index <= table_entry;
       lifetime_end <= (!next_stall && next_slot_time == 6'd35) ? (4'd1 << ending_context) : 4'd0;
-      // Keep the last valid slot's operands while none issues, and the row and entry of the last
-      // entry through pivots, so that the context reads and the bank addresses stay still
-      if (next_valid) begin
-        slot_context <= next_context;
-        slot_context_select <= 4'd1 << next_context;
-        slot_column <= table_column;
-        slot_column_select <= 8'd1 << table_column;
-      end
-      if (next_valid && !table_pivot) begin
-        slot_row <= table_row;
-        slot_entry_index <= table_entry;
-      end
     end
   end
 

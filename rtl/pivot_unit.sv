@@ -94,10 +94,8 @@ module pivot_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      input_context <= issue_context;
-      input_column <= issue_column;
-    end
+    input_context <= issue_context;
+    input_column <= issue_column;
   end
 
   // Front multiplier (T+1, T+2 and T+4)
@@ -145,11 +143,9 @@ module pivot_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (input_valid) begin
-      square_context <= input_context;
-      square_column <= input_column;
-      real_square <= front_product[38:0];
-    end
+    square_context <= input_context;
+    square_column <= input_column;
+    real_square <= front_product[38:0];
   end
 
   // Magnitude (T+2)
@@ -167,9 +163,9 @@ module pivot_unit (
 
   // Hold the magnitude for the alpha product at T+4
   always_ff @(posedge clk) begin
+    magnitude_context <= square_context;
+    magnitude_column <= square_column;
     if (square_valid) begin
-      magnitude_context <= square_context;
-      magnitude_column <= square_column;
       magnitude <= front_product[39:12];
     end
   end
@@ -187,10 +183,8 @@ module pivot_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (magnitude_valid) begin
-      product_context <= magnitude_context;
-      product_column <= magnitude_column;
-    end
+    product_context <= magnitude_context;
+    product_column <= magnitude_column;
   end
 
   // Alpha times magnitude (T+4)
@@ -211,12 +205,10 @@ module pivot_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      term_context <= product_context;
-      term_column <= product_column;
-      term_diagonal <= held_diagonal[product_context];
-      term <= front_product[55:22];
-    end
+    term_context <= product_context;
+    term_column <= product_column;
+    term_diagonal <= held_diagonal[product_context];
+    term <= front_product[55:22];
   end
 
   // New diagonal and rejection (T+5)
@@ -246,14 +238,11 @@ module pivot_unit (
     end
   end
 
-  // Hold the check between pivots, since the contexts share its diagonal as their write data
   always_ff @(posedge clk) begin
-    if (term_valid || clear_request) begin
-      check_reject_register <= new_reject;
-      check_context_register <= term_context;
-      check_column_register <= term_column;
-      check_new_diagonal <= clear_request ? clear_diagonal : new_diagonal;
-    end
+    check_reject_register <= new_reject;
+    check_context_register <= term_context;
+    check_column_register <= term_column;
+    check_new_diagonal <= clear_request ? clear_diagonal : new_diagonal;
   end
 
   assign check_valid = check_valid_register;
@@ -287,28 +276,22 @@ module pivot_unit (
   logic [4:0]         normal_shift;
   logic               normal_small;
 
-  logic               normal_load;
-
-  assign normal_load = (check_valid_register & ~check_reject_register) | check_clear;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       normal_valid <= 1'b0;
       normal_clear <= 1'b0;
     end else begin
-      normal_valid <= normal_load;
+      normal_valid <= (check_valid_register & ~check_reject_register) | check_clear;
       normal_clear <= check_clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (normal_load) begin
-      normal_context <= check_context_register;
-      normal_column <= check_column_register;
-      normal_mantissa <= normal_mantissa_next;
-      normal_shift <= leading_zeros;
-      normal_small <= small_next;
-    end
+    normal_context <= check_context_register;
+    normal_column <= check_column_register;
+    normal_mantissa <= normal_mantissa_next;
+    normal_shift <= leading_zeros;
+    normal_small <= small_next;
   end
 
   // Reciprocal (T+7 to T+13)
@@ -317,7 +300,6 @@ module pivot_unit (
   logic [PIVOT_TAG_WIDTH-1:0] reciprocal_start_tag;
   logic [PIVOT_TAG_WIDTH-1:0] reciprocal_done_tag;
   logic [PIVOT_TAG_WIDTH-1:0] reciprocal_last_tag;
-  logic                       reciprocal_last_valid;
   logic                       reciprocal_valid;
   logic [24:0]                reciprocal_quotient;
 
@@ -334,7 +316,6 @@ module pivot_unit (
     .done_valid  (reciprocal_valid),
     .quotient    (reciprocal_quotient),
     .done_tag    (reciprocal_done_tag),
-    .last_valid  (reciprocal_last_valid),
     .last_tag    (reciprocal_last_tag)
   );
 
@@ -354,9 +335,7 @@ module pivot_unit (
   assign unused_last_tag = {reciprocal_last_tag[11], reciprocal_last_tag[8:0]};
 
   always_ff @(posedge clk) begin
-    if (reciprocal_last_valid) begin
-      quotient_alpha <= scale_alpha;
-    end
+    quotient_alpha <= scale_alpha;
   end
 
   // Gain (T+14 on)
@@ -420,10 +399,8 @@ module pivot_unit (
   assign shared_high_next = shared_multiplicand * shared_high_factor;
 
   always_ff @(posedge clk) begin
-    if (reciprocal_valid || weight_valid) begin
-      shared_low <= shared_low_next;
-      shared_high <= shared_high_next;
-    end
+    shared_low <= shared_low_next;
+    shared_high <= shared_high_next;
   end
 
   assign shared_sum = {shared_high, 13'd0} + {{12{shared_low[41]}}, shared_low};
@@ -443,11 +420,9 @@ module pivot_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (reciprocal_valid) begin
-      scale_context <= quotient_context;
-      scale_column <= quotient_column;
-      scale_shift <= quotient_shift;
-    end
+    scale_context <= quotient_context;
+    scale_column <= quotient_column;
+    scale_shift <= quotient_shift;
   end
 
   // Scaled alpha, second half (T+15)
@@ -497,14 +472,12 @@ module pivot_unit (
 
   // Hold the weight through T+17 for the second beta product
   always_ff @(posedge clk) begin
+    weight_context <= scale_context;
+    weight_column <= scale_column;
+    weight_diagonal <= held_diagonal[scale_context];
+    beta_factor <= beta_factor_next;
     if (scale_valid) begin
-      weight_context <= scale_context;
-      weight_column <= scale_column;
-      weight_diagonal <= held_diagonal[scale_context];
       weight <= weight_next;
-    end
-    if (scale_valid || weight_valid) begin
-      beta_factor <= beta_factor_next;
     end
   end
 
@@ -535,11 +508,9 @@ module pivot_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (weight_valid) begin
-      beta_context <= weight_context;
-      beta_column <= weight_column;
-      real_product <= beta_high;
-    end
+    beta_context <= weight_context;
+    beta_column <= weight_column;
+    real_product <= beta_high;
   end
 
   // Beta and next alpha, second half (T+17)
@@ -558,15 +529,12 @@ module pivot_unit (
     end
   end
 
-  // Hold the update between pivots, since the contexts share its beta and alpha as their write data
   always_ff @(posedge clk) begin
-    if (beta_valid) begin
-      update_context_register <= beta_context;
-      update_column_register <= beta_column;
-      beta_real_register <= saturate_20(real_product);
-      beta_imag_register <= saturate_20(beta_high);
-      next_alpha_register <= saturate_28(shared_sum[52:18]);
-    end
+    update_context_register <= beta_context;
+    update_column_register <= beta_column;
+    beta_real_register <= saturate_20(real_product);
+    beta_imag_register <= saturate_20(beta_high);
+    next_alpha_register <= saturate_28(shared_sum[52:18]);
   end
 
   assign update_valid = update_valid_register;

@@ -11,7 +11,6 @@ module reciprocal #(
   output logic                 done_valid,
   output logic [24:0]          quotient,
   output logic [TAG_WIDTH-1:0] done_tag,
-  output logic                 last_valid,
   output logic [TAG_WIDTH-1:0] last_tag
 );
 
@@ -104,20 +103,13 @@ module reciprocal #(
 
   assign digits = {digit[0], digit[1], digit[2]};
 
-  // Step only from the start to the last step, so that the engine is still while idle
-  logic engine_step;
-
-  assign engine_step = start_valid | valid[1] | valid[2] | valid[3];
-
   always_ff @(posedge clk) begin
-    if (engine_step) begin
-      if (start_valid) begin
-        remainder <= {~smallest_divisor, 23'd0};
-      end else begin
-        remainder <= step_remainder[DIGITS];
-      end
-      partial <= {partial[11:0], digits};
+    if (start_valid) begin
+      remainder <= {~smallest_divisor, 23'd0};
+    end else begin
+      remainder <= step_remainder[DIGITS];
     end
+    partial <= {partial[11:0], digits};
   end
 
   // Result register
@@ -136,12 +128,10 @@ module reciprocal #(
   // Outputs
   // Bit 24 of the quotient is set exactly when bit 23 is clear, for a divisor of 2^23, so the first
   // quotient bit is not stored. The result holds until the last step of the next division, one cycle
-  // after done_valid at the earliest, so one tag register serves as last_tag and done_tag. last_valid
-  // marks the last stage, the cycle before done_valid.
+  // after done_valid at the earliest, so one tag register serves as last_tag and done_tag.
   assign done_valid = valid[RECIPROCAL_LATENCY];
   assign quotient = {~result[23], result};
   assign done_tag = result_tag;
-  assign last_valid = valid[RECIPROCAL_LATENCY - 1];
   assign last_tag = result_tag;
 
   // A start must never find the engine busy

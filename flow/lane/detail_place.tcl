@@ -10,6 +10,33 @@ insert_spares $spare_layout $spare_pitch_x $spare_pitch_y $spare_search $spare_r
   $macro_halo [[$block findBTerm clk] getNet] $reports/spares.tsv
 global_connect
 
+# Bring each read data capture flop beside its memory pin
+# A bank's read data pin may carry 64 fF, and a capture flop that placement left 100 um away
+# reached 65 fF at the sign-off's maximum RC. The legalizer then finds the flop a row near the pin.
+set moved 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} continue
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lsearch -all -inline -not [[$iterm getNet] getITerms] $iterm]
+    if {[llength $loads] != 1} continue
+    set flop [[lindex $loads 0] getInst]
+    if {[[$flop getMaster] getName] ni [dict values $scan_swap]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    lassign [$flop getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= round($capture_reach * [$block getDbUnitsPerMicron])} continue
+    set below [expr {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y}]
+    set row [[lindex [$block getRows] 0] getSite]
+    set height [$row getHeight]
+    set target_y [expr {$below ? [$macro_box yMin] - 2 * $height : [$macro_box yMax] + $height}]
+    $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $target_y
+    incr moved
+  }
+}
+puts "detail_place: $moved read data capture flops brought beside their memory pins"
+
 # Repair slew, load and fanout, scan enable included
 estimate_parasitics -placement
 repair_design

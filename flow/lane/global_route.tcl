@@ -37,8 +37,10 @@ estimate_parasitics -global_routing
 report_corners 8_global_route_first
 
 # Repair what the routes cost, then route the changes
+# The loads keep a margin for the sign-off's maximum RC, which the routed repair does not see.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -cap_margin $routed_cap_margin
 global_route -start_incremental
 legalize global_route
 global_route -end_incremental -congestion_report_file $reports/8_global_route_congestion.rpt

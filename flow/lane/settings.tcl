@@ -97,9 +97,14 @@ set scan_hop_cell {sg13g2_buf_2 A X}
 set place_density 0.85
 # The seed check of make lane-seed-check places again with seeds 2 and 3.
 set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+# The reset synchroniser and its bypass stand this far inside the core's west edge, a cell a step
+set reset_cell_inset 20.0
+set reset_cell_step 12.0
 
 # Detailed placement
 set max_displacement 60
+# A memory's read data capture flop farther than this from its pin is brought beside it
+set capture_reach 40.0
 
 # Spare cells
 # One module holds two rows: the flop, the mux and a low tie below, the gates with the high tie in
@@ -157,6 +162,10 @@ set setup_margin 0.0
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_ratio_margin 30
+# Sign-off extracts the slow corner with maximum RC, 1.12 times the nominal capacitance, where two
+# buffers and a flop that repair had left within Liberty's 300 fF reached 302 to 318 fF. Repair on
+# the global routes keeps this share of each limit in hand, in percent.
+set routed_cap_margin 15
 
 # Detailed routing
 # Decap cells break rule M1.b, so the rows get fill cells alone.

@@ -203,3 +203,90 @@ about 5 uW for each toggle a cycle that its D pin loses.
 
 Together, causes 1 to 6 should give about 50 mW, against the 41.3 mW that the
 target of 234.0 mW asks for.
+
+Changes in the order made
+-------------------------
+
+Each change is a change after freeze, made for the power target of release
+1.4, and keeps every port of the tracker and of each lane equal in every
+cycle of every run to release 1.3 (``make port-trace``, 13 of 13 runs, after
+each RTL change). The top's figures come from the sign-off's power check on
+the working build with release 1.3's lane (``signoff run
+signoff/tracker.toml --only power``), which counts each lane at 57.74 mW.
+
+Top
+~~~
+
+==============================================  ========  ==========  =======================
+Change (commit)                                 Top (mW)  Saving      Run
+==============================================  ========  ==========  =======================
+Release 1.3                                     44.39                 release run, 6e2701c
+Synthesis names the reset, so enables are       34.79     9.60        build/signoff/tracker_p1
+timed and get clock gates (c7be2c7); slices                           (c7f29f4)
+load their spare entry only with a parked beat
+and the egress and register slices their
+output only with a beat (c7f29f4)
+Synthesis times the lane pins by the views      29.55     5.24        build/signoff/tracker_p2
+(8189270)                                                             (8189270)
+==============================================  ========  ==========  =======================
+
+The first synthesis with the reset named gated 2,787 of the top's 4,572
+register bits, and left 1,104 (the egress slices' data) with their
+multiplexers, because their enables read the lanes' result valid, and the
+layout's constraints set a budget delay on every lane pin, which synthesis
+took as an untimed start. Synthesis now reads the specification's func
+constraints, under which the lanes are timed by their views, and gates 4,411
+bits behind 747 gates (96.5% of the registers, mean enable 0.33 in the egress
+merge, 0.46 in the distributor). The distributor's output registers drive the
+lanes' command ports, whose values the port trace holds in every cycle, so
+they keep loading on every advance, with an enable near 1 while the
+distributor is idle. The chain in front of them, from the ingress slice
+through the parser to the distributor's halves, shows its data at those
+ports a few cycles later, so it keeps its loads as well.
+
+The top's tree went from 11.03 mW to 8.02 mW and its register clock pins from
+23.57 to 9.77 mW, while its 747 gates add 2.79 mW. A larger share of bits a
+gate was tried in synthesis: with a limit of 32 bits a gate it built 575
+gates in place of 747, and no more with higher limits, since the gate's drive
+sets the split.
+
+Lane
+~~~~
+
+Each row is a lane build with the changes up to it, judged by the sign-off's
+power check (``signoff run signoff/lane.toml --only power``) on the working
+build of that commit. The commits are those of the main line.
+
+=================================================  ========  ======  ================================
+Change (commit)                                    Lane mW   Saving  Run
+=================================================  ========  ======  ================================
+Release 1.3                                        57.74             release run, 6e2701c
+Stores capture read data only after a read, one    48.29     9.45    power run 1
+enable a context's written mask (a3a4410); pivot
+unit, entry unit and schedule load their stages
+only when valid (594ad73, 0eec7c5, 888b5d1)
+Command unit's shared x and diagonal write data    46.84     1.45    power run 2
+change only for a write to the row (b82caa9);
+initial diagonal sampled only until ready
+(8946bb7); old entries in a ring of eight words
+(12af1dd)
+Factor store's restore stages move only with a     45.96     0.88    power run 3
+restore step (e0b7f2e)
+Complex multipliers load each stage with its slot  45.47     0.49    power run 4
+valid (877f337); entry index in the ring
+(9cfb411); reciprocal's last stage (4186274)
+The same RTL on the flow of commit 27cfa7a (scan   44.89             lane whole run, not recorded
+chains in the new order, new tie order)
+Pivot unit, schedule, reciprocal and inverse       44.77     0.12    power run of the withdrawal
+square root load every cycle again (2f5e976)
+=================================================  ========  ======  ================================
+
+Power runs 1 to 4 were made on a working build of the lane beside the main
+line, on the flow of commit 33f09ce. The pivot unit's, schedule's and
+reciprocal's holds were withdrawn once the two rows before the last showed
+that they saved nothing together with the rest, and because they made the
+gain write's valid invisible at every port: a gain written outside its
+cycle rewrote the held value into the held slot. The sign-off's mutant draw
+holds that valid stuck at 1 (mutant 31), which test=complex caught in
+release 1.3, and with the holds it survived, so that the lane's mutant bar
+failed at 25 of 30 (at least 26). Without them it passes again.

@@ -76,6 +76,7 @@ step "lane final layout targets" make --no-print-directory lane-check-final THRE
 step "tracker final layout targets" make --no-print-directory tracker-check-final THREADS="$threads"
 step "lane spare cells" make --no-print-directory lane-check-spares THREADS="$threads"
 step "tracker spare cells" make --no-print-directory tracker-check-spares THREADS="$threads"
+step "tracker spares after release 1.3's counter fix" make --no-print-directory tracker-spare-trial THREADS="$threads"
 step "lane final netlist equal to the RTL" make --no-print-directory lane-equiv-final THREADS="$threads"
 step "lane and tracker ports against release 1.3" make --no-print-directory port-trace
 step "reciprocal, inverse square root and pivot unit equal to release 1.0" make --no-print-directory unit-compare

@@ -103,3 +103,13 @@ power-breakdown:
 	SIGNOFF_DIR=$(POWER_SIGNOFF)/lane CELL_LIB_TYP=$(CELL_LIB_TYP) openroad -no_init -no_splash -threads $(THREADS) -exit \
 	  scripts/power_ports.tcl 2>&1 | tee $(POWER_OUT)/lane_ports.txt; test $${PIPESTATUS[0]} -eq 0 \
 	  && grep -q "power_ports: done" $(POWER_OUT)/lane_ports.txt
+
+# Activity of the workload run on the RTL, for the power estimates
+POWER_BUILD ?= build/power
+POWER_BENCH := tb/tracker_tb.sv tb/tracker_ref_pkg.sv tb/models/sg13g2_slgcp_1.v
+.PHONY: workload-activity
+
+$(POWER_BUILD)/workload.saif: $(wildcard rtl/*.sv) $(POWER_BENCH) scripts/workload_activity.sh
+	BUILD=$(POWER_BUILD) THREADS=$(THREADS) bash scripts/workload_activity.sh
+
+workload-activity: $(POWER_BUILD)/workload.saif

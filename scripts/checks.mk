@@ -113,3 +113,12 @@ $(POWER_BUILD)/workload.saif: $(wildcard rtl/*.sv) $(POWER_BENCH) scripts/worklo
 	BUILD=$(POWER_BUILD) THREADS=$(THREADS) bash scripts/workload_activity.sh
 
 workload-activity: $(POWER_BUILD)/workload.saif
+
+# The activity on the instance names of each level's netlist
+$(POWER_BUILD)/lane.saif: $(POWER_BUILD)/workload.saif $(LANE_NETLIST) scripts/workload_saif.py
+	$(PYTHON) scripts/workload_saif.py --saif $< --scope tracker_tb/dut/u_lane0 --netlist $(LANE_NETLIST) \
+	  --top $(LANE_TOP) --out $@
+
+$(POWER_BUILD)/tracker.saif: $(POWER_BUILD)/workload.saif $(TRACKER_NETLIST) scripts/workload_saif.py
+	$(PYTHON) scripts/workload_saif.py --saif $< --scope tracker_tb/dut --netlist $(TRACKER_NETLIST) \
+	  --top $(TRACKER_TOP) --out $@

@@ -122,3 +122,20 @@ $(POWER_BUILD)/lane.saif: $(POWER_BUILD)/workload.saif $(LANE_NETLIST) scripts/w
 $(POWER_BUILD)/tracker.saif: $(POWER_BUILD)/workload.saif $(TRACKER_NETLIST) scripts/workload_saif.py
 	$(PYTHON) scripts/workload_saif.py --saif $< --scope tracker_tb/dut --netlist $(TRACKER_NETLIST) \
 	  --top $(TRACKER_TOP) --out $@
+
+# Power estimate of a layout stage on the workload's activity
+# The estimate runs in OpenROAD on the stage's DEF. The router's own timer counts a flop's clock pin
+# at half the power that the sign-off's timer gives it (2.50 against 5.04 uW for a quiet flop), so
+# clock gating would show at half its worth there. POWER_TIMER='$(PNR)' runs the same scripts in the
+# router, several times faster.
+POWER_TIMER ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+.PHONY: lane-power-estimate
+
+lane-power-estimate: $(POWER_BUILD)/lane.saif
+	@test -n "$(STAGE)" || { echo "lane-power-estimate: set STAGE to a stage of $(LANE), such as 7_cts"; exit 1; }
+	@test -f $(LANE)/$(STAGE).def || { echo "lane-power-estimate: no $(LANE)/$(STAGE).def"; exit 1; }
+	@mkdir -p $(LANE)/logs && rm -f $(LANE)/reports/power_$(STAGE).rpt
+	LANE_POWER_STAGE=$(STAGE) POWER_SAIF=$(POWER_BUILD)/lane.saif POWER_SCOPE=tracker_tb/dut/u_lane0 \
+	  $(POWER_TIMER) flow/lane/power.tcl 2>&1 | tee $(LANE)/logs/power_$(STAGE).log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $(LANE)/reports/power_$(STAGE).rpt
+

@@ -129,7 +129,7 @@ $(POWER_BUILD)/tracker.saif: $(POWER_BUILD)/workload.saif $(TRACKER_NETLIST) scr
 # clock gating would show at half its worth there. POWER_TIMER='$(PNR)' runs the same scripts in the
 # router, several times faster.
 POWER_TIMER ?= openroad -no_init -no_splash -threads $(THREADS) -exit
-.PHONY: lane-power-estimate
+.PHONY: lane-power-estimate tracker-power-estimate
 
 lane-power-estimate: $(POWER_BUILD)/lane.saif
 	@test -n "$(STAGE)" || { echo "lane-power-estimate: set STAGE to a stage of $(LANE), such as 7_cts"; exit 1; }
@@ -139,3 +139,13 @@ lane-power-estimate: $(POWER_BUILD)/lane.saif
 	  $(POWER_TIMER) flow/lane/power.tcl 2>&1 | tee $(LANE)/logs/power_$(STAGE).log; \
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $(LANE)/reports/power_$(STAGE).rpt
 
+
+# Each lane counts with the lane's estimate of its final stage, where that has been run
+tracker-power-estimate: $(POWER_BUILD)/tracker.saif
+	@test -n "$(STAGE)" || { echo "tracker-power-estimate: set STAGE to a stage of build/tracker, such as cts"; exit 1; }
+	@test -f build/tracker/$(STAGE).def || { echo "tracker-power-estimate: no build/tracker/$(STAGE).def"; exit 1; }
+	@mkdir -p build/tracker/logs && rm -f build/tracker/reports/power_$(STAGE).rpt
+	TRACKER_POWER_STAGE=$(STAGE) TRACKER_POWER_LANE=$(LANE)/reports/power_10_fill.rpt \
+	  POWER_SAIF=$(POWER_BUILD)/tracker.saif POWER_SCOPE=tracker_tb/dut \
+	  $(POWER_TIMER) flow/tracker/power.tcl 2>&1 | tee build/tracker/logs/power_$(STAGE).log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s build/tracker/reports/power_$(STAGE).rpt

@@ -22,19 +22,14 @@ read_port_constraints $::env(TRACKER_SDC)
 source $platform/setRC.tcl
 
 # Take the parasitics that the stage has
-# Global routes are not kept in the database, so that stage routes again with its own settings.
+# Global routes are not kept in the database, so the global routing stage takes the placement
+# estimate like the stages before it.
 if {$stage in {detail_route fill}} {
   set parasitics "extracted"
   define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/power/$stage.spef
   read_spef $build/power/$stage.spef
-} elseif {$stage eq "global_route"} {
-  set parasitics "global routes"
-  set_routing_layers -signal $signal_layers
-  foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-  global_route
-  estimate_parasitics -global_routing
 } else {
   set parasitics "placement estimate"
   estimate_parasitics -placement

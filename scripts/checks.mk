@@ -139,7 +139,6 @@ lane-power-estimate: $(POWER_BUILD)/lane.saif
 	  $(POWER_TIMER) flow/lane/power.tcl 2>&1 | tee $(LANE)/logs/power_$(STAGE).log; \
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $(LANE)/reports/power_$(STAGE).rpt
 
-
 # Each lane counts with the lane's estimate of its final stage, where that has been run
 tracker-power-estimate: $(POWER_BUILD)/tracker.saif
 	@test -n "$(STAGE)" || { echo "tracker-power-estimate: set STAGE to a stage of build/tracker, such as cts"; exit 1; }

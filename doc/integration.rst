@@ -15,18 +15,20 @@ and timing views instead of its netlist.
 Outline and pins
 ----------------
 
-The outlines and pins are those of the final layouts of release 1.2, built
-at commit f174f6f, as their final DEF and the lane's abstract give them.
-Release 1.3 keeps them, which its sign-off's frozen check holds.
+The outlines and pins are those of the final layouts of release 1.4, as
+their final DEF and the lane's abstract give them. The lane's outline was
+derived again for release 1.4 (Cholesky precoder tracker: specification,
+section Sizes), so both dies differ from those of releases 1.2 and 1.3
+(2,052.48 x 6,176.52 um and 1,763.04 x 1,496.88 um).
 
 ==========================  ===============================================
 Item                        Value
 ==========================  ===============================================
-Tracker die                 2,052.48 x 6,176.52 um
-Lane die                    1,763.04 x 1,496.88 um
-Lane origins (all R0)       x = 279.78 um, y = 4,615.50 um (``u_lane0``),
-                            3,098.70, 1,581.90 and 65.10 um (``u_lane3``)
-Channels between lanes      19.92, 19.92 and 19.92 um
+Tracker die                 2,065.92 x 6,206.76 um
+Lane die                    1,776.48 x 1,504.44 um
+Lane origins (all R0)       x = 279.78 um, y = 4,638.06 um (``u_lane0``),
+                            3,114.06, 1,589.58 and 65.10 um (``u_lane3``)
+Channels between lanes      19.56, 20.04 and 20.04 um
 Strip                       250 um wide along the west edge, 20 um from the
                             lanes
 Tone port buffer rows       15 rows (56.7 um) above lane 0 and below lane 3
@@ -37,11 +39,11 @@ Pins of ``tracker``:
 =====================================  =====  ==========================  ==========================================
 Ports                                  Edge   Layer                       Place
 =====================================  =====  ==========================  ==========================================
-``clk``, ``rst_n``, ``scan_en``,       west   Metal3                      y = 2,908.80 to 3,267.84 um, the middle
+``clk``, ``rst_n``, ``scan_en``,       west   Metal3                      y = 2,924.16 to 3,283.20 um, the middle
 ``test_mode``, ``scan_in``,                                               360 um of the edge, ``rst_n`` at
-                                                                          3,006.72 um
+                                                                          3,017.28 um
 ``scan_out``, ``in_*``, ``coef_*``
-``tone_in``                            north  Metal2 (even bits) and      x = 1,945.86 to 2,010.12 um, two bits at
+``tone_in``                            north  Metal2 (even bits) and      x = 1,959.30 to 2,023.56 um, two bits at
                                               Metal4 (odd bits)           each x, directly above lane 0's tone pins
 ``tone_out``                           south  as ``tone_in``              the same x, directly below lane 3's
 ``VDD``, ``VSS``                       all    TopMetal2                   stripes across the whole die (section
@@ -53,9 +55,9 @@ Pins of ``lane``, as its abstract (``lane.lef``) gives them:
 =====================================  =====  ==========================  ==========================================
 Ports                                  Edge   Layer                       Place
 =====================================  =====  ==========================  ==========================================
-``clk``, ``rst_n``, scan, ``cmd_*``,   west   Metal3                      y = 2.10 to 1,127.70 um
+``clk``, ``rst_n``, scan, ``cmd_*``,   west   Metal3                      y = 2.10 to 1,502.34 um
 ``res_*``, ``cfg_*``, ``sts_*``
-``tone_in``                            north  Metal2 (even bits) and      x = 1,666.08 to 1,730.40 um, every
+``tone_in``                            north  Metal2 (even bits) and      x = 1,679.52 to 1,743.84 um, every
                                               Metal4 (odd bits)           0.48 um, in the corridor along the east
                                                                           edge, each 0.2 um wide and 1.26 um deep
 ``tone_out``                           south  as ``tone_in``              the same x

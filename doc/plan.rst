@@ -727,23 +727,26 @@ opens as a logic region above the diagonal memory, beside the corridor.
 ===========================================  ================================
 Figure                                       Value
 ===========================================  ================================
-Cells of the lane netlist                    45,003 (8,154 flops)
-Cell area as scan netlist                    891,017 um2
+Cells of the lane netlist                    45,975 (8,161 flops)
+Cell area as scan netlist                    906,146 um2
 Allowance for tree, hold and repair          10%
 Allowance for spare modules                  3.1%
 Macro area (four banks, diagonal memory)     673,450 um2
-Lane core                                    1,753.44 x 1,489.32 um
-Lane die                                     1,763.04 x 1,496.88 um
+Lane core                                    1,766.88 x 1,496.88 um
+Lane die                                     1,776.48 x 1,504.44 um
 Rows for tone port buffers                   15 (56.7 um) at the tracker's
                                              north and south edges
-Tracker die                                  2,052.48 x 6,176.52 um
+Tracker die                                  2,065.92 x 6,206.76 um
 Channels between lanes                       20 um (at most 30 um)
 ===========================================  ================================
 
-The figures come from the floorplan of commit 5d3922e. The spare allowance
-is the area of the 162 modules that the outline of release 1.1 took, over
-the scan netlist's area. The routed lane of that commit holds 170 modules
-and 52.25% (runs/spares.rst).
+The figures come from the floorplan of release 1.4, whose netlist holds the
+changes for power (runs/power.rst). On release 1.3's core (1,753.44 x
+1,489.32 um) the expected routed cell area of that netlist would stand at
+52.9%, and the routed cell area of release 1.4 at 53.2%, outside the half
+point around the target, so the outline was derived again. The spare allowance is the area of the 162 modules that the
+outline of release 1.1 took, over the scan netlist's area. The routed lane of
+release 1.4 stands at 52.29% (``make lane-check-final``).
 
 Power and layers
 ----------------

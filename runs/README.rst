@@ -65,6 +65,13 @@ Tracker 1.3, sign-off       f6a0833  sign-off, fail    +0.568     0.000       +0
 make release 1.3, first     858a255  stopped           n/a        n/a         n/a        n/a       n/a    both levels                     runs/clean_signoff.rst
 make release 1.3, second    eb71fd4  one step failed   +0.158     0.000       +0.074     n/a       0      both levels                     runs/clean_signoff.rst
 make release 1.3            6e2701c  release passed    +0.158     0.000       +0.074     n/a       0      both levels                     runs/clean_signoff.rst
+Tracker, top gates          c7f29f4  power check       -0.011     -0.122      -0.024     n/a       0      top 34.79 mW, 2,787 gated bits  runs/power.rst
+Tracker, top gates, views   8189270  power check       -0.011     -0.122      -0.024     n/a       0      top 29.55 mW, 4,411 gated bits  runs/power.rst
+Tracker, gates in shift     9d0340e  sign-off, part    +0.974     0.000       +0.121     n/a       0      2,052 x 6,177 um                runs/power.rst
+Lane, chain-ordering rule   6adc2bd  sign-off, part    +0.386     0.000       +0.080     n/a       0      1,763 x 1,497 um                runs/lane_scan_input.rst
+Lane, power RTL             27cfa7a  sign-off, fail    -0.128     -0.762      +0.070     n/a       0      44.89 mW, 1,776 x 1,504 um      runs/power.rst
+Lane, holds withdrawn       2f5e976  power, mutants    n/a        n/a         n/a        n/a       n/a    44.77 mW, mutants 26 of 30      runs/power.rst
+Lane, reset and loads       2e01146  sign-off, part    +0.209     0.000       +0.070     n/a       0      1,776 x 1,504 um                runs/power.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL

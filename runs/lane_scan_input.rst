@@ -122,25 +122,49 @@ to 307 um away. A first flop there puts the long wire on a hop between two
 flops, which has the whole period, instead of on the port path, which has
 2.0 ns.
 
-Release 1.2 and the next base layers
-------------------------------------
+Release 1.2 and 1.3
+-------------------
 
-The base layers are frozen, so nothing is changed in this release. The draft
-rule for the chain order of the next base-layer release is with the lead for
-the specification.
+The base layers of releases 1.2 and 1.3 keep the old chain order, since a
+metal revision cannot move a chain.
 
-======================================  ================================  ================
-Item                                    Release 1.2                       This record
-======================================  ================================  ================
-Chain order                             strips north to south, cut at     unchanged
+======================================  ================================
+Item                                    Release 1.2
+======================================  ================================
+Chain order                             strips north to south, cut at
                                         equal lengths
-First flop of chain 3                   ``staged_x_i[6][7]``, 830 um      unchanged
-Func setup, slow (``scan_in[3]``)       +0.158 ns                         unchanged
-Worst func setup between registers      +0.444 ns                         unchanged
-Layout                                  ``lane.def`` of release 1.2       not rebuilt
-======================================  ================================  ================
+First flop of chain 3                   ``staged_x_i[6][7]``, 830 um
+Func setup, slow (``scan_in[3]``)       +0.158 ns
+Worst func setup between registers      +0.444 ns
+======================================  ================================
 
-The effect of the rule is not measured, since no layout was built with it.
-The distances of the nearest flops come from the globally placed layout, not
-from a run. The tracker's own worst func path, from ``scan_in[7]`` to lane 2,
-was not examined here.
+The rule in release 1.4
+-----------------------
+
+Release 1.4 applies the rule of the specification (section Clocking and
+test) at both levels: each chain begins at its own flop nearest its
+``scan_in`` pin and ends at the one nearest its ``scan_out`` pin, and runs in
+rows through a strip that holds exactly its other flops. The floorplan check
+holds both ends within 30 um (item ``scan-ends``), and its bad-input test moves
+chain 0's first flop away at both levels.
+
+A trial on release 1.3's own global placement (commit 6adc2bd, working build
+beside the main line, lane sign-off with ``--only timing``) gave these
+figures:
+
+======================================  ================================  ================================
+Item                                    Old order                         Rule
+======================================  ================================  ================================
+First flops from ``scan_in``            830 to 1,652 um                   292 to 310 um
+Last flops from ``scan_out``            226 to 1,000 um                   15 to 52 um
+Chain lengths                           2,038 or 2,039 flops              2,037 to 2,040 flops
+Func setup, slow                        +0.158 ns (``scan_in[3]``)        +0.386 ns, a bank 2 read path
+Worst scan input, func, slow            +0.158 ns                         +0.495 ns
+Shift setup, slow                       +0.446 ns                         +0.532 ns
+Tracker segment ends from their pins    70 to 2,558 um                    13 to 47 um
+======================================  ================================  ================================
+
+At the typical and fast corners a scan input is still the worst func setup
+endpoint (+1.074 and +1.394 ns), since about 300 um separates the corner pins
+from the nearest flop. The figures of the released layout stand in
+runs/clean_signoff.rst (release 1.4 run).

@@ -290,3 +290,35 @@ cycle rewrote the held value into the held slot. The sign-off's mutant draw
 holds that valid stuck at 1 (mutant 31), which test=complex caught in
 release 1.3, and with the holds it survived, so that the lane's mutant bar
 failed at 25 of 30 (at least 26). Without them it passes again.
+
+The flow's own estimate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make workload-activity`` runs the testbench's workload on the RTL with SAIF
+tracing (``scripts/workload_activity.sh``), ``scripts/workload_saif.py`` maps it
+onto each level's instance names, and ``make lane-power-estimate STAGE=...`` and
+``make tracker-power-estimate STAGE=...`` time a stage in OpenROAD at the
+typical corner with it (flow/lane/power.tcl, flow/tracker/power.tcl). On
+release 1.3's layouts, rebuilt from commit ece6312 with 4 threads:
+
+=================================  =========  ========
+Stage                              Lane (mW)  Top (mW)
+=================================  =========  ========
+Placement (ideal clock, no tree)   52.5       35.3
+After the tree                     63.7       47.6
+Global route                       63.9       47.7
+Final                              63.5       48.4
+Sign-off's power check, same       57.74      44.80
+layout
+=================================  =========  ========
+
+With the sign-off's own activity and parasitics the same scripts give the
+sign-off's figures exactly, so the gap is the activity that the timer
+propagates into nets that the RTL run does not name: combinational logic reads
+20 to 30% high, while the clock network, the memories and the registers read
+from the file lie within 1 to 8%. The estimate can therefore rank changes of
+gating, clocking and memory or register activity, and not changes of logic
+alone. It came after the changes above, which the sign-off's check judged
+one by one, so no change in this record was chosen by it. 783 lane registers
+get no activity from the file: the 512 of the result buffer, which synthesis
+names differently, and 271 whose names hold a ``/``, which SAIF cannot carry.

@@ -277,19 +277,28 @@ valid (877f337); entry index in the ring
 (9cfb411); reciprocal's last stage (4186274)
 The same RTL on the flow of commit 27cfa7a (scan   44.89             lane whole run, not recorded
 chains in the new order, new tie order)
-Pivot unit, schedule, reciprocal and inverse       44.77     0.12    power run of the withdrawal
-square root load every cycle again (2f5e976)
+Reset synchroniser held at rst_n, repair on the    44.77     0.12    power run ``rev_power``
+global routes with a load margin (working copy
+of 2e01146)
+Pivot unit, schedule, reciprocal and inverse       49.44     -4.67   lane whole run of make signoff
+square root load every cycle again (2f5e976);                        at aae2408
+capture flops beside their pins (2e01146)
 =================================================  ========  ======  ================================
 
 Power runs 1 to 4 were made on a working build of the lane beside the main
 line, on the flow of commit 33f09ce. The pivot unit's, schedule's and
-reciprocal's holds were withdrawn once the two rows before the last showed
-that they saved nothing together with the rest, and because they made the
-gain write's valid invisible at every port: a gain written outside its
-cycle rewrote the held value into the held slot. The sign-off's mutant draw
-holds that valid stuck at 1 (mutant 31), which test=complex caught in
-release 1.3, and with the holds it survived, so that the lane's mutant bar
-failed at 25 of 30 (at least 26). Without them it passes again.
+reciprocal's holds saved 4.67 mW a lane, and they were withdrawn all the
+same, because they made the gain write's valid invisible at every port: a
+gain written outside its cycle rewrote the held value into the held slot. The
+sign-off's mutant draw holds that valid stuck at 1 (mutant 31), which
+test=complex caught in release 1.3, and with the holds it survived, so that
+the lane's mutant bar failed at 25 of 30 (at least 26). The testbench is
+locked, so no better test could answer it, and the six seeds 2 to 7 of every
+test left it alive as well. Without the holds the bar holds again (26 of 30),
+and the tracker stays within its target. The commit of the withdrawal
+(2f5e976) says that the holds saved nothing: that comparison read a power run
+whose build had been made in the wrong checkout, and the figures above
+replace it.
 
 The flow's own estimate
 ~~~~~~~~~~~~~~~~~~~~~~~

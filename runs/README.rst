@@ -70,7 +70,8 @@ Tracker, top gates, views   8189270  power check       -0.011     -0.122      -0
 Tracker, gates in shift     9d0340e  sign-off, part    +0.974     0.000       +0.121     n/a       0      2,052 x 6,177 um                runs/power.rst
 Lane, chain-ordering rule   6adc2bd  sign-off, part    +0.386     0.000       +0.080     n/a       0      1,763 x 1,497 um                runs/lane_scan_input.rst
 Lane, power RTL             27cfa7a  sign-off, fail    -0.128     -0.762      +0.070     n/a       0      44.89 mW, 1,776 x 1,504 um      runs/power.rst
-Lane, holds withdrawn       2f5e976  power, mutants    n/a        n/a         n/a        n/a       n/a    44.77 mW, mutants 26 of 30      runs/power.rst
+Lane, reset held, margin    27cfa7a  power check       n/a        n/a         n/a        n/a       n/a    44.77 mW                        runs/power.rst
+Lane, holds withdrawn       2f5e976  mutants           n/a        n/a         n/a        n/a       n/a    26 of 30 caught                 runs/power.rst
 Lane, reset and loads       2e01146  sign-off, part    +0.209     0.000       +0.070     n/a       0      1,776 x 1,504 um                runs/power.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 

@@ -130,15 +130,20 @@ the accesses that the schedule needs:
 ==================  ======  ======  ====================================
 Memory port         Enable  mW      Needed
 ==================  ======  ======  ====================================
-Bank read (A)       0.297           28 entry reads and 28 coefficient
+Bank read (A)       0.297   0.384   28 entry reads and 28 coefficient
                                     reads a group, 7 and 7 a bank every
                                     36 cycles: 0.39 in a sweep, 0.30 over
                                     the run
-Bank write (B)      0.334           28 entry writes and 28 undo-log
+Bank write (B)      0.334   0.618   28 entry writes and 28 undo-log
                                     writes a group, 0.39 in a sweep, plus
                                     the clear after reset
-Diagonal (A)        0.191           8 reads and 8 writes a group
+Diagonal (A)        0.191   0.215   8 reads and 8 writes a group
 ==================  ======  ======  ====================================
+
+The power of a port is the memory's power less its power with that port's
+pins made quiet (``scripts/power_ports.tcl``), for banks 0 and 1 and the
+diagonal memory; the run reached its time limit of 15 minutes before banks 2
+and 3, whose totals equal bank 0's within 0.003 mW.
 
 Toggle rates of the arithmetic, from the registers around it (toggles a bit
 a cycle): the entry unit's operand registers (x_held 0.40, pivot 0.36,
@@ -203,6 +208,51 @@ about 5 uW for each toggle a cycle that its D pin loses.
 
 Together, causes 1 to 6 should give about 50 mW, against the 41.3 mW that the
 target of 234.0 mW asks for.
+
+Breakdown of release 1.4
+------------------------
+
+The same breakdown on the final layouts of release 1.4, from the whole
+sign-off runs of ``make signoff`` at commit 2ab31d1, whose layouts the
+release run rebuilt. The tracker draws 227.26 mW: four lanes at 49.44 mW and
+the top at 29.48 mW, against 234.0 mW at most.
+
+=====================  ==========================  ==========================
+Kind                   Lane, mW (1.3, 1.4)         Top, mW (1.3, 1.4)
+=====================  ==========================  ==========================
+Registers              25.00, 17.51                24.86, 12.93
+Combinational logic    16.38, 15.13                7.38, 4.30
+Clock tree buffers     8.92, 8.45                  11.03, 8.18
+Memories               4.25, 4.24
+Clock gates            1.79, 2.71                  0, 2.82
+Spare cells            0.86, 0.94                  1.04, 1.04
+Hold delay cells       0.54, 0.47                  0.09, 0.22
+Total                  57.74, 49.44                44.39, 29.48
+=====================  ==========================  ==========================
+
+The registers' clock pins fell from 14.18 to 10.23 mW in the lane and from
+23.57 to 9.77 mW at the top. In the lane 7,059 of 8,161 registers (86.5%)
+stand behind 1,240 gates, and at the top 4,411 of 4,572 (96.5%) behind 747.
+The per-gate tables are runs/excerpts/power_gates_1.4_lane.tsv and
+runs/excerpts/power_gates_1.4_tracker.tsv.
+
+=====================  =============  =============
+Lane unit              1.3, mW        1.4, mW
+=====================  =============  =============
+Entry unit             14.94          10.94
+Pivot unit             11.37          11.48
+Command unit           9.79           5.88
+Factor store           8.22           7.55
+Tone register          6.63           6.52
+Result unit            2.58           2.50
+Diagonal store         1.54           1.26
+Spare cells            1.11           1.76
+=====================  =============  =============
+
+The memories' enables are those of release 1.3, since every enable is an
+access whose data is used. The pivot unit stays at its release 1.3 figure,
+because its holds were withdrawn (below). The lane's spare cells draw more,
+because the new outline holds 186 modules against 170.
 
 Changes in the order made
 -------------------------
@@ -299,6 +349,19 @@ and the tracker stays within its target. The commit of the withdrawal
 (2f5e976) says that the holds saved nothing: that comparison read a power run
 whose build had been made in the wrong checkout, and the figures above
 replace it.
+
+Causes not acted on
+~~~~~~~~~~~~~~~~~~~
+
+The clock tree was left as the tree builder makes it. With the gates in, the
+top's tree fell from 11.03 to 8.18 mW and the lane's from 8.92 to 8.45 mW, and
+the target was met without a change to the tree's build. A larger share of
+bits a gate, which would take gates off the main tree, was tried in synthesis
+only (above). The spare flops stay on the tree (cause 8), the memory enables
+match the schedule (cause 9), and the tone register carries the stream (cause
+10). Left undone in the lane: isolating the gain and beta write data a column
+(about 250 gates for about 0.25 mW) and a second select for the pivot unit's
+held operands (about 0.46 mW).
 
 The flow's own estimate
 ~~~~~~~~~~~~~~~~~~~~~~~

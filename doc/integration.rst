@@ -385,40 +385,46 @@ Scan
 The tracker has eight chains, shifted at 20 ns with ``scan_en`` and
 ``test_mode`` high. Each lane has four chains, and each tracker chain passes
 through two lanes and then a segment of the top's own flops, so the RTL's
-wiring of the lanes' scan pins stays as it is. The chains were stitched by
-location after a first placement, so the order of flops inside a segment
-follows the layout. The top's two reset synchroniser stages stand together at
-the head of segment 0.
+wiring of the lanes' scan pins stays as it is. The chains were stitched after
+a first placement by the chain-ordering rule (Cholesky precoder tracker:
+specification, section Clocking and test): each lane chain begins at its flop
+nearest its ``scan_in`` pin and ends at the one nearest its ``scan_out`` pin,
+and each top segment begins at the strip flop nearest the second lane's
+``scan_out`` pin and ends at the one nearest the tracker's ``scan_out`` port.
+The top's two reset synchroniser stages stand together in one segment and end
+none.
 
 ==========  ==============  =====================================  ===============  ======
 Chain       Enters at       Passes through, flops                  Leaves at        Flops
 ==========  ==============  =====================================  ===============  ======
-0           ``scan_in[0]``  lane 0 chain 0 (2,038), lane 1 chain   ``scan_out[0]``  4,649
-                            0 (2,038), top segment 0 (573)
-1           ``scan_in[1]``  lane 0 and lane 1 chain 1 (2,039       ``scan_out[1]``  4,649
-                            each), top segment 1 (571)
+0           ``scan_in[0]``  lane 0 and lane 1 chain 0 (2,043       ``scan_out[0]``  4,657
+                            each), top segment 0 (571)
+1           ``scan_in[1]``  lane 0 and lane 1 chain 1 (2,038       ``scan_out[1]``  4,648
+                            each), top segment 1 (572)
 2           ``scan_in[2]``  lane 0 and lane 1 chain 2 (2,038       ``scan_out[2]``  4,647
                             each), top segment 2 (571)
-3           ``scan_in[3]``  lane 0 and lane 1 chain 3 (2,039       ``scan_out[3]``  4,650
+3           ``scan_in[3]``  lane 0 and lane 1 chain 3 (2,042       ``scan_out[3]``  4,656
                             each), top segment 3 (572)
-4           ``scan_in[4]``  lane 2 and lane 3 chain 0, top         ``scan_out[4]``  4,647
+4           ``scan_in[4]``  lane 2 and lane 3 chain 0, top         ``scan_out[4]``  4,657
                             segment 4 (571)
-5           ``scan_in[5]``  lane 2 and lane 3 chain 1, top         ``scan_out[5]``  4,649
-                            segment 5 (571)
+5           ``scan_in[5]``  lane 2 and lane 3 chain 1, top         ``scan_out[5]``  4,648
+                            segment 5 (572)
 6           ``scan_in[6]``  lane 2 and lane 3 chain 2, top         ``scan_out[6]``  4,647
                             segment 6 (571)
-7           ``scan_in[7]``  lane 2 and lane 3 chain 3, top         ``scan_out[7]``  4,650
+7           ``scan_in[7]``  lane 2 and lane 3 chain 3, top         ``scan_out[7]``  4,656
                             segment 7 (572)
 ==========  ==============  =====================================  ===============  ======
 
-Each lane chain holds 2,038 or 2,039 flops, from ``scan_in[c]`` to
-``scan_out[c]`` of the lane, and the block holds 37,188 scan flops in all
-(8,154 in each lane and 4,572 in the top), none of them left off a chain.
-Loading every chain takes 4,650 shift cycles. The 885 spare flops (170 in
+Each lane chain holds 2,038 to 2,043 flops, from ``scan_in[c]`` to
+``scan_out[c]`` of the lane, and the block holds 37,216 scan flops in all
+(8,161 in each lane and 4,572 in the top), none of them left off a chain.
+Loading every chain takes 4,657 shift cycles. The 949 spare flops (186 in
 each lane and 205 in the top) stand off the chains by design, with their scan
-enable and scan data tied low. The figures were traced in the final netlists
-of the working build of commit 5d3922e by the scan shift check, which then
-shifted patterns through every chain in simulation and passed at both levels.
+enable and scan data tied low. The lane's first flops stand 372 to 499 um from
+their ``scan_in`` pins and its last flops 17 to 112 um from their ``scan_out``
+pins, and the top segments' ends 39 to 44 um and 13 to 24 um from theirs
+(``reports/scan_chains.rpt`` of each level's build). The scan shift check of
+``make signoff`` shifts patterns through every chain of the final netlists.
 You can list each chain's flops in order with
 ``tests/netlist_checks/scan_chains.py --report``.
 
@@ -539,7 +545,10 @@ one module share the prefix ``spare_rNNcNN_``, by the module's row and column
 on the grid, and end in the kind: ``inv0``, ``inv1``, ``nand0``, ``nand1``,
 ``nor0``, ``nor1``, ``xor``, ``mux``, ``buf``, ``flop``, ``low0``, ``low1`` and
 ``high``. The tie nets are ``spare_rNNcNN_low0_net``, ``spare_rNNcNN_low1_net``
-and ``spare_rNNcNN_high_net``. Each level's record of its spares, as they were
+and ``spare_rNNcNN_high_net``. Four modules of the tracker's strip, near the
+low bits of the event counters, hold seven more multiplexers (``mux1`` to
+``mux7``) with their own low ties, so that a fix of several counter bits does
+not take the last multiplexer of any module. Each level's record of its spares, as they were
 inserted, is ``build/LEVEL/reports/spares.tsv``.
 
 To use a spare in a metal revision:

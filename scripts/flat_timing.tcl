@@ -79,6 +79,25 @@ if {[setting FLAT_SUMMARY 0]} {
   }
   close $report
   set summary [join [lmap {kind count} $counts { string cat "$count $kind" }] ", "]
+
+  # Leave budget misses open where signoff/pending lists them as flat-budget, and fail a row with none
+  set listed ""
+  set pending_file [setting FLAT_PENDING signoff/pending]
+  if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach row [split [read $channel] \n] {
+      if {[lindex $row 0] eq "flat-budget"} { set listed [string trim [string range $row [string length flat-budget] end]] }
+    }
+    close $channel
+  }
+  if {$listed ne ""} {
+    if {![dict exists $counts budget]} {
+      puts "flat_timing: note, flat-budget is listed in $pending_file, but no budget fails, so the row can go"
+    } elseif {$failures == [dict get $counts budget] && [llength $sessions]} {
+      puts "flat_timing: OPEN, [llength $sessions] sessions, $failures failed budget checks listed in $pending_file as flat-budget: $listed; report in $out/flat_timing.rpt"
+      exit 0
+    }
+  }
   if {$failures || ![llength $sessions]} {
     puts "flat_timing: FAIL, [llength $sessions] sessions, $failures failed checks ($summary); report in $out/flat_timing.rpt"
     exit 1

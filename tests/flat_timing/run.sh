@@ -18,7 +18,8 @@ run() {
   local case=$1
   shift
   rm -rf "$work/$case"
-  timeout 900 make --no-print-directory -f "$work/flat.mk" flat-timing FLAT="$work/$case" \
+  # An empty pending list, so that every planted budget miss must fail
+  FLAT_PENDING=/dev/null timeout 900 make --no-print-directory -f "$work/flat.mk" flat-timing FLAT="$work/$case" \
     FLAT_MODES=func FLAT_CORNERS=slow "$@" > "$work/$case.log" 2>&1
 }
 

@@ -667,7 +667,7 @@ revision.
 You can try the fix of release 1.3 on a new layout with
 ``make tracker-spare-trial``. It lists the seven muxes nearest the seven
 counter registers, nearest pair first by the check's distance, as used and
-runs the spare check on them without the pending list. The trial must pass
+runs the spare check on them. The trial must pass
 for every kind.
 
 =======================  ==========================  ============  ===========

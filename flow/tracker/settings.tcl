@@ -59,9 +59,10 @@ set strip_stripe_offset 13.6
 set die_stripe_layer TopMetal2
 set die_stripe_width 2.2
 # Cross each row of port buffers, at the north and the south edge, with a strap of either supply.
-# The bands are 56.7 um tall and their centres 6,225.66 um apart, which 83 pitches of 75.0 um
-# fit. At 75.6 um one band missed a strap of one supply, and the grid builder added a short one.
-set die_stripe_pitch 75.0
+# The bands are 56.7 um tall. On the die of release 1.4, 6,206.76 um tall, a pitch of 75.0 um left
+# the north band without a VDD strap, and the grid builder added a short one; from 74.25 to
+# 74.45 um each band holds a strap of either supply.
+set die_stripe_pitch 74.4
 set die_stripe_offset 10.0
 set lane_supply_layer TopMetal1
 

@@ -19,11 +19,11 @@ tracker,core_area_um2,1.26726e+07
 tracker,die_area_um2,1.28227e+07
 tracker,excepted_endpoints,434
 tracker,exceptions,8
-tracker,hold_slack_ns,0.106986
+tracker,hold_slack_ns,0.106831
 tracker,max_delays_ns,37
 tracker,period_ns,8.5
 tracker,power_mw,227.256
-tracker,setup_slack_ns,0.946446
+tracker,setup_slack_ns,0.946691
 tracker,synth_cells,12028
 tracker,timed_endpoints,24455
 tracker,wire_length_um,2.62026e+06

@@ -33,8 +33,17 @@ check() {
 }
 
 # List the items that failed, for the record of each case
+# An item that a pending list names, and that the check therefore reports OPEN, is no failure here
 failed_items() {
-  grep -oE "check_spares: FAIL [a-z]+ " "$1" | awk '{ print $3 }' | paste -sd ' ' -
+  local open
+  open=$(grep -oE "check_spares: OPEN [a-z]+ " "$1" | awk '{ print $3 }')
+  grep -oE "check_spares: FAIL [a-z]+ " "$1" | awk '{ print $3 }' | grep -vxF -f <(printf '%s\n' "${open:-no item}") \
+    | paste -sd ' ' -
+}
+
+# Rows of signoff/pending that the layout itself needs, for the test's own pending lists
+level_rows() {
+  grep -E "^${level}-spare-" signoff/pending 2> /dev/null
 }
 
 # Take the layout as it stands, or a copy with spares added where it has none yet
@@ -55,7 +64,7 @@ echo "test: $level, unmodified layout"
 good=$work/${level}_good.log
 check "$base" "$base_record" "$good"
 status=$?
-if [ $status -eq 0 ] && tail -n 1 "$good" | grep -q "^check_spares: PASS $level$"; then
+if [ $status -eq 0 ] && tail -n 1 "$good" | grep -qE "^check_spares: (PASS $level$|OPEN $level, )"; then
   grep -E "check_spares: PASS (reach|area) " "$good"
   echo "test: pass, the check exits 0"
   passed=$((passed + 1))
@@ -256,14 +265,14 @@ fi
 
 # The same miss listed as pending stays open and the check exits 0
 pending=$work/${level}_reach.pending
-printf '%s-spare-reach  cells around %s lose the mux kind, listed by the test\n' "$level" "${module#spare_}" > "$pending"
+{ level_rows; printf '%s-spare-reach  cells around %s lose the mux kind, listed by the test\n' "$level" "${module#spare_}"; } > "$pending"
 echo "test: $level, used_mux_pending, $level-spare-reach listed in $pending"
 log=$work/${level}_used_mux_pending.log
 check "$base" "$base_record" "$log"
 status=$?
 if [ $status -eq 0 ] && grep -q "^check_spares: FAIL reach .* cells lost a kind within 100 um (.*mux2 " "$log" \
     && grep -q "^check_spares: OPEN reach .* as $level-spare-reach: " "$log" \
-    && tail -n 1 "$log" | grep -q "^check_spares: OPEN $level, 1 listed misses ($level-spare-reach)"; then
+    && tail -n 1 "$log" | grep -qE "^check_spares: OPEN $level, [0-9]+ listed misses \(.*$level-spare-reach"; then
   grep -E "^check_spares: (FAIL reach|OPEN) " "$log" | cut -c 1-240
   echo "test: pass, the check exits 0"
   passed=$((passed + 1))

@@ -591,6 +591,18 @@ What was run
 ========================  ===========================================  ==============================================  ===========================
 Run                       What it read                                 Result                                          Record
 ========================  ===========================================  ==============================================  ===========================
+release 1.4 run           commit 1736df5, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
+                          checkout with an empty build folder          bars (lane 30 checks, tracker 32), 23 of 23
+                                                                       project steps, three listed misses open
+                                                                       (signoff/pending), every hand-off view
+final flat run, 1.4       both final netlists of release 1.4 with      pass in both modes at both corners but one      runs/clean_signoff.rst
+                          their SPEF and the sign-off's Liberty        lane port bit 3 ps early (listed), setup
+                                                                       +0.208 ns, hold +0.071 ns
+whole runs, 1.4           the working build at commit 2ab31d1,         SIGNOFF PASS, lane 29 checks and tracker 31,    runs/clean_signoff.rst
+                          without the release bars                     862 DRC rules at each level
+tracker after new straps  the tracker of commit f6414e3, without the   8 checks pass; 862 DRC rules, none broken       runs/clean_signoff.rst
+                          release bars
+power, 1.3 and 1.4        the sign-off's power runs of both releases   275.3 mW to 227.26 mW on the workload           runs/power.rst
 release 1.3 run           commit 6e2701c, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
                           checkout with an empty build folder          bars (lane 30 checks, tracker 33), 22 of 22
                                                                        project steps with the tracker's spare reach

@@ -73,6 +73,9 @@ Lane, power RTL             27cfa7a  sign-off, fail    -0.128     -0.762      +0
 Lane, reset held, margin    27cfa7a  power check       n/a        n/a         n/a        n/a       n/a    44.77 mW                        runs/power.rst
 Lane, holds withdrawn       2f5e976  mutants           n/a        n/a         n/a        n/a       n/a    26 of 30 caught                 runs/power.rst
 Lane, reset and loads       2e01146  sign-off, part    +0.209     0.000       +0.070     n/a       0      1,776 x 1,504 um                runs/power.rst
+make signoff 1.4, whole     2ab31d1  4 steps failed    +0.209     0.000       +0.070     n/a       0      lane 49.44 mW, tracker 227.26   runs/clean_signoff.rst
+Tracker, strap pitch 74.4   f6414e3  sign-off, part    +0.947     0.000       +0.107     n/a       0      2,066 x 6,207 um                runs/clean_signoff.rst
+make release 1.4            1736df5  1 test failed     +0.209     0.000       +0.070     n/a       0      both levels                     runs/clean_signoff.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL
@@ -112,4 +115,14 @@ flow's hold figure of the patch rows is against the layout constraints, which
 keep 0.15 ns more than the specification at the ``tone_out`` ports, as in the
 base. The first release run stopped in the patch stage, and the second
 failed one bad-input test that read a file a clean build lacks
+(runs/clean_signoff.rst).
+
+Release 1.4 is a new base-layer revision for power (runs/power.rst): the
+tracker went from 275.3 to 227.26 mW on the workload. Its whole runs without
+the release bars passed at both levels; four project steps after them failed
+on a 3 ps budget miss, a short die strap, the tracker's spare share and the
+spare trial reading no pending list. The strap was fixed, the two shares and
+the budget bit are listed in signoff/pending. The release run passed both
+sign-offs under the release bars and 22 of 23 project steps; the spare check's
+bad-input test was mended afterwards and the hand-off made in the same clone
 (runs/clean_signoff.rst).

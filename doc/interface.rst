@@ -35,10 +35,11 @@ Port                Dir  Width  Edge    Function
 
 The ingress follows the usual valid/ready rule: a beat transfers in each cycle
 in which ``in_valid`` and ``in_ready`` are both high, and the sender holds the
-beat unchanged until it transfers. ``in_ready`` is low during reset and until
-the clear after reset has finished in all four lanes (about 2,100 cycles after
-release). While ``rst_n`` is low the sender must abandon any packet in
-progress, so the first beat that transfers after a reset is a header.
+beat unchanged until it transfers. ``in_ready`` and ``coef_valid`` are low
+while ``rst_n`` is low, and ``in_ready`` stays low until the clear after reset
+has finished in all four lanes, at most 2,100 cycles after ``rst_n`` rises.
+While ``rst_n`` is low the sender must abandon any packet in progress, so the
+first beat that transfers after a reset is a header.
 
 ``tone_out`` equals ``tone_in`` delayed by exactly four cycles. The stream has
 no reset and no handshake.
@@ -132,8 +133,9 @@ Address   Name                 Kind  Reset        Function
 0x01      CONTROL              RW    0x00000001   Bit 0: send rejection events on
                                                   the egress
 0x02      INITIAL_DIAGONAL     RW    0x00100000   Bits 23:0: the initial diagonal
-                                                  (1.0), copied into initialize
-                                                  packets and used after reset
+                                                  (1.0), at least 1, copied into
+                                                  initialize packets and used
+                                                  after reset
 0x03      STATUS               RO    0x00000000   Bits 3:0: ready status of lanes
                                                   0 to 3
 0x04      COMMIT_COUNT         RC    0x00000000   Corrections committed
@@ -146,15 +148,19 @@ rises by one with each metal revision of the chip (Tracker integration notes,
 section Metal revision). Read the low byte to tell the mask sets apart, and do
 not compare the whole word with a constant.
 
-RC counters are 32 bits and wrap at 2^32. A write of any value restarts the
-counter: it then holds the events that the counter takes in the cycle of the
-write, and the events of earlier cycles are discarded.
+RC counters are 32 bits and wrap at 2^32. A read leaves an RC counter as it
+is. A write of any value restarts the counter: it then holds the events that
+the counter takes in the cycle of the write, and the events of earlier cycles
+are discarded.
 A read returns the value when the read packet is accepted, so corrections that
-are still inside the lanes are not counted yet.
+are still inside the lanes are not counted yet. It holds the events of the
+cycles before that one, so a write after a read discards the events between
+them. To count every event, read without writing and take differences modulo
+2^32.
 A write to a read-only or unmapped address is ignored, and a read of an
 unmapped address returns 0. Unused bits read as 0. A read packet is answered by
 one egress word at address 0x800 + register address with the value in bits
-31:0 and zeros above.
+31:0 and zeros above. Answers leave in the order of their read packets.
 
 A counter takes its events in one cycle: up to four commits or four rejections
 (one from each lane, when lanes finish together) or one malformed packet. An
@@ -178,13 +184,15 @@ Address         Word                         Data
                                              Q high); word 7: gain n in bits
                                              16 n + 15 to 16 n
 0x800 - 0x8FF   0x800 + register address     register read data in 31:0
-0xC00 - 0xCFF   0xC00 + group                rejection event: column in 2:0
+0xC00 - 0xCFF   0xC00 + group                rejection event: column in 2:0,
+                                             bits 127:3 zero
 ==============  ===========================  ==================================
 
 Entries are numbered column by column as in the specification (entry 0 is
-L_10, entry 6 is L_70, entry 27 is L_76). After a commit a group's eight
-coefficient words leave in word order 0 to 7. The words of different groups,
-register read data and events may interleave in any order.
+L_10, entry 6 is L_70, entry 27 is L_76). After a commit or a clear a group's
+eight coefficient words leave in word order 0 to 7. A lane's word sets leave
+whole and in the order of its commands. The words of different lanes, register
+read data and events may interleave in any order.
 
 Where requests meet
 -------------------
@@ -206,6 +214,15 @@ Initialize, then correction of its group   The correction waits behind the
                                            factor.
 Write of INITIAL_DIAGONAL after an         The initialize keeps the value copied
 initialize                                 when it was accepted.
+Write of INITIAL_DIAGONAL, then            The initialize copies the new value.
+initialize
+Malformed packet, then a read or write of  The read counts the packet, and the
+MALFORMED_COUNT                            write discards it.
+Write of CONTROL while a rejection event   Bit 0 is applied as the event reaches
+is in flight                               the egress merge, so the event of a
+                                           correction accepted before the write
+                                           may leave or not. REJECT_COUNT counts
+                                           the rejection either way.
 Register access during the clear after     Not possible: ``in_ready`` stays low
 reset                                      until the clear is done in every lane.
 A result read-out while a correction of    The correction waits in its lane until
@@ -240,9 +257,7 @@ synchroniser, so they can leave reset in different cycles after ``rst_n``
 rises. The release paths are constrained so that the five partitions leave
 reset within three cycles of each other, but the cycle in which any one of
 them leaves reset is not specified. No port shows the difference, because
-``in_ready`` stays low until every lane has finished its clear. The rise of
-``in_ready`` is bounded only by the clear words still due, as described for
-the ingress above.
+``in_ready`` stays low until every lane has finished its clear.
 
 After a rejection the lane lets the round finish, waits for its pipelines to
 drain (13 cycles), copies the written entries back from the undo log and then

@@ -63,7 +63,9 @@ Fixed-point formats
 
 Every quantity is a two's complement or unsigned integer n that stands for
 n / 2^F. Products are formed exactly. "Floor" below is an arithmetic right
-shift, and "sat" clips to the range of the destination format. The entry
+shift, and "sat" clips to the range of the destination format. Clipping is
+not reported, and a group whose values clipped no longer matches its Gram
+matrix until it is initialized. The entry
 arithmetic rounds to nearest (half an LSB is added before the shift), because
 with floor an update and the downdate that removes it both lose half an LSB,
 and the factor drifts by thousands of LSBs over a few hundred corrections
@@ -226,8 +228,11 @@ r = 35, where no such pair straddles the stall. A rejection found inside a
 round lets the round finish (the rejected context's slots issue nothing) and
 then stalls.
 
-A group therefore takes 36 slots, a lane finishes one every 36 cycles, and
-the tracker one every 9. A sweep of the 256 groups takes 2,304 cycles.
+A group therefore takes 36 slots, and a lane finishes one every 36 cycles. In
+a steady stream of corrections in group order the tracker finishes one group
+every 9 cycles and a sweep every 2,304 cycles. An order that sends one lane
+several corrections in a row is slower, because the ingress waits while that
+lane is full.
 
 ``MULTIPLIERS`` is 2, which gives the entry unit one entry a cycle. The first
 estimate of a lane was 18,000 cells. The lane as synthesized has 50,228 logic

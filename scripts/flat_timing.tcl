@@ -4,9 +4,10 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set problems {}
 set notes {}
 
-proc problem {kind text} {
-  lappend ::problems [list $kind $text]
-  puts "flat_timing: FAIL $kind: $text"
+# A timing miss at one lane port bit carries the key under which signoff/pending can list it.
+proc problem {kind text {key ""}} {
+  lappend ::problems [concat [list $kind $text] [expr {$key eq "" ? {} : [list $key]}]]
+  puts "flat_timing: FAIL $kind: $text[expr {$key eq "" ? "" : " ($key)"}]"
 }
 
 proc setting {name {default ""}} {
@@ -28,9 +29,36 @@ proc tab {channel args} { puts $channel [join $args \t] }
 if {[setting FLAT_SUMMARY 0]} {
   set out [setting FLAT_OUT build/flat]
   set sessions [setting FLAT_SESSIONS]
+
+  # Read the rows of signoff/pending that list a lane port bit's budget miss
+  # Each key names one instance, port bit, corner and mode, and only that failure stays open under it.
+  set pending_file [setting FLAT_PENDING signoff/pending]
+  set rows [dict create]
+  set row_faults {}
+  if {![file readable $pending_file]} {
+    lappend row_faults "cannot read the pending list $pending_file"
+  } else {
+    set channel [open $pending_file]
+    set text [read $channel]
+    close $channel
+    foreach row [split $text \n] {
+      if {![regexp {^(flat-budget\S*)\s*(.*)$} $row -> key figure]} continue
+      if {![regexp {^flat-budget-(u_lane[0-3])-([A-Za-z_]+(\[[0-9]+\])?)-(slow|fast)-(func|shift)$} $key]} {
+        lappend row_faults "row $key of $pending_file names no port bit failure: its key must be flat-budget-INSTANCE-PORT-CORNER-MODE"
+      } elseif {[dict exists $rows $key]} {
+        lappend row_faults "row $key stands twice in $pending_file"
+      } elseif {$figure eq ""} {
+        lappend row_faults "row $key of $pending_file gives no figure"
+      } else {
+        dict set rows $key [string trim $figure]
+      }
+    }
+  }
+
   set report [open $out/flat_timing.rpt w]
   set failures 0
   set counts [dict create]
+  set listed [dict create]
   foreach session $sessions {
     set file $out/$session/result.tsv
     if {![file exists $file]} {
@@ -53,9 +81,15 @@ if {[setting FLAT_SUMMARY 0]} {
       set fields [split $line \t]
       switch -- [lindex $fields 0] {
         fail {
-          dict incr counts [lindex $fields 1]
-          incr failures
-          set text "FAIL [lindex $fields 1]: [lindex $fields 2]"
+          lassign $fields - kind text key
+          if {$kind eq "budget" && $key ne "" && [dict exists $rows $key]} {
+            dict lappend listed $key $session
+            set text "OPEN $kind: $text, listed in $pending_file as $key"
+          } else {
+            dict incr counts $kind
+            incr failures
+            set text "FAIL $kind: $text[expr {$key eq "" ? "" : " ($key)"}]"
+          }
         }
         end { continue }
         default { set text [join $fields "  "] }
@@ -77,30 +111,29 @@ if {[setting FLAT_SUMMARY 0]} {
       incr failures
     }
   }
+
+  # Fail every row under which no failure stands, and every row that cannot be read
+  dict for {key figure} $rows {
+    if {[dict exists $listed $key]} continue
+    lappend row_faults "row $key is listed in $pending_file, but no such failure stands in the sessions run: remove the row"
+  }
+  foreach fault $row_faults {
+    problem pending $fault
+    puts $report "FAIL pending: $fault"
+    dict incr counts pending
+    incr failures
+  }
   close $report
   set summary [join [lmap {kind count} $counts { string cat "$count $kind" }] ", "]
 
-  # Leave budget misses open where signoff/pending lists them as flat-budget, and fail a row with none
-  set listed ""
-  set pending_file [setting FLAT_PENDING signoff/pending]
-  if {[file exists $pending_file]} {
-    set channel [open $pending_file]
-    foreach row [split [read $channel] \n] {
-      if {[lindex $row 0] eq "flat-budget"} { set listed [string trim [string range $row [string length flat-budget] end]] }
-    }
-    close $channel
-  }
-  if {$listed ne ""} {
-    if {![dict exists $counts budget]} {
-      puts "flat_timing: note, flat-budget is listed in $pending_file, but no budget fails, so the row can go"
-    } elseif {$failures == [dict get $counts budget] && [llength $sessions]} {
-      puts "flat_timing: OPEN, [llength $sessions] sessions, $failures failed budget checks listed in $pending_file as flat-budget: $listed; report in $out/flat_timing.rpt"
-      exit 0
-    }
-  }
+  # Leave open only the failures that a row names
   if {$failures || ![llength $sessions]} {
     puts "flat_timing: FAIL, [llength $sessions] sessions, $failures failed checks ($summary); report in $out/flat_timing.rpt"
     exit 1
+  }
+  if {[dict size $listed]} {
+    puts "flat_timing: OPEN lane port budgets, [llength $sessions] sessions, [dict size $listed] failed budget checks, each listed in $pending_file: [join [dict keys $listed] {, }]; report in $out/flat_timing.rpt"
+    exit 0
   }
   puts "flat_timing: PASS, [llength $sessions] sessions, 0 failed checks; report in $out/flat_timing.rpt"
   exit 0
@@ -445,23 +478,23 @@ foreach lane $lanes {
     set budget [budget_of $port]
     if {![llength $budget]} { dict lappend unbudgeted $lane $port; continue }
     lassign $budget interface expected limit minimum
-    if {$expected ne $direction} { problem budget "$port is an $direction, and its budget is for an $expected"; continue }
+    if {$expected ne $direction} { problem structure "$port is an $direction, and its budget is for an $expected"; continue }
     dict incr totals checked
     set inside [get_nets -quiet $pin]
-    if {$inside eq ""} { problem budget "no net $pin inside the lane"; continue }
+    if {$inside eq ""} { problem structure "no net $pin inside the lane"; continue }
     if {$direction eq "input"} {
       set loads [leaf_pins $inside input]
       set setup [least [lmap load $loads { get_property $load slack_max }]]
       set hold [least [lmap load $loads { get_property $load slack_min }]]
       set driver [outside_driver $object]
-      if {$driver eq ""} { problem budget "$pin has no driver outside the lane"; continue }
+      if {$driver eq ""} { problem structure "$pin has no driver outside the lane"; continue }
       set late [get_property $driver arrival_max]
       set early [get_property $driver arrival_min]
       set late [expr {[finite $late] ? $late - $mean($lane) : "-"}]
       set early [expr {[finite $early] ? $early - $mean($lane) : "-"}]
     } else {
       set driver [leaf_pins $inside output]
-      if {[llength $driver] != 1} { problem budget "$pin has [llength $driver] drivers inside the lane"; continue }
+      if {[llength $driver] != 1} { problem structure "$pin has [llength $driver] drivers inside the lane"; continue }
       set setup [get_property $driver slack_max]
       set hold [get_property $driver slack_min]
       set required [get_property $driver required_max]
@@ -479,6 +512,8 @@ foreach lane $lanes {
     } elseif {([finite $late] && $late > $limit + 1e-6) || ([finite $early] && $early < $minimum - 1e-6)} {
       set status over
       dict incr totals over
+      problem budget "$pin: $direction outside its budget of [ns $minimum] to [ns $limit] ns (latest [ns $late], earliest [ns $early])" \
+        flat-budget-$lane-$port-$corner-$mode
     } else {
       set status met
     }
@@ -498,11 +533,11 @@ foreach lane $lanes {
 }
 close $table
 dict for {lane ports} $unbudgeted {
-  problem budget "$lane: [llength $ports] ports without a budget entry ([lrange $ports 0 3] ...)"
+  problem structure "$lane: [llength $ports] ports without a budget entry ([lrange $ports 0 3] ...)"
 }
 foreach budget $budgets {
   foreach pattern [lindex $budget 2] {
-    if {![dict exists $matched $pattern]} { problem budget "budget pattern $pattern matches no lane port" }
+    if {![dict exists $matched $pattern]} { problem structure "budget pattern $pattern matches no lane port" }
   }
 }
 
@@ -510,7 +545,6 @@ foreach budget $budgets {
 foreach key [lsort -dictionary [array names bus_worst]] {
   lassign $bus_worst($key) direction interface limit minimum least_setup least_hold latest earliest bits bad
   tab $result bus {*}$key $direction $interface [ns $limit] [ns $minimum] [ns $latest] [ns $earliest] [ns $least_setup] [ns $least_hold] $bits $bad
-  if {$bad} { problem budget "[join $key /]: $bad of $bits bits outside the $direction budget of [ns $minimum] to [ns $limit] ns (latest [ns $latest], earliest [ns $earliest])" }
 }
 dict for {name count} $totals { tab $result figure lane_bits_$name $count }
 puts "flat_timing: [dict get $totals checked] lane port bits, [dict get $totals over] over budget, [dict get $totals untimed] untimed, [dict get $totals constant] constant"

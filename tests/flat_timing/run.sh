@@ -14,12 +14,13 @@ cat > "$work/flat.mk" <<'EOF'
 include tools/tools.mk
 include scripts/flat_timing.mk
 EOF
+# Read the pending list in $pending, or an empty one, so that every planted budget miss must fail
+pending=
 run() {
   local case=$1
   shift
   rm -rf "$work/$case"
-  # An empty pending list, so that every planted budget miss must fail
-  FLAT_PENDING=/dev/null timeout 900 make --no-print-directory -f "$work/flat.mk" flat-timing FLAT="$work/$case" \
+  FLAT_PENDING=${pending:-/dev/null} timeout 900 make --no-print-directory -f "$work/flat.mk" flat-timing FLAT="$work/$case" \
     FLAT_MODES=func FLAT_CORNERS=slow "$@" > "$work/$case.log" 2>&1
 }
 
@@ -106,6 +107,96 @@ if ! grep -q "^fail	missing	Liberty file .*/$taken" "$work/no_lib/func/slow/resu
   echo "test: FAIL, no_lib does not name $taken as missing"
   failed=$((failed + 1))
 fi
+
+# Show that a case fails in its summary with the named kind of failure, and name the lines
+expect_summary_fail() {
+  local case=$1 kind=$2 status=$3
+  local report=$work/$case/flat_timing.rpt
+  if [ "$status" -ne 0 ] && grep -q "^FAIL $kind: " "$report" 2>/dev/null \
+     && grep -q "^flat_timing: FAIL, " "$work/$case.log"; then
+    grep -m 2 "^FAIL $kind: " "$report" | cut -c1-200
+    echo "test: pass, $case fails on $kind (exit $status)"
+    passed=$((passed + 1))
+  else
+    echo "test: FAIL, $case exits $status without a $kind failure in its summary"
+    grep "^flat_timing: \(FAIL\|OPEN\|PASS\)[ ,]" "$work/$case.log" | cut -c1-200 || tail -n 3 "$work/$case.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Write pending rows for tone_out[0] of the named lanes at the slow corner in func mode
+tone_rows() {
+  local lane
+  for lane in "$@"; do
+    printf 'flat-budget-%s-tone_out[0]-slow-func  planted by the test, 0.5 ns output budget\n' "$lane"
+  done
+}
+
+# Give tone_out[0] of every lane an output budget of 0.5 ns, ahead of the bus's own entry
+echo "test: budget table with tone_out[0] held to 0.5 ns, so that one bit of each lane fails"
+sed -E 's/^( *)tone( +)output( +)\{tone_out\*\}/\1tone\2output\3{tone_out?0?}  0.5  0.0  11.0  0.0  "planted"\n&/' \
+  flow/constraints/lane_budgets.tcl > "$work/bit_budgets.tcl"
+if [ "$(grep -c 'tone_out?0?' "$work/bit_budgets.tcl")" -ne 1 ]; then
+  echo "test: FAIL, the budget entry for tone_out[0] could not be written"
+  failed=$((failed + 1))
+fi
+
+# List all four failing bits, so that the check stays open and passes
+echo "test: the four failing bits each listed in the pending list"
+pending=$work/bit_listed.pending
+tone_rows u_lane0 u_lane1 u_lane2 u_lane3 > "$pending"
+run bit_listed FLAT_BUDGETS="$work/bit_budgets.tcl"
+status=$?
+opened=$(grep -c "^OPEN budget: " "$work/bit_listed/flat_timing.rpt" 2>/dev/null)
+if [ "$status" -eq 0 ] && [ "${opened:-0}" -eq 4 ] && grep -q "^flat_timing: OPEN " "$work/bit_listed.log"; then
+  grep "^flat_timing: OPEN " "$work/bit_listed.log" | cut -c1-200
+  echo "test: pass, bit_listed stays open on its four listed bits"
+  passed=$((passed + 1))
+else
+  echo "test: FAIL, bit_listed exits $status with ${opened:-0} of 4 listed bits open"
+  grep "^flat_timing: \(FAIL\|OPEN\|PASS\)[ ,]" "$work/bit_listed.log" | cut -c1-200 || tail -n 3 "$work/bit_listed.log"
+  failed=$((failed + 1))
+fi
+
+# Leave lane 3's bit out of the list, so that its miss must fail beside the listed ones
+echo "test: three of the four failing bits listed"
+pending=$work/bit_unlisted.pending
+tone_rows u_lane0 u_lane1 u_lane2 > "$pending"
+run bit_unlisted FLAT_BUDGETS="$work/bit_budgets.tcl"
+status=$?
+expect_summary_fail bit_unlisted budget $status
+if ! grep -q "^FAIL budget: u_lane3/tone_out\[0\]: " "$work/bit_unlisted/flat_timing.rpt" 2>/dev/null; then
+  echo "test: FAIL, bit_unlisted does not name u_lane3/tone_out[0] as failed"
+  failed=$((failed + 1))
+fi
+
+# Take the status ports out of the table, under the same four rows
+echo "test: status ports without a budget entry, the four failing bits listed"
+sed -E 's/\{sts_\*\}/{status_*}/' "$work/bit_budgets.tcl" > "$work/structure_budgets.tcl"
+pending=$work/structure.pending
+tone_rows u_lane0 u_lane1 u_lane2 u_lane3 > "$pending"
+run structure FLAT_BUDGETS="$work/structure_budgets.tcl"
+expect_summary_fail structure structure $?
+
+# List the four bits under one row that names no bit
+echo "test: the four failing bits under a row that names no port bit"
+pending=$work/unkeyed.pending
+printf 'flat-budget  planted by the test, a row for every budget miss\n' > "$pending"
+run unkeyed FLAT_BUDGETS="$work/bit_budgets.tcl"
+status=$?
+expect_summary_fail unkeyed pending $status
+if ! grep -q "^FAIL budget: u_lane0/tone_out\[0\]: " "$work/unkeyed/flat_timing.rpt" 2>/dev/null; then
+  echo "test: FAIL, unkeyed leaves u_lane0/tone_out[0] open under a row that does not name it"
+  failed=$((failed + 1))
+fi
+
+# List a bit that meets its budget
+echo "test: a pending row with no failure under it"
+pending=$work/stale.pending
+tone_rows u_lane0 > "$pending"
+run stale
+expect_summary_fail stale pending $?
+pending=
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -595,9 +595,11 @@ release 1.4 run           commit 1736df5, ``make release`` in a clean  SIGNOFF P
                           checkout with an empty build folder          bars (lane 30 checks, tracker 32), 23 of 23
                                                                        project steps, three listed misses open
                                                                        (signoff/pending), every hand-off view
-final flat run, 1.4       both final netlists of release 1.4 with      pass in both modes at both corners but one      runs/clean_signoff.rst
-                          their SPEF and the sign-off's Liberty        lane port bit 3 ps early (listed), setup
-                                                                       +0.208 ns, hold +0.071 ns
+final flat run, 1.4       both final netlists of release 1.4 with      open: one lane port bit 3 ps early at the fast  runs/clean_signoff.rst
+                          their SPEF and the sign-off's Liberty        corner in both modes (listed), setup +0.208
+                                                                       ns, hold +0.071 ns
+flat check, keyed rows    release 1.4's layouts rebuilt at commit      open on the same bit, listed as one row for     runs/flat_timing.rst
+                          b0fa265, the check of commit 51e94ca         each mode; figures equal the release run's
 whole runs, 1.4           the working build at commit 2ab31d1,         SIGNOFF PASS, lane 29 checks and tracker 31,    runs/clean_signoff.rst
                           without the release bars                     862 DRC rules at each level
 tracker after new straps  the tracker of commit f6414e3, without the   8 checks pass; 862 DRC rules, none broken       runs/clean_signoff.rst

@@ -76,6 +76,7 @@ Lane, reset and loads       2e01146  sign-off, part    +0.209     0.000       +0
 make signoff 1.4, whole     2ab31d1  4 steps failed    +0.209     0.000       +0.070     n/a       0      lane 49.44 mW, tracker 227.26   runs/clean_signoff.rst
 Tracker, strap pitch 74.4   f6414e3  sign-off, part    +0.947     0.000       +0.107     n/a       0      2,066 x 6,207 um                runs/clean_signoff.rst
 make release 1.4            1736df5  1 test failed     +0.209     0.000       +0.070     n/a       0      both levels                     runs/clean_signoff.rst
+Flat 1.4, keyed rows        51e94ca  flat, open        +0.208     0.000       +0.071     n/a       n/a    2,066 x 6,207 um                runs/flat_timing.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL
@@ -125,4 +126,6 @@ spare trial reading no pending list. The strap was fixed, the two shares and
 the budget bit are listed in signoff/pending. The release run passed both
 sign-offs under the release bars and 22 of 23 project steps; the spare check's
 bad-input test was mended afterwards and the hand-off made in the same clone
-(runs/clean_signoff.rst).
+(runs/clean_signoff.rst). The flat check then keyed each listed budget miss
+to one bit, corner and mode; on the release 1.4 layouts it ends open on the
+one listed bit (runs/flat_timing.rst).

@@ -562,6 +562,65 @@ Only the slow and fast corners were run. The kit's SRAM LEF files are still
 read, as before, although sign-off reads the layout database instead. This
 does not bear on timing, which comes from the Liberty and SPEF files.
 
+Listed misses keyed to one bit, release 1.4
+-------------------------------------------
+
+The summary step took one row of signoff/pending named ``flat-budget`` as
+cover for every budget failure of every session, whatever its lane, bit,
+corner or mode, and faults of structure (a port without a budget entry, a
+pattern that matches no port) counted as budget failures too. A row with
+nothing under it gave a note and a pass. Each row now names one failure as
+``flat-budget-INSTANCE-PORT-CORNER-MODE``, a session writes one budget failure
+per bit with that key, and faults of structure fail whatever the rows say
+(commit 51e94ca). A failure that no row names, a row that names no bit, and a
+row with no failure under it all fail the check.
+
+The two levels were rebuilt at commit b0fa265, whose layout inputs are those
+of release 1.4 (commit 1736df5, later commits change tests and documents),
+with ``make lane-final lane-routed-views`` and ``make tracker-final`` at 8
+threads. Their parasitics came from ``signoff run --only parasitics`` of each
+level, and ``make flat-timing THREADS=8`` then ran the mended step in 68
+seconds. Every figure equals the release run's: setup +0.208 ns, hold
++0.071 ns, shift setup +1.372 ns, insertion 3.123 ns slow and 1.402 ns fast.
+The lines are in ``runs/excerpts/flat_timing_4.txt``::
+
+  flat_timing: FAIL budget: u_lane2/res_data[73]: output outside its budget of 0.000 to 4.000 ns
+    (latest 0.193, earliest -0.003) (flat-budget-u_lane2-res_data[73]-fast-func)
+  flat_timing: 3388 lane port bits, 1 over budget, 0 untimed, 8 constant
+  flat_timing: OPEN lane port budgets, 4 sessions, 2 failed budget checks, each listed in
+    signoff/pending: flat-budget-u_lane2-res_data[73]-fast-func, flat-budget-u_lane2-res_data[73]-fast-shift
+
+One bit of 3,388 is outside its budget, in both modes at the fast corner and
+in neither at the slow one: lane 2's ``res_data[73]`` leaves the lane 3 ps
+before the lanes' mean clock arrival, against the output budget's earliest
+0.0 ns. Its flat hold at the egress slice is +0.377 ns. The budget table has
+had its one revision, so the bit stays listed in signoff/pending as the two
+rows that the check names, and the check ends open.
+
+The check's bad-input test gained five cases on a planted budget entry that
+holds ``tone_out[0]`` of every lane to 0.5 ns, so that one bit of each lane
+fails. It ran on the same layouts against the script as it stood and against
+the mended one. The check's outcome in each new case, and the test's verdict
+on it:
+
+==========================================  ===========================  ===========================
+Case                                        Script as it stood           Mended script
+==========================================  ===========================  ===========================
+Four failing bits, each listed              FAIL, since it reads only a  OPEN, exit 0: test passes
+                                            row named flat-budget: test
+                                            fails
+Three of the four listed                    FAIL, lane 3's bit not       FAIL on lane 3's bit: test
+                                            named: test fails            passes
+Status ports without an entry, four bits    FAIL, as kind budget: test   FAIL on structure: test
+listed                                      fails                        passes
+Four failing bits under an unkeyed row      OPEN, exit 0: test fails     FAIL on the row: test passes
+Row for a bit that meets its budget         PASS, exit 0: test fails     FAIL on the row: test passes
+Whole test                                  6 passed, 6 failed           10 passed, 0 failed
+==========================================  ===========================  ===========================
+
+The earlier cases (every budget at 0.0 ns, an entry cut short, lane or top
+parasitics missing, a Liberty file missing) pass with both scripts.
+
 Not checked
 -----------
 

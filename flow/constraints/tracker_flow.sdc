@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] tracker_func.sdc]
 # top side of every lane pin to the lane's setup budget as well: the lane keeps the period less the
 # setup uncertainty less its budget for itself, and that share is set as a delay at the lane pin.
 # The router then times setup at these pins against the budget in place of the view's own checks,
-# which is why this file serves the layout flow only. Hold at the lane pins is left to the views.
+# which is why this file serves the layout flow only.
 source [file join [file dirname [info script]] lane_budgets.tcl]
 set setup_uncertainty 0.25
 foreach {interface direction ports latest earliest shift_latest shift_earliest reason} $lane_budgets {
@@ -20,6 +20,13 @@ foreach {interface direction ports latest earliest shift_latest shift_earliest r
         set_output_delay {*}$outside -max $inside $pins
     } else {
         set_input_delay {*}$outside -max $inside $pins
+        # Hold the strip's side of the command, result and status outputs to the lane's earliest
+        # The lane is signed off against that earliest, and hold repair against the views' later
+        # clock-to-output alone can leave the strip taking the data sooner. The tone outputs feed the
+        # next lane across a channel with no strip cell between, and scan outputs are unused in func mode.
+        if {$interface in {command result status}} {
+            set_input_delay {*}$outside -min $earliest $pins
+        }
     }
 }
 

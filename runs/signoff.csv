@@ -19,11 +19,11 @@ tracker,core_area_um2,1.26726e+07
 tracker,die_area_um2,1.28227e+07
 tracker,excepted_endpoints,434
 tracker,exceptions,8
-tracker,hold_slack_ns,0.106831
+tracker,hold_slack_ns,0.111371
 tracker,max_delays_ns,37
 tracker,period_ns,8.5
-tracker,power_mw,227.256
-tracker,setup_slack_ns,0.946691
+tracker,power_mw,29.8181
+tracker,setup_slack_ns,0.827523
 tracker,synth_cells,12028
 tracker,timed_endpoints,24455
-tracker,wire_length_um,2.62026e+06
+tracker,wire_length_um,2.66433e+06

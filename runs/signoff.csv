@@ -22,7 +22,7 @@ tracker,exceptions,8
 tracker,hold_slack_ns,0.111371
 tracker,max_delays_ns,37
 tracker,period_ns,8.5
-tracker,power_mw,29.8181
+tracker,power_mw,227.593
 tracker,setup_slack_ns,0.827523
 tracker,synth_cells,12028
 tracker,timed_endpoints,24455

@@ -621,6 +621,59 @@ Whole test                                  6 passed, 6 failed           10 pass
 The earlier cases (every budget at 0.0 ns, an entry cut short, lane or top
 parasitics missing, a Liberty file missing) pass with both scripts.
 
+Strip hold to the lanes' earliest, release 1.5
+----------------------------------------------
+
+The bit that release 1.4 left listed is a fault of the strip, not of the
+lane. Alone, the lane has +0.425 ns of hold at ``res_data[73]`` against its
+output budget at the fast corner, and the flat path from lane 2's output
+buffer to the egress slice has +0.377 ns. The budget check asks more: the
+strip must meet hold with the lane's data at the earliest that the budget
+gives (0.0 ns after the lane's mean clock arrival), and there lane 2's slice
+took the data 3 ps too soon. The layout flow timed hold at the lane pins by
+the views' clock-to-output, which comes about 0.4 ns later, so its repair never
+saw the shortfall. The flow constraints now set the earliest of the command,
+result and status outputs as the minimum input delay at those lane pins
+(commit 4fe2294), and hold repair works to it with the flow's 0.1 ns margin.
+The tone outputs cross a channel into the next lane with no strip cell
+between, and scan outputs are not taken in func mode, so they keep the
+views' timing.
+
+The tracker was rebuilt at 8 threads from the same lane, its parasitics
+extracted by ``signoff run --only parasitics``, and ``make flat-timing`` run
+on both levels (``runs/excerpts/flat_timing_5.txt``):
+
+=======================================  ==================  ==================
+Figure                                   Release 1.4         Strip hold
+=======================================  ==================  ==================
+Lane port bits over budget               1 of 3,388          0 of 3,388
+Result outputs, least margin over the    -0.003 ns           +0.255 ns
+earliest, fast
+Result outputs, most of the 4.0 ns       2.889 ns            3.018 ns
+latest taken, slow
+Tone outputs, least margin over the      +0.008 ns           +0.013 ns
+earliest, fast
+Flat setup, func, slow                   +0.208 ns           +0.208 ns
+Flat hold, fast                          +0.071 ns           +0.071 ns
+Flat setup, shift, slow                  +1.372 ns           +1.311 ns
+Flat clock insertion, max, slow and      3.123, 1.402 ns     3.113, 1.386 ns
+fast
+Strip delay cells (dlygate4sd1/2/3)      100, 112, 186       96, 241, 800
+Strip buf_1                              3,355               3,846
+Tracker's own cell area                  467,607 um2         481,159 um2
+Tracker sign-off setup, hold             +0.947, +0.107 ns   +0.828, +0.111 ns
+Top power on the workload                29.48 mW            29.82 mW
+Tracker power with its four lanes        227.26 mW           227.59 mW
+=======================================  ==================  ==================
+
+The repair takes more margin than the budget needs: the result outputs now
+have at least +0.255 ns over the earliest, where about 0.07 ns covers the
+spread between the strip's mean clock arrival, to which the flow refers its
+budgets, and each lane's. Repair works on estimated wires at the tree stage,
+where most of the 1,022 new cells go in. The cells cost 13,552 um2 and
+0.34 mW in the strip, and the tracker's spare share falls from 7.42% to 7.21%
+of its own cell area, still over the 7% that the specification allows.
+
 Not checked
 -----------
 

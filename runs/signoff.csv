@@ -14,7 +14,7 @@ lane,synth_cells,45970
 lane,timed_endpoints,37427
 lane,wire_length_um,3.83171e+06
 tracker,bench_sweep_cycles,2304
-tracker,cell_area_um2,467607
+tracker,cell_area_um2,481159
 tracker,core_area_um2,1.26726e+07
 tracker,die_area_um2,1.28227e+07
 tracker,excepted_endpoints,434

@@ -15,8 +15,8 @@ and timing views instead of its netlist.
 Outline and pins
 ----------------
 
-The outlines and pins are those of the final layouts of release 1.4, as
-their final DEF and the lane's abstract give them. The lane's outline was
+The outlines and pins are those of the final layouts of releases 1.4 and
+1.5, as their final DEF and the lane's abstract give them. The lane's outline was
 derived again for release 1.4 (Cholesky precoder tracker: specification,
 section Sizes), so both dies differ from those of releases 1.2 and 1.3
 (2,052.48 x 6,176.52 um and 1,763.04 x 1,496.88 um).
@@ -237,7 +237,11 @@ corners in both modes (runs/flat_timing.rst, final run). The closest are lane
 0's ``tone_in`` (4.298 ns against 4.5), lane 0's ``rst_n`` (6.160 ns against
 6.5) and lane 3's ``tone_out`` (3.959 ns against 4.1, and 0.096 ns against the
 0.0 ns minimum at the fast corner). The tracker's layout constraints hold the
-tone port buffers 0.15 ns beyond that minimum.
+tone port buffers 0.15 ns beyond that minimum, and hold the strip's side of
+the lanes' command, result and status outputs to those outputs' earliest
+budget, against which the lanes are signed off. The strip therefore never
+takes a lane's data sooner than the budget allows, whatever the lane's views
+give for its clock-to-output.
 
 The budget job
 ~~~~~~~~~~~~~~
@@ -488,15 +492,17 @@ commit (6e2701c), and its build wrote the nets and layers that changed to
 with ``make release``, which rebuilds its base from release 1.2's commit.
 
 Release 1.4 is a new base-layer revision, built from the RTL to the GDS, with
-the metal revision field at 0x02 and no spare used.
+the metal revision field at 0x02 and no spare used. Release 1.5 is a
+base-layer revision of release 1.4's tracker, with more hold cells in the
+strip, release 1.4's lane, the same field and no spare used.
 
 To build a metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The next metal revision starts from release 1.4. Its build takes the stages of
+The next metal revision starts from release 1.5. Its build takes the stages of
 release 1.3 (section ``Metal revision`` of flow/tracker/tracker.mk and the
 ``[frozen]`` table of signoff/tracker.toml at commit 6e2701c) with
-``BASE_COMMIT`` set to the commit of release 1.4, and its scripts, which stay
+``BASE_COMMIT`` set to the commit of release 1.5, and its scripts, which stay
 in the checkout with their bad-input test (tests/eco):
 
 1. ``make tracker-base`` rebuilds the routed and filled tracker of the
@@ -591,10 +597,21 @@ What was run
 ========================  ===========================================  ==============================================  ===========================
 Run                       What it read                                 Result                                          Record
 ========================  ===========================================  ==============================================  ===========================
-release 1.4 run           commit 1736df5, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
+release 1.5 run           commit a9022ad, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
                           checkout with an empty build folder          bars (lane 30 checks, tracker 32), 23 of 23
-                                                                       project steps, three listed misses open
-                                                                       (signoff/pending), every hand-off view
+                                                                       project steps, the spare share of each level
+                                                                       open as listed, every hand-off view
+final flat run, 1.5       both final netlists of release 1.5 with      pass in both modes at both corners, 0 of 3,388  runs/clean_signoff.rst
+                          their SPEF and the sign-off's Liberty        lane port bits over, setup +0.208 ns, hold
+                                                                       +0.071 ns
+tracker DRC, 1.5          the working build's tracker, equal by        862 rules with the lane as a block, none        runs/clean_signoff.rst
+                          sha256 to the release's, without the         broken
+                          release bars
+release 1.4 run           commit 1736df5, ``make release`` in a clean  SIGNOFF PASS at both levels under the release   runs/clean_signoff.rst
+                          checkout with an empty build folder          bars (lane 30 checks, tracker 32), 22 of 23
+                                                                       project steps (the spare check's bad-input
+                                                                       test passed once mended), three listed misses
+                                                                       open, every hand-off view
 final flat run, 1.4       both final netlists of release 1.4 with      open: one lane port bit 3 ps early at the fast  runs/clean_signoff.rst
                           their SPEF and the sign-off's Liberty        corner in both modes (listed), setup +0.208
                                                                        ns, hold +0.071 ns

@@ -483,9 +483,9 @@ and the ``REVISION`` parameter is 0x02 to match.
 
 A base-layer revision that leaves the function unchanged keeps the ID, so
 its field keeps the value of the metal revision that it follows. Release 1.4
-is such a revision of release 1.3 and reads 0x02, built with the
-``REVISION`` parameter at 0x02. The next metal revision of release 1.4 moves
-the field on from there.
+is such a revision of release 1.3, and release 1.5 one of release 1.4's
+tracker. Both read 0x02, built with the ``REVISION`` parameter at 0x02. The
+next metal revision of release 1.5 moves the field on from there.
 
 Metal revision 1.3
 ------------------

@@ -77,6 +77,10 @@ make signoff 1.4, whole     2ab31d1  4 steps failed    +0.209     0.000       +0
 Tracker, strap pitch 74.4   f6414e3  sign-off, part    +0.947     0.000       +0.107     n/a       0      2,066 x 6,207 um                runs/clean_signoff.rst
 make release 1.4            1736df5  1 test failed     +0.209     0.000       +0.070     n/a       0      both levels                     runs/clean_signoff.rst
 Flat 1.4, keyed rows        51e94ca  flat, open        +0.208     0.000       +0.071     n/a       n/a    2,066 x 6,207 um                runs/flat_timing.rst
+Tracker, strip hold         4fe2294  sign-off, part    +0.828     0.000       +0.111     n/a       0      top cells 481,159 um2           runs/flat_timing.rst
+Flat 1.5, strip hold        4fe2294  flat, pass        +0.208     0.000       +0.071     n/a       n/a    0 of 3,388 bits over            runs/flat_timing.rst
+make release 1.5, first     e857d8b  record failed     +0.828     0.000       +0.111     n/a       0      both levels                     runs/clean_signoff.rst
+make release 1.5            a9022ad  release passed    +0.828     0.000       +0.111     n/a       0      both levels                     runs/clean_signoff.rst
 ==========================  =======  ================  =========  ==========  =========  ========  =====  ==============================  ==============================
 
 The lane is signed off by its third and fourth whole runs, on the reduced RTL
@@ -129,3 +133,11 @@ bad-input test was mended afterwards and the hand-off made in the same clone
 (runs/clean_signoff.rst). The flat check then keyed each listed budget miss
 to one bit, corner and mode; on the release 1.4 layouts it ends open on the
 one listed bit (runs/flat_timing.rst).
+
+Release 1.5 is a base-layer revision of release 1.4's tracker: the layout
+constraints hold the strip's side of the lanes' command, result and status
+outputs to their earliest budget, and flat timing then finds every lane port
+bit within its budget (runs/flat_timing.rst). A first release run failed the
+tracker's record check on a cell area that no record run had renewed; the
+second passed both sign-offs under the release bars, all 23 project steps
+with the two spare shares open, and the hand-off (runs/clean_signoff.rst).

@@ -386,3 +386,63 @@ which changes only that test and documents: the spare test passed 23 of 23, ``ma
 The release's final DEF and GDS of both levels have the same sha256 as those
 of the working build, on which the whole runs without the release bars were
 made (the tracker's after its strap fix with the runs named above).
+
+Release 1.5 runs
+----------------
+
+Release 1.5 changes the tracker's layout constraints alone: the strip's side
+of the lanes' command, result and status outputs is held to those outputs'
+earliest budget (runs/flat_timing.rst, section Strip hold to the lanes'
+earliest). The lane's inputs are those of release 1.4.
+
+Before the release run the tracker's recorded figures were renewed on the
+working build with ``signoff run --only size,routing,power,slack,electrical,
+clocks,ir,grid --record``. The first such run stood beside a lane run of
+``--only parasitics,power``, whose power the tracker does not count, and
+recorded 29.82 mW, the top's alone. The lane's whole run under the release
+bars (SIGNOFF PASS, 30 checks, 49.44 mW) was then made, and the record run
+again gave 227.59 mW with the four lanes. The tracker's ``--only drc`` run
+without the release bars ran all 862 rules with the lane as a block and found
+no violation (24 minutes).
+
+The first release run, at commit e857d8b in a fresh clone beside the working
+checkout with an empty build folder and 8 threads, passed the lane's sign-off
+(SIGNOFF PASS, 30 checks) and failed the tracker's on its record check alone
+(31 checks passed):
+
+::
+
+  FAIL  record       15 of 16 items passed, 0 s
+          fail cell_area_um2: 4.8116e+05, recorded as 4.6761e+05 (within 9.35e+03)
+
+None of the record runs had included the placement check, which gives the
+cell area. ``signoff run --only placement --record`` renewed it at commit
+a9022ad (481,159 um2), and the run was stopped after the flat timing's
+bad-input test, since a failed sign-off stops ``make release`` before the
+hand-off. Its flat timing had passed with 0 of 3,388 lane port bits over.
+
+The release run was then made at commit a9022ad in the same way. It took
+81 minutes (runs/excerpts/make_release_6.txt). Both levels ended SIGNOFF
+PASS under the release bars, the lane with 30 checks and the tracker with 32,
+and every recorded figure matched runs/signoff.csv (16 of 16 items at each
+level): lane setup +0.209 ns and hold +0.070 ns, tracker +0.828 ns and
++0.111 ns, 49.44 mW a lane and 227.59 mW the tracker, static IR drop 0.68% in
+the lane and 0.15% at the top (estimate). The flat timing passed in both modes
+at both corners with 0 of 3,388 lane port bits over their budgets (setup
++0.208 ns, hold +0.071 ns, shift setup +1.311 ns, insertion at most 3.113 ns
+slow and 1.386 ns fast), and the port trace found all 13 runs equal to
+release 1.3.
+
+All 23 project steps passed, three of them with the spare share of a level
+open as signoff/pending lists it (lane 3.01%, tracker 7.21%). The summary
+line reads "23 passed, 0 failed, 5 of the passed with listed misses": the
+other two are the bad-input tests of the flat timing and of the spare check,
+whose listed cases print an OPEN line that the summary takes for the step's
+own. ``make handoff`` then collected 44 files and its manifest (802 MB), with
+every layout and lane view equal by sha256 to what its sign-off run read and
+the written constraints within 0.279 ps of the sign-off in every mode (12
+sessions), and ``make handoff-sdc-test`` passed 3 of 3.
+
+The release's final DEF and GDS of both levels have the same sha256 as those
+of the working build, on which the tracker's DRC run without the release bars
+and the record runs were made.
